@@ -1,0 +1,454 @@
+Pembina-CSB interface
+=====================
+
+This page gives everything that is seen at the ports and registers of
+``pembina_csb``. You can verify the block from it alone. Where two requests
+can meet on one address or resource, the outcome is stated, or it is stated
+that the order is free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock, 889 ps (1.125 GHz). Every port but ``axil_*`` is sampled on its rising edge.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Core reset, active low, synchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - Register reset, active low, synchronous to ``clk_reg``
+   * - ``axil_phase``
+     - out
+     - 1
+     - High in the ``clk_core`` cycle that ends with a ``clk_reg`` rising edge
+
+``clk_reg`` is generated inside the block. It is ``clk_core`` through a
+clock gate that opens every second cycle, so each ``clk_reg`` rising edge is
+a ``clk_core`` rising edge, and ``clk_reg`` is high for half a ``clk_core``
+period out of every 1,778 ps. ``axil_phase`` is the register that opens the
+gate. A ``clk_reg`` rising edge therefore occurs exactly at the ``clk_core``
+edges that end a cycle with ``axil_phase`` high.
+
+Both resets are synchronous. Each passes through a pipeline of two registers
+on its own clock before it reaches the logic, so the logic leaves reset two
+edges of its clock after the port rises.
+
+Core reset alone
+   Ingest, packing, the write queue, the commit counts, the gather pipeline,
+   the output buffer and every status flag and counter are cleared. The
+   divider is cleared and the ``clk_reg`` gate is closed, so ``clk_reg``
+   stops and ``axil_phase`` is low. The width table and enables keep their
+   contents. The contents of the data banks and the index are not cleared,
+   but no gather can read them until ingest commits new data, because every
+   commit count is zero. While the core is in reset, ``ing_tready`` and
+   ``desc_ready`` are low and ``gth_tvalid`` is low.
+
+Register reset alone
+   The width table and enables return to their reset values and the
+   AXI4-Lite slave returns to idle with no response pending. While the
+   register logic is in reset every ``axil_*ready`` and ``axil_*valid``
+   output is low. The core runs on. Ingest, gathers, the commit counts and
+   the status counters are not affected. An RB whose first subcarrier is
+   taken during the register reset uses the reset value of the width table.
+
+Power-up
+   Hold ``rst_core_n`` and ``rst_reg_n`` low together for at least 4
+   ``clk_core`` edges. Release ``rst_core_n`` first. Keep ``rst_reg_n`` low
+   until at least 4 ``axil_phase`` pulses have been seen after the release,
+   then release it on a ``clk_reg`` edge. The core has a configuration-ready
+   flag, cleared by the core reset and set on the first ``clk_core`` edge at
+   which ``rst_reg_n`` is sampled high. Until the flag is set, ``ing_tready``
+   and ``desc_ready`` stay low, so no transfer is taken while the width table
+   may still hold power-up values. A register reset alone leaves the flag
+   set.
+
+Ingest (west edge)
+------------------
+
+AXI4-Stream slave, one subcarrier per transfer. A transfer occurs at a
+``clk_core`` edge with ``ing_tvalid`` and ``ing_tready`` both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ing_tvalid``
+     - in
+     - 1
+     - Subcarrier valid
+   * - ``ing_tready``
+     - out
+     - 1
+     - High whenever the core is out of reset and the configuration-ready flag is set
+   * - ``ing_tdata``
+     - in
+     - 32
+     - ``[15:0]`` I, ``[31:16]`` Q, two's complement
+   * - ``ing_tuser``
+     - in
+     - 16
+     - ``[3:0]`` symbol, ``[12:4]`` RB, ``[14:13]`` modulation order, ``[15]`` first subcarrier of the symbol
+
+The FFT sends each symbol as 3,276 subcarriers: RBs 0 to 272 in order, 12
+subcarriers each, with ``ing_tuser[15]`` set on the first subcarrier of the
+symbol only. Valid may drop between any two transfers. Ingest never lowers
+``ing_tready`` once the flag is set, whatever gathers are running.
+
+Ingest takes a symbol only from a transfer with ``ing_tuser[15]`` set. It
+discards every other transfer until then, after a core reset too, so a
+reset in mid-symbol cannot misalign later RBs. A transfer with
+``ing_tuser[15]`` set always starts a new symbol, and an unfinished symbol
+before it is abandoned.
+
+The symbol is checked on every transfer. It is abandoned, and counted in
+``ING_ERRORS``, when any of these holds:
+
+* the symbol field is above 13 at the first subcarrier,
+* the RB field is not 0 at the first subcarrier,
+* the symbol field differs from the one at the first subcarrier,
+* the RB field differs from the RB that the count of transfers gives,
+* more than 3,276 transfers arrive before the next first subcarrier.
+
+An abandoned symbol's remaining transfers are discarded until the next
+first subcarrier. Its RBs that were already committed stay readable, and
+its later RBs are never committed, so gathers of them wait until the symbol
+is ingested again.
+
+``CTRL.ING_EN`` is sampled at the first subcarrier of each symbol. When it
+is low, the whole symbol is discarded with ``ing_tready`` still high, and
+the symbol's commit count and data are left as they were. A change of the
+enable inside a symbol takes effect at the next symbol.
+
+The modulation order and the width table are sampled at the first
+subcarrier of each RB. The RB's mantissa width is ``m = 5 + WIDTH[2*mod+1 : 2*mod]``.
+
+Compression
+-----------
+
+Each RB is compressed to one record. Its 24 components are taken in order
+``I0, Q0, I1, Q1, ... I11, Q11``, where subcarrier 0 is the first of the RB.
+
+1. For each component x, its signed length L(x) is the smallest L from 1
+   to 16 for which ``-2^(L-1) <= x <= 2^(L-1) - 1``.
+2. The block exponent is ``e = max(0, Lmax - m)``, with Lmax the largest
+   L(x) of the RB. It lies between 0 and 11.
+3. Each mantissa is ``(x + 2^(e-1)) >> e`` with an arithmetic shift (x
+   itself for e = 0), saturated to ``-2^(m-1) .. 2^(m-1) - 1``.
+
+A record is ``e`` in bits 3:0, followed by mantissa k in bits
+``4 + k*m + m-1 .. 4 + k*m`` as an m-bit two's complement field, for k = 0
+to 23. It is ``4 + 24*m`` bits long (124, 148, 172 or 196).
+
+Re-expansion returns each component as ``mantissa << e``, sign-extended to
+16 bits.
+
+Storage
+-------
+
+Records of one symbol are packed back to back into the symbol's row,
+starting at row bit 0. Row bit b lies in bit ``b mod 256`` of row word
+``b div 256``. After RB 272 the last, partly filled word is written with
+its unused bits at zero.
+
+Word w of symbol s lies in group ``w mod 2`` (group 0 is the even group),
+in bank ``j mod 6`` of that group at address ``18*s + j div 6``, where
+``j = w div 2``.
+
+The index holds one 18-bit entry for each RB: bits 15:0 hold the record's
+bit offset in the row, bits 17:16 the width code. RB r of symbol s has
+index word ``a = 91*s + r div 3``, which lies in index macro ``a div 128``
+at address ``a mod 128``, and its entry occupies bits ``18*(r mod 3) + 17
+.. 18*(r mod 3)`` of the 64-bit word. Bits 63:54 are not used.
+
+Each symbol has a commit count, the number of its RBs, counted from RB 0,
+whose records lie wholly in words already written to the banks. Ingest
+clears the count of a symbol at the symbol's first subcarrier, and only
+when the symbol is taken (enabled and with valid fields).
+
+Gather descriptors (north edge)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``desc_valid``
+     - in
+     - 1
+     - Descriptor valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - Descriptor accepted at an edge with both high
+   * - ``desc_data``
+     - in
+     - 26
+     - ``[3:0]`` symbol, ``[12:4]`` first RB, ``[21:13]`` count, ``[25:22]`` tag
+
+``desc_ready`` is low while the core is in reset, until the
+configuration-ready flag is set, while ``CTRL.GTH_EN`` is low, and while
+the descriptor queue is full. Clearing ``CTRL.GTH_EN`` stops new
+descriptors only. Those already accepted are completed.
+
+A descriptor asks for RBs ``first_rb`` to ``first_rb + count - 1`` of the
+symbol. It is an error descriptor when ``count`` is 0, ``first_rb + count``
+is above 273, or the symbol is above 13. An error descriptor gives exactly
+one beat, with the error bit set, ``gth_tlast`` high, zero data and the RB
+field equal to the descriptor's ``first_rb``. It is counted in
+``DESC_ERRORS``.
+
+Descriptors are served in the order accepted, and RBs within a descriptor
+in ascending order. An RB is sent only once its commit count covers it. If
+it is not yet committed, the gather waits for ingest, and RBs behind it
+wait too.
+
+Gather output (east edge)
+-------------------------
+
+AXI4-Stream master, one RB per beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``gth_tvalid``
+     - out
+     - 1
+     - Beat valid
+   * - ``gth_tready``
+     - in
+     - 1
+     - Beat taken at an edge with both high
+   * - ``gth_tdata``
+     - out
+     - 384
+     - Subcarrier i in bits ``32*i + 31 .. 32*i``, I in the low half, Q in the high half
+   * - ``gth_tuser``
+     - out
+     - 18
+     - ``[3:0]`` tag, ``[12:4]`` RB, ``[16:13]`` symbol, ``[17]`` error
+   * - ``gth_tlast``
+     - out
+     - 1
+     - Last beat of a descriptor
+
+Once ``gth_tvalid`` is high, the beat is held unchanged until it is taken.
+Backpressure on ``gth_tready`` loses and repeats no beat.
+
+Throughput and latency
+   With ``UNPACK_LANES`` = N, one RB is sent every 12/N cycles on
+   back-to-back descriptors while ``gth_tready`` is high, with no bubble
+   between descriptors. With no contention (every RB committed, no write
+   taking a bank, ``gth_tready`` high) the first beat of a descriptor is
+   transferred at most 8 edges after the edge that accepted it.
+
+AXI4-Lite register access (south edge)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``axil_awvalid``, ``axil_awready``
+     - in, out
+     - 1
+   * - ``axil_awaddr``
+     - in
+     - 8
+   * - ``axil_wvalid``, ``axil_wready``
+     - in, out
+     - 1
+   * - ``axil_wdata``
+     - in
+     - 32
+   * - ``axil_wstrb``
+     - in
+     - 4
+   * - ``axil_bvalid``, ``axil_bready``
+     - out, in
+     - 1
+   * - ``axil_bresp``
+     - out
+     - 2
+   * - ``axil_arvalid``, ``axil_arready``
+     - in, out
+     - 1
+   * - ``axil_araddr``
+     - in
+     - 8
+   * - ``axil_rvalid``, ``axil_rready``
+     - out, in
+     - 1
+   * - ``axil_rdata``
+     - out
+     - 32
+   * - ``axil_rresp``
+     - out
+     - 2
+
+The slave runs on ``clk_reg``. A transfer occurs only at a ``clk_core``
+edge that ends a cycle with ``axil_phase`` high, and only if valid and
+ready are both high at that edge. The master must use ``axil_phase`` as its
+clock enable on every cycle, not only to align once. During a core reset
+``axil_phase`` stays low, so no transfer occurs, and the slave's outputs
+hold their values. After the reset ``clk_reg`` resumes with
+``axil_phase`` high in the second cycle after the core leaves reset.
+
+Every ready and valid output is driven from a register. The slave raises
+``axil_awready`` and ``axil_wready`` together for one ``clk_reg`` cycle when
+both ``axil_awvalid`` and ``axil_wvalid`` are high and no write response is
+pending, so the address and data are taken at the same edge. The response
+follows on the next ``clk_reg`` edge. ``axil_arready`` is raised in the same
+way for a read, and ``axil_rvalid`` with the data follows. One write and one
+read may be in progress together. When a read and a write of the same
+register are taken at the same edge, the read returns the value from before
+the write. Byte strobes are honoured on writable fields.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x0000_0003
+     - ``[0]`` ING_EN, ingest enable. ``[1]`` GTH_EN, descriptor enable.
+   * - 0x04
+     - ``WIDTH``
+     - RW
+     - 0x0000_00E4
+     - ``[2k+1:2k]`` width code for modulation order k (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM)
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0x0000_0001 after power-up
+     - ``[0]`` CFG_READY, the configuration-ready flag. ``[1]`` ING_SYNC, ingest is inside a symbol it took. ``[2]`` GTH_BUSY, a descriptor is queued or an RB is in flight.
+   * - 0x0C
+     - ``DESC_ERRORS``
+     - RO
+     - 0
+     - ``[15:0]`` error descriptors answered, saturating at 0xFFFF
+   * - 0x10
+     - ``ING_ERRORS``
+     - RO
+     - 0
+     - ``[15:0]`` symbols abandoned on a sideband fault, saturating
+   * - 0x14
+     - ``ING_SYMBOLS``
+     - RO
+     - 0
+     - ``[15:0]`` symbols whose 273 RBs were all committed, saturating
+
+Unused bits read as 0. Writes to read-only registers are ignored and
+answered with OKAY. An address above 0x14 is answered with SLVERR, reads
+return 0 and writes are ignored.
+
+``STATUS``, the counters and the configuration-ready flag are registers on
+``clk_core``, cleared by the core reset only. A core event of one cycle is
+counted once, and two events on consecutive cycles are counted twice.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable. Opens every clock gate.
+   * - ``scan_mode``
+     - in
+     - 1
+     - Test mode. Blocks every write to the data banks and the index.
+   * - ``scan_in``
+     - in
+     - 8
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs
+
+In mode ``func`` both ``scan_en`` and ``scan_mode`` are low. In mode
+``shift`` both are high and ``clk_core`` runs at 10 ns. The chains are
+inserted in layout, so ``scan_out`` is driven low in the RTL.
+
+Requests that meet
+------------------
+
+Index read and write of one word
+   The index word written by ingest and the one read by a gather can be the
+   same in one cycle, since three RBs share a word. The gather then holds
+   its read for one cycle, so the read never meets the write in the macro.
+   The read returns the entry that was committed, whichever cycle it takes.
+
+A gather and a staged write at one bank
+   Gathers have priority. A staged word is written in a cycle in which no
+   gather RB needs its bank. A word that has waited 8 cycles takes its bank,
+   and the gather leaves one issue slot empty for it. Neither request is
+   lost, and each staged word is written within 9 cycles.
+
+A gather and a commit of one RB
+   An RB is issued at the first edge after its commit is visible in the
+   count register. An RB whose count rises in the cycle of the check waits
+   one cycle. Data returned is always that of the committed record.
+
+A new slot over old data
+   The first subcarrier of symbol s in a new slot clears the count of s. A
+   gather RB of s already issued before that edge returns the old slot's
+   record, since its words are not overwritten for at least 12 more cycles.
+   Every RB of s issued after it waits for the new commit and returns the
+   new record.
+
+A descriptor in the first cycle after a reset
+   ``desc_ready`` is low until the core reset pipeline and the
+   configuration-ready flag allow it, so no descriptor is lost. The first
+   descriptor accepted is served normally. Its RBs wait for ingest, since
+   every commit count starts at zero.
+
+A subcarrier in the first cycle after a reset
+   ``ing_tready`` is low until the same condition holds. The first
+   subcarrier taken starts a symbol only if it carries the first-subcarrier
+   bit.
+
+A register access in the first cycle after a reset
+   After a register reset, the ready outputs rise at the first ``clk_reg``
+   edge at which the register logic is out of reset and a request is seen.
+   After a core reset, the first transfer can occur at the first
+   ``axil_phase`` pulse.

@@ -67,11 +67,13 @@ Power-up
    ``clk_core`` edges. Release ``rst_core_n`` first. Keep ``rst_reg_n`` low
    until at least 4 ``axil_phase`` pulses have been seen after the release,
    then release it on a ``clk_reg`` edge. The core has a configuration-ready
-   flag, cleared by the core reset and set on the first ``clk_core`` edge at
-   which ``rst_reg_n`` is sampled high. Until the flag is set, ``ing_tready``
-   and ``desc_ready`` stay low, so no transfer is taken while the width table
-   may still hold power-up values. A register reset alone leaves the flag
-   set.
+   flag, cleared by the core reset. It is set at the ``clk_core`` edge after
+   the first ``clk_reg`` edge, following the core reset, at which
+   ``rst_reg_n`` is sampled high. ``rst_reg_n`` is sampled only on
+   ``clk_reg`` edges, because its input delay is half the ``clk_reg``
+   period. Until the flag is set, ``ing_tready`` and ``desc_ready`` stay low,
+   so no transfer is taken while the width table may still hold power-up
+   values. A register reset alone leaves the flag set.
 
 Ingest (west edge)
 ------------------
@@ -175,9 +177,13 @@ at address ``a mod 128``, and its entry occupies bits ``18*(r mod 3) + 17
 .. 18*(r mod 3)`` of the 64-bit word. Bits 63:54 are not used.
 
 Each symbol has a commit count, the number of its RBs, counted from RB 0,
-whose records lie wholly in words already written to the banks. Ingest
-clears the count of a symbol at the symbol's first subcarrier, and only
-when the symbol is taken (enabled and with valid fields).
+whose records lie wholly in words already written to the banks. The count
+of a symbol is cleared when the record of its RB 0 reaches the packer,
+which is at least 12 cycles after the symbol's first subcarrier and before
+any index entry or word of the new record is written. A symbol that is not
+taken (disabled, or faulty at its first subcarrier) does not clear it.
+Until the clear, the symbol's data belong to the slot that last wrote them,
+and gathers of it return that slot's records.
 
 Gather descriptors (north edge)
 -------------------------------
@@ -395,7 +401,7 @@ Scan
    * - ``scan_mode``
      - in
      - 1
-     - Test mode. Blocks every write to the data banks and the index.
+     - Test mode. Blocks every access to the data banks and every write to the index.
    * - ``scan_in``
      - in
      - 8
@@ -420,9 +426,10 @@ Index read and write of one word
 
 A gather and a staged write at one bank
    Gathers have priority. A staged word is written in a cycle in which no
-   gather RB needs its bank. A word that has waited 8 cycles takes its bank,
-   and the gather leaves one issue slot empty for it. Neither request is
-   lost, and each staged word is written within 9 cycles.
+   gather RB needs its bank. A word that has waited 8 cycles at the head of
+   the write queue takes its bank, and the gather leaves one issue slot
+   empty for it. Neither request is lost, and each staged word is written
+   within 9 cycles of reaching the head of the queue.
 
 A gather and a commit of one RB
    An RB is issued at the first edge after its commit is visible in the
@@ -430,11 +437,12 @@ A gather and a commit of one RB
    one cycle. Data returned is always that of the committed record.
 
 A new slot over old data
-   The first subcarrier of symbol s in a new slot clears the count of s. A
-   gather RB of s already issued before that edge returns the old slot's
-   record, since its words are not overwritten for at least 12 more cycles.
-   Every RB of s issued after it waits for the new commit and returns the
-   new record.
+   The record of RB 0 of symbol s in a new slot clears the count of s when
+   it reaches the packer. A gather RB of s issued before that edge returns
+   the old slot's record, since neither its index entry nor its words are
+   overwritten before it has read them. Every RB of s issued after the clear
+   waits for the new commit and returns the new record. A returned RB is
+   never a mix of the two slots.
 
 A descriptor in the first cycle after a reset
    ``desc_ready`` is low until the core reset pipeline and the

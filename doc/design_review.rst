@@ -1,0 +1,141 @@
+Pembina-CSB design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a
+failing case. A second review then worked resets, power-up and register
+access through the port contract. The plan and *Pembina-CSB interface*
+were changed as each fix says. A covering test names a run of the
+testbench, a model or a physical check. None of them has been run yet, and
+their results are recorded with the runs that make them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1.1
+     - A gather follows ingest of symbol 2 at 256QAM. RB 0 lies wholly in
+       word 0 and is issued at count 1, but its read also fetches odd word 1
+       before that word is written. RB 1 waits for count 2 and needs the
+       same two words. Because the plan reused registered words, it took
+       the early copy of word 1, and 136 of its 196 bits were wrong. The
+       same happens across a slot boundary.
+     - serious
+     - No registered word is reused for a later RB. A read fetches only the
+       words that its record needs, and both are committed before the RB
+       is issued.
+     - ``frontier``, ``overwrite``, ``ordering``, data property of
+       ``formal/ordering_pipeline.m``
+   * - 1.2
+     - With ``UNPACK_LANES`` = 6 the aligned record was registered at edge
+       6, the unpacker needed edges 7 and 8, and the first beat left at
+       edge 9, one edge over the latency limit.
+     - serious
+     - At N = 6 lanes 0 to 5 take their fields from the aligner in its own
+       cycle and lanes 6 to 11 from the aligned record, so the beat is
+       complete at edge 7.
+     - ``workload`` (``gather_latency_cycles``) at the chosen N, bench run
+       at the other ``UNPACK_LANES``
+   * - 1.3
+     - The error counter ran on ``clk_reg``. Two error descriptors on
+       consecutive ``clk_core`` cycles were counted once, and a core reset
+       did not clear it, because ``clk_reg`` stops during that reset.
+     - serious
+     - Status flags and counters moved to ``csb_status`` on ``clk_core``,
+       cleared by the core reset. The register slave only reads them.
+     - ``errors`` (back-to-back error descriptors), ``core_reset`` (core
+       reset alone, then a status read)
+   * - 1.4
+     - Both resets start low, the core reset pipeline had three registers,
+       and ``rst_reg_n`` rises 4 ``clk_core`` cycles after ``rst_core_n``.
+       The first ``clk_reg`` edge already sees it high, so the width table
+       and enables were never reset.
+     - minor
+     - The power-up rule is given in ``clk_reg`` edges. ``rst_reg_n`` is
+       held low for at least 4 ``axil_phase`` pulses after the core reset
+       is released.
+     - four-state power-up simulation, ``powerup``
+   * - 1.5
+     - An SRAM clock pin set 30 ps early at SS is only about 16 ps early at
+       FF, so an index address bit from a nearby register misses the
+       50 ps macro hold by 5 to 15 ps. An offset of 30 to 60 ps plus 20 ps
+       of register spread also used the whole 80 ps of skew.
+     - minor
+     - The offset is 30 to 50 ps at SS, with every register within 15 ps of
+       the register mean. Hold buffers are budgeted at one per SRAM input
+       pin on average (4,632 pins, about 6% of the standard-cell area).
+     - clock report per sink class at SS and FF, hold-buffer area check,
+       hold at FF in the sign-off timing
+   * - 1.6
+     - With 196-bit records words 0, 1 and 2 complete 12 cycles apart, and
+       RB 272 completes word 208 and flushes word 209 in the same cycle.
+       The plan had taken one word per 15.7 cycles, the average, as the
+       bound.
+     - minor
+     - The bound is one word per 12-cycle record plus one flush word at the
+       end of a symbol. The 8-cycle write guard and the four-entry queue
+       are derived from it.
+     - ``formal/ordering_pipeline.m`` at a queue of 2, ``workload``
+       (``ingest_stall_cycles`` = 0)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 2.1
+     - A core reset arrives in mid-symbol, and the FFT goes on with
+       subcarrier 6 of RB 100. The cleared collector counts that
+       subcarrier as subcarrier 0, so every later record of the symbol
+       mixes two RBs.
+     - serious
+     - ``ing_tuser[15]`` marks the first subcarrier of a symbol. After a
+       core reset ingest discards every transfer until that marker, and
+       any marker starts a new symbol.
+     - ``resync``, ``core_reset``
+   * - 2.2
+     - A core reset stops ``clk_reg`` while the slave's ready outputs are
+       high. A register master on its own 562.5 MHz clock keeps sampling
+       them, counts a write as taken and loses it.
+     - serious
+     - A transfer occurs only at a ``clk_core`` edge that ends a cycle with
+       ``axil_phase`` high. The master runs on ``clk_core`` and uses
+       ``axil_phase`` as its clock enable on every cycle, and
+       ``axil_phase`` stays low during a core reset.
+     - ``core_reset`` (register access across a core reset), ``reg_reset``
+   * - 2.3
+     - At power-up the core raises ``ing_tready`` and ``desc_ready`` as soon
+       as its own reset ends, while the width table and enables still hold
+       power-up values, so the first subcarriers are compressed at unknown
+       widths.
+     - serious
+     - A configuration-ready flag on ``clk_core`` is cleared by the core
+       reset and set when the register reset has been released.
+       ``ing_tready`` and ``desc_ready`` stay low until it is set. A
+       register reset alone leaves it set.
+     - ``powerup``, four-state power-up simulation
+   * - 2.4
+     - The effect of clearing ``CTRL.ING_EN`` was not defined. Lowering
+       ``ing_tready`` would stall the FFT, which is shared by the four
+       instances.
+     - serious
+     - Disabled ingest keeps ``ing_tready`` high and discards whole
+       symbols. The enable is sampled at the first subcarrier of each
+       symbol. It resets to 1, as ``CTRL.GTH_EN`` does.
+     - ``config``

@@ -1,0 +1,847 @@
+Pembina-CSB design specification
+================================
+
+Pembina-CSB holds one slot of compressed frequency-domain samples for one
+receive antenna of the modem, which has four instances. The slot is 14
+symbols of 273 resource blocks (RBs) on a 100 MHz carrier at 30 kHz
+spacing. Subcarriers from the shared FFT are compressed per RB with a block
+exponent, packed back to back into 256-bit words and written to twelve data
+banks. A gather engine takes descriptors from the equalizer side, looks
+each RB up in an index and returns it re-expanded to 16-bit I and Q, one RB
+per beat. The block is flat, in ASAP7, and runs on one core clock of 889 ps
+(1.125 GHz) at the SS corner (0.63 V, 100 C).
+
+The ports, the registers and every outcome that you can observe at them are
+specified in *Pembina-CSB interface*. This page gives the design behind
+them, the sizes and margins that follow from it, and the physical plan.
+Connecting the block at the modem level is described in *Pembina-CSB
+integration notes*.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``pembina_csb``
+   * - Clocks
+     - ``clk_core`` (port, 889 ps), ``clk_reg`` (generated inside, 1,778 ps)
+   * - Modes
+     - ``func``, ``shift`` (scan shift, ``clk_core`` at 10 ns)
+   * - Port prefixes
+     - ``ing_`` ingest, ``desc_`` descriptors, ``gth_`` gather output,
+       ``axil_`` register access, ``scan_`` test
+   * - Resets
+     - ``rst_core_n`` on ``clk_core``, ``rst_reg_n`` on ``clk_reg``, both
+       active low and synchronous
+   * - Size parameter
+     - ``UNPACK_LANES`` (N), 12 or 6
+
+Data format
+-----------
+
+Records
+~~~~~~~
+
+A record holds one RB. It starts with a 4-bit block exponent and is followed
+by 24 mantissas (12 subcarriers, I then Q) of m bits each. The width m is
+5 + the width code that ``WIDTH`` holds for the RB's modulation order, so a
+record is 4 + 24m bits long. The compression rule and the bit layout of a
+record are given in *Pembina-CSB interface*, section "Compression".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation order
+     - Width code at reset
+     - m
+     - Record (bits)
+     - Row of 273 RBs (bits)
+     - Row (256-bit words)
+   * - 0 (QPSK)
+     - 0
+     - 5
+     - 124
+     - 33,852
+     - 133
+   * - 1 (16QAM)
+     - 1
+     - 6
+     - 148
+     - 40,404
+     - 158
+   * - 2 (64QAM)
+     - 2
+     - 7
+     - 172
+     - 46,956
+     - 184
+   * - 3 (256QAM)
+     - 3
+     - 8
+     - 196
+     - 53,508
+     - 210
+
+Rows and words
+~~~~~~~~~~~~~~
+
+The records of one symbol are packed back to back into one row, starting at
+bit 0 of word 0. The longest row is 273 x 196 = 53,508 bits, which needs 210
+words. Each row is given 216 words, the smallest multiple of 12 at or above
+210, so that a row takes 108 words in each group and exactly 18 addresses in
+each of the six banks of a group. The 14 rows then fill 14 x 108 = 1,512 of
+the 1,536 words of a group, and the highest bank address used is
+18 x 13 + 17 = 251.
+
+The bit offset of a record in its row is 16 bits wide. The largest offset is
+below 53,508, and the row's 216 x 256 = 55,296 bits also fit below 65,536.
+
+A record is at most 196 bits, so it never spans more than two words, and it
+starts in word w and ends in word w or w + 1. Because consecutive words lie
+in different groups, one access to each group returns any record. The words
+of a row are written once per slot and are not rewritten before ingest
+reaches the same symbol in the next slot.
+
+Memory map
+----------
+
+Data banks
+~~~~~~~~~~
+
+The data banks are twelve ``fakeram7_256x256`` macros (single port, 256
+words of 256 bits) in two groups of six. Word w of symbol s lies in group
+w mod 2, with even words in group 0. Within its group the word has index
+j = w div 2, which selects bank j mod 6 at address 18s + j div 6.
+Consecutive words of a group therefore rotate through its six banks, which
+spreads a sequential gather and the write stream over the banks.
+
+Index
+~~~~~
+
+The index holds one 18-bit entry per RB, with the record's bit offset in
+bits 15:0 and its width code in bits 17:16. Three entries share one 64-bit word, so a
+symbol needs 273 / 3 = 91 words and the slot needs 14 x 91 = 1,274 words.
+They fit into ten ``fakeregfile_128x64`` macros (1,280 words) with six words
+spare. RB r of symbol s has entry r mod 3 of index word a = 91s + r div 3,
+which lies in macro a div 128 at address a mod 128. Bits 63:54 of every word
+are unused.
+
+The index macros have separate read and write ports with their own clock
+pins, and a bit mask, so the packer writes one entry without reading the
+word first. The macro model returns unknown data when one word is read and
+written in the same cycle. The sequencer avoids this as described under
+"Commit and ordering".
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``csb_ingest``
+     - stream slave, sideband checks, symbol start and abandon, collects the
+       12 subcarriers of an RB
+   * - ``csb_compress``
+     - block exponent over the 24 components, mantissas rounded and
+       saturated to m bits
+   * - ``csb_pack``
+     - appends records to the row, emits full words, index entries, the
+       symbol's commit clear and the flush word at the end of a symbol
+   * - ``csb_write_stage``
+     - in-order write queue, bank arbitration with the write guard, commit
+       counts of the 14 symbols
+   * - ``csb_bank_group``
+     - six data bank wrappers, interleave decode, read select along the row
+       (instantiated twice)
+   * - ``csb_index``
+     - ten index macro wrappers, masked entry writes, read select
+   * - ``csb_gather_seq``
+     - descriptor queue, descriptor checks, RB sequencer, commit wait, index
+       address, collision hold
+   * - ``csb_align``
+     - joins the even and odd words and extracts the record at its offset
+   * - ``csb_unpack``
+     - N lanes of field extraction and re-expansion to 16-bit I and Q
+   * - ``csb_out``
+     - output buffer with credits, stream master
+   * - ``csb_status``
+     - status flags and event counters on ``clk_core``
+   * - ``csb_regs``
+     - register slave on ``clk_reg``, width table and enables
+   * - ``csb_clock_reset``
+     - divider and gate for ``clk_reg``, ``axil_phase``, reset pipelines,
+       configuration-ready flag
+   * - ``csb_sram_data``, ``csb_sram_index``, ``csb_clock_gate``
+     - wrappers of the two macro types and of the integrated clock gate
+
+Ingest and compression
+----------------------
+
+Ingest takes one subcarrier per cycle and never lowers ``ing_tready`` for a
+gather. The FFT sends each symbol as a burst of 3,276 subcarriers, RBs 0 to
+272 in order, and marks the first subcarrier of the symbol in
+``ing_tuser[15]``. A symbol is taken only from that marker, which also
+realigns ingest after a core reset. The sideband checks, the handling of an
+abandoned symbol and the effect of ``CTRL.ING_EN`` are specified in
+*Pembina-CSB interface*, section "Ingest".
+
+The modulation order and the width table are sampled at the first
+subcarrier of each RB. A record is complete after the RB's twelfth
+subcarrier, so records leave the compressor at least 12 cycles apart.
+
+Packing and write staging
+-------------------------
+
+The packer appends each record to the row of its symbol. A word is emitted
+when the row crosses a 256-bit boundary, and after RB 272 the partly filled
+last word is emitted with its unused bits at zero. With every index entry
+the packer writes the record's offset and width code into the index.
+
+Write rate and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is at most 196 bits, so each record completes at most one word.
+The last record of a symbol can complete one word and emit the flush word in
+the same cycle. The bound that sizes the queue is therefore one word per
+12-cycle record, plus one flush word at the end of each symbol. At 196 bits
+the average is one word per 12 x 256 / 196 = 15.7 cycles, but that average
+is not a bound, because three 196-bit records in a row can complete words 12
+cycles apart.
+
+Words wait in an in-order queue and are written to their bank in a cycle in
+which no gather needs that bank. A word that has waited 8 cycles takes its
+bank, and the gather loses one issue slot. The second word of a flush pair
+becomes the head at most one cycle later, so every word is written within 9
+cycles of entering the queue. Since 9 is less than the 12 cycles between
+records, the queue holds at most the two words of a flush pair. It has four
+entries, so it never fills and ingest is never stalled by gathers, whatever
+symbols they read.
+
+The first word of the next symbol needs at least two of its records, so it
+cannot follow a flush pair closer than 24 cycles.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Gathers have priority at the banks. The forced write is announced two cycles
+ahead. When the head of the queue will have waited 8 cycles, the sequencer
+leaves one issue slot empty, so the bank-address stage is empty at the edge
+at which the forced write takes its bank. A forced write costs a gather one
+cycle, and it happens only when descriptors keep one bank busy for 8 cycles.
+
+Commit and ordering
+-------------------
+
+The commit rules, the write queue and the bank arbitration are the block's
+memory ordering protocol. The outcomes seen at the ports are listed in
+*Pembina-CSB interface*, section "Requests that meet". The rules inside the
+block are these.
+
+* Each symbol has a commit count of the RBs, from RB 0, whose records lie
+  wholly in written words. The write stage raises it when a word is written.
+* A gather RB is issued only at the first edge after its commit is visible in
+  the count register. An RB at or beyond the count waits in the sequencer,
+  and the RBs behind it wait too.
+* The count of a symbol is cleared when the packer takes RB 0 of the symbol.
+  The clear travels in order behind any abandon of the previous attempt. It
+  comes at least 12 cycles after the first subcarrier and strictly before the
+  symbol's first index entry or word is written.
+* Queued words of the symbol are dropped at the clear, so a word of an
+  abandoned attempt can never raise the new count.
+* A read covers only the words that the record needs. The group of word w
+  is always read, and the other group only when the record runs past the end
+  of word w. A registered word is never reused for a later RB, because it
+  may have been read before it was written.
+* The sequencer compares its next index read address with the packer's
+  registered write request and holds the read for one cycle when they match,
+  so a read never meets a write of the same word in the macro.
+* A symbol's data belongs to the slot that last wrote it. A gather RB issued
+  before the clear reads the old slot's words, because the first word of the
+  new row is written at least 12 cycles after the clear and the issued RB
+  reaches the banks within 3 cycles. The index entry of RB 0 is the
+  exception listed under "Open points".
+
+Ordering models
+~~~~~~~~~~~~~~~
+
+The protocol is model-checked in Murphi before its RTL is written. There are
+two models, one of the messages (``formal/ordering_messages.m``) and one of
+the gather pipeline cycle by cycle (``formal/ordering_pipeline.m``). They
+run at 2 symbols of 3 RBs, 2 banks a group and a queue of 2 entries, and
+check ownership, data, order and deadlock. The models, what they leave out
+and the decisions taken while writing them are described in *Memory
+ordering models*. Each counterexample becomes a case of the testbench's
+``ordering`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Result
+     - Findings carried into this page
+   * - ``ordering_messages.m``
+     - not yet measured
+     - not yet run
+     - not yet run
+   * - ``ordering_pipeline.m``
+     - not yet measured
+     - not yet run
+     - not yet run
+
+Gather pipeline
+---------------
+
+The pipeline is feed-forward. Each RB is looked up on its own, so no loop
+carries a result from one RB to the next. Latency counts the edges from the
+edge that accepts a descriptor to the edge that transfers its first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or macro
+     - Work in the cycle before the edge
+   * - 0
+     - descriptor register
+     - descriptor accepted at the north edge
+   * - 1
+     - index address
+     - 91s + r div 3, commit check, collision hold, write guard slot
+   * - 2
+     - index macro
+     - index read
+   * - 3
+     - bank address
+     - entry select, bank and address in both groups, arbitration
+   * - 4
+     - data banks
+     - bank read
+   * - 5
+     - read data
+     - read select along each row, both words brought to the aligner
+   * - 6
+     - aligned record
+     - 512-bit funnel shift by the low 8 bits of the offset
+   * - 7
+     - output register
+     - lanes unpacked, ``gth_tvalid`` rises
+   * - 8
+     - 
+     - first beat transferred with ``gth_tready`` high
+
+The table gives 8 edges, which is the limit in *Pembina-CSB interface*,
+section "Gather output". No stage can be added on this path, in particular
+not on the read buses between the banks and the aligner. The output buffer
+is bypassed when it is empty.
+
+The sequencer issues an RB only when the output buffer has a free entry for
+it, so a read is never repeated and backpressure loses or repeats no beat.
+``gth_tready`` is registered at the east edge before it reaches the credit
+count. The buffer holds enough entries to cover that credit loop, so a
+replay with ``gth_tready`` high never waits for a credit.
+
+An error descriptor goes through the same queue and gives its single beat in
+order.
+
+Unpacker width
+~~~~~~~~~~~~~~
+
+``UNPACK_LANES`` sets how many subcarriers are unpacked per cycle.
+
+N = 12
+   The sequencer issues one RB per cycle, and the next descriptor follows
+   the last RB of the previous one without a bubble. Twelve lanes read the
+   aligned record in the cycle before edge 7.
+
+N = 6
+   The sequencer issues one RB every second cycle, and one six-lane
+   unpacker serves two cycles of each RB. Lanes 0 to 5 take their fields
+   straight from the aligner in the cycle before edge 6. Lanes 6 to 11 take
+   theirs from the aligned record in the cycle before edge 7. The latency
+   is 8 edges at both sizes.
+
+Note that at N = 6 the funnel shift and the unpacking of lanes 0 to 5 share
+one cycle, and both are among the paths expected to limit the clock. N = 6
+saves six lanes of unpacking but puts the longer path into the cycle before
+edge 6.
+
+The choice is made from the counts of the first synthesis of both sizes.
+RTL freeze is not declared, and ``UNPACK_LANES`` is not yet chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - N = 12
+     - N = 6
+   * - Cells, whole block
+     - not yet measured
+     - not yet measured
+   * - Standard-cell area (um2)
+     - not yet measured
+     - not yet measured
+   * - Cells in ``csb_unpack``
+     - not yet measured
+     - not yet measured
+   * - Worst setup slack after synthesis (ps)
+     - not yet measured
+     - not yet measured
+   * - Replay of a slot, derived (edges)
+     - 3,829
+     - 7,650
+
+Throughput
+~~~~~~~~~~
+
+A slot is 14 x 273 = 3,822 RBs. On back-to-back descriptors with
+``gth_tready`` high the first beat is transferred at edge 8 and the others
+follow one every 12/N cycles, so the last beat of a replay is transferred at
+edge 8 + 3,821 x 12/N. That is 3,829 edges at N = 12 and 7,650 at N = 6,
+against the limit of 4,000 x 12/N. The margin, 171 and 350 edges, is what is
+left for forced writes and collision holds if ingest runs during a replay.
+
+The testbench prints these figures, which the sign-off limits read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+     - Limit
+   * - ``FIGURE replay_cycles``
+     - edges from the first descriptor accepted to the last beat of a whole
+       slot replayed on back-to-back descriptors with ``gth_tready`` high
+     - below 4,000 x 12/N
+   * - ``FIGURE unpack_lanes``
+     - N of the design under test
+     - 
+   * - ``FIGURE ingest_stall_cycles``
+     - cycles with ``ing_tvalid`` high and ``ing_tready`` low outside reset
+     - 0
+   * - ``FIGURE gather_latency_cycles``
+     - largest latency of an uncontended descriptor
+     - 8
+
+The ``workload`` run ingests a full slot at one subcarrier per cycle while
+descriptors gather other symbols, then replays the whole slot. The bench is
+also run in the simulator at the other value of N.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk_reg`` is ``clk_core`` through an integrated clock gate that a divider
+register opens every second cycle. Its rising edges are ``clk_core`` rising
+edges, and its high phase is one ``clk_core`` high phase. It is therefore
+described to timing as a generated clock on the gate output, made of edges
+1, 2 and 5 of ``clk_core``, with a period of 1,778 ps and a high time of
+444.5 ps. ``axil_phase`` is the divider register, brought out so that the
+register master can use it as its clock enable.
+
+The configuration registers and the register slave are the only logic on
+``clk_reg``. Status flags and counters are on ``clk_core``, because a core
+event can last one ``clk_core`` cycle and ``clk_reg`` samples only every
+second edge. Paths between the two clocks are ordinary single-cycle paths of
+889 ps in both directions, and the constraints hold no false or multicycle
+path.
+
+Resets
+~~~~~~
+
+Each reset passes through a pipeline of two registers on its own clock, so
+its fan-out meets the clock. A core reset alone clears ingest, packing, the
+write queue, the commit counts, the gather pipeline, the output buffer and
+the status, and stops ``clk_reg`` while the register contents are kept. A
+register reset alone returns the width table and enables to their reset
+values while the core runs on. No port accepts a transfer while the logic
+behind it is in reset. The exact behaviour of each reset, the power-up
+order and the first access after each reset are specified in *Pembina-CSB
+interface*, section "Clocks and resets".
+
+The configuration-ready flag is a ``clk_core`` register in
+``csb_clock_reset``. The core reset clears it, and it is set once the
+register reset has been released. Until it is set, ``ing_tready`` and
+``desc_ready`` stay low, so no subcarrier is compressed with a width table
+that may still hold power-up values.
+
+Scan
+~~~~
+
+Scan uses 8 chains, balanced to within one register and stitched in
+layout. In mode ``shift`` both ``scan_mode`` and ``scan_en`` are high.
+``scan_en`` opens every clock gate, the ``clk_reg`` gate included, so every
+register shifts on ``clk_core`` at 10 ns. ``scan_mode`` blocks every access
+to the data banks and every write to the index, so shifting never changes
+the memories.
+
+Clock tree
+----------
+
+The project builds the tree itself. ``clk_core`` enters at the southwest
+corner. The trunk runs north in the west channel to the middle of the
+central band, then east along the band on M6 and M7 at double width and
+spacing. Taps feed the band's registers and branch north and south into the
+bank channels, where each bank's clock pin faces the band. The farthest bank
+is about 470 um of wire from the pin. The ``clk_reg`` gate sits next to the
+register file, on a short branch.
+
+There are 32 SRAM clock pins, one on each data bank and two (read and write)
+on each index macro.
+
+Skew budget
+~~~~~~~~~~~
+
+The SRAM clock pins are placed 30 to 50 ps ahead of the mean register
+arrival at SS, and every register lies within 15 ps of that mean. The
+earliest sink is then 50 ps before the mean and the latest 15 ps after it,
+so the spread over all ``clk_core`` sinks is 65 ps against the limit of
+80 ps. The remaining 15 ps is the margin for the tree builder. Both macro
+types must fall in the same 20 ps window, although they sit at different
+depths of the tree.
+
+Because the latest register may be 15 ps after the mean, the mean register
+arrival must be at most 335 ps for the insertion limit of 350 ps. The
+``clk_reg`` sinks have their own limit of 420 ps.
+
+The early SRAM clock is built from buffer and wire delay, and it shrinks to
+about half at FF, to 15 to 25 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink class
+     - Insertion limit
+     - Planned position
+     - Measured at SS
+     - Measured at FF
+   * - registers on ``clk_core``
+     - 350 ps
+     - mean at most 335 ps, spread 30 ps
+     - not yet measured
+     - not yet measured
+   * - data bank clock pins
+     - 350 ps
+     - 30 to 50 ps before the register mean
+     - not yet measured
+     - not yet measured
+   * - index macro clock pins
+     - 350 ps
+     - 30 to 50 ps before the register mean
+     - not yet measured
+     - not yet measured
+   * - registers on ``clk_reg``
+     - 420 ps
+     - short branch after the gate
+     - not yet measured
+     - not yet measured
+   * - skew, all ``clk_core`` sinks
+     - 80 ps
+     - 65 ps
+     - not yet measured
+     - not yet measured
+
+The measured columns are filled in from the clock report of the first
+routed run at SS and FF.
+
+Timing budget
+-------------
+
+Every clock has 27 ps of setup and 8 ps of hold uncertainty. Derates are 5%
+on cells and nets and 10% on the macros. Both memory models have typical
+timing only (218 ps access, 50 ps setup and 50 ps hold at every pin), so
+every figure that rests on them is an estimate.
+
+Paths through the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Time available at SS
+     - Planned use
+   * - data bank to read data register (edge 4 to 5)
+     - 889 ps + 30 ps early clock - 15 ps register spread - 27 ps = 877 ps,
+       less the register setup
+     - 240 ps access with derate, 100 ps wire, 60 ps select
+   * - index macro to bank address register (edge 2 to 3)
+     - the same 877 ps, less the register setup
+     - 240 ps access with derate, entry select, bank and address,
+       arbitration
+   * - register to SRAM input
+     - 889 ps - 50 ps early clock - 15 ps register spread - 27 ps - 55 ps
+       macro setup with derate = 742 ps
+     - write data along the row on M5 to M7, address and enables
+   * - SRAM output hold at the read data register
+     - about 196 ps of access with early derate
+     - no repair needed
+
+The paths expected to limit the clock are the compressor, the funnel shifts
+of the packer and the aligner, and the unpacker. Placed timing at SS must
+reach -44 ps (5% of the period) before the first full sign-off run.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A register that launches into an SRAM pin must give a path delay of at
+least 50 ps macro hold + 8 ps uncertainty + 15 ps register spread - the
+SRAM clock offset. The figures below are before derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM clock offset
+     - Path delay needed
+     - Flip-flop clock-to-output at light load
+     - Shortfall of the shortest path
+   * - SS
+     - 30 to 50 ps
+     - 23 to 43 ps
+     - about 70 ps (``DFFHQNx1_ASAP7_75t_R``)
+     - none
+   * - FF
+     - 15 to 25 ps
+     - 48 to 58 ps
+     - about 35 ps
+     - up to about 25 ps
+
+Hold at the SRAM inputs is therefore an FF problem. One
+``BUFx2_ASAP7_75t_R`` adds about 13 ps at FF with its early derate, so a
+net driven by a register next to its macro (an index address bit, for
+example) may need two buffers, while the write data that runs along a bank
+row is unlikely to need any.
+
+Hold buffer budget
+~~~~~~~~~~~~~~~~~~
+
+The limit is 10% of the standard-cell area in hold buffers. The plan allows
+at most one buffer per SRAM input pin on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count or area
+   * - Data bank input pins, 12 x (256 data + 8 address + 2 enables)
+     - 3,192
+   * - Index input pins, 10 x (64 data + 64 mask + 2 x 7 address + 2 enables)
+     - 1,440
+   * - SRAM input pins
+     - 4,632
+   * - One ``BUFx2_ASAP7_75t_R`` (0.0729 um2) per pin
+     - 338 um2
+   * - Limit, 10% of 5,500 um2 of standard cells
+     - 550 um2
+   * - Margin
+     - 212 um2, about 2,900 buffers
+
+The limit allows 1.6 buffers per SRAM input pin if nothing else needs
+repair. The other place where hold will need buffers is the status read by
+the register slave (51 bits), because the ``clk_reg`` sinks arrive later
+than the ``clk_core`` registers that launch into them. Every picosecond that
+the ``clk_reg`` branch adds is a picosecond of hold to repair on those
+paths, so that branch is kept short. The hold-buffer area is not yet
+measured. It comes from the hold-buffer area check on the first routed run.
+
+Port budgets
+~~~~~~~~~~~~
+
+The delays at each edge, and the time that they leave inside the block, are
+given in *Pembina-CSB integration notes*, section "Port budgets". Delays count
+from the mean clock arrival at the registers. The ``rst_reg_n`` port has half
+of the ``clk_reg`` period outside the block, so it must be captured on
+``clk_reg``. A ``clk_core`` register fed straight from the port would have
+889 - 889 - 27 = -27 ps at the ``clk_core`` edge that falls between two
+``clk_reg`` edges.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.25 times as wide as it is high. Utilization,
+the standard cells and the macros over the core, is 53% at RTL freeze, which
+sets the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Data banks, 12 x 33.25 x 84.0 um
+     - 33,516 um2
+   * - Index macros, 10 x 8.36 x 33.6 um
+     - 2,809 um2
+   * - Macros
+     - 36,325 um2
+   * - Standard cells, first estimate (about 50,000 cells)
+     - 5,500 um2
+   * - Core at 53%, (36,325 + 5,500) / 0.53
+     - 78,915 um2
+   * - Core width, sqrt(1.25 x 78,915)
+     - 314 um
+   * - Core height, 314 / 1.25
+     - 251 um
+   * - Outline from the synthesized netlist at RTL freeze
+     - not yet measured
+
+Each further 1,000 um2 of standard cells adds about 1,900 um2 of core, or
+3.7 um of width and 3.0 um of height. Macros are 46% of the core, so the
+standard cells fill only about 15% of the area left to them. The outline is
+recomputed from the synthesized netlist at RTL freeze.
+
+Zones
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Contents
+   * - North row
+     - group 0 (even words), six banks, mirrored so that the clock pin is
+       at the south end of the pin edge
+   * - South row
+     - group 1 (odd words), six banks, unrotated, clock pin at the north end
+       of the pin edge
+   * - Bank channels
+     - about 14 um on the west side of each bank for its pins, the row's
+       select and the clock branch, wider at the west end for the corner
+       pins and the trunk
+   * - Central band, west
+     - ingest, compressor, packer, write queue, reset pipelines, register
+       file
+   * - Central band, middle
+     - index macros in one row, gather sequencer under the descriptor pins
+   * - Central band, east
+     - read data registers, aligner, unpacker, output buffer and registers
+
+The banks stand with their long pin edge vertical. Six banks with their
+channels take 6 x (33.25 + 14) = 283.5 um of the 314 um width, which leaves
+about 30 um for the wider west channel. The two rows take 168 um of the
+251 um height, so the central band is about 83 um high, and the row of index
+macros (83.6 um by 33.6 um) fits inside it.
+
+Each row's read data is selected along the row by AND-OR gating, and its
+write data runs along the row over the macros on M5 to M7. Only 2 x 256 read
+bits and 2 x 256 write bits therefore cross into the central band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Ports
+     - Pins
+   * - Southwest corner, within 10 um
+     - ``clk_core``, ``rst_core_n``, ``rst_reg_n``
+     - 3
+   * - South edge, west end
+     - ``axil_*`` and ``axil_phase``, ``scan_*``
+     - 117
+   * - West edge, central band
+     - ``ing_*``
+     - 50
+   * - North edge, above the sequencer's channel
+     - ``desc_*``
+     - 28
+   * - East edge, central band
+     - ``gth_*``
+     - 405
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 and M6 straps that also reach the M4 supply pins of the macros,
+and an M8 and M9 mesh with the block's supply pins on M9. Static IR drop
+must stay within 3% of each rail. The analysis counts 4 mW for each data
+bank and 1 mW for each index macro at full load, 58 mW in all, plus the
+standard cells at the activity of the ``workload`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Worst static IR drop, VDD
+     - 3%
+     - not yet measured
+   * - Worst static IR drop, VSS
+     - 3%
+     - not yet measured
+
+Verification
+------------
+
+The testbench is self-checking and compares every beat with the reference
+model. Its runs are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scope
+   * - ``workload``
+     - full slot at one subcarrier per cycle with gathers of other symbols,
+       then a whole-slot replay, figures for the sign-off limits
+   * - ``random``
+     - random descriptors, widths, valid gaps and backpressure
+   * - ``errors``
+     - error descriptors back to back, sideband faults, counters
+   * - ``config``
+     - width table and enables changed in mid-traffic, disabled ingest
+   * - ``core_reset``
+     - core reset alone in mid-traffic, then a status read and an access in
+       the first cycle after it
+   * - ``reg_reset``
+     - register reset alone in mid-traffic, then an access in the first
+       cycle after it
+   * - ``frontier``
+     - gathers of the symbol being ingested at every width
+   * - ``overwrite``
+     - gathers across a slot boundary while ingest overwrites the symbol
+   * - ``powerup``
+     - the power-up order of the two resets, first transfers
+   * - ``resync``
+     - core reset in mid-symbol, ingest waits for the next first
+       subcarrier
+   * - ``ordering``
+     - one case for each counterexample of the ordering models
+
+Beyond the testbench there are the two Murphi models, a four-state
+simulation of power-up in which no control output may be unknown after
+reset, a scan shift simulation through every chain, the clock report per
+sink class at SS and FF, and the hold-buffer area check. None of these has
+been run on the design yet.
+
+Open points
+-----------
+
+* RTL freeze is not declared. ``UNPACK_LANES`` and the outline are open
+  until the first synthesis counts are in.
+* Every measured figure on this page is not yet measured.
+* The models of the ordering protocol have not been run.
+* Hold at the SRAM inputs at FF may need two buffers on the shortest nets,
+  which the one-per-pin plan does not cover. The 10% limit still holds if
+  fewer than about 2,900 extra buffers are needed in all.
+* If the index entry of RB 0 is written at the edge after the commit clear,
+  a gather of RB 0 of the old slot issued in the cycle before the clear is
+  held by the collision rule and then reads the new entry with the old
+  words. When the width code of RB 0 differs between the two slots, that
+  beat is wrong. The ``overwrite`` run and the pipeline model must cover
+  this case.

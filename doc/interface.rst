@@ -114,7 +114,7 @@ Ingest takes a symbol only from a transfer with ``ing_tuser[15]`` set. It
 discards every other transfer until then, after a core reset too, so a
 reset in mid-symbol cannot misalign later RBs. A transfer with
 ``ing_tuser[15]`` set always starts a new symbol, and an unfinished symbol
-before it is abandoned.
+before it is abandoned without being counted as an error.
 
 The symbol is checked on every transfer. It is abandoned, and counted in
 ``ING_ERRORS``, when any of these holds:
@@ -132,7 +132,8 @@ is ingested again.
 
 ``CTRL.ING_EN`` is sampled at the first subcarrier of each symbol. When it
 is low, the whole symbol is discarded with ``ing_tready`` still high, and
-the symbol's commit count and data are left as they were. A change of the
+the symbol's commit count and data are left as they were. The fields of a
+discarded symbol are not checked, so it is never counted as an error. A change of the
 enable inside a symbol takes effect at the next symbol.
 
 The modulation order and the width table are sampled at the first
@@ -377,8 +378,8 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
      - ``[15:0]`` symbols whose 273 RBs were all committed, saturating
 
 Unused bits read as 0. Writes to read-only registers are ignored and
-answered with OKAY. An address above 0x14 is answered with SLVERR, reads
-return 0 and writes are ignored.
+answered with OKAY. An address of 0x18 or above is answered with SLVERR,
+reads return 0 and writes are ignored.
 
 ``STATUS``, the counters and the configuration-ready flag are registers on
 ``clk_core``, cleared by the core reset only. A core event of one cycle is

@@ -33,8 +33,22 @@
     "files": ["tb/csb_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=config",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=frontier",
+      "+test=overwrite",
+      "+test=powerup",
+      "+test=resync",
+      "+test=ordering"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/csb_model.py",

@@ -1,0 +1,93 @@
+# Simulation rules
+
+SIM_DIR := build/bench
+SIM_THREADS ?= 4
+SIM_PERIOD_NS := 0.889
+SIM_OTHER_LANES := 6
+SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS := $(wildcard tb/models/*.sv)
+SIM_BENCH := tb/csb_tb.sv
+SIM_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',').replace('+', '') for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+# A log passes when its last bench line is BENCH PASS and nothing failed or errored
+sim_passed = ! grep -q -e "BENCH FAIL" -e "%Error" -e "^ERROR" -e "Assertion failed" $(1) \
+  && grep "^BENCH " $(1) | tail -1 | grep -qx "BENCH PASS"
+
+.PHONY: model-test cases bench bench-poppy bench-lanes powerup-xcheck powerup-xcheck-bad
+
+# Reference model and the vectors it writes
+model-test:
+	python3 model/csb_model.py --self-test
+
+cases:
+	python3 model/gen_cases.py
+
+# Verilator build, with the options of the sign-off bench check and our own cell models
+$(SIM_DIR)/verilator/csb_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --build-jobs $(SIM_THREADS) \
+	  --top-module csb_tb -Mdir $(SIM_DIR)/verilator -o csb_tb \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/verilator.log 2>&1
+
+bench: $(SIM_DIR)/verilator/csb_tb
+	@status=0; for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/verilator.$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $< $$(echo +$$run | sed 's/,/ +/g') +verilator+seed+1 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if $(call sim_passed,$$log); then echo "bench: $$run pass ($$took s)"; \
+	  else echo "bench: $$run FAIL, see $$log"; status=1; fi; \
+	  grep "^FIGURE" $$log || true; \
+	done; exit $$status
+
+# Poppy, four states, at the design's default lane count
+$(SIM_DIR)/poppy/files.f: design.json $(SIM_MODELS)
+	mkdir -p $(@D)
+	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) > $@
+
+bench-poppy: $(SIM_DIR)/poppy/files.f
+	@status=0; for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/poppy/default.$$run.log; \
+	  poppy sim -f $< $(SIM_BENCH) --top csb_tb --seed 1 --timescale 1ns/1ps \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if $(call sim_passed,$$log); then echo "bench-poppy: $$run pass"; \
+	  else echo "bench-poppy: $$run FAIL, see $$log"; status=1; fi; \
+	done; exit $$status
+
+# Poppy at the other lane count, set by a defparam in a second top that only this rule writes
+$(SIM_DIR)/poppy/lanes.sv:
+	mkdir -p $(@D)
+	printf 'module csb_tb_lanes;\n  defparam csb_tb.dut.UNPACK_LANES = $(SIM_OTHER_LANES);\nendmodule\n' > $@
+
+bench-lanes: $(SIM_DIR)/poppy/files.f $(SIM_DIR)/poppy/lanes.sv
+	@status=0; for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/poppy/lanes$(SIM_OTHER_LANES).$$run.log; \
+	  poppy sim -f $< $(SIM_BENCH) $(SIM_DIR)/poppy/lanes.sv --top csb_tb --top csb_tb_lanes \
+	    --seed 1 --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if $(call sim_passed,$$log); then echo "bench-lanes: $$run pass at $(SIM_OTHER_LANES) lanes"; \
+	  else echo "bench-lanes: $$run FAIL at $(SIM_OTHER_LANES) lanes, see $$log"; status=1; fi; \
+	done; \
+	log=$(SIM_DIR)/poppy/lanes$(SIM_OTHER_LANES).test=workload.log; \
+	grep "^FIGURE" $$log; \
+	awk -v lanes=$(SIM_OTHER_LANES) '/^FIGURE replay_cycles/ {cycles = $$3} /^FIGURE unpack_lanes/ {seen = $$3} \
+	  /^FIGURE gather_latency_cycles/ {latency = $$3} \
+	  END {scaled = cycles * seen / 12; printf "bench-lanes: %d lanes, replay %d cycles (%.1f at 12 lanes), latency %d\n", seen, cycles, scaled, latency; \
+	  exit !(seen == lanes && cycles > 0 && scaled < 4000 && latency <= 8)}' $$log || status=1; \
+	exit $$status
+
+# Four-state power-up check of the control outputs, and its failure on a bad sequence
+powerup-xcheck: $(SIM_DIR)/poppy/files.f
+	poppy sim -f $< tb/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(SIM_DIR)/poppy/powerup.log 2>&1 \
+	  || { tail -5 $(SIM_DIR)/poppy/powerup.log; exit 1; }
+	@$(call sim_passed,$(SIM_DIR)/poppy/powerup.log) && echo "powerup-xcheck: pass"
+
+powerup-xcheck-bad: $(SIM_DIR)/poppy/files.f
+	@if poppy sim -f $< tb/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +no_reg_reset \
+	  > $(SIM_DIR)/poppy/powerup_bad.log 2>&1; then \
+	  echo "powerup-xcheck-bad: a sequence without the register reset passed"; exit 1; \
+	else echo "powerup-xcheck-bad: the sequence without the register reset fails, as it must"; fi

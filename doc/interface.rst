@@ -41,8 +41,10 @@ gate. A ``clk_reg`` rising edge therefore occurs exactly at the ``clk_core``
 edges that end a cycle with ``axil_phase`` high.
 
 Both resets are synchronous. Each passes through a pipeline of two registers
-on its own clock before it reaches the logic, so the logic leaves reset two
-edges of its clock after the port rises.
+on its own clock before it reaches the logic, so the logic enters reset
+two edges of its clock after the port is first sampled low and leaves it
+two edges after the port is first sampled high. The ready outputs of a
+port are low from the edge at which its logic enters reset.
 
 Core reset alone
    Ingest, packing, the write queue, the commit counts, the gather pipeline,
@@ -137,7 +139,9 @@ discarded symbol are not checked, so it is never counted as an error. A change o
 enable inside a symbol takes effect at the next symbol.
 
 The modulation order and the width table are sampled at the first
-subcarrier of each RB. The RB's mantissa width is ``m = 5 + WIDTH[2*mod+1 : 2*mod]``.
+subcarrier of each RB. A register write reaches ingest within 4
+``clk_core`` edges of the ``clk_reg`` edge that takes it, so an RB or
+symbol that starts later than that uses the new value. The RB's mantissa width is ``m = 5 + WIDTH[2*mod+1 : 2*mod]``.
 
 Compression
 -----------
@@ -178,13 +182,12 @@ at address ``a mod 128``, and its entry occupies bits ``18*(r mod 3) + 17
 .. 18*(r mod 3)`` of the 64-bit word. Bits 63:54 are not used.
 
 Each symbol has a commit count, the number of its RBs, counted from RB 0,
-whose records lie wholly in words already written to the banks. The count
-of a symbol is cleared when the record of its RB 0 reaches the packer,
-which is at least 12 cycles after the symbol's first subcarrier and before
-any index entry or word of the new record is written. A symbol that is not
-taken (disabled, or faulty at its first subcarrier) does not clear it.
-Until the clear, the symbol's data belong to the slot that last wrote them,
-and gathers of it return that slot's records.
+whose records lie wholly in words already written to the banks. Ingest
+clears the count of a symbol at the edge that takes its first subcarrier,
+and only when the symbol is taken (enabled and with valid fields). Until
+then the symbol's data belong to the slot that last wrote them. Words of
+an abandoned attempt at the symbol that are still on their way to the banks
+are written, but they never raise the new count.
 
 Gather descriptors (north edge)
 -------------------------------
@@ -217,9 +220,9 @@ descriptors only. Those already accepted are completed.
 A descriptor asks for RBs ``first_rb`` to ``first_rb + count - 1`` of the
 symbol. It is an error descriptor when ``count`` is 0, ``first_rb + count``
 is above 273, or the symbol is above 13. An error descriptor gives exactly
-one beat, with the error bit set, ``gth_tlast`` high, zero data and the RB
-field equal to the descriptor's ``first_rb``. It is counted in
-``DESC_ERRORS``.
+one beat, with the error bit set, ``gth_tlast`` high, zero data, and the
+symbol, RB and tag fields equal to the descriptor's ``symbol``,
+``first_rb`` and ``tag``. It is counted in ``DESC_ERRORS``.
 
 Descriptors are served in the order accepted, and RBs within a descriptor
 in ascending order. An RB is sent only once its commit count covers it. If
@@ -381,6 +384,9 @@ Unused bits read as 0. Writes to read-only registers are ignored and
 answered with OKAY. An address of 0x18 or above is answered with SLVERR,
 reads return 0 and writes are ignored.
 
+``STATUS.ING_SYNC`` rises with the first subcarrier of a taken symbol and
+falls after its 3,276th transfer or when it is abandoned.
+
 ``STATUS``, the counters and the configuration-ready flag are registers on
 ``clk_core``, cleared by the core reset only. A core event of one cycle is
 counted once, and two events on consecutive cycles are counted twice.
@@ -438,12 +444,12 @@ A gather and a commit of one RB
    one cycle. Data returned is always that of the committed record.
 
 A new slot over old data
-   The record of RB 0 of symbol s in a new slot clears the count of s when
-   it reaches the packer. A gather RB of s issued before that edge returns
-   the old slot's record, since neither its index entry nor its words are
-   overwritten before it has read them. Every RB of s issued after the clear
-   waits for the new commit and returns the new record. A returned RB is
-   never a mix of the two slots.
+   The first subcarrier of symbol s in a new slot clears the count of s. A
+   gather RB of s already issued before that edge returns the old slot's
+   record, since its index entry and words are not overwritten for at least
+   12 more cycles. Every RB of s issued after it waits for the new commit
+   and returns the new record. A returned RB is never a mix of the two
+   slots.
 
 A descriptor in the first cycle after a reset
    ``desc_ready`` is low until the core reset pipeline and the

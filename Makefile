@@ -1,0 +1,89 @@
+# Pembina-CSB build
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+
+LAYOUT_DIR := build/layout
+DIGEST_DIR := $(LAYOUT_DIR)/digests
+SDC_FUNC := constraints/pembina_csb_func.sdc
+SDC_SHIFT := constraints/pembina_csb_shift.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC)
+
+.PHONY: floorplan place place-reports picture check-floorplan ci-flow clean-layout FORCE
+FORCE:
+
+# A stage reruns only when the content of its inputs changes. Its digest file is rewritten, and so
+# made newer than the stage's database, only when a checksum differs.
+define stage
+$(DIGEST_DIR)/$(1).sha256: $(2) $(FLOW_COMMON) $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(FLOW_COMMON) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb $(4) &: $(DIGEST_DIR)/$(1).sha256
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1) ($(2))"
+	@$(LAYOUT_ENV) $(PNR_LAYOUT) $(2) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
+	@grep -h -e '^netlist:' -e '^die ' -e '^central band' -e '^scan ' -e '^worst slack' -e '^tns' \
+	  -e '^Design area' $(LAYOUT_DIR)/logs/$(1).log | sed 's/^/layout:   /' || true
+endef
+
+# Floorplan, pins, power grid and scan flops
+$(eval $(call stage,1_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
+$(eval $(call stage,1_2_pins,flow/pins.tcl,$(LAYOUT_DIR)/1_1_floorplan.odb))
+$(eval $(call stage,1_3_power_grid,flow/power_grid.tcl,$(LAYOUT_DIR)/1_2_pins.odb))
+$(eval $(call stage,1_floorplan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_3_power_grid.odb,$(LAYOUT_DIR)/1_floorplan.def))
+
+# Global placement, scan stitching, repair and detailed placement
+$(eval $(call stage,2_1_global_place,flow/global_place.tcl,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FUNC)))
+$(eval $(call stage,2_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/2_1_global_place.odb,$(LAYOUT_DIR)/scan_chains.txt))
+$(eval $(call stage,2_place,flow/detail_place.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(SDC_FUNC),$(LAYOUT_DIR)/2_place.def))
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+place: $(LAYOUT_DIR)/2_place.odb place-reports picture check-floorplan
+
+# Slack in both modes, utilization and congestion of the placed design
+PLACE_REPORTS := $(LAYOUT_DIR)/reports/2_place_func.rpt $(LAYOUT_DIR)/reports/2_place_shift.rpt
+
+$(LAYOUT_DIR)/reports/2_place_%.rpt: $(LAYOUT_DIR)/2_place.odb flow/report_place.tcl constraints/pembina_csb_%.sdc
+	@echo "layout: placement report, $* mode"
+	@LAYOUT_DIR=$(LAYOUT_DIR) MODE=$* SDC=constraints/pembina_csb_$*.sdc $(PNR_LAYOUT) flow/report_place.tcl \
+	  > $(LAYOUT_DIR)/logs/report_$*.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/report_$*.log; exit 1; }
+	@grep -h -e '^place' -e '^Design area' -e '^Layer  ' -e '^Total  ' $(LAYOUT_DIR)/logs/report_$*.log \
+	  | sed 's/^/layout:   /'
+
+place-reports: $(PLACE_REPORTS)
+
+# Picture of the placed design
+picture: $(LAYOUT_DIR)/2_place.png
+
+$(LAYOUT_DIR)/2_place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
+	@echo "layout: picture $@"
+	@DEF=$< IMAGE=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --settings flow/settings.tcl \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST)
+
+# Continuous integration: the flow through placement, held to the router's own checks in both modes
+ci-flow: $(LAYOUT_DIR)/2_place.odb check-floorplan
+	@for mode in func shift; do \
+	  echo "layout: checking the $$mode constraints on the placed design"; \
+	  LAYOUT_DIR=$(LAYOUT_DIR) STAGE=2_place MODE=$$mode SDC=constraints/pembina_csb_$$mode.sdc \
+	    $(PNR_LAYOUT_STRICT) $(LAYOUT_DIR)/reports/check_$$mode.json flow/check_flow.tcl \
+	    > $(LAYOUT_DIR)/logs/check_$$mode.log 2>&1 \
+	    || { grep -v -e '^read ' -e '^\[INFO' $(LAYOUT_DIR)/logs/check_$$mode.log | tail -n 30; exit 1; }; \
+	  grep -h '^check:' $(LAYOUT_DIR)/logs/check_$$mode.log | sed 's/^/layout:   /'; \
+	done
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)

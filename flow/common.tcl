@@ -1,0 +1,81 @@
+# Pembina-CSB layout session set-up
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set LAYOUT_DIR $::env(LAYOUT_DIR)
+set REPORT_DIR $LAYOUT_DIR/reports
+file mkdir $REPORT_DIR
+
+# Read technology, cells and slow corner views
+read_lef $TECH_LEF
+foreach lef $SC_LEFS {
+  read_lef $lef
+}
+foreach lef $MACRO_LEFS {
+  read_lef $lef
+}
+foreach lib $LIB_FILES {
+  read_liberty $lib
+}
+
+# Give the mesh layers the extraction rules' resistance, which the technology file leaves at zero
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Open the previous stage
+proc load_stage {name} {
+  read_db $::LAYOUT_DIR/$name.odb
+}
+
+# Time a placed stage in one mode
+proc load_timing {sdc} {
+  read_sdc $sdc
+  source $::SET_RC_TCL
+  set_dont_use $::DONT_USE_CELLS
+}
+
+# Save a stage's database, and its DEF where other tools read it
+proc save_stage {name {with_def 0}} {
+  write_db $::LAYOUT_DIR/$name.odb
+  if {$with_def} {
+    write_def $::LAYOUT_DIR/$name.def
+  }
+  puts "saved $name"
+}
+
+# Find instances by master and hierarchy
+proc find_instances {master_pattern {name_pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]
+        && [string match $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare -nocase \
+    [natural_key [$a getName]] [natural_key [$b getName]]]
+}
+
+# Pad the numbers in a name so that bank 10 follows bank 9
+proc natural_key {name} {
+  set key ""
+  foreach {whole text digits} [regexp -all -inline {([^0-9]*)([0-9]*)} $name] {
+    append key $text
+    if {$digits ne ""} {
+      append key [format %08d [scan $digits %d]]
+    }
+  }
+  return $key
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

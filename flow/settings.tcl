@@ -1,0 +1,107 @@
+# Pembina-CSB layout settings
+
+# Design
+set DESIGN_NAME pembina_csb
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7
+set VT_TAGS {R L SL}
+
+# Technology and cells
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEFS {}
+foreach vt $VT_TAGS {
+  lappend SC_LEFS $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set MACRO_LEFS [list \
+  $PLATFORM_DIR/lef/fakeram7_256x256.lef \
+  $PLATFORM_DIR/lef/fakeregfile_128x64.lef]
+
+# Slow corner views
+set LIB_DIR $PLATFORM_DIR/lib/NLDM
+set LIB_FILES {}
+foreach vt {RVT LVT SLVT} {
+  lappend LIB_FILES \
+    $LIB_DIR/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $LIB_DIR/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend LIB_FILES $LIB_DIR/fakeram7_256x256.lib $LIB_DIR/fakeregfile_128x64.lib
+set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
+set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
+
+# Cells kept from repair
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# Floorplan
+set CORE_UTILIZATION 53
+set DIE_ASPECT_RATIO 1.25
+set CORE_MARGIN 2.16
+set PLACE_SITE asap7sc7p5t
+set DATA_BANK_MASTER fakeram7_256x256
+set INDEX_MASTER fakeregfile_128x64
+set NORTH_GROUP u_even_group
+set SOUTH_GROUP u_odd_group
+set NORTH_BANK_ORIENT MX
+set SOUTH_BANK_ORIENT R0
+set INDEX_ORIENT R0
+set BANK_CHANNEL 14.0
+set INDEX_CHANNEL 6.0
+set MACRO_ROWS_HALO_X 1.08
+set MACRO_ROWS_HALO_Y 1.08
+
+# Taps
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# Routing layers
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
+set POWER_ONLY_LAYERS {M8 M9}
+
+# Pins
+set IO_PLACER_H {M4 M6}
+set IO_PLACER_V {M5 M7}
+set CLOCK_PORTS {clk_core rst_core_n rst_reg_n}
+set CLOCK_PIN_REACH 10.0
+set SOUTH_PIN_SPAN 60.0
+
+# Power grid
+set PDN_PIN_LAYER M9
+set PDN_RAIL_WIDTH 0.018
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.072
+set PDN_M5_PITCH 5.4
+set PDN_M5_OFFSET 0.3
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 0.096
+set PDN_M6_PITCH 5.4
+set PDN_M6_OFFSET 0.513
+set PDN_MESH_WIDTH 1.6
+set PDN_MESH_SPACING 2.4
+set PDN_MESH_PITCH 21.6
+set PDN_MESH_OFFSET 4.0
+set PDN_UPPER_CUT_PITCH 0.114
+set PDN_MACRO_HALO 1.0
+
+# Placement
+set PLACE_DENSITY 0.40
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+set PLACE_SEED 7
+
+# Scan
+set SCAN_CHAINS 8
+set SCAN_ENABLE_PORT scan_en
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_FLOP_MAP {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set SCAN_TAIL_EXCLUDE {u_clock_reset.* *sync*}

@@ -55,3 +55,14 @@ eqcheck: $(SYNTH_NETLIST)
 # Layout tools, for the flow's own rules
 PNR_CMD = $(PNR) -exit -no_init -threads $(TOOL_THREADS)
 OPENROAD_EXE := $(shell command -v $(PNR))
+
+# ----------------------------------------------------------------------------------------------
+# Layout flow
+# The thread count is pinned so that a layout run repeats exactly.
+LAYOUT_THREADS := 8
+PNR_LAYOUT = $(PNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+
+# A strict run stops at any constraint that matches nothing, and passes only if the router's own
+# checks named in the hook pass: legal placement, connected supplies, clocked registers and timed
+# endpoints.
+PNR_LAYOUT_STRICT = CHECK_HOOK=tools/layout_checks.tcl $(PNR_LAYOUT) --no-guess --run-record

@@ -15,6 +15,7 @@ module csb_clock_reset (
   logic core_reset_early;
   logic reg_reset_early;
   logic divider;
+  logic reg_edge_seen;
 
   // Pipeline the core reset
   always_ff @(posedge clk_core) begin
@@ -47,6 +48,18 @@ module csb_clock_reset (
     reg_reset <= reg_reset_early;
   end
 
+  // Note a clk_reg edge since the core reset
+  // The register reset's first stage holds whatever it had while clk_reg was
+  // stopped, a power-up value included, so it is read only after an edge has
+  // sampled the port again.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || core_reset_early) begin
+      reg_edge_seen <= 1'b0;
+    end else if (divider) begin
+      reg_edge_seen <= 1'b1;
+    end
+  end
+
   // Hold the configuration-ready flag
   // Take the register reset from its own first stage, because its input delay of
   // half a clk_reg period leaves no time for a clk_core register. Clear the flag
@@ -57,7 +70,7 @@ module csb_clock_reset (
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || core_reset_early) begin
       cfg_ready <= 1'b0;
-    end else if (!reg_reset_early) begin
+    end else if (reg_edge_seen && !reg_reset_early) begin
       cfg_ready <= 1'b1;
     end
   end

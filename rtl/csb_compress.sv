@@ -192,6 +192,6 @@ module csb_compress (
   end
 
   // Check that an RB never completes while the previous one is still in the stages
-  rb_spacing: assert property (@(posedge clk) disable iff (core_reset) rb_done |-> !(hold_valid || exponent_valid || shifted_valid));
+  rb_spacing: assert property (@(posedge clk) disable iff (core_reset !== 1'b0) rb_done |-> !(hold_valid || exponent_valid || shifted_valid));
 
 endmodule

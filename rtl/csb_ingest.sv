@@ -17,6 +17,7 @@ module csb_ingest (
   output logic [3:0]  sc_symbol,
   output logic [1:0]  sc_width,
   output logic        sc_abort,
+  output logic        sc_start,
   output logic        ing_active,
   output logic        ev_ing_error
 );
@@ -120,10 +121,12 @@ module csb_ingest (
     if (core_reset) begin
       sc_valid <= 1'b0;
       sc_abort <= 1'b0;
+      sc_start <= 1'b0;
       ev_ing_error <= 1'b0;
     end else begin
       sc_valid <= accept;
       sc_abort <= beat_valid & taking & (beat_first | fault);
+      sc_start <= beat_valid & start_good;
       ev_ing_error <= beat_valid & (start_bad | fault | overrun);
     end
   end

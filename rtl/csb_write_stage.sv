@@ -10,6 +10,8 @@ module csb_write_stage (
   input  logic [8:0]   word_commit,
   input  logic         clear_valid,
   input  logic [3:0]   clear_symbol,
+  input  logic         start_valid,
+  input  logic [3:0]   start_symbol,
   output logic         wq_valid,
   output logic         wq_group,
   output logic [2:0]   wq_bank,
@@ -60,6 +62,7 @@ module csb_write_stage (
   logic [3:0]   commit_symbol;
   logic [8:0]   commit_value;
   logic [8:0]   counts [SYMBOLS];
+  logic [SYMBOLS-1:0] stale;
 
   // Map the word to its group, bank and address
   assign pair_index = word_index[7:1];
@@ -165,7 +168,24 @@ module csb_write_stage (
     commit_value <= entry_commit[read_pointer];
   end
 
-  // Update the commit counts, a clear taking priority
+  // Block the commits of a symbol from its first subcarrier to its in-order clear
+  // Words of an abandoned attempt can still be queued when the next attempt
+  // starts, and must not raise the new count.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stale <= '0;
+    end else begin
+      for (int s = 0; s < SYMBOLS; s++) begin
+        if (start_valid && start_symbol == 4'(s)) begin
+          stale[s] <= 1'b1;
+        end else if (clear_valid && clear_symbol == 4'(s)) begin
+          stale[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Update the commit counts, a start or clear taking priority
   always_ff @(posedge clk) begin
     if (core_reset) begin
       for (int s = 0; s < SYMBOLS; s++) begin
@@ -175,9 +195,9 @@ module csb_write_stage (
     end else begin
       ev_ing_symbol <= 1'b0;
       for (int s = 0; s < SYMBOLS; s++) begin
-        if (clear_valid && clear_symbol == 4'(s)) begin
+        if ((start_valid && start_symbol == 4'(s)) || (clear_valid && clear_symbol == 4'(s))) begin
           counts[s] <= 9'd0;
-        end else if (commit_pending && commit_symbol == 4'(s)) begin
+        end else if (commit_pending && commit_symbol == 4'(s) && !stale[s]) begin
           counts[s] <= commit_value;
           if (commit_value == ALL_RBS) begin
             ev_ing_symbol <= 1'b1;
@@ -194,7 +214,7 @@ module csb_write_stage (
   end
 
   // Check the queue bound
-  queue_never_overflows: assert property (@(posedge clk) disable iff (core_reset) word_valid |-> !queue_full);
-  force_is_taken: assert property (@(posedge clk) disable iff (core_reset) (wq_valid && wq_force) |-> wq_accept);
+  queue_never_overflows: assert property (@(posedge clk) disable iff (core_reset !== 1'b0) word_valid |-> !queue_full);
+  force_is_taken: assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (wq_valid && wq_force) |-> wq_accept);
 
 endmodule

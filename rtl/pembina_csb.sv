@@ -145,6 +145,7 @@ module pembina_csb
   logic [3:0]  sc_symbol;
   logic [1:0]  sc_width;
   logic        sc_abort;
+  logic        sc_start;
 
   csb_ingest u_ingest (
     .clk         (clk_core),
@@ -163,6 +164,7 @@ module pembina_csb
     .sc_symbol   (sc_symbol),
     .sc_width    (sc_width),
     .sc_abort    (sc_abort),
+    .sc_start    (sc_start),
     .ing_active  (ing_active),
     .ev_ing_error(ev_ing_error)
   );
@@ -249,6 +251,8 @@ module pembina_csb
     .word_commit  (word_commit),
     .clear_valid  (clear_valid),
     .clear_symbol (clear_symbol),
+    .start_valid  (sc_start),
+    .start_symbol (sc_symbol),
     .wq_valid     (wq_valid),
     .wq_group     (wq_group),
     .wq_bank      (wq_bank),

@@ -183,8 +183,9 @@ at address ``a mod 128``, and its entry occupies bits ``18*(r mod 3) + 17
 
 Each symbol has a commit count, the number of its RBs, counted from RB 0,
 whose records lie wholly in words already written to the banks. Ingest
-clears the count of a symbol at the edge that takes its first subcarrier,
-and only when the symbol is taken (enabled and with valid fields). Until
+clears the count of a symbol two edges after the edge that takes its first
+subcarrier, and only when the symbol is taken (enabled and with valid
+fields). Until
 then the symbol's data belong to the slot that last wrote them. Words of
 an abandoned attempt at the symbol that are still on their way to the banks
 are written, but they never raise the new count.
@@ -444,8 +445,9 @@ A gather and a commit of one RB
    one cycle. Data returned is always that of the committed record.
 
 A new slot over old data
-   The first subcarrier of symbol s in a new slot clears the count of s. A
-   gather RB of s already issued before that edge returns the old slot's
+   The first subcarrier of symbol s in a new slot clears the count of s two
+   edges after it is taken. A gather RB of s issued before the clear returns
+   the old slot's
    record, since its index entry and words are not overwritten for at least
    12 more cycles. Every RB of s issued after it waits for the new commit
    and returns the new record. A returned RB is never a mix of the two

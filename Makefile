@@ -11,9 +11,10 @@ DIGEST_DIR := $(LAYOUT_DIR)/digests
 SDC_FUNC := constraints/pembina_csb_func.sdc
 SDC_SHIFT := constraints/pembina_csb_shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) $(PNR_HOOKS) $(STAGE_ENV)
 
-.PHONY: floorplan place place-reports picture check-floorplan ci-flow clean-layout FORCE
+.PHONY: floorplan place place-reports picture check-floorplan ci-flow clean-layout cts groute route final eco \
+  final-picture FORCE
 FORCE:
 
 # A stage reruns only when the content of its inputs changes. Its digest file is rewritten, and so
@@ -27,10 +28,11 @@ $(DIGEST_DIR)/$(1).sha256: $(2) $(FLOW_COMMON) $(3) FORCE
 $(LAYOUT_DIR)/$(1).odb $(4) &: $(DIGEST_DIR)/$(1).sha256
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: $(1) ($(2))"
-	@$(LAYOUT_ENV) $(PNR_LAYOUT) $(2) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	@$$(LAYOUT_ENV) $(PNR_LAYOUT) $(2) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
 	@grep -h -e '^netlist:' -e '^die ' -e '^central band' -e '^scan ' -e '^worst slack' -e '^tns' \
-	  -e '^Design area' $(LAYOUT_DIR)/logs/$(1).log | sed 's/^/layout:   /' || true
+	  -e '^Design area' -e '^clock' -e '^slack ' -e '^hold repair' -e '^eco:' -e '^final:' \
+	  -e 'GRT-0096' -e 'Number of violations' $(LAYOUT_DIR)/logs/$(1).log | sed 's/^/layout:   /' || true
 endef
 
 # Floorplan, pins, power grid and scan flops
@@ -43,6 +45,22 @@ $(eval $(call stage,1_floorplan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_3_power_grid.
 $(eval $(call stage,2_1_global_place,flow/global_place.tcl,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FUNC)))
 $(eval $(call stage,2_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/2_1_global_place.odb,$(LAYOUT_DIR)/scan_chains.txt))
 $(eval $(call stage,2_place,flow/detail_place.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(SDC_FUNC),$(LAYOUT_DIR)/2_place.def))
+
+# Clock tree, and timing repair behind it at SS and FF
+CLOCK_REPORT := flow/clock_report.tcl
+$(eval $(call stage,3_1_clock_tree,flow/cts.tcl,$(LAYOUT_DIR)/2_place.odb $(SDC_FUNC) $(CLOCK_REPORT)))
+$(eval $(call stage,3_cts,flow/clock_repair.tcl,$(LAYOUT_DIR)/3_1_clock_tree.odb $(SDC_FUNC) $(CLOCK_REPORT)))
+
+# Global routing with repair, then detailed routing
+$(eval $(call stage,4_groute,flow/global_route.tcl,$(LAYOUT_DIR)/3_cts.odb $(SDC_FUNC) $(CLOCK_REPORT)))
+$(eval $(call stage,5_route,flow/route.tcl,$(LAYOUT_DIR)/4_groute.odb))
+
+# Fill, checks and the final views, first from the route and again after the timing ECO
+$(LAYOUT_DIR)/6_final.odb: private STAGE_ENV = STAGE=6_final FROM_STAGE=5_route
+$(eval $(call stage,6_final,flow/finish.tcl,$(LAYOUT_DIR)/5_route.odb $(SDC_FUNC) $(CLOCK_REPORT),$(LAYOUT_DIR)/6_final.def))
+$(eval $(call stage,7_1_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_final.odb $(SDC_FUNC) $(CLOCK_REPORT)))
+$(LAYOUT_DIR)/7_eco.odb: private STAGE_ENV = STAGE=7_eco FROM_STAGE=7_1_eco
+$(eval $(call stage,7_eco,flow/finish.tcl,$(LAYOUT_DIR)/7_1_eco.odb $(SDC_FUNC) $(CLOCK_REPORT),$(LAYOUT_DIR)/7_eco.def))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -85,5 +103,35 @@ ci-flow: $(LAYOUT_DIR)/2_place.odb check-floorplan
 	  grep -h '^check:' $(LAYOUT_DIR)/logs/check_$$mode.log | sed 's/^/layout:   /'; \
 	done
 
+cts: $(LAYOUT_DIR)/3_cts.odb
+groute: $(LAYOUT_DIR)/4_groute.odb
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/7_eco.odb
+
+final: eco $(LAYOUT_DIR)/final.gds final-picture
+
+# Stream the final DEF out with the cells' layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb flow/stream_gds.py flow/settings.tcl
+	@echo "layout: streaming $@"
+	@$(PYTHON) flow/stream_gds.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl --out $@ \
+	  > $(LAYOUT_DIR)/logs/stream_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/stream_gds.log; exit 1; }
+	@grep -h '^gds:' $(LAYOUT_DIR)/logs/stream_gds.log | sed 's/^/layout:   /'
+
+# Pictures of the routed design, full size and small for the README
+final-picture: $(LAYOUT_DIR)/final.png doc/layout.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/7_eco.odb flow/picture.tcl
+	@echo "layout: picture $@"
+	@DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
+
+doc/layout.png: $(LAYOUT_DIR)/7_eco.odb flow/picture.tcl
+	@echo "layout: picture $@"
+	@DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ RESOLUTION=0.7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  flow/picture.tcl > $(LAYOUT_DIR)/logs/doc_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/doc_picture.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "layout: $@ is over 300 KB"; exit 1; }
+
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+include scripts/checks.mk

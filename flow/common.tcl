@@ -6,7 +6,7 @@ set LAYOUT_DIR $::env(LAYOUT_DIR)
 set REPORT_DIR $LAYOUT_DIR/reports
 file mkdir $REPORT_DIR
 
-# Read technology, cells and slow corner views
+# Read technology, cells and timing views, at SS or at SS and FF
 read_lef $TECH_LEF
 foreach lef $SC_LEFS {
   read_lef $lef
@@ -14,8 +14,18 @@ foreach lef $SC_LEFS {
 foreach lef $MACRO_LEFS {
   read_lef $lef
 }
-foreach lib $LIB_FILES {
-  read_liberty $lib
+if {[info exists ::BOTH_CORNERS] && $::BOTH_CORNERS} {
+  define_corners ss ff
+  foreach lib $LIB_FILES {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $FAST_LIB_FILES {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $LIB_FILES {
+    read_liberty $lib
+  }
 }
 
 # Give the mesh layers the extraction rules' resistance, which the technology file leaves at zero

@@ -105,6 +105,9 @@ foreach inst $south_banks x $bank_x {
 }
 
 # Centre the index row in the band, each macro with its channel to the west
+# The index pins are 24 nm wide at the macro's edge. Each macro's x is kept on one phase of the site,
+# M3 and M5 grids, because on the other phases the router's pin access crossed the macro's own supply
+# rails and left several hundred violations per macro.
 set band_ly [expr {$south_y + $bank_height}]
 set band_uy $north_y
 set index_y [snap_down [expr {($band_ly + $band_uy - $index_height) / 2.0}] $track_pitch]
@@ -113,7 +116,7 @@ set index_start [expr {($core_lx + $core_ux - $index_row_width) / 2.0}]
 set k 0
 foreach inst $index_macros {
   set x [expr {$index_start + $k * ($index_width + $INDEX_CHANNEL) + $INDEX_CHANNEL}]
-  place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width $core_lx] $index_y] \
+  place_macro -macro_name [$inst getName] -location [list [snap_down $x $INDEX_X_GRID $INDEX_X_PHASE] $index_y] \
     -orientation $INDEX_ORIENT
   incr k
 }

@@ -116,7 +116,29 @@ for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
 }
 close $chain_file
 
-# Remove the tie cells that held scan out low, once nothing else reads them
+# Open every clock gate in shift
+# Synthesis ties the test enable of the gates that it infers low, so the registers behind them would
+# not shift. Only the gates already on the port keep their net.
+set gates 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL"} {
+    continue
+  }
+  set old_net [$test_enable getNet]
+  if {$old_net eq $enable_net} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  if {$old_net ne "NULL"} {
+    lappend tie_nets $old_net
+  }
+  incr gates
+}
+puts "scan stitch: $gates clock gates moved to $SCAN_ENABLE_PORT"
+
+# Remove the tie cells that held scan out or a test enable low, once nothing else reads them
 foreach net [lsort -unique $tie_nets] {
   set loads 0
   set drivers {}

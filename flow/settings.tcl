@@ -47,6 +47,8 @@ set SOUTH_BANK_ORIENT R0
 set INDEX_ORIENT R0
 set BANK_CHANNEL 14.0
 set INDEX_CHANNEL 6.0
+set INDEX_X_GRID 0.432
+set INDEX_X_PHASE 0.270
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 1.08
 
@@ -105,3 +107,59 @@ set SCAN_FLOP_MAP {
   DFFLQNx3 SDFLx3
 }
 set SCAN_TAIL_EXCLUDE {u_clock_reset.* *sync*}
+
+# Fast corner views
+# The memories have a typical view only, so the same one serves both corners.
+set FAST_LIB_FILES {}
+foreach vt {RVT LVT SLVT} {
+  lappend FAST_LIB_FILES \
+    $LIB_DIR/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $LIB_DIR/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+    $LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+lappend FAST_LIB_FILES $LIB_DIR/fakeram7_256x256.lib $LIB_DIR/fakeregfile_128x64.lib
+
+# Clock tree
+set CLOCK_PORT clk_core
+set CLOCK_WIRE_LAYER M5
+set CLOCK_TRUNK_CELL BUFx16f_ASAP7_75t_SL
+set CLOCK_TREE_CELLS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CLOCK_SRAM_CELL BUFx4_ASAP7_75t_SL
+set CLOCK_SRAM_FAST_CELL BUFx8_ASAP7_75t_SL
+set CLOCK_DELAY_CELL BUFx2_ASAP7_75t_R
+set CLOCK_FLOP_WINDOW 15
+set CLOCK_TAP_LEVELS 3
+set CLOCK_TRUNK_NDR clock_trunk
+set CLOCK_TRUNK_LAYERS {M6 M7}
+set CLOCK_MAX_SKEW 30
+set CLOCK_MAX_SLEW 50
+set SRAM_CLOCK_LEAD 40
+set SRAM_CLOCK_TOLERANCE 5
+set CLOCK_GATE_SIZES {8 ICGx2_ASAP7_75t_SL 24 ICGx3_ASAP7_75t_SL 1000000 ICGx5_ASAP7_75t_SL}
+
+# Timing repair after the tree, in ps
+set SETUP_MARGIN 5
+set HOLD_MARGIN 5
+set HOLD_BUFFER_PERCENT 10
+set SLEW_MARGIN 10
+
+# Global and detailed routing
+set ROUTING_LAYER_ADJUSTMENT {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set ROUTE_ITERATIONS 64
+
+# Fill
+set FILL_CELLS {}
+foreach vt $VT_TAGS {
+  lappend FILL_CELLS FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}
+
+# Stream-out
+set KLAYOUT_TECH $PLATFORM_DIR/KLayout/asap7.lyt
+set GDS_FILES {}
+foreach vt $VT_TAGS {
+  lappend GDS_FILES $PLATFORM_DIR/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set GDS_ALLOW_EMPTY {fake.*}

@@ -1,0 +1,296 @@
+# Pembina-CSB clock tree
+
+set BOTH_CORNERS 1
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_place
+load_timing $::env(SDC_FUNC)
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+  -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Locate the core, the band and the west channel from the macros
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set band_ly $core_ly
+foreach inst [find_instances $DATA_BANK_MASTER $SOUTH_GROUP.*] {
+  set band_ly [expr {max($band_ly, [microns [[$inst getBBox] yMax]])}]
+}
+set band_uy [microns [$core yMax]]
+set bank_lx $core_ux
+foreach inst [find_instances $DATA_BANK_MASTER $NORTH_GROUP.*] {
+  set band_uy [expr {min($band_uy, [microns [[$inst getBBox] yMin]])}]
+  set bank_lx [expr {min($bank_lx, [microns [[$inst getBBox] xMin]])}]
+}
+
+# Lay the trunk's buffers in the rows just north of the index row, which fills the middle of the band,
+# so that they stay out of the narrow channels between the index macros.
+set index_uy $band_ly
+foreach inst [find_instances $INDEX_MASTER] {
+  set index_uy [expr {max($index_uy, [microns [[$inst getBBox] yMax]])}]
+}
+set trunk_y [expr {($index_uy + $band_uy) / 2.0}]
+set west_x [expr {($core_lx + $bank_lx) / 2.0}]
+puts [format "clock: trunk at y %.2f um, west channel at x %.2f um" $trunk_y $west_x]
+
+# Take the memories' clock pins off the port's net
+# The tree builder would put them on a macro tree of their own. They are hung on the register tree
+# once it stands, each at its own delay.
+set clock_net [[$block findBTerm $CLOCK_PORT] getNet]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $sram_pins] memory clock pins set aside"
+
+# Make a trunk buffer at a place, driven by a net, and return its output net
+set trunk_master [$db findMaster $CLOCK_TRUNK_CELL]
+set trunk_nets {}
+proc trunk_buffer {name x y input_net} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  $inst setLocation [dbu $x] [dbu [expr {$y - 0.135}]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $::block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  lappend ::trunk_nets $output_net
+  return $output_net
+}
+
+# Collect the sinks before the trunk takes the port's net
+set sinks [$clock_net getITerms]
+
+# Run the trunk north in the west channel, then east along the band to its middle
+set root_net [trunk_buffer clock_root [expr {$core_lx + 1.0}] [expr {$core_ly + 1.0}] $clock_net]
+set corner_net [trunk_buffer clock_band_west $west_x $trunk_y $root_net]
+set band_width [expr {$core_ux - $core_lx}]
+set level_nets [list [trunk_buffer clock_band_middle [expr {$core_lx + $band_width / 2.0}] $trunk_y $corner_net]]
+
+# Split the band into equal halves level by level, so that every tap is reached through the same wire
+for {set level 1} {$level <= $CLOCK_TAP_LEVELS} {incr level} {
+  set count [expr {1 << $level}]
+  set next_nets {}
+  for {set k 0} {$k < $count} {incr k} {
+    set x [expr {$core_lx + (2 * $k + 1) * $band_width / (2.0 * $count)}]
+    set name [expr {$level == $CLOCK_TAP_LEVELS ? "clock_tap_$k" : "clock_split_${level}_$k"}]
+    lappend next_nets [trunk_buffer $name $x $trunk_y [lindex $level_nets [expr {$k / 2}]]]
+  }
+  set level_nets $next_nets
+}
+set tap_nets $level_nets
+set tap_count [llength $tap_nets]
+set tap_pitch [expr {$band_width / $tap_count}]
+
+# Move each sink to the tap of its stretch of the band
+set moved 0
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set k [expr {min($tap_count - 1, max(0, int(($x - $core_lx) / $tap_pitch)))}]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $k]
+  incr moved
+}
+puts "clock: $moved sinks on $tap_count taps, [llength $trunk_nets] trunk buffers"
+
+# Give the trunk double width and spacing on the upper layers
+create_ndr -name $CLOCK_TRUNK_NDR -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  if {[lsearch -exact $tap_nets $net] < 0} {
+    assign_ndr -ndr $CLOCK_TRUNK_NDR -net [$net getName]
+  }
+}
+assign_ndr -ndr $CLOCK_TRUNK_NDR -net [$clock_net getName]
+
+# Hold the trunk to the upper layers where the router can be told so
+set trunk_net_names [lmap net $trunk_nets {$net getName}]
+if {[info exists ::env(CLOCK_TRUNK_HOOK)]} {
+  source $::env(CLOCK_TRUNK_HOOK)
+} else {
+  puts "clock: no trunk layer hook, the router picks the trunk's layers"
+}
+
+# Size each clock gate by its load, so that the branch behind it needs fewer levels
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  foreach {limit master} $CLOCK_GATE_SIZES {
+    if {$loads <= $limit} {
+      break
+    }
+  }
+  $inst swapMaster [$db findMaster $master]
+  incr sized
+}
+puts "clock: $sized clock gates sized by load"
+
+# Keep the tree builder off the trunk
+# Without this it buffers the port's net and every trunk net again, which adds about 100 ps.
+set held_nets [list [$clock_net getName]]
+foreach net $trunk_nets {
+  if {[lsearch -exact $tap_nets $net] < 0} {
+    lappend held_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $held_nets]
+set_dont_touch [get_cells clock_*]
+
+# Legalize the trunk, then build the branches below the taps
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $CLOCK_TREE_CELLS -root_buf $CLOCK_TRUNK_CELL \
+  -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# Read each register's clock arrival at SS
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals [list [get_full_name $pin] $arrival]
+    }
+  }
+  return $arrivals
+}
+
+proc mean_arrival {arrivals} {
+  set sum 0.0
+  foreach item $arrivals {
+    set sum [expr {$sum + [lindex $item 1]}]
+  }
+  return [expr {$sum / [llength $arrivals]}]
+}
+
+# Delay the leaf drivers whose registers come early, one buffer a round
+# The tree builder leaves the shallow branches up to 55 ps ahead of the mean, which the window of the
+# registers does not allow. The window stays on the first mean, because each round moves the mean.
+set window_start [expr {[mean_arrival [register_arrivals]] - $CLOCK_FLOP_WINDOW}]
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals [register_arrivals]
+  set mean [mean_arrival $arrivals]
+  set early_drivers [dict create]
+  foreach item $arrivals {
+    lassign $item pin_name arrival
+    if {$arrival >= $window_start} {
+      continue
+    }
+    set net [[$block findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![string match clock_* [$driver getName]]} {
+          dict set early_drivers [$driver getName] 1
+        }
+      }
+    }
+  }
+  puts [format "clock: round %d, register mean %.1f ps, %d early leaf drivers" $round $mean [dict size $early_drivers]]
+  if {[dict size $early_drivers] == 0} {
+    break
+  }
+  set index 0
+  foreach name [dict keys $early_drivers] {
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+      -buffer_name clock_leaf_${round}_$index -net_name clock_leaf_${round}_$index
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Aim the memory pins ahead of the register mean
+set arrivals [register_arrivals]
+set mean [mean_arrival $arrivals]
+set target [expr {$mean - $SRAM_CLOCK_LEAD}]
+puts [format "clock: mean register arrival %.1f ps at SS over %d pins, memory target %.1f ps" \
+  $mean [llength $arrivals] $target]
+
+# Hang each memory clock pin on the tap of its stretch through its own buffer
+set sram_master [$db findMaster $CLOCK_SRAM_CELL]
+set sram_index 0
+set hung {}
+foreach item $sram_pins {
+  lassign $item inst pin_name
+  set iterm [$inst findITerm $pin_name]
+  set box [$iterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set k [expr {min($tap_count - 1, max(0, int(($x - $core_lx) / $tap_pitch)))}]
+  set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_index]
+  $buffer setLocation [dbu [expr {$x - 2.0}]] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $tap_nets $k]
+  set net [odb::dbNet_create $block clock_sram_${sram_index}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend hung [list [$inst getName]/$pin_name $sram_index]
+  incr sram_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the memory pins that are ahead of their window, one buffer a round
+for {set round 0} {$round < 8} {incr round} {
+  set early 0
+  foreach item $hung {
+    lassign $item pin_name index
+    set pin [get_pins $pin_name]
+    if {[get_property $pin arrival_max_rise] < $target - $SRAM_CLOCK_TOLERANCE} {
+      insert_buffer -buffer_cell $CLOCK_SRAM_CELL -load_pins $pin \
+        -buffer_name clock_sram_${index}_delay_$round -net_name clock_sram_${index}_delay_$round
+      incr early
+    }
+  }
+  puts "clock: round $round, $early memory pins delayed"
+  if {$early == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+# Give a stronger buffer to the memory pins that are behind their window
+set late 0
+foreach item $hung {
+  lassign $item pin_name index
+  if {[get_property [get_pins $pin_name] arrival_max_rise] > $target + $SRAM_CLOCK_TOLERANCE} {
+    [$block findInst clock_sram_$index] swapMaster [$db findMaster $CLOCK_SRAM_FAST_CELL]
+    incr late
+  }
+}
+puts "clock: $late memory pins given a stronger buffer"
+detailed_placement
+estimate_parasitics -placement
+
+foreach item $hung {
+  lassign $item pin_name index
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  puts [format "clock: %s at %.1f ps, %.1f ps ahead of the mean" $pin_name $arrival [expr {$mean - $arrival}]]
+}
+
+# Report the tree before timing repair
+source [file join [file dirname [info script]] clock_report.tcl]
+report_clock_classes 3_1_clock_tree
+save_stage 3_1_clock_tree

@@ -1,0 +1,52 @@
+# Pembina-CSB timing ECO on the routed design
+
+set BOTH_CORNERS 1
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+load_stage 6_final
+set ::clock_tree_built 1
+load_timing $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+  -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer share} $ROUTING_LAYER_ADJUSTMENT {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Time on the sign-off's parasitics where the sign-off last read this very layout, else on our own
+# extraction
+set spef_files {}
+set signoff_dir $LAYOUT_DIR/signoff_timing
+if {[file exists $signoff_dir/layout/final.def]
+    && ![catch {exec cmp -s $signoff_dir/layout/final.def $LAYOUT_DIR/6_final.def}]} {
+  foreach {corner name} {ss SS ff FF} {
+    if {[file exists $signoff_dir/parasitics/$name.spef]} {
+      dict set spef_files $corner $signoff_dir/parasitics/$name.spef
+    }
+  }
+}
+if {[dict size $spef_files] != 2} {
+  puts "eco: no sign-off parasitics of this layout for both corners, extracting our own"
+  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+  write_spef $LAYOUT_DIR/7_eco_before.spef
+  set spef_files [dict create ss $LAYOUT_DIR/7_eco_before.spef ff $LAYOUT_DIR/7_eco_before.spef]
+}
+dict for {corner file} $spef_files {
+  puts "eco: $corner parasitics from $file"
+  read_spef -corner $corner $file
+}
+report_corner_slack 7_eco_before
+
+# Take the fill out and repair inside an incremental route
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $SLEW_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+detailed_placement
+global_route -end_incremental -congestion_report_file $REPORT_DIR/7_eco_congestion.rpt
+
+# Route the touched nets again
+detailed_route -output_drc $REPORT_DIR/7_eco_drc.rpt -droute_end_iter $ROUTE_ITERATIONS -verbose 1
+save_stage 7_1_eco

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS in ``func``, hold at
+SS and FF, in ps. Overflow is in tracks over the capacity that the router's
+layer adjustments leave. Area is the design area that the router reports,
+macros included. The record named in the first column gives the conditions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Overflow (tracks)
+     - Router DRC
+     - Area (um2)
+   * - place_first_full E
+     - 2_place, ideal clocks
+     - +53.4
+     - 0
+     - not timed
+     - 2,842 (trial route)
+     - not routed
+     - 42,394
+   * - clock_route_first 1
+     - 5_route
+     - +10.4 (global route)
+     - 0
+     - +26.7 / +6.2
+     - 328
+     - 1,142
+     - 42,724
+   * - clock_route_first 2
+     - 5_route
+     - +27.0 (global route)
+     - 0
+     - +21.1 / +9.5
+     - 208
+     - 1,154
+     - 42,823
+   * - clock_route_first 3
+     - 7_eco, GDS
+     - +24.8 (sign-off)
+     - 0
+     - +27.7 / +2.1 (sign-off)
+     - 161
+     - 0
+     - 42,790
+   * - clock_route_first 4
+     - 7_eco, GDS
+     - +18.2
+     - 0
+     - +26.4 / +9.4
+     - 93
+     - 0
+     - 42,872
+   * - clock_route_first 5
+     - 4_groute, stopped
+     - +53.6 (global route)
+     - 0
+     - +32.8 / +9.2
+     - not read
+     - not routed
+     - 42,814
+   * - clock_route_first 6
+     - 7_eco, GDS
+     - +42.2 (sign-off)
+     - 0
+     - +33.2 / +10.7 (sign-off)
+     - 96
+     - 0
+     - 42,875

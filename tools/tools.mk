@@ -66,3 +66,8 @@ PNR_LAYOUT = $(PNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 # checks named in the hook pass: legal placement, connected supplies, clocked registers and timed
 # endpoints.
 PNR_LAYOUT_STRICT = CHECK_HOOK=tools/layout_checks.tcl $(PNR_LAYOUT) --no-guess --run-record
+
+# Layout hooks
+# The flow sources a hook where the router has a command of its own that OpenROAD lacks. Without the
+# hook the step still runs, and the log says what was left to the router.
+PNR_HOOKS = CLOCK_TRUNK_HOOK=tools/clock_trunk_layers.tcl

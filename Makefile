@@ -44,7 +44,7 @@ $(eval $(call stage,1_floorplan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_3_power_grid.
 # Global placement, scan stitching, repair and detailed placement
 $(eval $(call stage,2_1_global_place,flow/global_place.tcl,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FUNC)))
 $(eval $(call stage,2_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/2_1_global_place.odb,$(LAYOUT_DIR)/scan_chains.txt))
-$(eval $(call stage,2_place,flow/detail_place.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(SDC_FUNC),$(LAYOUT_DIR)/2_place.def))
+$(eval $(call stage,2_place,flow/detail_place.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(SDC_FUNC),$(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v))
 
 # Clock tree, and timing repair behind it at SS and FF
 CLOCK_REPORT := flow/clock_report.tcl
@@ -135,3 +135,11 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 include scripts/checks.mk
+include flow/handoff.mk
+include tools/sim.mk
+include formal/model.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -30,3 +30,6 @@ report_tns -max -digits 1
 report_design_area
 
 save_stage 2_place 1
+
+# Write the placed netlist for the equivalence check
+write_verilog $LAYOUT_DIR/2_place.v

@@ -1,0 +1,77 @@
+# Project checks and sign-off
+
+CHECKS_DIR := build/checks
+CHECK_DEF ?= build/layout/final.def
+CHECK_CHAINS ?= build/layout/scan_chains.txt
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
+SCAN_DIR := $(CHECKS_DIR)/scan
+OWN_CHECKS := clock-report area-report scan-shift
+
+# Later steps are started by a plain make command and not by $(MAKE), so that make -n signoff only
+# prints the sign-off run instead of starting it.
+CHECK_MAKE := make --no-print-directory
+
+include tools/checks_sim.mk
+
+.PHONY: clock-report area-report scan-shift scan-shift-prepare project-checks signoff
+
+# Clock insertion delay, skew and memory clock offsets at SS and FF
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/clock_report.py --def $(CHECK_DEF) --work $(CHECKS_DIR)/clock \
+	  --report $(CHECKS_DIR)/clock_report.rst \
+	  $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST))
+
+# Utilization, hold-buffer area and threshold mix
+area-report:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "area report: reading $(CHECK_DEF)"
+	@DEF=$(CHECK_DEF) REPORT=$(CHECKS_DIR)/area_report.rst openroad -no_init -no_splash -exit -threads 1 \
+	  scripts/area_report.tcl > $(CHECKS_DIR)/area_report.log 2>&1; status=$$?; \
+	  grep "^area report" $(CHECKS_DIR)/area_report.log || tail -n 20 $(CHECKS_DIR)/area_report.log; \
+	  [ $$status -eq 0 ] || echo "area report: FAIL: exit $$status, see $(CHECKS_DIR)/area_report.log"; \
+	  exit $$status
+
+# Scan shift through every chain of the layout netlist
+# The preparing step keeps its exit code instead of stopping make, so that a chain which fails the
+# netlist trace is still simulated. The judging step fails on either code.
+scan-shift-prepare:
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_shift_check.py prepare --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --work $(SCAN_DIR); \
+	  echo $$? > $(SCAN_DIR)/prepare.rc
+
+scan-shift-sim: scan-shift-prepare
+
+scan-shift: scan-shift-sim
+	@$(PYTHON) scripts/scan_shift_check.py judge --work $(SCAN_DIR)
+
+# Run every project check, and fail at the end if one failed
+project-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(CHECK_MAKE) $$check || { echo "checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Rebuild the layout to GDS, run the sign-off command, the project checks, the four-state power-up
+# run and the bench at the other lane count. The clock report reads the parasitics that the sign-off
+# run extracted, where it left them.
+SIGNOFF_OUT := build/signoff/pembina_csb
+
+signoff: final build/layout/final.def
+	@status=0; failed=""; \
+	echo "signoff: running signoff/pembina_csb.toml"; \
+	signoff run signoff/pembina_csb.toml || { status=1; failed="$$failed sign-off"; }; \
+	spefs=""; \
+	if [ -f $(SIGNOFF_OUT)/parasitics/SS.spef ] && [ -f $(SIGNOFF_OUT)/parasitics/FF.spef ]; then \
+	  spefs="CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef"; \
+	fi; \
+	for check in $(OWN_CHECKS); do \
+	  $(CHECK_MAKE) $$check $$spefs || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	for check in powerup-xcheck bench-lanes; do \
+	  $(CHECK_MAKE) -f tools/sim.mk $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \
+	exit $$status

@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+"""Clock report of a placed or routed layout"""
+
+import argparse
+import os
+import statistics
+import subprocess
+import sys
+
+CLASSES = [
+    ("core_register", "Registers on clk_core"),
+    ("data_bank", "Data bank clock pins (clk)"),
+    ("index_macro", "Index macro clock pins (rclk, wclk)"),
+    ("reg_register", "Registers on clk_reg"),
+]
+CORE_CLASSES = ("core_register", "data_bank", "index_macro")
+SRAM_CLASSES = ("data_bank", "index_macro")
+
+CORE_LATENCY_PS = 350.0
+REG_LATENCY_PS = 420.0
+CORE_SKEW_PS = 80.0
+PLAN_OFFSET_PS = (30.0, 50.0)
+PLAN_REGISTER_SPREAD_PS = 15.0
+
+
+def run_corner(args, corner, work):
+    out = os.path.join(work, f"sinks_{corner}.txt")
+    log = os.path.join(work, f"clock_{corner}.log")
+    env = dict(os.environ, DEF=args.def_file, CORNER=corner, OUT=out, SDC=args.sdc,
+               SPEF=getattr(args, f"spef_{corner}") or "")
+    if os.path.exists(out):
+        os.remove(out)
+    command = args.openroad.split() + ["-no_init", "-no_splash", "-exit", "-threads", "1", args.tcl]
+    print(f"clock_report: timing the {corner} corner, log {log}", flush=True)
+    return subprocess.Popen(command, env=env, stdout=open(log, "w"), stderr=subprocess.STDOUT), out, log
+
+
+def read_sinks(path):
+    header, sinks = {}, {name: [] for name, _ in CLASSES}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "sink":
+            early, late = float(words[3]), float(words[4])
+            sinks[words[1]].append((words[2], (early + late) / 2.0))
+        else:
+            header[words[0]] = " ".join(words[1:])
+    return header, sinks
+
+
+def class_figures(pins):
+    times = [t for _, t in pins]
+    latest = max(pins, key=lambda p: p[1])
+    earliest = min(pins, key=lambda p: p[1])
+    return {"count": len(times), "min": min(times), "mean": statistics.fmean(times), "max": max(times),
+            "spread": max(times) - min(times), "latest": latest, "earliest": earliest}
+
+
+def table(rows, header):
+    widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
+    lines += ["  ".join(str(c).ljust(w) for c, w in zip(r, widths)) for r in rows]
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--sdc", default="constraints/pembina_csb_func.sdc")
+    parser.add_argument("--spef-slow", default=None)
+    parser.add_argument("--spef-fast", default=None)
+    parser.add_argument("--work", default="build/checks/clock")
+    parser.add_argument("--report", default="build/checks/clock_report.rst")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl"))
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    # Time both corners side by side
+    if not os.path.exists(args.def_file):
+        print(f"clock_report: FAIL: no layout {args.def_file}")
+        return 1
+    jobs = [(corner, *run_corner(args, corner, args.work)) for corner in ("slow", "fast")]
+    results = {}
+    for corner, process, out, log in jobs:
+        code = process.wait()
+        if code != 0 or not os.path.exists(out):
+            print(f"clock_report: FAIL: the {corner} corner run ended with {code}, see {log}")
+            return 1
+        results[corner] = read_sinks(out)
+        print(f"clock_report: {corner} corner read", flush=True)
+
+    failures = []
+    lines = ["Clock report", "============", ""]
+    header = results["slow"][0]
+    slow_rc = header.get("parasitics", "unknown")
+    fast_rc = results["fast"][0].get("parasitics", "unknown")
+    parasitics = slow_rc if slow_rc == fast_rc else f"{slow_rc} at SS and {fast_rc} at FF"
+    lines += [f"This report was made from ``{args.def_file}`` ({header.get('cells', '?')} instances) "
+              f"with the functional constraints and the SS and FF Liberty. Parasitics were {parasitics}.", ""]
+
+    # Report an ideal clock and stop
+    if any(results[c][0].get("tree") != "1" for c in results):
+        text = (f"The layout has no clock tree yet: the clk_core port drives {header.get('direct')} register and "
+                "memory clock pins directly. Clocks are ideal, so no insertion delay, skew or offset is measured, "
+                "and the report fails.")
+        lines += [text, ""]
+        open(args.report, "w").write("\n".join(lines))
+        print(f"clock_report: FAIL: no clock tree in {args.def_file}, clocks ideal, nothing measured")
+        print(f"clock_report: wrote {args.report}")
+        return 1
+
+    lines += ["Every arrival is the mean of the early and late arrival of the rising edge at the pin, "
+              "counted from the clk_core port, so the 5% derates cancel. "
+              "The memories have a typical view only, so every figure that includes them is an estimate.", ""]
+    figures = {}
+    for corner in ("slow", "fast"):
+        sinks = results[corner][1]
+        empty = [name for name, _ in CLASSES if not sinks[name]]
+        if empty:
+            print(f"clock_report: FAIL: {corner} corner found no sinks of class {', '.join(empty)}")
+            return 1
+        per_class = {name: class_figures(sinks[name]) for name, _ in CLASSES}
+        core_pins = [p for name in CORE_CLASSES for p in sinks[name]]
+        core = class_figures(core_pins)
+        register_mean = per_class["core_register"]["mean"]
+        offsets = {name: [register_mean - t for _, t in sinks[name]] for name in SRAM_CLASSES}
+        all_offsets = offsets["data_bank"] + offsets["index_macro"]
+        register_gap = max(abs(t - register_mean) for _, t in sinks["core_register"])
+        figures[corner] = (per_class, core, offsets, all_offsets, register_gap)
+
+        label = "SS" if corner == "slow" else "FF"
+        lines += [f"{label} corner", "-" * (len(label) + 7), ""]
+        rows = []
+        for name, title in CLASSES:
+            f = per_class[name]
+            rows.append([title, f["count"], f"{f['min']:.1f}", f"{f['mean']:.1f}", f"{f['max']:.1f}",
+                         f"{f['spread']:.1f}"])
+        rows.append(["All clk_core sinks", core["count"], f"{core['min']:.1f}", f"{core['mean']:.1f}",
+                     f"{core['max']:.1f}", f"{core['spread']:.1f}"])
+        lines += table(rows, ["Sink class", "Pins", "Min (ps)", "Mean (ps)", "Max (ps)", "Skew (ps)"]) + [""]
+
+        rows = [[title, f"{min(offsets[name]):.1f}", f"{max(offsets[name]):.1f}"]
+                for name, title in CLASSES if name in SRAM_CLASSES]
+        lines += ["Offsets of the memory clock pins ahead of the mean register arrival "
+                  f"({register_mean:.1f} ps). A positive offset means the pin is clocked earlier.", ""]
+        lines += table(rows, ["Sink class", "Least offset (ps)", "Greatest offset (ps)"]) + [""]
+
+        rows = []
+        for name, title in CLASSES:
+            f = per_class[name]
+            rows.append([title, f["earliest"][0], f"{f['earliest'][1]:.1f}", f["latest"][0], f"{f['latest'][1]:.1f}"])
+        lines += table(rows, ["Sink class", "Earliest pin", "Arrival (ps)", "Latest pin", "Arrival (ps)"]) + [""]
+
+    # Judge the specification's limits at both corners
+    rows = []
+    for corner in ("slow", "fast"):
+        per_class, core, offsets, all_offsets, register_gap = figures[corner]
+        label = "SS" if corner == "slow" else "FF"
+        checks = [
+            (f"insertion delay, clk_core sinks, {label}", core["max"], CORE_LATENCY_PS),
+            (f"insertion delay, clk_reg sinks, {label}", per_class["reg_register"]["max"], REG_LATENCY_PS),
+            (f"skew, all clk_core sinks, {label}", core["spread"], CORE_SKEW_PS),
+        ]
+        for text, value, limit in checks:
+            met = value <= limit
+            rows.append([text, f"{value:.1f}", f"at most {limit:.0f}", "met" if met else "MISSED"])
+            print(f"clock_report: {'pass' if met else 'FAIL'}: {text} {value:.1f} ps, limit {limit:.0f} ps")
+            if not met:
+                failures.append(text)
+
+    # Compare the plan's offsets at SS, which do not decide the check
+    per_class, core, offsets, all_offsets, register_gap = figures["slow"]
+    low, high = min(all_offsets), max(all_offsets)
+    plan_rows = [
+        ["memory clock pins ahead of the mean register, SS", f"{low:.1f} to {high:.1f}",
+         f"{PLAN_OFFSET_PS[0]:.0f} to {PLAN_OFFSET_PS[1]:.0f}",
+         "met" if PLAN_OFFSET_PS[0] <= low and high <= PLAN_OFFSET_PS[1] else "missed"],
+        ["registers from their mean, SS", f"{register_gap:.1f}", f"at most {PLAN_REGISTER_SPREAD_PS:.0f}",
+         "met" if register_gap <= PLAN_REGISTER_SPREAD_PS else "missed"],
+    ]
+    for row in plan_rows:
+        print(f"clock_report: plan: {row[0]} {row[1]} ps, plan {row[2]} ps, {row[3]}")
+
+    lines += ["Limits", "------", "",
+              "The specification's limits hold at both corners and decide the check.", ""]
+    lines += table(rows, ["Figure", "Value (ps)", "Limit (ps)", "Result"]) + [""]
+    lines += ["Plan", "----", "",
+              "The plan sets the memory clock pins early to share the memories' hold between the tree and the "
+              "hold buffers. These figures are reported only and do not decide the check.", ""]
+    lines += table(plan_rows, ["Figure", "Value (ps)", "Plan (ps)", "Result"]) + [""]
+    open(args.report, "w").write("\n".join(lines))
+    print(f"clock_report: wrote {args.report}")
+    if failures:
+        print(f"clock_report: FAIL: {len(failures)} of {len(rows)} limits missed")
+        return 1
+    print(f"clock_report: pass: {len(rows)} limits met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -52,6 +52,21 @@ eqcheck: $(SYNTH_NETLIST)
 	@echo "eqcheck: proving $(SYNTH_NETLIST) against the RTL"
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
 
+# Equivalence of the placed netlist, scan stitched, with the RTL
+PLACED_NETLIST := build/layout/2_place.v
+EQ_PLACED_DIR := build/layout/eq
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/ref
+	@echo "eqcheck: writing the reference"
+	$(SYNTH) ref --top pembina_csb $(addprefix --lib ,$(SS_LIBS)) -G UNPACK_LANES=$(UNPACK_LANES) \
+	    --remove-port scan_out --findings $(EQ_PLACED_DIR)/ref/findings.txt -o $(EQ_PLACED_DIR)/ref/ref.v $(RTL_FILES)
+	$(PYTHON) tools/eqcheck_job.py --work $(EQ_PLACED_DIR) --netlist $(PLACED_NETLIST) --scan \
+	    --hints $(SYNTH_DIR)/hints $(addprefix --lib ,$(SS_LIBS)) --threads $(TOOL_THREADS) --budget 1800
+	@echo "eqcheck: proving $(PLACED_NETLIST) against the RTL"
+	cd $$(realpath $(EQ_PLACED_DIR)) && $(EQCHECK) --config job.yaml
+
 # Layout tools, for the flow's own rules
 PNR_CMD = $(PNR) -exit -no_init -threads $(TOOL_THREADS)
 OPENROAD_EXE := $(shell command -v $(PNR))

@@ -59,6 +59,7 @@ module csb_write_stage (
   logic         force_due;
 
   logic         commit_pending;
+  logic         head_cleared;
   logic [3:0]   commit_symbol;
   logic [8:0]   commit_value;
   logic [8:0]   counts [SYMBOLS];
@@ -154,6 +155,11 @@ module csb_write_stage (
   // Drop the force if a clear removed the head in the meantime
   assign wq_force = force_due & head_live;
 
+  // Drop the commit of a head word that the packer's clear removes at the same edge
+  // The word may still be written to its bank, but it belongs to an abandoned
+  // attempt, so its commit value must never reach the cleared count.
+  assign head_cleared = clear_valid & (entry_symbol[read_pointer] == clear_symbol);
+
   // Capture the commit of the accepted word
   // The count is written one edge after the accept to keep wq_accept off the
   // 126 count registers. The word reaches its bank at that same edge, so no
@@ -162,7 +168,7 @@ module csb_write_stage (
     if (core_reset) begin
       commit_pending <= 1'b0;
     end else begin
-      commit_pending <= head_live & wq_accept;
+      commit_pending <= head_live & wq_accept & ~head_cleared;
     end
     commit_symbol <= entry_symbol[read_pointer];
     commit_value <= entry_commit[read_pointer];

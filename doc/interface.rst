@@ -44,7 +44,9 @@ Both resets are synchronous. Each passes through a pipeline of two registers
 on its own clock before it reaches the logic, so the logic enters reset
 two edges of its clock after the port is first sampled low and leaves it
 two edges after the port is first sampled high. The ready outputs of a
-port are low from the edge at which its logic enters reset.
+port are low from the edge at which its logic enters reset at the latest.
+The core's ready outputs fall one edge earlier, at the edge after
+``rst_core_n`` is first sampled low.
 
 Core reset alone
    Ingest, packing, the write queue, the commit counts, the gather pipeline,
@@ -141,7 +143,9 @@ enable inside a symbol takes effect at the next symbol.
 The modulation order and the width table are sampled at the first
 subcarrier of each RB. A register write reaches ingest within 4
 ``clk_core`` edges of the ``clk_reg`` edge that takes it, so an RB or
-symbol that starts later than that uses the new value. The RB's mantissa width is ``m = 5 + WIDTH[2*mod+1 : 2*mod]``.
+symbol that starts later than that uses the new value. The same holds for
+the reset values, counted from the edge at which the register logic enters
+reset, and for ``CTRL.GTH_EN`` at ``desc_ready``. The RB's mantissa width is ``m = 5 + WIDTH[2*mod+1 : 2*mod]``.
 
 Compression
 -----------
@@ -386,7 +390,13 @@ answered with OKAY. An address of 0x18 or above is answered with SLVERR,
 reads return 0 and writes are ignored.
 
 ``STATUS.ING_SYNC`` rises with the first subcarrier of a taken symbol and
-falls after its 3,276th transfer or when it is abandoned.
+falls after its 3,276th transfer or when it is abandoned. A read returns
+``STATUS`` and the counters as they stood a few ``clk_core`` edges before
+the ``clk_reg`` edge that takes the address, so a change within 4 edges of
+that edge may or may not be seen. A symbol is counted in ``ING_SYMBOLS``
+when its last word is written. A symbol that is restarted before its last
+word reaches its bank (at most 64 edges after its last transfer) is not
+counted, since its words no longer raise the count.
 
 ``STATUS``, the counters and the configuration-ready flag are registers on
 ``clk_core``, cleared by the core reset only. A core event of one cycle is
@@ -446,8 +456,8 @@ A gather and a commit of one RB
 
 A new slot over old data
    The first subcarrier of symbol s in a new slot clears the count of s two
-   edges after it is taken. A gather RB of s issued before the clear returns
-   the old slot's
+   edges after it is taken. A gather RB of s issued at or before the edge of
+   the clear returns the old slot's
    record, since its index entry and words are not overwritten for at least
    12 more cycles. Every RB of s issued after it waits for the new commit
    and returns the new record. A returned RB is never a mix of the two

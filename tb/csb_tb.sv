@@ -11,6 +11,10 @@ module csb_tb;
   localparam int DESC_IDS = 4096;
   localparam int MAX_ERRORS = 20;
   localparam int LATENCY_LIMIT = 8;
+  localparam int REGISTER_REACH = 4;
+  localparam int CLEAR_DELAY = 2;
+  localparam int STATUS_MARGIN = 4;
+  localparam int COMMIT_SETTLE = 64;
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_WIDTH = 8'h04;
@@ -204,12 +208,12 @@ module csb_tb;
   logic [31:0] width_shadow;
   logic [31:0] width_previous;
   longint      width_change_edge;
-  int          width_window;
   logic [31:0] ctrl_previous;
   longint      ctrl_change_edge;
   int expected_desc_errors;
   int expected_ing_errors;
   int expected_ing_symbols;
+  int unsettled_ing_symbols;
 
   // Descriptor stimulus
   typedef struct packed {
@@ -262,6 +266,11 @@ module csb_tb;
   bit          write_request;
   bit          read_request;
   bit          axil_immediate;
+  int          response_wait_percent;
+  bit          write_response_held;
+  bit          read_response_held;
+  logic [1:0]  held_bresp;
+  logic [33:0] held_read;
   logic [7:0]  write_address;
   logic [31:0] write_data_value;
   logic [3:0]  write_strobe;
@@ -277,6 +286,9 @@ module csb_tb;
   longint      write_transfer_edge;
   longint      read_transfer_edge;
   logic [31:0] pending_read_expect;
+  logic [31:0] pending_read_mask;
+  logic [7:0]  pending_read_address;
+  longint      pending_read_edge;
 
   // Edge events seen by the monitor, used by the drivers after the edge
   bit ing_taken_now;
@@ -293,6 +305,7 @@ module csb_tb;
   longint     core_release_edge;
   longint     core_reset_count;
   bit         cfg_ready_model;
+  bit         cfg_ready_pending;
   longint     cfg_ready_edge;
   longint     ready_rise_edge;
   logic [3:0] reg_port_history;
@@ -308,6 +321,14 @@ module csb_tb;
   longint     reg_release_sample_edge;
   bit         phase_before;
   bit         check_read_values;
+
+  // STATUS as the bench predicts it, where a busy state of 2 is not predicted
+  bit         ing_sync_model;
+  longint     ing_sync_change_edge;
+  int         gth_busy_model;
+  longint     gth_busy_change_edge;
+  bit         cfg_ready_seen;
+  longint     cfg_ready_change_edge;
   int         overlap_desc;
 
   // Step the test to just after the next edge
@@ -332,6 +353,10 @@ module csb_tb;
       end
     end
     return -1;
+  endfunction
+
+  function automatic int saturate(int count);
+    return count > 16'hFFFF ? 16'hFFFF : count;
   endfunction
 
   // Versions
@@ -389,7 +414,7 @@ module csb_tb;
   function automatic void width_codes(int mod, longint edge_number, output int code, output int alt);
     code = int'((width_shadow >> (2 * mod)) & 3);
     alt = -1;
-    if (edge_number >= width_change_edge - 1 && edge_number <= width_change_edge + width_window) begin
+    if (edge_number > width_change_edge && edge_number <= width_change_edge + REGISTER_REACH) begin
       alt = int'((width_previous >> (2 * mod)) & 3);
       if (alt == code) begin
         alt = -1;
@@ -423,9 +448,15 @@ module csb_tb;
         return;
       end
       if (symbol > SYMBOLS - 1 || rb != 0) begin
-        expected_ing_errors++;
+        expected_ing_errors = saturate(expected_ing_errors + 1);
         ing_state = ING_IDLE;
         return;
+      end
+      // Count a symbol taken again this soon as unsettled, because its last RBs may never commit
+      if (symbol_done_edge[symbol] >= 0 && edge_count - symbol_done_edge[symbol] < COMMIT_SETTLE) begin
+        expected_ing_symbols--;
+        unsettled_ing_symbols++;
+        symbol_done_edge[symbol] = -1;
       end
       ing_state = ING_ACTIVE;
       ing_symbol = symbol;
@@ -433,7 +464,7 @@ module csb_tb;
       ing_count = 0;
       history.push_back({8'(symbol), 16'(ing_version), 64'(edge_count)});
     end else if (ing_state == ING_DONE) begin
-      expected_ing_errors++;
+      expected_ing_errors = saturate(expected_ing_errors + 1);
       ing_state = ING_IDLE;
       return;
     end else if (ing_state != ING_ACTIVE) begin
@@ -442,7 +473,7 @@ module csb_tb;
     expected_rb = ing_count / SUBCARRIERS;
     subcarrier = ing_count % SUBCARRIERS;
     if (symbol != ing_symbol || rb != expected_rb) begin
-      expected_ing_errors++;
+      expected_ing_errors = saturate(expected_ing_errors + 1);
       ing_state = ING_IDLE;
       return;
     end
@@ -475,6 +506,7 @@ module csb_tb;
     expected_desc_errors = 0;
     expected_ing_errors = 0;
     expected_ing_symbols = 0;
+    unsettled_ing_symbols = 0;
     hold_valid = 1'b0;
   endfunction
 
@@ -509,7 +541,7 @@ module csb_tb;
     beat.symbol = item.data[3:0];
     beat.tag = 4'(tag);
     if (count == 0 || first + count > RBS || symbol > SYMBOLS - 1) begin
-      expected_desc_errors++;
+      expected_desc_errors = saturate(expected_desc_errors + 1);
       beat.rb = 9'(first);
       beat.error = 1'b1;
       beat.last = 1'b1;
@@ -554,7 +586,7 @@ module csb_tb;
           break;
         end
       end
-      if (next_edge >= 0 && next_edge <= accept) begin
+      if (next_edge >= 0 && next_edge + CLEAR_DELAY <= accept) begin
         continue;
       end
       version = int'(history[i].version);
@@ -631,6 +663,9 @@ module csb_tb;
     beat = expect_queue.pop_front();
     id = int'(beat.desc_id);
     beats_seen++;
+    if ($isunknown({gth_tdata, gth_tuser, gth_tlast})) begin
+      fail("unknown value in a beat");
+    end
     user = {beat.error, beat.symbol, beat.rb, beat.tag};
     if (gth_tuser != user) begin
       fail($sformatf("beat tuser is %h (error %0d symbol %0d RB %0d tag %0d), expected %h (error %0d symbol %0d RB %0d tag %0d)",
@@ -700,8 +735,7 @@ module csb_tb;
         width_previous = width_shadow;
         width_shadow = strobe_merge(width_shadow, data, strobe) & 32'hFF;
         width_change_edge = edge_count;
-        width_window = 3;
-      end
+          end
       default: begin
       end
     endcase
@@ -714,6 +748,7 @@ module csb_tb;
     bit core_held;
     bit core_running;
     bit reg_held;
+    int busy_now;
     edge_count++;
     if (watchdog_edges > 0 && edge_count > watchdog_edges) begin
       fail($sformatf("watchdog: run still going after %0d edges", watchdog_edges));
@@ -725,7 +760,7 @@ module csb_tb;
     // outputs are judged from the cycle after that, once the reset has reached the registers.
     core_port_history = {core_port_history[2:0], rst_core_n};
     core_logic_reset = !core_port_history[2];
-    core_held = !core_port_history[2] && !core_port_history[3];
+    core_held = !core_port_history[3];
     core_running = core_port_history == 4'b1111;
     if (core_held) begin
       reset_acted = 1'b1;
@@ -834,6 +869,26 @@ module csb_tb;
     axil_previous = 46'(axil_outputs);
     phase_previous = axil_phase;
 
+    // Check that no address is taken while a response is pending
+    if (reset_acted && !reg_logic_reset && (axil_awready && axil_bvalid || axil_arready && axil_rvalid)) begin
+      fail($sformatf("address ready with a response pending (awready %0d bvalid %0d arready %0d rvalid %0d)",
+                     axil_awready, axil_bvalid, axil_arready, axil_rvalid));
+    end
+
+    // Responses held unchanged until taken
+    if (reg_edge_now && !reg_logic_reset) begin
+      if (write_response_held && (!axil_bvalid || axil_bresp != held_bresp)) begin
+        fail("write response changed before it was taken");
+      end
+      if (read_response_held && (!axil_rvalid || {axil_rresp, axil_rdata} != held_read)) begin
+        fail("read response changed before it was taken");
+      end
+      write_response_held = axil_bvalid && !axil_bready;
+      read_response_held = axil_rvalid && !axil_rready;
+      held_bresp = axil_bresp;
+      held_read = {axil_rresp, axil_rdata};
+    end
+
     // Register access handshakes at clk_reg edges
     aw_taken_now = reg_edge_now && axil_awvalid && axil_awready;
     w_taken_now = reg_edge_now && axil_wvalid && axil_wready;
@@ -843,13 +898,16 @@ module csb_tb;
     if (aw_taken_now != w_taken_now) begin
       fail("write address and data not taken at the same edge");
     end
-    if (aw_taken_now) begin
-      write_transfer_edge = edge_count;
-      register_write_model(axil_awaddr, axil_wdata, axil_wstrb);
-    end
+    // A read taken with a write at one edge returns the value from before the write
     if (ar_taken_now) begin
       read_transfer_edge = edge_count;
       pending_read_expect = register_value(axil_araddr);
+      pending_read_address = axil_araddr;
+      pending_read_edge = edge_count;
+    end
+    if (aw_taken_now) begin
+      write_transfer_edge = edge_count;
+      register_write_model(axil_awaddr, axil_wdata, axil_wstrb);
     end
     if (b_taken_now) begin
       write_response = axil_bresp;
@@ -857,6 +915,10 @@ module csb_tb;
     if (r_taken_now) begin
       read_response = axil_rresp;
       read_value = axil_rdata;
+      pending_read_mask = 32'hFFFF_FFFF;
+      if ((pending_read_address & 8'hFC) == ADDR_STATUS) begin
+        pending_read_mask = status_mask(pending_read_edge);
+      end
     end
 
     // Register reset, judged at clk_reg edges like the core reset
@@ -866,11 +928,10 @@ module csb_tb;
       if (reg_port_history[1:0] == 2'b01) begin
         reg_release_sample_edge = edge_count;
       end
-      reg_held = !reg_port_history[1] && !reg_port_history[2];
-      if (!reg_port_history[1] && reg_port_history[2]) begin
+      reg_held = !reg_port_history[2];
+      if (reg_held && !reg_logic_reset) begin
         width_previous = width_shadow;
         width_change_edge = edge_count;
-        width_window = 8;
         width_shadow = WIDTH_RESET;
         ctrl_previous = ctrl_shadow;
         ctrl_change_edge = edge_count;
@@ -888,20 +949,70 @@ module csb_tb;
       core_reset_model();
       core_reset_window = 1'b1;
       cfg_ready_model = 1'b0;
+      cfg_ready_pending = 1'b0;
     end else begin
       core_reset_window = 1'b0;
-      if (rst_reg_n && !cfg_ready_model) begin
+
+      // Set the flag one edge after a clk_reg edge that samples rst_reg_n high
+      if (cfg_ready_pending && !cfg_ready_model) begin
         cfg_ready_model = 1'b1;
         cfg_ready_edge = edge_count;
       end
+      cfg_ready_pending = reg_edge_now && rst_reg_n;
+    end
+
+    // Track the STATUS bits and the edge of their last change
+    if (cfg_ready_model != cfg_ready_seen) begin
+      cfg_ready_seen = cfg_ready_model;
+      cfg_ready_change_edge = edge_count;
+    end
+    if ((ing_state == ING_ACTIVE) != ing_sync_model) begin
+      ing_sync_model = ing_state == ING_ACTIVE;
+      ing_sync_change_edge = edge_count;
+    end
+    busy_now = gth_busy_state();
+    if (busy_now != gth_busy_model) begin
+      gth_busy_model = busy_now;
+      gth_busy_change_edge = edge_count;
     end
   end
+
+  // GTH_BUSY is 0 with nothing accepted or offered, and 1 while the next beat waits for its commit
+  function automatic int gth_busy_state();
+    expect_t head;
+    int newest;
+    int version;
+    if (expect_queue.size() == 0) begin
+      return desc_valid ? 2 : 0;
+    end
+    head = expect_queue[0];
+    if (head.error) begin
+      return 2;
+    end
+    newest = newest_in_history(int'(head.symbol));
+    if (newest < 0 || desc_accept_edge[head.desc_id] < longint'(history[newest].edge_number) + CLEAR_DELAY) begin
+      return 2;
+    end
+    version = int'(history[newest].version);
+    return content_pool[version][head.rb] < 0 ? 1 : 2;
+  endfunction
+
+  // STATUS bits that have held long enough around a read to be judged
+  function automatic logic [31:0] status_mask(longint taken_edge);
+    logic [31:0] mask;
+    mask = 32'hFFFF_FFF8;
+    mask[0] = cfg_ready_change_edge < taken_edge - STATUS_MARGIN;
+    mask[1] = ing_sync_change_edge < taken_edge - STATUS_MARGIN;
+    mask[2] = gth_busy_model != 2 && gth_busy_change_edge < taken_edge - STATUS_MARGIN;
+    return mask;
+  endfunction
 
   // Register values as the bench expects them at a read
   function automatic logic [31:0] register_value(logic [7:0] address);
     case (address & 8'hFC)
       ADDR_CTRL: return ctrl_shadow;
       ADDR_WIDTH: return width_shadow;
+      ADDR_STATUS: return {29'h0, gth_busy_model == 1, ing_sync_model, cfg_ready_model};
       ADDR_DESC_ERRORS: return 32'(expected_desc_errors);
       ADDR_ING_ERRORS: return 32'(expected_ing_errors);
       ADDR_ING_SYMBOLS: return 32'(expected_ing_symbols);
@@ -951,6 +1062,10 @@ module csb_tb;
     gth_tready = gth_ready_percent >= 100 || random_below(100) < gth_ready_percent;
 
     // Register access master, which moves only at clk_reg edges
+    if (reg_edge_now) begin
+      axil_bready = response_wait_percent == 0 || random_below(100) >= response_wait_percent;
+      axil_rready = response_wait_percent == 0 || random_below(100) >= response_wait_percent;
+    end
     if (aw_taken_now) begin
       write_address_done = 1'b1;
       write_data_done = 1'b1;
@@ -968,8 +1083,9 @@ module csb_tb;
     if (r_taken_now) begin
       read_done = 1'b1;
       read_request = 1'b0;
-      if (read_value != pending_read_expect && check_read_values) begin
-        fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", read_address, read_value, pending_read_expect));
+      if (((read_value ^ pending_read_expect) & pending_read_mask) != 0 && check_read_values) begin
+        fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                       read_address, read_value, pending_read_expect, pending_read_mask));
       end
     end
     if ((reg_edge_now || axil_immediate) && write_request && !write_address_done && !axil_awvalid) begin
@@ -1049,6 +1165,20 @@ module csb_tb;
     end else begin
       $display("bench: register 0x%02h reads 0x%08h", address, data);
     end
+  endtask
+
+  // Read STATUS and judge the bits that the test expects to be settled
+  task automatic expect_status(bit sync, bit busy);
+    logic [31:0] data;
+    if (ing_sync_model != sync || gth_busy_model != int'(busy) || !cfg_ready_model) begin
+      fail($sformatf("test fault: STATUS model is ready %0d sync %0d busy %0d, the test expects 1 %0d %0d",
+                     cfg_ready_model, ing_sync_model, gth_busy_model, sync, busy));
+    end
+    axil_read(ADDR_STATUS, data);
+    if (pending_read_mask[2:0] != 3'b111) begin
+      fail($sformatf("STATUS bits changed around the read, judged under mask 0x%08h", pending_read_mask));
+    end
+    $display("bench: STATUS reads 0x%08h, expected 0x%08h", data, pending_read_expect);
   endtask
 
   // Resets
@@ -1183,14 +1313,58 @@ module csb_tb;
     wait_ingest_idle();
   endtask
 
-  task automatic finish_status(int status_expected = 1);
+  task automatic finish_status();
     wait_gather_idle();
     step(20);
-    check_register(ADDR_STATUS, 32'(status_expected), 32'hFFFF_FFFD);
+    expect_status(ing_sync_model, 1'b0);
     check_register(ADDR_DESC_ERRORS, 32'(expected_desc_errors));
     check_register(ADDR_ING_ERRORS, 32'(expected_ing_errors));
-    check_register(ADDR_ING_SYMBOLS, 32'(expected_ing_symbols));
+    check_ing_symbols();
   endtask
+
+  task automatic check_ing_symbols();
+    logic [31:0] data;
+    check_read_values = 1'b0;
+    axil_read(ADDR_ING_SYMBOLS, data);
+    check_read_values = 1'b1;
+    if (data < expected_ing_symbols || data > expected_ing_symbols + unsettled_ing_symbols) begin
+      fail($sformatf("ING_SYMBOLS reads %0d, expected %0d to %0d", data, expected_ing_symbols,
+                     expected_ing_symbols + unsettled_ing_symbols));
+    end else begin
+      $display("bench: ING_SYMBOLS reads %0d, expected %0d to %0d", data, expected_ing_symbols,
+               expected_ing_symbols + unsettled_ing_symbols);
+    end
+  endtask
+
+  // First row word of an RB as ingest stored it, and whether the record runs into the next word
+  function automatic void record_place(int version, int rb, output int word, output bit spills);
+    int offset;
+    int length;
+    offset = 0;
+    for (int r = 0; r < rb; r++) begin
+      offset += 4 + 24 * (5 + int'(content_code[version][r]));
+    end
+    length = 4 + 24 * (5 + int'(content_code[version][rb]));
+    word = offset / 256;
+    spills = offset % 256 + length > 256;
+  endfunction
+
+  // Words of a whole stored symbol that lie in one bank of one group
+  function automatic int words_in_bank(int version, int group, int bank);
+    int bits;
+    int count;
+    bits = 0;
+    for (int r = 0; r < RBS; r++) begin
+      bits += 4 + 24 * (5 + int'(content_code[version][r]));
+    end
+    count = 0;
+    for (int w = 0; w < (bits + 255) / 256; w++) begin
+      if (w % 2 == group && (w / 2) % 6 == bank) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   // Workload: a full slot in while older symbols are gathered, then a full replay
   task automatic test_workload();
@@ -1340,6 +1514,7 @@ module csb_tb;
 
   // Error descriptors, sideband faults and the counters
   task automatic test_errors();
+    int saturating_errors;
     int symbols[$];
     int version;
     longint first_edge;
@@ -1419,6 +1594,45 @@ module csb_tb;
     if (expect_queue.size() != 1) begin
       fail("gather of an uncommitted RB of an abandoned symbol did not wait");
     end
+    expect_status(1'b0, 1'b1);
+
+    // Abandon symbol 4 inside RB 60 with a first subcarrier of symbol 1, which is no error
+    $display("bench: errors, a first subcarrier in mid-symbol");
+    version = new_version(4, -1);
+    queue_beats(version, 0, 60 * SUBCARRIERS + 3);
+    ingest_queue[ingest_queue.size() - 1].pause = 1'b1;
+    while (ingest_enable) begin
+      step();
+    end
+    step(8);
+    expect_status(1'b1, 1'b1);
+    version = new_version(1, -1);
+    queue_symbol(version);
+    ingest_enable = 1'b1;
+    wait_ingest_idle();
+    gather(4, 0, 40);
+    step(60);
+    check_register(ADDR_ING_ERRORS, 32'(expected_ing_errors));
+
+    // Faulty symbols with ING_EN low are discarded and never counted
+    $display("bench: errors, faulty symbols discarded while ING_EN is low");
+    axil_write(ADDR_CTRL, 32'h0000_0002);
+    step(8);
+    version = new_version(13, -1);
+    queue_beats(version, 0, 30);
+    ingest_queue[ingest_queue.size() - 30].user[3:0] = 4'd15;
+    version = new_version(2, -1);
+    queue_beats(version, 0, 30);
+    ingest_queue[ingest_queue.size() - 30].user[12:4] = 9'd7;
+    version = new_version(3, -1);
+    queue_beats(version, 0, 30);
+    ingest_queue[ingest_queue.size() - 5].user[3:0] = 4'd6;
+    wait_ingest_idle();
+    step(8);
+    expect_status(1'b0, 1'b1);
+    axil_write(ADDR_CTRL, 32'h0000_0003);
+    step(8);
+    check_register(ADDR_ING_ERRORS, 32'(expected_ing_errors));
 
     // Send a whole symbol and one transfer too many
     version = new_version(1, -1);
@@ -1436,6 +1650,30 @@ module csb_tb;
     gather_symbol(1);
     finish_status();
 
+    // Drive both error counters into saturation with an error on every cycle
+    $display("bench: errors, DESC_ERRORS and ING_ERRORS driven past 0xFFFF");
+    for (int i = expected_ing_errors; i < 16'hFFFF + 4; i++) begin
+      ingest_beat_t beat;
+      beat.data = random_word();
+      beat.user = {1'b1, 2'(i), 9'(i % 5), 4'(i % 5 == 0 ? 14 : 15)};
+      beat.version = '0;
+      beat.pause = 1'b0;
+      ingest_queue.push_back(beat);
+    end
+    saturating_errors = 16'hFFFF + 4 - expected_desc_errors;
+    while (saturating_errors > 0 || ingest_queue.size() > 0) begin
+      while (saturating_errors > 0 && desc_queue.size() < 4) begin
+        gather_error();
+        saturating_errors--;
+      end
+      step();
+    end
+    wait_ingest_idle();
+    wait_gather_idle();
+    step(8);
+    check_register(ADDR_DESC_ERRORS, 32'hFFFF);
+    check_register(ADDR_ING_ERRORS, 32'hFFFF);
+
     // Clear the counters with a core reset alone
     $display("bench: errors, core reset alone clears the counters");
     core_reset(8);
@@ -1444,7 +1682,7 @@ module csb_tb;
     check_register(ADDR_DESC_ERRORS, 32'h0);
     check_register(ADDR_ING_ERRORS, 32'h0);
     check_register(ADDR_ING_SYMBOLS, 32'h0);
-    check_register(ADDR_STATUS, 32'h1);
+    expect_status(1'b0, 1'b0);
   endtask
 
   // Width table and enables changed in mid-symbol, and the register map
@@ -1507,8 +1745,9 @@ module csb_tb;
     gth_ready_percent = 100;
     wait_gather_idle();
 
-    // Register map
+    // Register map, with the responses held off at random
     $display("bench: config, register map");
+    response_wait_percent = 60;
     check_register(ADDR_CTRL, 32'h3);
     check_register(ADDR_WIDTH, 32'hB1);
     axil_write(ADDR_WIDTH, 32'hFFFF_FF55, 4'b0001);
@@ -1527,6 +1766,45 @@ module csb_tb;
     axil_read(8'h07, data);
     expect_equal("read of 0x07", data, 32'h55);
     check_read_values = 1'b1;
+
+    // Offer a second write and a second read while the first responses are held
+    $display("bench: config, requests offered while responses are pending");
+    response_wait_percent = 100;
+    wait_reg_edge();
+    write_address = ADDR_WIDTH;
+    write_data_value = 32'h0000_001B;
+    write_strobe = 4'hF;
+    write_address_done = 1'b0;
+    write_done = 1'b0;
+    write_request = 1'b1;
+    read_address = ADDR_CTRL;
+    read_address_done = 1'b0;
+    read_done = 1'b0;
+    read_request = 1'b1;
+    while (!write_address_done || !read_address_done) begin
+      step();
+    end
+    write_data_value = 32'h0000_004E;
+    write_address_done = 1'b0;
+    read_address = ADDR_WIDTH;
+    read_address_done = 1'b0;
+    repeat (6) begin
+      wait_reg_edge();
+    end
+    if (write_address_done || read_address_done) begin
+      fail("a second request was taken while a response was pending");
+    end
+    response_wait_percent = 0;
+    while (!write_address_done || !read_address_done) begin
+      step();
+    end
+    write_done = 1'b0;
+    read_done = 1'b0;
+    while (!write_done || !read_done) begin
+      step();
+    end
+    check_register(ADDR_WIDTH, 32'h4E);
+    axil_write(ADDR_WIDTH, 32'h0000_0055);
 
     // Read and write one register at the same edge
     $display("bench: config, read and write of WIDTH at one edge");
@@ -1650,8 +1928,9 @@ module csb_tb;
     expect_equal("WIDTH after a register reset", data, 32'hE4);
     $display("bench: reg_reset, rst_reg_n first sampled high at edge %0d, read taken at edge %0d",
              reg_release_sample_edge, read_transfer_edge);
-    if (read_transfer_edge < reg_release_sample_edge + 4 || read_transfer_edge > reg_release_sample_edge + 6) begin
-      fail("read after the register reset not taken at the second or third clk_reg edge after the release");
+    // The logic leaves reset at the second clk_reg edge after the release, raises arready there, and takes the read at the next
+    if (read_transfer_edge != reg_release_sample_edge + 6) begin
+      fail("read after the register reset not taken at the third clk_reg edge after the release");
     end
     check_register(ADDR_CTRL, 32'h3);
     wait_ingest_idle();
@@ -1723,6 +2002,46 @@ module csb_tb;
     if (overlap_old == 0 || overlap_new == 0) begin
       fail("the gather did not straddle the overwrite");
     end
+
+    // Accept one RB 0 descriptor at each edge around the one that takes a new first subcarrier
+    for (int offset = -1; offset <= 3; offset++) begin
+      int id;
+      int previous;
+      int current;
+      longint first_edge;
+      ingest_enable = 1'b0;
+      version = new_version(9, -1);
+      queue_symbol(version);
+      step(2);
+      previous = newest_in_history(9);
+      id = desc_next_id;
+      if (offset < 0) begin
+        gather(9, 0, 1);
+        step(-offset);
+        ingest_enable = 1'b1;
+      end else begin
+        ingest_enable = 1'b1;
+        step(offset);
+        gather(9, 0, 1);
+      end
+      wait_ingest_count(version, 1);
+      wait_gather_idle();
+      current = newest_in_history(9);
+      first_edge = longint'(history[current].edge_number);
+      $display("bench: overwrite, first subcarrier taken at edge %0d, RB 0 descriptor accepted at %0d, returned the %s record",
+               first_edge, desc_accept_edge[id], desc_order[id] == current ? "new" : "old");
+      if (desc_accept_edge[id] != first_edge + offset) begin
+        fail($sformatf("test fault: descriptor accepted %0d edges after the first subcarrier, not %0d",
+                       desc_accept_edge[id] - first_edge, offset));
+      end
+
+      // The first RB is issued at the edge after acceptance, and an RB issued by the clearing edge sees the old count
+      if (offset < CLEAR_DELAY && desc_order[id] != previous) begin
+        fail($sformatf("RB 0 issued before the commit count was cleared did not return the old record (offset %0d)", offset));
+      end
+      wait_ingest_idle();
+      step(COMMIT_SETTLE);
+    end
     finish_status();
   endtask
 
@@ -1731,6 +2050,7 @@ module csb_tb;
     int pulses;
     int version;
     longint reg_release;
+    logic [31:0] unused;
     $display("bench: powerup, both resets low");
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -1759,12 +2079,19 @@ module csb_tb;
     rst_reg_n = 1'b1;
     reg_release = edge_count;
     wait_ready(40);
-    $display("bench: powerup, rst_reg_n first sampled at edge %0d, flag set at %0d, ready at %0d",
-             reg_release + 1, cfg_ready_edge, ready_rise_edge);
+    $display("bench: powerup, rst_reg_n raised after edge %0d, first sampled high at clk_reg edge %0d, flag set at %0d, ready at %0d",
+             reg_release, reg_release_sample_edge, cfg_ready_edge, ready_rise_edge);
+    if (cfg_ready_edge != reg_release_sample_edge + 1) begin
+      fail($sformatf("flag set at edge %0d, rst_reg_n first sampled high at clk_reg edge %0d", cfg_ready_edge, reg_release_sample_edge));
+    end
     if (ready_rise_edge != cfg_ready_edge + 1) begin
       fail($sformatf("ing_tready rose at edge %0d, the flag was set at edge %0d", ready_rise_edge, cfg_ready_edge));
     end
-    check_register(ADDR_STATUS, 32'h1, 32'hFFFF_FFF9);
+    axil_read(ADDR_STATUS, unused);
+    if (pending_read_mask[0] != 1'b1) begin
+      fail("CFG_READY was not settled at the STATUS read");
+    end
+    $display("bench: STATUS reads 0x%08h, expected 0x%08h under mask 0x%08h", unused, pending_read_expect, pending_read_mask);
     check_register(ADDR_CTRL, CTRL_RESET);
     check_register(ADDR_WIDTH, WIDTH_RESET);
     wait_ingest_idle();
@@ -1803,10 +2130,72 @@ module csb_tb;
     finish_status();
   endtask
 
+  // Offer one RB on every cycle until ingest has been idle for 40 edges, and count the empty issue slots
+  // An empty slot is a gap between beats beyond the shortest gap, which is 12/N edges.
+  task automatic hammer_while_staged(int symbol, int rb, output int bubbles);
+    longint last_beats;
+    longint last_beat_edge;
+    longint gaps[$];
+    longint shortest;
+    int tail;
+    last_beats = beats_seen;
+    last_beat_edge = -1;
+    tail = 0;
+    while (tail < 40) begin
+      while (desc_queue.size() < 2) begin
+        gather(symbol, rb, 1);
+      end
+      step();
+      if (beats_seen != last_beats) begin
+        if (last_beat_edge >= 0) begin
+          gaps.push_back(edge_count - last_beat_edge);
+        end
+        last_beat_edge = edge_count;
+      end
+      last_beats = beats_seen;
+      if (ingest_queue.size() == 0 && !ing_tvalid) begin
+        tail++;
+      end
+    end
+    wait_gather_idle();
+
+    // Count the empty issue slots
+    shortest = 1000;
+    foreach (gaps[i]) begin
+      if (gaps[i] < shortest) begin
+        shortest = gaps[i];
+      end
+    end
+    bubbles = 0;
+    foreach (gaps[i]) begin
+      bubbles += int'((gaps[i] - shortest) / shortest);
+    end
+  endtask
+
+  // Offer one RB on every cycle until ingest of a version reaches a transfer count
+  task automatic hammer_until(int symbol, int rb, int version, int transfers);
+    while (!(ing_state != ING_IDLE && ing_version == version && ing_count >= transfers)) begin
+      while (desc_queue.size() < 2) begin
+        gather(symbol, rb, 1);
+      end
+      step();
+    end
+  endtask
+
   // Requests that meet on one index word, one bank or the commit frontier
   task automatic test_ordering();
     int version;
     int target;
+    int source;
+    int hammer_rb;
+    int word;
+    int bank;
+    int allowed;
+    int bubbles;
+    int newest;
+    int attempts;
+    bit spills;
+    longint tail;
     power_up();
 
     // Reread the newest committed RBs while their index word is written
@@ -1861,7 +2250,304 @@ module csb_tb;
     end
     wait_ingest_idle();
     wait_gather_idle();
+
+    // Restart every symbol after its RB 10, which completes word 7 at 196 bits, and ask for RBs 0 to 3 two edges later
+    $display("bench: ordering, every symbol restarted while a word of the last attempt is on its way");
+    for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        version = new_version(symbol, 3);
+        queue_beats(version, 0, 11 * SUBCARRIERS);
+      end
+    end
+    newest = history.size();
+    attempts = 0;
+    while (ingest_queue.size() > 0) begin
+      step();
+      if (history.size() != newest) begin
+        newest = history.size();
+        attempts++;
+        if (attempts % 2 == 0) begin
+          gather(int'(history[newest - 1].symbol), 0, 4);
+        end
+      end
+    end
+    wait_ingest_idle();
+    wait_gather_idle();
+    if (attempts != 2 * SYMBOLS) begin
+      fail($sformatf("test fault: %0d attempts taken, expected %0d", attempts, 2 * SYMBOLS));
+    end
+
+    // Leave the index read address on a word of symbol 13, then ingest that word with no gather
+    $display("bench: ordering, symbol 13 ingested under an idle index read address");
+    version = new_version(13, -1);
+    queue_symbol(version);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    gather(13, 150, 1);
+    wait_gather_idle();
+    version = new_version(13, -1);
+    queue_symbol(version);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    gather(13, 150, 3);
+    wait_gather_idle();
+
+    // Hammer an RB that needs one odd bank while a symbol is staged, and count the empty issue slots
+    source = new_version(5, 3);
+    queue_symbol(source);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    hammer_rb = -1;
+    for (int r = 0; r < RBS && hammer_rb < 0; r++) begin
+      record_place(source, r, word, spills);
+      if (word % 2 == 1 && !spills) begin
+        hammer_rb = r;
+        bank = (word / 2) % 6;
+      end
+    end
+    $display("bench: ordering, symbol 5 RB %0d hammered in odd bank %0d while symbol 6 is staged", hammer_rb, bank);
+    version = new_version(6, 3);
+    queue_symbol(version);
+    hammer_while_staged(5, hammer_rb, bubbles);
+
+    // Allow one empty issue slot for each staged word whose bank a gather needs
+    allowed = words_in_bank(version, 1, bank);
+    $display("bench: ordering, %0d empty issue slots, %0d words of symbol 6 in odd bank %0d", bubbles, allowed, bank);
+    if (bubbles > allowed) begin
+      fail($sformatf("%0d empty issue slots while hammering odd bank %0d, at most %0d staged words needed it",
+                     bubbles, bank, allowed));
+    end
+
+    // Finish symbol 7 into a hammered bank pair and restart it at once, then pause after its RB 0
+    source = new_version(8, 3);
+    queue_symbol(source);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    version = new_version(7, 3);
+    queue_symbol(version);
+    wait_ingest_idle();
+    record_place(version, RBS - 1, word, spills);
+    bank = (word / 2) % 6;
+    hammer_rb = -1;
+    for (int r = 0; r < RBS && hammer_rb < 0; r++) begin
+      record_place(source, r, target, spills);
+      if (target % 2 == 0 && spills && (target / 2) % 6 == bank) begin
+        hammer_rb = r;
+      end
+    end
+    if (word % 2 != 0 || hammer_rb < 0) begin
+      fail("test fault: no hammer RB for the last words of symbol 7");
+    end
+    step(COMMIT_SETTLE);
+    $display("bench: ordering, symbol 7 finished and restarted while symbol 8 RB %0d hammers bank %0d of both groups",
+             hammer_rb, bank);
+
+    // The flush word waits for its bank across the restart, and the hammer stops at a different edge each time
+    // Only one descriptor is kept in reserve, so the banks are free a few edges after the last one is offered.
+    for (int stop = 4; stop <= 20; stop++) begin
+      version = new_version(7, 3);
+      queue_symbol(version);
+      source = new_version(7, 3);
+      queue_beats(source, 0, SUBCARRIERS + 6);
+      ingest_queue[ingest_queue.size() - 1].pause = 1'b1;
+      ingest_enable = 1'b1;
+      while (ing_state != ING_ACTIVE || ing_version != version || ing_count < SYMBOL_BEATS - 40 * SUBCARRIERS) begin
+        step();
+      end
+      while (!(ing_state == ING_ACTIVE && ing_version == source && edge_count >= latest_history_edge(7) + stop)) begin
+        while (desc_queue.size() < 2) begin
+          gather(8, hammer_rb, 1);
+        end
+        step();
+      end
+      wait_gather_idle();
+      step(20);
+
+      // RB 100 of the new attempt is not committed, so its gather must wait
+      gather(7, 100, 1);
+      step(300);
+      if (expect_queue.size() != 1) begin
+        fail($sformatf("RB 100 of symbol 7 restarted with the hammer stopped at %0d edges did not wait for its new commit",
+                       stop));
+      end
+    end
+    expect_status(1'b1, 1'b1);
+    queue_beats(source, SUBCARRIERS + 6, SYMBOL_BEATS);
+    ingest_enable = 1'b1;
+    wait_ingest_idle();
+    wait_gather_idle();
+    step(COMMIT_SETTLE);
+    ordering_directed();
     finish_status();
+  endtask
+
+  // Directed tests from the counterexamples and scenarios of the memory ordering models
+  task automatic ordering_directed();
+    int version;
+    int previous;
+    int bubbles;
+    int allowed;
+    int hammer_rb;
+    int word;
+    bit spills;
+
+    // Stale word case, with RBs 0 and 1 asked for before they are committed, in two slots at two widths
+    $display("bench: ordering, stale word, symbol 2 at 256QAM and again at QPSK");
+    version = new_version(2, 3);
+    queue_symbol(version);
+    wait_ingest_count(version, 1);
+    gather(2, 0, 1);
+    gather(2, 1, 1);
+    wait_ingest_idle();
+    wait_gather_idle();
+    step(COMMIT_SETTLE);
+    version = new_version(2, 0);
+    queue_symbol(version);
+    gather(2, 0, 1);
+    gather(2, 1, 1);
+    wait_ingest_count(version, 1);
+    gather(2, 0, 1);
+    gather(2, 1, 1);
+    wait_ingest_idle();
+    wait_gather_idle();
+
+    // Collision hold case, with RB 0 asked for on every cycle until RB 2 of the same index word is committed
+    $display("bench: ordering, collision hold, RB 0 of symbol 1 while RBs 1 and 2 are written");
+    version = new_version(1, 3);
+    queue_symbol(version);
+    wait_ingest_count(version, 2 * SUBCARRIERS);
+    hammer_until(1, 0, version, 6 * SUBCARRIERS);
+    wait_ingest_idle();
+    wait_gather_idle();
+    step(COMMIT_SETTLE);
+
+    // Write guard and force case, with group 0 bank 0 hammered while symbol 1 writes its words there too
+    $display("bench: ordering, write guard and force, symbol 0 RB 0 hammered while symbol 1 is staged");
+    version = new_version(0, 3);
+    queue_symbol(version);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    version = new_version(1, 3);
+    queue_symbol(version);
+    hammer_while_staged(0, 0, bubbles);
+    allowed = words_in_bank(version, 0, 0);
+    $display("bench: ordering, %0d empty issue slots, %0d words of symbol 1 in even bank 0", bubbles, allowed);
+    if (bubbles > allowed) begin
+      fail($sformatf("%0d empty issue slots while hammering even bank 0, at most %0d staged words needed it", bubbles, allowed));
+    end
+    step(COMMIT_SETTLE);
+    gather(1, 0, 1);
+    wait_gather_idle();
+
+    // Slot overwrite case, with RBs 0 to 2 asked for back to back across a new first subcarrier
+    $display("bench: ordering, slot overwrite, symbol 0 at 64QAM then 16QAM under back-to-back RBs 0 to 2");
+    version = new_version(0, 2);
+    queue_symbol(version);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    ingest_enable = 1'b0;
+    version = new_version(0, 1);
+    queue_symbol(version);
+    for (int i = 0; i < 20; i++) begin
+      while (desc_queue.size() < 2) begin
+        gather(0, i % 3, 1);
+      end
+      step();
+    end
+    ingest_enable = 1'b1;
+    for (int i = 0; !(ing_state != ING_IDLE && ing_version == version && ing_count >= 6 * SUBCARRIERS); i++) begin
+      while (desc_queue.size() < 2) begin
+        gather(0, i % 3, 1);
+      end
+      step();
+    end
+    wait_ingest_idle();
+    wait_gather_idle();
+
+    // Commit before write case, with RB 0 of symbol 1 asked for while its word 0 waits behind gathers of the same bank
+    $display("bench: ordering, commit before write, symbol 1 RB 0 behind gathers of group 0 bank 0");
+    for (int delay = 0; delay <= 12; delay++) begin
+      version = new_version(1, 3);
+      queue_beats(version, 0, 4 * SUBCARRIERS);
+      hammer_until(0, 0, version, 2 * SUBCARRIERS + delay);
+      gather(1, 0, 1);
+      hammer_until(0, 0, version, 4 * SUBCARRIERS);
+      wait_gather_idle();
+    end
+
+    // Order across a hold case, with one descriptor for RBs 0 to 2 at each offset around RB 2
+    $display("bench: ordering, order across a hold, RBs 0 to 2 of symbol 1 in one descriptor");
+    for (int delay = 0; delay <= 24; delay++) begin
+      version = new_version(1, 3);
+      queue_beats(version, 0, 5 * SUBCARRIERS);
+      wait_ingest_count(version, 2 * SUBCARRIERS + delay);
+      gather(1, 0, 3);
+      wait_gather_idle();
+      wait_ingest_idle();
+    end
+
+    // Flush word case, with RB 272 alone before a flush word at 16QAM, and completing word 208 at 256QAM
+    $display("bench: ordering, flush word, RB 272 of symbol 3 at 16QAM and of symbol 4 at 256QAM");
+    version = new_version(3, 1);
+    queue_symbol(version);
+    version = new_version(4, 3);
+    queue_symbol(version);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    gather(3, 272, 1);
+    gather(4, 272, 1);
+    wait_gather_idle();
+
+    // Queue depth case, with words 208 and 209 of a 256QAM symbol queued behind gathers of their banks
+    previous = last_planned[8];
+    record_place(last_planned[4], RBS - 1, word, spills);
+    hammer_rb = -1;
+    for (int r = 0; r < RBS && hammer_rb < 0; r++) begin
+      int first_word;
+      record_place(previous, r, first_word, spills);
+      if (first_word % 2 == 0 && spills && (first_word / 2) % 6 == (word / 2) % 6) begin
+        hammer_rb = r;
+      end
+    end
+    if (hammer_rb < 0) begin
+      fail("test fault: no RB of symbol 8 needs the banks of words 208 and 209");
+    end
+    $display("bench: ordering, queue depth, symbol 8 RB %0d hammered while symbol 9 ends at 256QAM", hammer_rb);
+    version = new_version(9, 3);
+    queue_symbol(version);
+    wait_ingest_count(version, SYMBOL_BEATS - 40 * SUBCARRIERS);
+    hammer_while_staged(8, hammer_rb, bubbles);
+    allowed = words_in_bank(version, 0, (word / 2) % 6) + words_in_bank(version, 1, (word / 2) % 6);
+    if (bubbles > allowed) begin
+      fail($sformatf("%0d empty issue slots while hammering bank %0d of both groups, at most %0d staged words needed them",
+                     bubbles, (word / 2) % 6, allowed));
+    end
+    step(COMMIT_SETTLE);
+    gather(9, RBS - 2, 2);
+    wait_gather_idle();
+
+    // Abandoned slot case, where a fault after RB 5 of a new slot leaves RBs 0 to 4 committed and RBs 5 and 10 waiting
+    $display("bench: ordering, abandoned slot, symbol 0 at 64QAM, then at 256QAM with a fault after RB 5");
+    version = new_version(0, 2);
+    queue_symbol(version);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    version = new_version(0, 3);
+    queue_beats(version, 0, 6 * SUBCARRIERS + 1);
+    ingest_queue[ingest_queue.size() - 1].user[12:4] = 9'd7;
+    wait_ingest_idle();
+    step(40);
+    gather(0, 0, 5);
+    gather(0, 5, 1);
+    gather(0, 10, 1);
+    step(300);
+    if (expect_queue.size() != 2) begin
+      fail($sformatf("%0d beats outstanding after the abandoned slot, expected RBs 5 and 10 waiting", expect_queue.size()));
+    end
+    version = new_version(0, -1);
+    queue_symbol(version);
+    wait_ingest_idle();
+    wait_gather_idle();
   endtask
 
   // Run selection
@@ -1922,7 +2608,6 @@ module csb_tb;
     width_shadow = WIDTH_RESET;
     width_previous = WIDTH_RESET;
     width_change_edge = -100;
-    width_window = 3;
     gth_en_shadow = 1'b1;
     gth_en_change_edge = -100;
     core_port_history = '1;
@@ -1957,6 +2642,7 @@ module csb_tb;
     expected_desc_errors = 0;
     expected_ing_errors = 0;
     expected_ing_symbols = 0;
+    unsettled_ing_symbols = 0;
     beats_seen = 0;
     max_probe_latency = 0;
     probe_count = 0;
@@ -1968,6 +2654,11 @@ module csb_tb;
     write_request = 1'b0;
     read_request = 1'b0;
     axil_immediate = 1'b0;
+    response_wait_percent = 0;
+    write_response_held = 1'b0;
+    read_response_held = 1'b0;
+    held_bresp = '0;
+    held_read = '0;
     write_address_done = 1'b0;
     write_data_done = 1'b0;
     write_done = 1'b0;
@@ -1979,6 +2670,15 @@ module csb_tb;
     write_transfer_edge = -1;
     read_transfer_edge = -1;
     pending_read_expect = '0;
+    pending_read_mask = '1;
+    pending_read_address = '0;
+    pending_read_edge = -1;
+    ing_sync_model = 1'b0;
+    ing_sync_change_edge = -100;
+    gth_busy_model = 0;
+    gth_busy_change_edge = -100;
+    cfg_ready_seen = 1'b0;
+    cfg_ready_change_edge = -100;
     ing_taken_now = 1'b0;
     desc_taken_now = 1'b0;
     reg_edge_now = 1'b0;
@@ -1989,6 +2689,7 @@ module csb_tb;
     r_taken_now = 1'b0;
     core_reset_count = 0;
     cfg_ready_model = 1'b0;
+    cfg_ready_pending = 1'b0;
     reg_edges = 0;
     reg_release_edge = -1;
     phase_previous = 1'b0;

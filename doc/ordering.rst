@@ -1,12 +1,14 @@
 Memory ordering models
 ======================
 
-The commit counts, the in-order write queue, the bank arbitration with its
-write guard, the index collision hold and the slot overwrite together form
-the memory ordering protocol of Pembina-CSB. Two Murphi models check this
-protocol at the smallest size at which requests collide. You run them with
-``make model``, which builds each model with rumur, compiles the verifier
-with ``-O2 -mcx16`` and runs it with 4 threads. They are not part of CI.
+The commit counts with their stale marks, the in-order write queue, the
+bank arbitration with its forced write, the index collision hold and the
+slot overwrite together form the memory ordering protocol of Pembina-CSB.
+Two Murphi models check this protocol at the smallest size at which
+requests collide. You run them with ``make model``, which builds each model
+with rumur, compiles the verifiers with ``-O2 -mcx16`` (one compile job for
+each of the 4 threads) and runs them one at a time with 4 threads. They are
+not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +25,32 @@ with ``-O2 -mcx16`` and runs it with 4 threads. They are not part of CI.
      - ``formal/ordering_pipeline.m``
      - one rule for each ``clk_core`` edge, every register of the protocol
      - bounded waits and a lost-commit invariant
+
+Protocol
+--------
+
+Both models follow the rules that the RTL keeps:
+
+* Ingest sends a start pulse to the write stage with the first subcarrier
+  of every symbol it takes. Two edges after the edge that takes the first
+  subcarrier, the symbol's commit count is cleared and the symbol is marked
+  stale. While it is stale, a word of the symbol that is written does not
+  raise the count.
+* When the packer takes RB 0 of the symbol, it sends an in-order clear to
+  the write stage, at least one edge before that RB's index write. The clear
+  zeroes the count again, removes the stale mark and drops every queued word
+  of the symbol. A start and a clear of one symbol at one edge leave the
+  symbol stale.
+* A word is written when no gather RB in the bank-address stage needs its
+  bank. A word that has waited 8 cycles at the head of the queue is forced.
+  ``gather_hold`` is high in the one cycle that makes the sequencer leave
+  the issue slot empty, so the bank-address stage is empty when the force
+  comes. The wait counts from the cycle in which the word becomes the head.
+* The packer loads ``idx_wr_valid`` for RB r at the same edge as, or
+  before, the ``word_valid`` whose commit first covers r. A commit therefore
+  never overtakes its index entry.
+* The sequencer issues an RB below the count unless the packer's index
+  write is to the same index word or ``gather_hold`` is high.
 
 Scaled geometry
 ---------------
@@ -54,10 +82,10 @@ Each row has 3 words. Word w of symbol s lies in group ``w mod 2``, bank
 addresses. The three RBs of a symbol share one index word, so every index
 write of a symbol can meet a read of another of its RBs.
 
-Symbol 0 is ingested by up to two slots, each in any layout, and either
-slot can be abandoned between records. Symbol 1 is ingested once, whole, in
-layout B. This limit keeps each model under five minutes. Words of symbol 1
-still contend with gathers of symbol 0 for the same banks, and the reverse.
+Symbol 0 has up to two attempts, each in any layout, and either can be
+abandoned. Symbol 1 is ingested once, whole, in layout B. This limit keeps
+each model under five minutes. Words of symbol 1 still contend with gathers
+of symbol 0 for the same banks, and the reverse.
 
 Properties
 ----------
@@ -70,26 +98,30 @@ Both models check the same properties.
    * - Property
      - Check
    * - Data
-     - Every RB returned carries the index entry and words of the slot whose commit let it issue. A stale or mixed word fails.
+     - Every RB returned carries the index entry and words of the attempt whose commit let it issue. A stale or mixed word fails.
+   * - New slot
+     - An RB issued after its symbol's count was cleared by a first subcarrier returns the record of that attempt, never an older one.
    * - Ownership
-     - A word reaches a bank only while its slot owns the row, that is, no later clear of its symbol has been applied.
+     - A commit reaches the count only from the attempt that owns it, which is the latest whose start or clear has been applied. A word of an older attempt never overwrites a word of a newer one.
    * - Order
      - RBs are returned in descriptor order, each descriptor in ascending RB order, none missing.
    * - No lost commit
-     - Once a finished slot's words have left the packer and the queue, its commit count is 3.
+     - Once a finished attempt's words have left the packer and the queue, its commit count is 3.
    * - Deadlock
-     - Message model: no state without an enabled rule, apart from a gather that waits for a symbol that no slot will commit. Pipeline model: a committed RB issues within 2 cycles, and a queued word leaves the queue within 9 cycles.
+     - Message model: no state without an enabled rule, apart from a gather that waits for a symbol that no attempt will commit. Pipeline model: a committed RB issues within 1 cycle, and a word leaves the queue within 9 cycles of becoming its head.
 
-The pipeline model also checks the single-port rule at every bank, the
-index macro rule (no read and write of one word at one edge) and the queue
-depth.
+The pipeline model also checks that every RB covered by a commit has its
+index entry in the macro when the count is loaded, the single-port rule at
+every bank, the index macro rule (no read and write of one word at one
+edge), and the queue depth. Like the RTL, it counts a dropped word that has
+not yet left the queue, and it fails when a word arrives at a full queue.
 
 Pipeline model
 --------------
 
 The pipeline model holds every register of the protocol and advances them
 all at each edge. The environment chooses, at each edge, what ingest does
-(next subcarrier, a fault or a first subcarrier of a new symbol) and
+(next subcarrier, a fault or a first subcarrier of a new attempt) and
 whether a descriptor is offered.
 
 .. list-table::
@@ -97,52 +129,61 @@ whether a descriptor is offered.
 
    * - Unit
      - Registers and tables in the model
-   * - Ingest and compressor
-     - symbol, RB, subcarrier position, layout, completed record
+   * - ``csb_ingest``
+     - symbol, RB, subcarrier position, layout, attempt, ``sc_start``
+   * - ``csb_compress``
+     - the record in flight and its stage (four register stages)
    * - ``csb_pack``
      - taken record, ``clear_valid``, ``idx_wr_*``, ``word_*``, pending flush word
    * - ``csb_index``
-     - request register, 2 x 3 entries (slot, offset, width)
+     - request register, 2 x 3 entries (attempt, offset, width)
    * - ``csb_write_stage``
-     - queue of 2 (symbol, word, commit, slot, age), commit count per symbol
+     - queue of 2 (symbol, word, commit, attempt, live), head wait, commit register, commit count and stale mark per symbol
    * - Bank groups
-     - write register, 2 x 2 x 2 words (slot that wrote them)
+     - write register, 2 x 2 x 2 words (attempt that wrote them)
    * - ``csb_gather_seq`` and read path
      - descriptor register, index address register, index read data, bank address registers
 
-Timing follows the interfaces between the units as the RTL has them:
+Timing follows the RTL. Edges below count from E0, the edge at which the
+port takes the first subcarrier of an attempt, or from X, the edge at which
+it takes the last subcarrier of an RB.
 
-* A record is taken by the packer one edge after its last subcarrier.
-  ``clear_valid`` is loaded at the take of RB 0, and ``idx_wr_valid`` and
-  ``word_valid`` one edge after a take. The flush word follows the last full
-  word by one edge.
-* ``csb_index`` registers a request and writes the macro at the next edge,
-  2 edges after ``idx_wr_valid``.
-* A word enters the queue one edge after ``word_valid`` and can be accepted
-  from the next edge. Its commit is loaded into the count at the accept
-  edge, and the bank is written at the edge after.
-* The sequencer issues the head RB when it is below the registered count,
-  no collision hold applies and ``gather_hold`` is low. The index is read
-  one edge later, the bank-address registers load one edge after that, and
-  the banks are read at the next edge, where the data check is made.
-* ``wq_force`` is high while the head has waited 8 cycles in the queue.
-  ``gather_hold`` is high while any queued word has waited 6 cycles.
+* ``sc_start`` is loaded at E0 + 1. The count is cleared and the symbol
+  marked stale at E0 + 2.
+* A record passes the ingest register and four compressor stages. The
+  packer takes it at X + 6 and loads ``clear_valid`` for RB 0 then, so the
+  clear is applied at X + 7, which is E0 + 18 for RB 0.
+* ``idx_wr_valid`` and ``word_valid`` are loaded at X + 7. ``csb_index``
+  registers the request and writes the macro at X + 9. The word enters the
+  queue at X + 8, and a flush word one edge after the word before it.
+* The head is accepted in any cycle in which no RB in the index read data
+  stage needs its bank. The bank write register and the commit register
+  load at the accept edge, and the bank is written and the count loaded one
+  edge later.
+* An issued RB loads the index address register, the index is read at the
+  next edge, the bank-address registers load one edge after that, and the
+  banks are read at the next edge, where the data check is made.
+* ``gather_hold`` is high in the cycle in which the head has waited 6
+  cycles, and ``wq_force`` in the cycle in which it has waited 8, so the
+  empty issue slot reaches the bank-address stage in the cycle of the force.
 
-Record interval
-~~~~~~~~~~~~~~~
+Margins
+~~~~~~~
 
 The record interval and the force limit keep their full-size values: a
 record takes 12 subcarriers and a word is forced after waiting 8 cycles.
 Every pipeline latency is also the full-size one, so each margin that the
 protocol relies on is checked in cycles as the RTL has it:
 
-* When a symbol ends and the same symbol starts again at once, its flush
-  word is written 1 edge before the new clear is applied.
-* Between a clear and the first word of its slot there is at least one
-  record interval, far more than the 3 edges in which an RB issued before
-  the clear reaches the banks.
+* The start is applied 16 edges before its attempt's clear and 18 before
+  its first index entry is written.
+* An RB issued at or before the start edge reads the index by E0 + 3 and
+  the banks by E0 + 5. The new attempt writes its first entry at E0 + 20
+  and its first word at E0 + 33 at the earliest.
+* An index entry is in the macro one edge before the count can cover its
+  RB, and three edges before the first index read that the count allows.
 * Words arrive one record apart apart from the flush word, and each leaves
-  the queue within 9 cycles, so the queue holds at most 2.
+  within 9 cycles of becoming the head, so the queue holds at most 2.
 
 Left out of the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,18 +191,23 @@ Left out of the pipeline model
 * The aligner, the unpacker and the output register. The data check is
   made where the banks are read, and the later stages are a fixed-latency
   pipe that cannot reorder or drop an RB.
-* The output-buffer credit. A credit stall delays an issue in the same way
-  as a gap between descriptors, which the environment already chooses
-  freely.
+* The output-buffer credit and the every-second issue slot at N = 6. Both
+  delay an issue in the same way as a gap between descriptors, which the
+  environment already chooses freely.
 * Gaps in ``ing_tvalid`` inside a symbol. A gap only lengthens the time
   between records, which adds slack to every margin above. Gaps between
   symbols are modelled.
-* A fault before RB 0 of a symbol is complete. Such a symbol sends no clear
-  and no word, so the protocol sees nothing of it.
+* A sideband fault inside an RB. A fault takes effect only between RBs. A
+  new first subcarrier, which abandons the attempt too, can come at any
+  subcarrier.
+* A third attempt at a symbol. With two, a start and a clear of one symbol
+  meet at one edge, but no word of an earlier attempt is then left for the
+  stale mark to block, so the rule that the start wins is reached but not
+  shown to be needed.
 * Descriptors other than a single RB or all 3 RBs of a symbol, and
   descriptors with the error bit.
-* The register file, resets and scan. The write enable and ``scan_mode``
-  play no part in ordering.
+* The register file, resets and scan. The enables and ``scan_mode`` play no
+  part in ordering.
 
 Message model
 -------------
@@ -174,71 +220,84 @@ model, without a clock. Each rule is one unit taking one message:
 
    * - Link
      - Messages
+   * - ingest to write stage, 1 deep
+     - start (symbol, attempt)
    * - packer to write stage, in order, 2 deep
-     - clear, word (symbol, word, commit, slot)
+     - clear, word (symbol, word, commit, attempt)
    * - packer to index, 1 deep
-     - entry write (symbol, RB, slot, offset, width)
+     - entry write (symbol, RB, attempt, offset, width)
    * - sequencer to index, 2 deep
-     - read (symbol, RB, slot expected)
+     - read (symbol, RB, attempt expected)
    * - index to bank stage, 2 deep
      - read with its entry
 
 Each unit checks that the message it takes is one that its state expects.
-The write stage expects a clear only for a slot newer than the owner of the
-row, and a word only of the owning slot and in word order. The index expects
-entries of one slot in RB order, a newer slot starting at RB 0. A message
+The write stage expects a start only for an attempt newer than the owner of
+the count, a clear only for an attempt newer than the owner of the row, and
+a word only of the row's owner and in word order. The index expects entries
+of one attempt in RB order, a newer attempt starting at RB 0. A message
 that a unit does not expect is an error.
 
 Without a clock, the model needs the timing facts of the pipeline as
 ordering rules. The pipeline model checks every one of them cycle by cycle,
-since breaking any of them fails its data check.
+since breaking any of them fails one of its checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Where the pipeline keeps it
+   * - A start reaches the write stage before its attempt's clear leaves the packer.
+     - The start is applied at E0 + 2 and the clear at E0 + 18.
    * - A word's bank write and its commit are one step.
-     - The count loads at the accept edge and the bank is written at the next edge, while the earliest read that the new count allows is 3 edges later.
+     - The bank is written and the count loaded at the same edge, while the earliest read that the new count allows reaches the banks 4 edges later.
    * - An index entry is written before a commit that covers its RB.
-     - ``idx_wr_valid`` for RB r is loaded no later than the ``word_valid`` whose commit covers r, and the macro is written before the word can be accepted.
-   * - A clear reaches the commit count before its slot's first entry reaches the index.
-     - ``clear_valid`` leads ``idx_wr_valid`` by at least one edge, and ``csb_index`` adds one more.
-   * - A read issued under an older slot reads the index and banks before the new slot writes them.
-     - An RB reaches the index in 1 edge and the banks in 3, while the new slot's first entry lands 3 edges after the clear and its first word at least one record later.
+     - ``idx_wr_valid`` for RB r is loaded no later than the ``word_valid`` whose commit covers r, the macro is written 2 edges later, and the count is loaded 3 edges after ``word_valid`` at the earliest.
+   * - A clear reaches the write stage before its attempt's first entry reaches the index.
+     - ``clear_valid`` leads ``idx_wr_valid`` by one edge, and ``csb_index`` adds one more.
+   * - A read issued under an older count reads the index and banks before a newer attempt writes them.
+     - See the second margin above.
 
 The model leaves out the cycle timing itself, so arbitration, the collision
-hold, the write guard and the queue depth are checked only in the pipeline
-model. The packer waits for room on its link instead of overflowing it. A
-livelock, in which states repeat without serving a committed RB, is not
-checked in the message model. In the pipeline model the bounded waits rule
-it out.
+hold, the forced write and the queue depth are checked only in the pipeline
+model. The packer waits for room on its links instead of overflowing them,
+and one start at a time is in flight. A livelock, in which states repeat
+without serving a committed RB, is not checked in the message model. In the
+pipeline model the bounded waits rule it out.
 
 Decisions
 ---------
 
-The unit interfaces leave the following open, and the models fix them as
-stated. The RTL must keep to the same choices, or the models must be
+The unit interfaces leave the following open. The models fix them as
+stated, and the RTL must keep to the same choices, or the models must be
 changed and run again.
 
-* A clear and an accept of a word of the same symbol at one edge: the clear
-  wins, the word is dropped and its commit is not applied. If the accept
-  won, its commit would overwrite the cleared count and let a gather of the
-  new slot read old words. At the stated rate this meeting never happens,
-  but the margin is 1 edge.
-* "Waited 8 cycles" counts from the edge at which the word entered the
-  queue, not from the edge at which it became the head. This is what makes
-  each word leave within 9 cycles.
-* ``gather_hold`` cannot know whether the head will be accepted before it is
-  forced, because that depends on an index read still to come. It is
-  therefore high in the one cycle in which a queued word has waited 6
-  cycles. This costs one issue slot for each word that waits that long, even
-  if it is then accepted without force.
-* The packer loads ``idx_wr_valid`` for RB r at the same edge as, or before,
-  the ``word_valid`` whose commit first covers r.
+* A word accepted at the edge at which the clear of its symbol is applied
+  must not raise the count. The RTL does not keep this rule yet (see the
+  finding below).
+* A start and a clear of one symbol at one edge: the start wins and the
+  symbol stays stale.
+* The clear carries no attempt number, so the clear of an attempt that was
+  abandoned right after RB 0 can come after the start of the next attempt
+  and remove its stale mark. This is safe, because RB 0 never completes a
+  word and the clear drops every queued word of the symbol. Both models
+  reach this case.
+* "Waited 8 cycles" counts from the cycle in which the word becomes the
+  head of the queue. Each word therefore leaves within 9 cycles of becoming
+  the head, not of entering the queue.
+* ``gather_hold`` cannot know whether the head will be accepted before it
+  is forced, because that depends on an index read still to come. It is
+  therefore high in the one cycle in which the head has waited 6 cycles,
+  which costs one issue slot even if the word is then accepted at once.
+* ``idx_wr_valid`` for RB r comes at the same edge as the ``word_valid``
+  that commits r when r's record ends the word exactly or is the last of
+  the row and completes no word. It comes one edge earlier when the flush
+  word commits r, and at least 12 edges earlier when a later record
+  completes the word.
 * A fault takes effect between records. A record that was complete before
   the fault is still taken, its index entry written and any word it
-  completes is written and committed. The partial word is dropped.
+  completes is written. Its commit is applied only if the symbol is not
+  stale. The partial word is dropped.
 
 Results
 -------
@@ -251,65 +310,114 @@ Results
      - Time (4 threads)
      - Result
    * - Message model
-     - 9,826,671
-     - 46 s
+     - 13,547,399
+     - 70 s
      - no error, every cover reached
-   * - Pipeline model
-     - 4,088,055
-     - 79 s
+   * - Pipeline model, write stage as in the RTL (``CLEAR_EDGE_COMMIT`` = 0)
+     - 4,211,628
+     - 94 s
      - no error, every cover reached
+   * - Pipeline model, commit kept at the clear edge (``CLEAR_EDGE_COMMIT`` = 1, the RTL before the fix)
+     - 2,051,362 when stopped
+     - 44 s
+     - fails: commit from a slot that does not own the count
+   * - 21 broken variants, the one above included
+     - 232 to 806,180 each
+     - up to 17 s each
+     - each fails with its expected message
 
-The figures come from ``make model`` on the models in this commit, with
-rumur 2025.02.02. The whole target, with the variants, took 5 minutes 10
-seconds. The times vary by up to a third between runs. The covers
-confirm that the runs reached a collision hold, a forced write, two words
-in the queue, a gather of the old slot in flight over a clear, an RB of an
-abandoned slot being read and a record read from both groups.
+The figures come from ``make model`` on the models and RTL in this commit,
+with rumur 2025.02.02. The whole target passes. Its last run took about
+5 minutes and a half, over the five minutes planned, although each single
+model runs in under two. The times vary by up to
+a third between runs, and the number of states before a failure varies with
+the order in which the threads meet it. The covers confirm that the runs
+reached a collision hold, a forced write, two words in the queue, a dropped
+word at the head, a gather of the old slot in flight over a start, a word
+of an abandoned attempt queued at a new first subcarrier, a commit held
+back by a stale mark, a word accepted at its symbol's clear edge, a start
+and a clear of one symbol at one edge, an RB of an abandoned attempt being
+read and a record read from both groups.
 
-The models found no fault in the protocol as the unit interfaces and the
-specification state it. They found these bounds:
+Finding in the RTL
+~~~~~~~~~~~~~~~~~~
 
-* A committed RB waits at most 2 cycles before it issues. A limit of 1
-  fails.
+The pipeline model fails on the write stage as the RTL has it. The last
+word of a finished attempt can raise the count of the next attempt at the
+same symbol:
+
+#. Symbol 0 is ingested in layout B, so its last RB completes word 1 and a
+   flush word (word 2, commit 3) follows.
+#. Symbol 0 starts again 4 edges after its last subcarrier (E0). The start
+   clears the count and marks the symbol stale at E0 + 2.
+#. Gathers of symbol 1 keep the flush word's bank busy from the cycle in
+   which it becomes the head (E0 + 9), so it is forced after waiting 8
+   cycles and accepted at E0 + 18.
+#. The clear of the new attempt is applied at the same edge, which removes
+   the stale mark. The flush word is still live in that cycle, so
+   ``commit_pending`` is loaded, and at E0 + 19 the count of the new attempt
+   becomes 3 with none of its words written.
+
+Every gather of the symbol issued after that returns the old record, which
+the specification forbids (Pembina-CSB interface, "A new slot over old
+data"). By the same latencies, a 256QAM symbol at full size, whose RB 272
+completes word 208 and flushes word 209, fails in the same way when it is
+restarted 1 to 8 edges after its last subcarrier while its last words wait
+for their banks. The flush word need not be forced, since any accept in the
+cycle before the clear edge does it. A run of the testbench's ordering test
+(seed 1) on this RTL failed in the same way, in its case for symbol 7
+finished and restarted while symbol 8 hammers bank 2 of both groups, where
+RB 100 of the new attempt was returned before its commit.
+
+The RTL now loads ``commit_pending`` only when no clear of the head's
+symbol is applied at the same edge, which is what the model does with
+``CLEAR_EDGE_COMMIT`` = 0, and the model passes. The word itself may still
+be written, since the new attempt writes its first word at least 14 edges
+later. The form with the commit kept stays in ``make model`` as a variant
+that must fail.
+
+Bounds
+~~~~~~
+
+* A committed RB waits at most 1 cycle before it issues, for a collision
+  hold or for ``gather_hold``. The model reaches no state in which one RB
+  is held in two adjacent cycles. A limit of 0 fails. Under the earlier rule
+  set, with the guard raised for any queued word, the bound was 2.
 * The queue reaches 2 words (a full word and a flush word behind it) and
   never more. A queue of 1 overflows.
 
 Findings for the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first message-model runs failed on two orderings that the unit
-interfaces keep only by timing. Both are now ordering rules of the message
-model, and the pipeline model shows that the stated latencies keep them.
+The first message-model runs, on the earlier rule set, failed on two
+orderings that the unit interfaces keep only by timing. Both are now
+ordering rules of the message model, and the pipeline model shows that the
+stated latencies keep them.
 
-* An entry of the new slot overtook its clear. The packer sent the clear of
-  slot 2 and the entry of RB 0, and the index applied the entry before the
-  write stage applied the clear. A gather of RB 0 issued on slot 1's count
-  then read slot 2's entry with slot 1's words. The pipeline keeps this
-  apart because ``clear_valid`` leads ``idx_wr_valid`` by an edge and the
-  index adds a register stage.
+* An entry of the new attempt overtook its clear. The index applied the
+  entry of RB 0 before the write stage applied the clear, so a gather of
+  RB 0 issued on the old count read the new entry with the old words. The
+  pipeline keeps this apart because ``clear_valid`` leads ``idx_wr_valid``
+  by an edge and the index adds a register stage.
 * A commit overtook its entry. The word carrying commit 2 was written and
   committed before the entry of RB 1 reached the index, so a gather of RB 1
-  read the previous slot's entry. The unit interfaces do not state when
-  ``idx_wr_valid`` of an RB comes relative to the word that commits it. The
-  pipeline model loads both at the same edge.
+  read the previous attempt's entry. The packer now keeps the rule on
+  ``idx_wr_valid`` and ``word_valid`` stated above, and the pipeline model
+  checks it at every commit.
 
-The specification (Pembina-CSB interface, sections Storage and Requests
-that meet) says that the count of a symbol is cleared at the symbol's first
-subcarrier. The packer's interface to the write stage clears it when the
-packer takes RB 0, 12 cycles and the compressor latency later. Both
-orders are safe, since an earlier clear only adds margin, but they differ
-at the ports. A gather RB of the symbol issued in that interval returns the
-old slot's record, where the specification says it waits for the new one.
-A symbol abandoned before its RB 0 is complete leaves the old slot
-readable, where the specification has cleared its count.
+The earlier difference between the specification, which clears the count
+at the first subcarrier, and the packer's clear at RB 0 is gone: the start
+pulse now clears the count two edges after the first subcarrier, as the
+specification states.
 
 Variants seen to fail
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make model`` also builds each variant below as a copy in
-``build/formal/variants`` with one constant changed, and passes only if
-every variant fails with the expected message. The broken copies are not
-kept in the repository.
+``build/formal/variants`` with constants changed, and passes only if every
+variant fails with the expected message. Pipeline variants start from the
+form with ``CLEAR_EDGE_COMMIT`` = 0, so that each fails for its own fault.
+The broken copies are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -318,14 +426,14 @@ kept in the repository.
      - Variant
      - Fails with
    * - Message
-     - clear sent after the symbol's first word
+     - clear sent after the attempt's first word
      - write stage: word of a slot or position that it does not expect
    * - Message
      - queued words not dropped at a clear
-     - bank write for a slot that no longer owns the row
+     - commit from a slot that does not own the count
    * - Message
      - commit applied when a word is queued
-     - stale or mixed word in a returned RB
+     - a data check
    * - Message
      - both groups always read, a registered word reused
      - stale or mixed word in a returned RB
@@ -334,7 +442,13 @@ kept in the repository.
      - RB out of order
    * - Message
      - no flush word
-     - finished symbol fully committed (with that invariant removed, the same variant ends in a deadlock)
+     - finished symbol fully committed
+   * - Message
+     - no stale mark
+     - commit from a slot that does not own the count
+   * - Message
+     - count cleared only at the packer's clear
+     - RB issued after its symbol's first subcarrier returns an older slot's record
    * - Pipeline
      - both groups always read, a registered word reused
      - stale or mixed word in a returned RB
@@ -345,14 +459,14 @@ kept in the repository.
      - no write guard (``gather_hold`` low)
      - bank conflict: forced write and gather RB load one bank at one edge
    * - Pipeline
-     - clear one edge after the symbol's first word
+     - clear one edge after the attempt's first word
      - stale or mixed word in a returned RB
    * - Pipeline
      - no force
      - write queue head waited past the force limit
    * - Pipeline
      - commit applied when a word is queued
-     - stale or mixed word in a returned RB
+     - a data check
    * - Pipeline
      - sequencer skips an RB on a collision hold
      - RB out of order
@@ -363,14 +477,27 @@ kept in the repository.
      - queue of 1
      - write queue overflow
    * - Pipeline
-     - stall limit of 1
+     - stall limit of 0
      - committed RB held past the stall limit
+   * - Pipeline
+     - no stale mark
+     - commit from a slot that does not own the count
+   * - Pipeline
+     - count cleared only at the packer's clear
+     - RB issued after its symbol's first subcarrier returns an older slot's record
 
-The drop of queued words at a clear is not exercised by the pipeline
-model. A copy of it that asserts that no word of a symbol is queued when
-the symbol's clear is applied passes (4,088,055 states), so at the stated
-rate the drop never acts and a variant without it would survive there. The
-message model, which has no rate, kills that variant.
+In the pipeline model without the stale mark, attempt 1 of symbol 0 is
+abandoned by a new first subcarrier inside RB 2, while its word 0 enters
+the queue. The word is accepted at once and its commit of 1 lands after the
+start has cleared the count. With the count cleared only at the packer's
+clear, a gather issued between the new first subcarrier and the clear
+returns the old record. The commit applied when a word is queued fails
+either data check, depending on which the threads meet first.
+
+A copy of the pipeline model in which the clear wins when it meets a start
+passes at this size (4,216,392 states, with the meeting reached 4,800
+times), for the reason given under the pipeline model's omissions. It was
+run once by hand and is not part of ``make model``.
 
 Directed tests
 --------------
@@ -379,7 +506,8 @@ Each counterexample above becomes a directed test at full size. Every test
 checks each beat against the reference model and checks that
 ``ing_tready`` stays high. Word w of symbol s is in group ``w mod 2``, bank
 ``(w div 2) mod 6``, and 256QAM records are 196 bits, so RB 0 lies alone in
-word 0 and RB 1 runs from word 0 into word 1.
+word 0 and RB 1 runs from word 0 into word 1. E0 is the edge that takes a
+first subcarrier.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +526,7 @@ word 0 and RB 1 runs from word 0 into word 1.
      - Every symbol 0 beat is correct, ``ing_tready`` stays high, and a later descriptor for RB 0 of symbol 1 returns its record. A bench assertion on ``wq_force`` sees each forced word accepted at that edge.
    * - Slot overwrite
      - Ingest symbol 0 at 64QAM, then ingest it again at 16QAM while descriptors for RBs 0 to 2 of symbol 0 are sent back to back from before the new first subcarrier until after its RB 2 is committed.
-     - Beats issued before the clear equal the first slot's records, later beats the second slot's. None is a mix.
+     - RBs issued up to E0 + 2 return the first slot's records. Every later RB waits for the second slot's commit and returns its record. None is a mix.
    * - Commit before write
      - Send a descriptor for RB 0 of symbol 1 before symbol 1 is ingested, while RB 0 descriptors of symbol 0 hold group 0, bank 0 busy, so that symbol 1's word 0 waits in the queue.
      - The RB 0 beat of symbol 1 leaves only after the word is written and equals its record.
@@ -410,7 +538,16 @@ word 0 and RB 1 runs from word 0 into word 1.
      - Both RB 272 beats are returned and correct.
    * - Queue depth
      - Repeat the write guard test while a 256QAM symbol ends, so that word 208 and flush word 209 are both queued behind gathers of their banks.
-     - ``ing_tready`` never falls, and both words are written within 9 cycles of entering the queue.
+     - ``ing_tready`` never falls, and each word is written within 9 cycles of reaching the head of the queue.
    * - Abandoned slot
      - Ingest symbol 0 at 64QAM in full. Start symbol 0 again at 256QAM and send a sideband fault once RB 5 of the new slot has been taken. Send descriptors for RBs 0 to 4, for RB 5 and for RB 10 of symbol 0, then ingest symbol 0 again.
      - RBs 0 to 4 lie wholly in words 0 to 3 of the abandoned slot, are committed and return its records. RB 5 runs into the dropped word 4, so RBs 5 and 10 wait and return the records of the last slot.
+   * - Abandoned word at a restart
+     - Start symbol 0 at 256QAM and send a new first subcarrier of symbol 0 inside its RB 2, so that word 0 of the abandoned attempt (completed by RB 1) is still on its way. Keep group 0, bank 0 free, and send a descriptor for RB 0 of symbol 0 right after the new first subcarrier.
+     - RB 0 waits until the new attempt commits it and returns the new record.
+   * - Restart after a finished slot
+     - Ingest symbol 7 at 256QAM and start it again 1 to 8 edges after its last subcarrier. Keep the banks of words 208 and 209 (bank 2 of both groups) busy with gathers of symbol 8, and end the hammer at a different edge in each repeat, so that word 209 is accepted at E0 + 18 in one of them. Then send a descriptor for RB 100 of symbol 7.
+     - RB 100 waits for the new attempt's commit and returns its record. This test fails on the current RTL.
+   * - Restart inside RB 1
+     - Start symbol 0 and send a new first subcarrier of symbol 0 at the fifth subcarrier of its RB 1 (E0 + 16), so that the new start meets the clear of the first attempt. Send a descriptor for RB 0 of symbol 0.
+     - RB 0 waits for the second attempt's commit and returns its record.

@@ -23,6 +23,8 @@ const
   BROKEN_REUSE: 0;
   BROKEN_UNORDERED_READS: 0;
   BROKEN_NO_FLUSH: 0;
+  BROKEN_NO_STALE: 0;
+  BROKEN_CLEAR_AT_RB0_ONLY: 0;
 
 type
   symbol_t: 0..SYMBOLS - 1;
@@ -67,6 +69,7 @@ type
     symbol: symbol_t;
     rb: rb_t;
     expected: version_t;
+    newest: version_t;
     first: boolean;
     last: boolean;
     entry: entry_t;
@@ -100,16 +103,25 @@ type
     rb: rb_t;
   end;
 
+  -- ingest to write stage
+  start_message_t: record
+    valid: boolean;
+    symbol: symbol_t;
+    version: version_t;
+  end;
+
 var
-  -- packer
+  -- ingest and packer
   active: boolean;
   ingest_symbol: symbol_t;
   ingest_layout: layout_t;
   ingest_rb: count_t;
-  pack_version: array [symbol_t] of version_t;
+  ingest_version: version_t;
+  started: array [symbol_t] of version_t;
   finished: array [symbol_t] of boolean;
 
   -- links
+  start_link: start_message_t;
   write_link: array [0..WRITE_LINK - 1] of write_message_t;
   write_fill: 0..WRITE_LINK;
   index_link: index_message_t;
@@ -124,6 +136,11 @@ var
   queue: array [0..QUEUE_DEPTH - 1] of queue_entry_t;
   fill: 0..QUEUE_DEPTH;
   count: array [symbol_t] of count_t;
+  stale: array [symbol_t] of boolean;
+
+  -- ghosts: the latest start applied, and the attempt that the count belongs to
+  newest: array [symbol_t] of version_t;
+  count_owner: array [symbol_t] of version_t;
 
   -- index
   index: array [symbol_t] of array [rb_t] of entry_t;
@@ -241,7 +258,7 @@ begin
   data_fill := data_fill - 1;
 end;
 
-function slots(s: symbol_t): version_t;
+function attempts(s: symbol_t): version_t;
 begin
   if s = 0 then
     return LAST_VERSION;
@@ -255,6 +272,9 @@ begin
   undefine ingest_symbol;
   undefine ingest_layout;
   undefine ingest_rb;
+  undefine ingest_version;
+  undefine start_link;
+  start_link.valid := false;
   undefine write_link;
   write_fill := 0;
   undefine index_link;
@@ -274,11 +294,14 @@ begin
   undefine last_out;
   last_out.valid := false;
   for s: symbol_t do
-    pack_version[s] := 0;
+    started[s] := 0;
     finished[s] := false;
     owner[s] := 0;
     next_word[s] := 0;
     count[s] := 0;
+    stale[s] := false;
+    newest[s] := 0;
+    count_owner[s] := 0;
     index_next[s] := 0;
     for r: rb_t do
       index[s][r].version := 0;
@@ -295,17 +318,23 @@ begin
   end;
 end;
 
--- Ingest: first subcarrier of a symbol. Symbol 0 is ingested by up to two slots in any layout,
--- and symbol 1 once, with records of 3 units.
+-- Ingest: first subcarrier of a symbol, sent straight to the write stage. Symbol 0 has up to
+-- two attempts in any layout, and symbol 1 one, with records of 3 units.
 ruleset s: symbol_t; l: layout_t do
 rule "ingest starts a symbol"
-  !active & pack_version[s] < slots(s) & (s = 0 | l = 1)
+  !active & !start_link.valid & started[s] < attempts(s) & (s = 0 | l = 1)
 ==>
 begin
   active := true;
   ingest_symbol := s;
   ingest_layout := l;
   ingest_rb := 0;
+  started[s] := started[s] + 1;
+  ingest_version := started[s];
+  finished[s] := false;
+  start_link.valid := true;
+  start_link.symbol := s;
+  start_link.version := started[s];
 end;
 end;
 
@@ -318,11 +347,34 @@ begin
   undefine ingest_symbol;
   undefine ingest_layout;
   undefine ingest_rb;
+  undefine ingest_version;
 end;
 
--- Packer takes the next record and sends its clear, index entry and words
+-- Write stage takes a start: the count is cleared and its commits are blocked
+rule "write stage takes a start"
+  start_link.valid
+==>
+var
+  m: start_message_t;
+begin
+  m := start_link;
+  undefine start_link;
+  start_link.valid := false;
+  newest[m.symbol] := m.version;
+  if BROKEN_CLEAR_AT_RB0_ONLY = 0 then
+    if m.version <= count_owner[m.symbol] then
+      error "write stage: start of an attempt that does not follow the count's owner";
+    end;
+    count[m.symbol] := 0;
+    stale[m.symbol] := true;
+    count_owner[m.symbol] := m.version;
+  end;
+end;
+
+-- Packer takes the next record and sends its clear, index entry and words.
+-- RB 0 waits for its start to reach the write stage.
 rule "packer takes a record"
-  active & write_fill = 0 & !index_link.valid
+  active & write_fill = 0 & !index_link.valid & (ingest_rb != 0 | !start_link.valid)
 ==>
 var
   r: rb_t;
@@ -337,14 +389,10 @@ var
 begin
   r := ingest_rb;
   s := ingest_symbol;
-  if r = 0 then
-    pack_version[s] := pack_version[s] + 1;
-    finished[s] := false;
-    if BROKEN_LATE_CLEAR = 0 then
-      send_write(CLEAR_MESSAGE, s, 0, 0, pack_version[s]);
-    end;
+  v := ingest_version;
+  if r = 0 & BROKEN_LATE_CLEAR = 0 then
+    send_write(CLEAR_MESSAGE, s, 0, 0, v);
   end;
-  v := pack_version[s];
   offset := record_offset(ingest_layout, r);
   width := record_width(ingest_layout, r);
 
@@ -385,6 +433,7 @@ begin
     undefine ingest_symbol;
     undefine ingest_layout;
     undefine ingest_rb;
+    undefine ingest_version;
   else
     ingest_rb := r + 1;
   end;
@@ -405,7 +454,11 @@ begin
       error "write stage: clear of a slot that does not follow the owner";
     end;
     count[m.symbol] := 0;
+    stale[m.symbol] := false;
     owner[m.symbol] := m.version;
+    if m.version > count_owner[m.symbol] then
+      count_owner[m.symbol] := m.version;
+    end;
     next_word[m.symbol] := 0;
     if BROKEN_NO_DROP_ON_CLEAR = 0 then
       keep := 0;
@@ -434,7 +487,7 @@ begin
     queue[fill].commit := m.commit;
     queue[fill].version := m.version;
     fill := fill + 1;
-    if BROKEN_COMMIT_AT_ENQUEUE = 1 then
+    if BROKEN_COMMIT_AT_ENQUEUE = 1 & !stale[m.symbol] then
       count[m.symbol] := m.commit;
     end;
   end;
@@ -446,20 +499,36 @@ begin
   return forall r: rb_t do r < c -> index[s][r].version = v end;
 end;
 
--- Write stage: the head takes its bank and its commit in one step
+-- Does the head's commit reach the count?
+function head_commits(): boolean;
+begin
+  return BROKEN_COMMIT_AT_ENQUEUE = 0 & (!stale[queue[0].symbol] | BROKEN_NO_STALE = 1);
+end;
+
+-- Write stage: the head takes its bank and, unless its symbol is stale, its commit in one step
 rule "write stage writes the head"
   fill > 0 & !old_bank_read(queue[0].symbol, queue[0].version)
-  & entries_written(queue[0].symbol, queue[0].commit, queue[0].version)
+  & (!head_commits() | queue[0].version != count_owner[queue[0].symbol]
+     | entries_written(queue[0].symbol, queue[0].commit, queue[0].version))
 ==>
 var
   head: queue_entry_t;
+  g: group_t;
+  b: bank_t;
+  a: address_t;
 begin
   head := queue[0];
-  if head.version != owner[head.symbol] then
-    error "bank write for a slot that no longer owns the row";
+  g := word_group(head.word);
+  b := word_bank(head.word);
+  a := word_address(head.symbol, head.word);
+  if head.version < bank[g][b][a] then
+    error "older slot's word overwrites a newer slot's word";
   end;
-  bank[word_group(head.word)][word_bank(head.word)][word_address(head.symbol, head.word)] := head.version;
-  if BROKEN_COMMIT_AT_ENQUEUE = 0 then
+  bank[g][b][a] := head.version;
+  if head_commits() then
+    if head.version != count_owner[head.symbol] then
+      error "commit from a slot that does not own the count";
+    end;
     if head.commit < count[head.symbol] then
       error "commit count would fall";
     end;
@@ -474,7 +543,7 @@ begin
   fill := fill - 1;
 end;
 
--- Index applies an entry write, after the clear of its slot has reached the commit count
+-- Index applies an entry write, after the clear of its slot has reached the write stage
 rule "index writes an entry"
   index_link.valid
   & (owner[index_link.symbol] >= index_link.entry.version | BROKEN_LATE_CLEAR = 1)
@@ -529,7 +598,8 @@ rule "sequencer issues an RB"
 begin
   read_link[read_fill].symbol := descriptor.symbol;
   read_link[read_fill].rb := descriptor.rb;
-  read_link[read_fill].expected := owner[descriptor.symbol];
+  read_link[read_fill].expected := count_owner[descriptor.symbol];
+  read_link[read_fill].newest := newest[descriptor.symbol];
   read_link[read_fill].first := descriptor.first;
   read_link[read_fill].last := descriptor.rb = descriptor.last;
   undefine read_link[read_fill].entry;
@@ -571,7 +641,7 @@ begin
   m := data_link[i];
   pop_data(i);
   if m.entry.version != m.expected then
-    error "index entry is not the committed record's";
+    error "data: index entry is not the committed record's";
   end;
   last_needed := (m.entry.offset + m.entry.width - 1) / WORD_UNITS;
   for w: word_t do
@@ -589,9 +659,12 @@ begin
         end;
       end;
       if w <= last_needed & version != m.expected then
-        error "stale or mixed word in a returned RB";
+        error "data: stale or mixed word in a returned RB";
       end;
     end;
+  end;
+  if m.entry.version != m.newest then
+    error "data: RB issued after its symbol's first subcarrier returns an older slot's record";
   end;
   if m.first then
     if last_out.valid then
@@ -610,19 +683,20 @@ begin
 end;
 end;
 
--- Nothing is left to do: no message in flight, and a waiting RB is one that no slot will commit
+-- Nothing is left to do: no message in flight, and a waiting RB is one that no attempt will commit
 rule "quiet"
-  !active & write_fill = 0 & fill = 0 & !index_link.valid & read_fill = 0 & data_fill = 0
+  !active & !start_link.valid & write_fill = 0 & fill = 0 & !index_link.valid
+  & read_fill = 0 & data_fill = 0
   & descriptor.valid & descriptor.rb >= count[descriptor.symbol]
-  & pack_version[descriptor.symbol] = slots(descriptor.symbol) & !finished[descriptor.symbol]
+  & started[descriptor.symbol] = attempts(descriptor.symbol) & !finished[descriptor.symbol]
 ==>
 begin
 end;
 
--- A finished slot is fully committed once its words have left the link and the queue
+-- A finished attempt is fully committed once its words have left the link and the queue
 invariant "finished symbol fully committed"
   forall s: symbol_t do
-    (finished[s] & owner[s] = pack_version[s]
+    (finished[s]
       & !(exists i: 0..WRITE_LINK - 1 do i < write_fill & write_link[i].symbol = s end)
       & !(exists i: 0..QUEUE_DEPTH - 1 do i < fill & queue[i].symbol = s end))
     -> count[s] = RBS
@@ -631,9 +705,16 @@ invariant "finished symbol fully committed"
 cover "word queued for a symbol that is cleared"
   write_fill > 0 & write_link[0].kind = CLEAR_MESSAGE
   & exists i: 0..QUEUE_DEPTH - 1 do i < fill & queue[i].symbol = write_link[0].symbol end;
-cover "read of the old slot in flight over a clear"
+cover "word of an older attempt queued while its symbol is stale"
+  exists i: 0..QUEUE_DEPTH - 1 do
+    i < fill & stale[queue[i].symbol] & queue[i].version < count_owner[queue[i].symbol]
+  end;
+cover "clear of an attempt after the start of the next"
+  write_fill > 0 & write_link[0].kind = CLEAR_MESSAGE
+  & write_link[0].version < count_owner[write_link[0].symbol];
+cover "read of the old slot in flight over a start"
   exists i: 0..READ_LINK - 1 do
-    (i < read_fill & read_link[i].expected < owner[read_link[i].symbol])
-    | (i < data_fill & data_link[i].expected < owner[data_link[i].symbol])
+    (i < read_fill & read_link[i].expected < count_owner[read_link[i].symbol])
+    | (i < data_fill & data_link[i].expected < count_owner[data_link[i].symbol])
   end;
 cover "two words queued" fill = 2;

@@ -10,10 +10,12 @@ const
   BANK_ROWS: 1;
   QUEUE_DEPTH: 2;
 
-  -- rates and limits of the write path
+  -- rates, latencies and limits at full size
   SUBCARRIERS: 12;
-  FORCE_AGE: 8;
-  STALL_LIMIT: 2;
+  COMPRESS_EDGES: 4;
+  FORCE_WAIT: 8;
+  HOLD_WAIT: 6;
+  STALL_LIMIT: 1;
 
   -- descriptors: RB 0, 1 or 2 alone, or RBs 0 to 2; one more code for none
   DESCRIPTORS: SYMBOLS * 4;
@@ -21,8 +23,12 @@ const
   -- record layouts of a symbol: all 2 units, all 3 units, and 3, 3, 2 units
   LAYOUTS: 3;
 
-  -- slots ingested per symbol
+  -- attempts at one symbol
   LAST_VERSION: 2;
+
+  -- 0 as the RTL has it: the commit of a word accepted at its symbol's clear edge is dropped.
+  -- 1 lets it land one edge later, after the clear has lifted the stale mark.
+  CLEAR_EDGE_COMMIT: 0;
 
   -- deliberately broken variants, all 0 in the checked model
   BROKEN_REUSE: 0;
@@ -33,6 +39,8 @@ const
   BROKEN_COMMIT_AT_ENQUEUE: 0;
   BROKEN_SKIP_ON_HOLD: 0;
   BROKEN_FLUSH_COMMIT: 0;
+  BROKEN_NO_STALE: 0;
+  BROKEN_CLEAR_AT_RB0_ONLY: 0;
 
 type
   symbol_t: 0..SYMBOLS - 1;
@@ -46,7 +54,8 @@ type
   bank_t: 0..GROUP_BANKS - 1;
   address_t: 0..SYMBOLS * BANK_ROWS - 1;
   position_t: 0..SUBCARRIERS - 1;
-  age_t: 0..FORCE_AGE + 1;
+  stage_t: 0..COMPRESS_EDGES;
+  wait_t: 0..FORCE_WAIT + 1;
   stall_t: 0..STALL_LIMIT + 1;
   slot_t: 0..QUEUE_DEPTH - 1;
   layout_t: 0..LAYOUTS - 1;
@@ -58,7 +67,17 @@ type
     width: width_t;
   end;
 
-  -- record handed from the compressor to the packer
+  -- record in the compressor, counted from the edge that takes its last subcarrier
+  compress_t: record
+    valid: boolean;
+    symbol: symbol_t;
+    rb: rb_t;
+    layout: layout_t;
+    version: version_t;
+    stage: stage_t;
+  end;
+
+  -- record taken by the packer, and an index entry on its way
   record_t: record
     valid: boolean;
     symbol: symbol_t;
@@ -68,7 +87,8 @@ type
     width: width_t;
   end;
 
-  clear_t: record
+  -- start from ingest, or in-order clear from the packer
+  mark_t: record
     valid: boolean;
     symbol: symbol_t;
     version: version_t;
@@ -87,7 +107,14 @@ type
     word: word_t;
     commit: count_t;
     version: version_t;
-    age: age_t;
+    live: boolean;
+  end;
+
+  commit_reg_t: record
+    valid: boolean;
+    symbol: symbol_t;
+    commit: count_t;
+    version: version_t;
   end;
 
   write_reg_t: record
@@ -113,6 +140,7 @@ type
     symbol: symbol_t;
     rb: rb_t;
     expected: version_t;
+    newest: version_t;
     first: boolean;
     last: boolean;
     entry: entry_t;
@@ -137,22 +165,21 @@ type
     symbol: symbol_t;
     rb: rb_t;
     position: position_t;
-    ready: boolean;
-    ready_rb: rb_t;
-    ready_symbol: symbol_t;
     layout: layout_t;
-    ready_layout: layout_t;
+    version: version_t;
   end;
 
 var
-  -- ingest and packer
+  -- ingest, compressor and packer
   ingest: ingest_t;
+  started: array [symbol_t] of version_t;
+  start_reg: mark_t;
+  compress: compress_t;
   staged: record_t;
-  clear_reg: clear_t;
+  clear_reg: mark_t;
   index_write: record_t;
   word_reg: word_reg_t;
   flush: word_reg_t;
-  pack_version: array [symbol_t] of version_t;
 
   -- index
   index_request: record_t;
@@ -161,8 +188,11 @@ var
   -- write stage
   queue: array [slot_t] of queue_entry_t;
   fill: fill_t;
+  head_wait: wait_t;
   write_reg: write_reg_t;
+  commit_reg: commit_reg_t;
   count: array [symbol_t] of count_t;
+  stale: array [symbol_t] of boolean;
 
   -- data banks
   bank: array [group_t] of array [bank_t] of array [address_t] of version_t;
@@ -175,7 +205,8 @@ var
   bank_address: gather_t;
 
   -- ghosts for the checks
-  owner: array [symbol_t] of version_t;
+  newest: array [symbol_t] of version_t;
+  count_owner: array [symbol_t] of version_t;
   finished: array [symbol_t] of boolean;
   stall: stall_t;
   last_out: output_t;
@@ -252,37 +283,28 @@ end;
 
 -- Write stage signals
 
-function force_now(): boolean;
+function head_live(): boolean;
 begin
-  return BROKEN_NO_FORCE = 0 & fill > 0 & queue[0].age >= FORCE_AGE;
+  return fill > 0 & queue[0].live;
 end;
 
--- Registered guard: high two cycles before a word can be forced.
+function force_now(): boolean;
+begin
+  return BROKEN_NO_FORCE = 0 & head_live() & head_wait = FORCE_WAIT;
+end;
+
+-- Registered from the head's wait, so it is high for one cycle two edges before a force.
 function gather_hold(): boolean;
 begin
-  if BROKEN_NO_WRITE_GUARD = 1 | BROKEN_NO_FORCE = 1 then
-    return false;
-  end;
-  for i: slot_t do
-    if i < fill & queue[i].age = FORCE_AGE - 2 then
-      return true;
-    end;
-  end;
-  return false;
+  return BROKEN_NO_WRITE_GUARD = 0 & BROKEN_NO_FORCE = 0 & head_wait = HOLD_WAIT;
 end;
 
 function accept_now(): boolean;
-var
-  head: queue_entry_t;
 begin
-  if fill = 0 then
+  if !head_live() then
     return false;
   end;
-  head := queue[0];
-  if clear_reg.valid & clear_reg.symbol = head.symbol then
-    return false;
-  end;
-  return force_now() | !needs_bank(index_data, word_group(head.word), word_bank(head.word));
+  return force_now() | !needs_bank(index_data, word_group(queue[0].word), word_bank(queue[0].word));
 end;
 
 -- Sequencer signals
@@ -316,9 +338,9 @@ end;
 
 -- Environment choices
 
--- Symbol 0 is ingested by up to two slots, in any layout, and may be abandoned. Symbol 1 is
--- ingested once, whole, with records of 3 units, which keeps the state space small.
-function slots(s: symbol_t): version_t;
+-- Symbol 0 has up to two attempts, in any layout, and may be abandoned. Symbol 1 is ingested
+-- once, whole, with records of 3 units, which keeps the state space small.
+function attempts(s: symbol_t): version_t;
 begin
   if s = 0 then
     return LAST_VERSION;
@@ -332,8 +354,8 @@ function ingest_ok(action: 0..1 + SYMBOLS * LAYOUTS): boolean;
 var
   s: symbol_t;
 begin
-  -- a symbol is abandoned only between RBs, where its partial word is dropped
-  if action >= 1 & ingest.active & ingest.position != 0 then
+  -- a fault takes effect between RBs, a new first subcarrier at any subcarrier
+  if action = 1 & ingest.active & ingest.position != 0 then
     return false;
   end;
   if action >= 1 & ingest.active & ingest.symbol = 1 then
@@ -347,10 +369,7 @@ begin
     if s = 1 & (action - 2) % LAYOUTS != 1 then
       return false;
     end;
-    if ingest.ready & ingest.ready_rb = 0 & ingest.ready_symbol = s then
-      return pack_version[s] + 1 < slots(s);
-    end;
-    return pack_version[s] < slots(s);
+    return started[s] < attempts(s);
   end;
   return true;
 end;
@@ -367,7 +386,10 @@ startstate
 begin
   undefine ingest;
   ingest.active := false;
-  ingest.ready := false;
+  undefine start_reg;
+  start_reg.valid := false;
+  undefine compress;
+  compress.valid := false;
   undefine staged;
   staged.valid := false;
   undefine clear_reg;
@@ -382,8 +404,11 @@ begin
   index_request.valid := false;
   undefine queue;
   fill := 0;
+  head_wait := 0;
   undefine write_reg;
   write_reg.valid := false;
+  undefine commit_reg;
+  commit_reg.valid := false;
   undefine held;
   for g: group_t do
     held[g].valid := false;
@@ -403,8 +428,10 @@ begin
   -- contents before reset carry version 0 and are never committed
   for s: symbol_t do
     count[s] := 0;
-    owner[s] := 0;
-    pack_version[s] := 0;
+    stale[s] := false;
+    started[s] := 0;
+    newest[s] := 0;
+    count_owner[s] := 0;
     finished[s] := false;
     for r: rb_t do
       index[s][r].version := 0;
@@ -428,14 +455,21 @@ rule "clock edge"
 var
   issue: boolean;
   accept: boolean;
-  hold_now: boolean;
+  pop: boolean;
+  live: boolean;
   head: queue_entry_t;
-  pre_clear: clear_t;
+  pre_start: mark_t;
+  pre_clear: mark_t;
+  pre_compress: compress_t;
   pre_staged: record_t;
   pre_index_write: record_t;
   pre_word: word_reg_t;
   pre_flush: word_reg_t;
+  pre_commit: commit_reg_t;
+  pre_fill: fill_t;
   pre_ingest: ingest_t;
+  start_here: boolean;
+  clear_here: boolean;
   new_entry: entry_t;
   issued: gather_t;
   read_version: version_t;
@@ -444,18 +478,21 @@ var
   done_word: word_t;
   commit: count_t;
   completes: boolean;
-  dropped: fill_t;
-  keep: fill_t;
 begin
   -- Decide from the state before the edge
   issue := issue_now();
   accept := accept_now();
-  hold_now := gather_hold();
+  live := head_live();
+  pop := fill > 0 & (!queue[0].live | accept);
+  pre_start := start_reg;
   pre_clear := clear_reg;
+  pre_compress := compress;
   pre_staged := staged;
   pre_index_write := index_write;
   pre_word := word_reg;
   pre_flush := flush;
+  pre_commit := commit_reg;
+  pre_fill := fill;
   pre_ingest := ingest;
   if fill > 0 then
     head := queue[0];
@@ -470,8 +507,8 @@ begin
   end;
 
   -- Check that a word waiting for its bank is forced in time
-  if fill > 0 then
-    assert head.age < FORCE_AGE + 1 "write queue head waited past the force limit";
+  if live then
+    assert head_wait <= FORCE_WAIT "write queue head waited past the force limit";
   end;
 
   -- Count cycles that a committed RB waits
@@ -490,7 +527,7 @@ begin
   if bank_address.valid then
     -- Check the returned record and its order
     assert bank_address.entry.version = bank_address.expected
-      "index entry is not the committed record's";
+      "data: index entry is not the committed record's";
     for wd: word_t do
       if wd >= first_word(bank_address.entry) & wd <= last_word(bank_address.entry) then
         g := word_group(wd);
@@ -507,10 +544,12 @@ begin
           end;
         end;
         if wd <= (bank_address.entry.offset + bank_address.entry.width - 1) / WORD_UNITS then
-          assert read_version = bank_address.expected "stale or mixed word in a returned RB";
+          assert read_version = bank_address.expected "data: stale or mixed word in a returned RB";
         end;
       end;
     end;
+    assert bank_address.entry.version = bank_address.newest
+      "data: RB issued after its symbol's first subcarrier returns an older slot's record";
     if bank_address.first then
       assert !last_out.valid "RB out of order: a new descriptor before the last one ended";
     else
@@ -526,7 +565,8 @@ begin
     end;
   end;
   if write_reg.valid then
-    assert write_reg.version = owner[write_reg.symbol] "word written for a slot that no longer owns the row";
+    assert write_reg.version >= bank[write_reg.group][write_reg.bank][write_reg.address]
+      "older slot's word overwrites a newer slot's word";
     bank[write_reg.group][write_reg.bank][write_reg.address] := write_reg.version;
   end;
 
@@ -555,7 +595,8 @@ begin
     issued.valid := true;
     issued.symbol := descriptor.symbol;
     issued.rb := descriptor.rb;
-    issued.expected := owner[descriptor.symbol];
+    issued.expected := count_owner[descriptor.symbol];
+    issued.newest := newest[descriptor.symbol];
     issued.first := descriptor.first;
     issued.last := descriptor.rb = descriptor.last;
   end;
@@ -592,9 +633,43 @@ begin
     end;
   end;
 
-  -- Write stage: accept the head into its bank's write register
+  -- Write stage: commit counts and stale marks, a start or clear taking priority
+  for s: symbol_t do
+    start_here := pre_start.valid & pre_start.symbol = s & BROKEN_CLEAR_AT_RB0_ONLY = 0;
+    clear_here := pre_clear.valid & pre_clear.symbol = s;
+    if pre_start.valid & pre_start.symbol = s then
+      newest[s] := pre_start.version;
+    end;
+    if clear_here then
+      assert pre_clear.version <= newest[s] "clear of an attempt whose start has not been applied";
+    end;
+    if start_here | clear_here then
+      count[s] := 0;
+      if start_here & pre_start.version > count_owner[s] then
+        count_owner[s] := pre_start.version;
+      end;
+      if clear_here & pre_clear.version > count_owner[s] then
+        count_owner[s] := pre_clear.version;
+      end;
+    elsif pre_commit.valid & pre_commit.symbol = s & BROKEN_COMMIT_AT_ENQUEUE = 0
+          & (!stale[s] | BROKEN_NO_STALE = 1) then
+      assert pre_commit.version = count_owner[s] "commit from a slot that does not own the count";
+      assert forall r: rb_t do r < pre_commit.commit -> index[s][r].version = pre_commit.version end
+        "commit covers an RB whose index entry is not written";
+      count[s] := pre_commit.commit;
+    end;
+    if start_here then
+      stale[s] := true;
+    elsif clear_here then
+      stale[s] := false;
+    end;
+  end;
+
+  -- Write stage: bank controls and commit of the accepted head
   undefine write_reg;
   write_reg.valid := false;
+  undefine commit_reg;
+  commit_reg.valid := false;
   if accept then
     write_reg.valid := true;
     write_reg.symbol := head.symbol;
@@ -602,9 +677,16 @@ begin
     write_reg.bank := word_bank(head.word);
     write_reg.address := word_address(head.symbol, head.word);
     write_reg.version := head.version;
-    if BROKEN_COMMIT_AT_ENQUEUE = 0 then
-      count[head.symbol] := head.commit;
-    end;
+  end;
+  if accept & (CLEAR_EDGE_COMMIT = 1 | !(pre_clear.valid & pre_clear.symbol = head.symbol)) then
+    commit_reg.valid := true;
+    commit_reg.symbol := head.symbol;
+    commit_reg.commit := head.commit;
+    commit_reg.version := head.version;
+  end;
+
+  -- Write stage: pop the head, mark words of a cleared symbol, count the new head's wait
+  if pop then
     for i: slot_t do
       if i + 1 < fill then
         queue[i] := queue[i + 1];
@@ -613,45 +695,31 @@ begin
     undefine queue[fill - 1];
     fill := fill - 1;
   end;
-
-  -- Write stage: clear the count and drop queued words of the symbol
   if pre_clear.valid then
-    count[pre_clear.symbol] := 0;
-    owner[pre_clear.symbol] := pre_clear.version;
-    keep := 0;
     for i: slot_t do
       if i < fill then
-        if queue[i].symbol != pre_clear.symbol then
-          queue[keep] := queue[i];
-          keep := keep + 1;
+        if queue[i].symbol = pre_clear.symbol then
+          queue[i].live := false;
         end;
       end;
     end;
-    for i: slot_t do
-      if i >= keep then
-        undefine queue[i];
-      end;
-    end;
-    fill := keep;
+  end;
+  if pop | !live then
+    head_wait := 0;
+  elsif head_wait < FORCE_WAIT + 1 then
+    head_wait := head_wait + 1;
   end;
 
-  -- Write stage: age the queue and take the packer's word
-  for i: slot_t do
-    if i < fill then
-      if queue[i].age < FORCE_AGE + 1 then
-        queue[i].age := queue[i].age + 1;
-      end;
-    end;
-  end;
+  -- Write stage: take the packer's word, dead if it meets the clear of its symbol
   if pre_word.valid then
-    assert fill < QUEUE_DEPTH "write queue overflow";
+    assert pre_fill < QUEUE_DEPTH "write queue overflow";
     queue[fill].symbol := pre_word.symbol;
     queue[fill].word := pre_word.word;
     queue[fill].commit := pre_word.commit;
     queue[fill].version := pre_word.version;
-    queue[fill].age := 0;
+    queue[fill].live := !(pre_clear.valid & pre_clear.symbol = pre_word.symbol);
     fill := fill + 1;
-    if BROKEN_COMMIT_AT_ENQUEUE = 1 then
+    if BROKEN_COMMIT_AT_ENQUEUE = 1 & queue[fill - 1].live & !stale[pre_word.symbol] then
       count[pre_word.symbol] := pre_word.commit;
     end;
   end;
@@ -711,57 +779,54 @@ begin
     end;
   end;
 
-  -- Late clear variant: the clear follows the symbol's first word by one edge
+  -- Late clear variant: the clear follows the attempt's first word by one edge
   undefine clear_reg;
   clear_reg.valid := false;
-  if BROKEN_LATE_CLEAR = 1 & pre_word.valid & pre_word.word = 0 & pre_word.version = pack_version[pre_word.symbol] then
+  if BROKEN_LATE_CLEAR = 1 & pre_word.valid & pre_word.word = 0 & pre_word.version = started[pre_word.symbol] then
     clear_reg.valid := true;
     clear_reg.symbol := pre_word.symbol;
     clear_reg.version := pre_word.version;
   end;
 
-  -- Packer, first stage: take a completed record
+  -- Packer, first stage: take the record leaving the compressor
   undefine staged;
   staged.valid := false;
-  if pre_ingest.ready then
+  if pre_compress.valid & pre_compress.stage = COMPRESS_EDGES then
     staged.valid := true;
-    staged.symbol := pre_ingest.ready_symbol;
-    staged.rb := pre_ingest.ready_rb;
-    staged.width := record_width(pre_ingest.ready_layout, pre_ingest.ready_rb);
-    staged.offset := record_offset(pre_ingest.ready_layout, pre_ingest.ready_rb);
-    if pre_ingest.ready_rb = 0 then
-      pack_version[pre_ingest.ready_symbol] := pack_version[pre_ingest.ready_symbol] + 1;
-      finished[pre_ingest.ready_symbol] := false;
-      if BROKEN_LATE_CLEAR = 0 then
-        clear_reg.valid := true;
-        clear_reg.symbol := pre_ingest.ready_symbol;
-        clear_reg.version := pack_version[pre_ingest.ready_symbol];
-      end;
+    staged.symbol := pre_compress.symbol;
+    staged.rb := pre_compress.rb;
+    staged.version := pre_compress.version;
+    staged.width := record_width(pre_compress.layout, pre_compress.rb);
+    staged.offset := record_offset(pre_compress.layout, pre_compress.rb);
+    if pre_compress.rb = 0 & BROKEN_LATE_CLEAR = 0 then
+      clear_reg.valid := true;
+      clear_reg.symbol := pre_compress.symbol;
+      clear_reg.version := pre_compress.version;
     end;
-    staged.version := pack_version[pre_ingest.ready_symbol];
-    if pre_ingest.ready_rb = RBS - 1 then
-      finished[pre_ingest.ready_symbol] := true;
+    if pre_compress.rb = RBS - 1 & pre_compress.version = started[pre_compress.symbol] then
+      finished[pre_compress.symbol] := true;
     end;
-    ingest.ready := false;
-    undefine ingest.ready_rb;
-    undefine ingest.ready_symbol;
-    undefine ingest.ready_layout;
+    undefine compress;
+    compress.valid := false;
+  elsif pre_compress.valid then
+    compress.stage := pre_compress.stage + 1;
   end;
 
-  -- Ingest: subcarrier transfers
+  -- Ingest: subcarrier transfers, a completed RB enters the compressor
+  undefine start_reg;
+  start_reg.valid := false;
   if action = 0 & ingest.active then
     if ingest.position = SUBCARRIERS - 1 then
-      ingest.ready := true;
-      ingest.ready_rb := ingest.rb;
-      ingest.ready_symbol := ingest.symbol;
-      ingest.ready_layout := ingest.layout;
+      assert !compress.valid "compressor holds two records";
+      compress.valid := true;
+      compress.symbol := ingest.symbol;
+      compress.rb := ingest.rb;
+      compress.layout := ingest.layout;
+      compress.version := ingest.version;
+      compress.stage := 0;
       if ingest.rb = RBS - 1 then
         undefine ingest;
         ingest.active := false;
-        ingest.ready := true;
-        ingest.ready_rb := RBS - 1;
-        ingest.ready_symbol := pre_ingest.symbol;
-        ingest.ready_layout := pre_ingest.layout;
       else
         ingest.rb := ingest.rb + 1;
         ingest.position := 0;
@@ -771,13 +836,10 @@ begin
     end;
   end;
 
-  -- Ingest: a fault or a new first subcarrier abandons the unfinished symbol
+  -- Ingest: a fault or a new first subcarrier abandons the unfinished attempt
   if action >= 1 then
+    undefine ingest;
     ingest.active := false;
-    undefine ingest.symbol;
-    undefine ingest.rb;
-    undefine ingest.position;
-    undefine ingest.layout;
   end;
   if action >= 2 then
     ingest.active := true;
@@ -785,33 +847,61 @@ begin
     ingest.layout := (action - 2) % LAYOUTS;
     ingest.rb := 0;
     ingest.position := 1;
+    started[ingest.symbol] := started[ingest.symbol] + 1;
+    ingest.version := started[ingest.symbol];
+    finished[ingest.symbol] := false;
+    start_reg.valid := true;
+    start_reg.symbol := ingest.symbol;
+    start_reg.version := ingest.version;
   end;
 end;
 end;
 
--- A finished slot is fully committed once its words have left the packer and the queue
+-- A finished attempt is fully committed once its words have left the packer and the queue
 invariant "finished symbol fully committed"
   forall s: symbol_t do
-    (finished[s] & owner[s] = pack_version[s]
+    (finished[s]
+      & !(compress.valid & compress.symbol = s)
       & !(staged.valid & staged.symbol = s)
       & !(word_reg.valid & word_reg.symbol = s)
       & !(flush.valid & flush.symbol = s)
-      & !(exists i: slot_t do i < fill & queue[i].symbol = s end))
+      & !(exists i: slot_t do i < fill & queue[i].symbol = s end)
+      & !(commit_reg.valid & commit_reg.symbol = s))
     -> count[s] = RBS
   end;
 
 -- Scenarios that the checks must reach
 cover "collision hold" head_committed() & collision();
-cover "forced write" fill > 0 & queue[0].age = FORCE_AGE;
+cover "forced write" force_now();
 cover "two words queued" fill = 2;
-cover "gather of the old slot in flight over a clear"
+cover "dropped word at the head" fill > 0 & !queue[0].live;
+cover "gather of the old slot in flight over a start"
   exists s: symbol_t do
-    (index_address.valid & index_address.symbol = s & index_address.expected != owner[s])
-    | (index_data.valid & index_data.symbol = s & index_data.expected != owner[s])
-    | (bank_address.valid & bank_address.symbol = s & bank_address.expected != owner[s])
+    (index_address.valid & index_address.symbol = s & index_address.expected != newest[s])
+    | (index_data.valid & index_data.symbol = s & index_data.expected != newest[s])
+    | (bank_address.valid & bank_address.symbol = s & bank_address.expected != newest[s])
   end;
+cover "word of an older attempt queued while its symbol is stale"
+  exists i: slot_t do
+    i < fill & queue[i].live & stale[queue[i].symbol] & queue[i].version < newest[queue[i].symbol]
+  end;
+-- Only an abandoned attempt can still have word 0 queued when the next one starts.
+cover "word of an abandoned attempt queued at a new first subcarrier"
+  start_reg.valid & exists i: slot_t do
+    i < fill & queue[i].live & queue[i].symbol = start_reg.symbol
+    & queue[i].version < start_reg.version & queue[i].word = 0
+  end;
+cover "word accepted at the edge of its symbol's clear"
+  accept_now() & clear_reg.valid & clear_reg.symbol = queue[0].symbol;
+cover "commit held back by a stale mark"
+  commit_reg.valid & stale[commit_reg.symbol];
+cover "start and clear of one symbol at one edge"
+  start_reg.valid & clear_reg.valid & start_reg.symbol = clear_reg.symbol;
+cover "clear of an attempt after the start of the next"
+  clear_reg.valid & clear_reg.version < started[clear_reg.symbol] & start_reg.valid = false
+  & ingest.active & ingest.symbol = clear_reg.symbol;
 cover "RB of an abandoned slot read"
   bank_address.valid & !finished[bank_address.symbol] & !ingest.active
-  & bank_address.expected = pack_version[bank_address.symbol];
+  & bank_address.expected = started[bank_address.symbol];
 cover "record across both groups read"
   bank_address.valid & first_word(bank_address.entry) != last_word(bank_address.entry);

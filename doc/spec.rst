@@ -248,12 +248,16 @@ block are these.
 * A gather RB is issued only at the first edge after its commit is visible in
   the count register. An RB at or beyond the count waits in the sequencer,
   and the RBs behind it wait too.
-* The count of a symbol is cleared when the packer takes RB 0 of the symbol.
-  The clear travels in order behind any abandon of the previous attempt. It
-  comes at least 12 cycles after the first subcarrier and strictly before the
-  symbol's first index entry or word is written.
-* Queued words of the symbol are dropped at the clear, so a word of an
-  abandoned attempt can never raise the new count.
+* The count of a symbol is cleared two edges after ingest takes the
+  symbol's first subcarrier. The symbol is then marked stale, and a word of
+  it that is written while it is stale does not raise its count. Such a word
+  can only belong to an abandoned attempt that was still on its way to the
+  banks.
+* The packer sends a second, in-order clear when it takes RB 0 of the
+  symbol, behind any abandon of the previous attempt and before the RB's
+  index entry. It removes the stale mark and drops queued words of the
+  symbol, so from then on only words of the new attempt raise the count.
+  A start and an in-order clear at the same edge leave the symbol stale.
 * A read covers only the words that the record needs. The group of word w
   is always read, and the other group only when the record runs past the end
   of word w. A registered word is never reused for a later RB, because it
@@ -262,10 +266,10 @@ block are these.
   registered write request and holds the read for one cycle when they match,
   so a read never meets a write of the same word in the macro.
 * A symbol's data belongs to the slot that last wrote it. A gather RB issued
-  before the clear reads the old slot's words, because the first word of the
-  new row is written at least 12 cycles after the clear and the issued RB
-  reaches the banks within 3 cycles. The index entry of RB 0 is the
-  exception listed under "Open points".
+  before the clear reads the old slot's index entry and words, because the
+  new entry of RB 0 and the first word of the new row are written at least
+  12 cycles after the clear, and the issued RB reads the index within 1 cycle
+  and reaches the banks within 3.
 
 Ordering models
 ~~~~~~~~~~~~~~~
@@ -372,8 +376,11 @@ one cycle, and both are among the paths expected to limit the clock. N = 6
 saves six lanes of unpacking but puts the longer path into the cycle before
 edge 6.
 
-The choice is made from the counts of the first synthesis of both sizes.
-RTL freeze is not declared, and ``UNPACK_LANES`` is not yet chosen.
+The choice was made from the counts of the first synthesis of both sizes,
+recorded in *Synthesis at both lane counts* in the run records. Both sizes
+came out well under the planned 50,000 cells, and 12 lanes is the nearer,
+so ``UNPACK_LANES`` is 12. It also keeps the replay of a slot at 3,829 of
+the 4,000 edges allowed, where 6 lanes would use 7,650 of 8,000.
 
 .. list-table::
    :header-rows: 1
@@ -382,17 +389,17 @@ RTL freeze is not declared, and ``UNPACK_LANES`` is not yet chosen.
      - N = 12
      - N = 6
    * - Cells, whole block
-     - not yet measured
-     - not yet measured
+     - 28,555
+     - 25,672
    * - Standard-cell area (um2)
-     - not yet measured
-     - not yet measured
-   * - Cells in ``csb_unpack``
-     - not yet measured
-     - not yet measured
-   * - Worst setup slack after synthesis (ps)
-     - not yet measured
-     - not yet measured
+     - 4,724
+     - 4,104
+   * - Registers
+     - 8,794
+     - 7,268
+   * - Slack by the synthesis estimate (ps)
+     - +6
+     - +4
    * - Replay of a slot, derived (edges)
      - 3,829
      - 7,650

@@ -4,10 +4,15 @@ include = "signoff/pembina_csb.limits.toml"
 design = "design.json"
 patience = 4
 
+# A run can judge a copy of the layout: -D layout=FOLDER
+[vars]
+layout = "build/layout"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/pembina_csb.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/pembina_csb.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]

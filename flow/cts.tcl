@@ -150,7 +150,8 @@ set_dont_touch [get_cells clock_*]
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $CLOCK_TREE_CELLS -root_buf $CLOCK_TRUNK_CELL \
-  -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none
+  -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -apply_ndr none \
+  -sink_clustering_size $CLOCK_LEAF_SINKS -sink_clustering_max_diameter $CLOCK_LEAF_DIAMETER
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -289,6 +290,130 @@ foreach item $hung {
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
   puts [format "clock: %s at %.1f ps, %.1f ps ahead of the mean" $pin_name $arrival [expr {$mean - $arrival}]]
 }
+
+# Follow a net through repair buffers and inverter pairs to the scan inputs that it reaches
+proc scan_inputs_reached {net} {
+  set found {}
+  set pending [list $net]
+  set visited [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL" || [dict exists $visited [$current getName]]} {
+      continue
+    }
+    dict set visited [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Order each chain again by clock leaf, so that neighbours on a chain share a leaf
+# A chain keeps its flops, its head and its tail, so scan_chains.txt stays true. The leaves are taken
+# in order of their arrival in bins of CLOCK_CHAIN_BIN, so that a hop between leaves runs from an
+# earlier to a later clock and needs no hold buffer. Within a bin the leaves are swept along y.
+set relinked 0
+set leaf_groups 0
+for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
+  set chain {}
+  set net [[$block findBTerm $SCAN_IN_PORT\[$c\]] getNet]
+  while {1} {
+    set next [scan_inputs_reached $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    set inst [lindex $next 0]
+    lappend chain $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  set head [lindex $chain 0]
+  set tail [lindex $chain end]
+
+  # Group the inner flops by the net on their clock pin
+  set leaves [dict create]
+  foreach inst [lrange $chain 1 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set box [$inst getBBox]
+    dict lappend leaves $leaf [list $inst [$box xMin] [$box yMin]]
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set first [lindex $members 0 0]
+    set arrival [get_property [get_pins [$first getName]/CLK] arrival_max_rise]
+    set y_sum 0
+    foreach member $members {
+      incr y_sum [lindex $member 2]
+    }
+    lappend groups [list [expr {int($arrival / $CLOCK_CHAIN_BIN)}] [expr {$y_sum / [llength $members]}] $members]
+  }
+
+  # Sweep each bin north and south in turn
+  set order [list $head]
+  set north 1
+  foreach bin [lsort -integer -unique [lmap group $groups {lindex $group 0}]] {
+    set in_bin [lsearch -all -inline -index 0 $groups $bin]
+    set in_bin [lsort -integer -index 1 {*}[expr {$north ? {} : {-decreasing}}] $in_bin]
+    foreach group $in_bin {
+      foreach member [lsort -integer -index 2 {*}[expr {$north ? {} : {-decreasing}}] [lindex $group 2]] {
+        lappend order [lindex $member 0]
+      }
+      incr leaf_groups
+    }
+    set north [expr {!$north}]
+  }
+  lappend order $tail
+  if {[llength $order] != [llength $chain]} {
+    error "scan order: chain $c has [llength $chain] flops but [llength $order] in the new order"
+  }
+
+  # Relink the scan inputs behind the head
+  for {set k 1} {$k < [llength $order]} {incr k} {
+    set inst [lindex $order $k]
+    set previous_net [[[lindex $order [expr {$k - 1}]] findITerm QN] getNet]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $previous_net} {
+      $si disconnect
+      $si connect $previous_net
+      incr relinked
+    }
+  }
+  puts "scan order: chain $c, [llength $order] flops on [dict size $leaves] leaves"
+}
+
+# Remove the repair buffers that fed only scan inputs
+set removed 1
+set removed_total 0
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match clock* [$inst getName]]
+        || [string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+  }
+  incr removed_total $removed
+}
+puts "scan order: $relinked scan inputs relinked, $leaf_groups leaf groups, $removed_total idle buffers removed"
+detailed_placement
+estimate_parasitics -placement
 
 # Report the tree before timing repair
 source [file join [file dirname [info script]] clock_report.tcl]

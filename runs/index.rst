@@ -73,3 +73,51 @@ macros included. The record named in the first column gives the conditions.
      - 96
      - 0
      - 42,875
+   * - clock_scan_order 0
+     - 7_eco, GDS
+     - +46.9 (sign-off)
+     - 0
+     - +26.1 / +0.4 (sign-off)
+     - not read
+     - 0
+     - 42,922
+   * - clock_scan_order 1
+     - 7_eco, GDS
+     - +48.8 (sign-off)
+     - 0
+     - +33.6 / +11.5 (sign-off)
+     - not read
+     - 0
+     - 42,653
+   * - clock_scan_order 2
+     - 7_eco, GDS
+     - +70.3 (sign-off)
+     - 0
+     - +28.7 / +10.9 (sign-off)
+     - 868
+     - 0
+     - 42,639
+   * - clock_scan_order 3
+     - 4_groute, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - clock_scan_order 4
+     - 7_eco, GDS
+     - +64.0 (sign-off)
+     - 0
+     - +28.6 / +11.5 (sign-off)
+     - 835
+     - 0
+     - 42,663
+   * - clock_scan_order 5
+     - 7_eco, GDS
+     - +16.1 (sign-off)
+     - 0
+     - +32.5 / +12.1 (sign-off)
+     - 919
+     - 0
+     - 42,705

@@ -38,3 +38,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight chains are stitched after the first global placement"
+
+# Register access bits that no register reads
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[8]", "axil_wdata[9]",
+  "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]",
+  "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]",
+  "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+  "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]",
+  "axil_wstrb[3]"
+]
+reason = "address bits 1:0 are ignored for 32-bit registers, and every writable field lies in byte 0 (CTRL and WIDTH), so the upper data bytes and their strobes are never read"

@@ -56,8 +56,8 @@ eqcheck: $(SYNTH_NETLIST)
 PLACED_NETLIST := build/layout/2_place.v
 EQ_PLACED_DIR := build/layout/eq
 
-.PHONY: eqcheck-placed
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equiv-placed
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/ref
 	@echo "eqcheck: writing the reference"
 	$(SYNTH) ref --top pembina_csb $(addprefix --lib ,$(SS_LIBS)) -G UNPACK_LANES=$(UNPACK_LANES) \

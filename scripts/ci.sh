@@ -47,7 +47,7 @@ step powerup-xcheck make powerup-xcheck
 step flow make ci-flow
 
 # Equivalence of the placed netlist with the RTL
-step eqcheck-placed make eqcheck-placed
+step equivalence make equiv-placed
 
 # Constraints and taps on the placed design
 step signoff-early signoff run signoff/pembina_csb.toml --early build/layout/2_place.def --out "$out/signoff_early"

@@ -210,7 +210,7 @@ begin
   end;
 end;
 
--- Link helpers
+-- Link procedures
 
 procedure send_write(k: kind_t; s: symbol_t; w: word_t; c: count_t; v: version_t);
 begin

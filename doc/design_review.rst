@@ -7,8 +7,8 @@ cases through it and reported only faults that they could show with a
 failing case. A second review then worked resets, power-up and register
 access through the port contract. The plan and *Pembina-CSB interface*
 were changed as each fix says. A covering test names a run of the
-testbench, a model or a physical check. None of them has been run yet, and
-their results are recorded with the runs that make them.
+testbench, a model or a physical check. The results of the covering tests
+are given after the tables.
 
 First review
 ------------
@@ -139,3 +139,79 @@ Second review
        symbols. The enable is sampled at the first subcarrier of each
        symbol. It resets to 1, as ``CTRL.GTH_EN`` does.
      - ``config``
+
+Found during verification
+-------------------------
+
+The ordering rules changed after the reviews, so the change is listed here
+with the fault that the testbench and the ordering models then found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 3.1
+     - The commit count of a symbol was first cleared only when the packer
+       took the symbol's RB 0, 12 cycles and more after its first
+       subcarrier. A gather accepted two edges after a new first subcarrier
+       returned the old slot's record, which the plan forbids.
+     - serious
+     - Ingest clears the count two edges after it takes the first
+       subcarrier and marks the symbol stale, so that words of an earlier
+       attempt still on their way to the banks raise no count. The packer's
+       in-order clear lifts the mark and drops queued words of the symbol.
+     - ``frontier``, ``overwrite``, ``ordering``, the clear-at-RB-0
+       variants of both ordering models
+   * - 3.2
+     - The flush word of a finished symbol waited for a bank that gathers
+       kept busy while the symbol was restarted. It was accepted at the edge
+       of the new attempt's in-order clear, which had just lifted the stale
+       mark, so its commit of 273 RBs reached the new count, and RB 100 of
+       the new attempt returned the old record.
+     - serious
+     - The write stage drops the commit of a word that the packer's clear
+       removes at the same edge.
+     - ``ordering`` (symbol 7 restarted while symbol 8 hammers its banks),
+       ``formal/ordering_pipeline.m`` with its ``CLEAR_EDGE_COMMIT``
+       variant
+
+Results
+-------
+
+These results come from the testbench in Verilator on commit bed2cbe, the
+ordering models on commit 21c1057, and the layout run *clock_scan_order 5*
+with the sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Covering test
+     - Result
+   * - ``workload``
+     - passes, replay 3,829 edges, latency 8, no ingest stall
+   * - ``random``, ``errors``, ``config``, ``core_reset``, ``reg_reset``,
+       ``frontier``, ``overwrite``, ``powerup``, ``resync``, ``ordering``
+     - pass; ``ordering`` failed on finding 3.2 before its fix
+   * - bench run at 6 lanes
+     - passes in the simulator, replay 7,650 edges (3,825 scaled to 12
+       lanes), latency 8
+   * - four-state power-up simulation
+     - passes, no control output unknown after reset
+   * - ``formal/ordering_messages.m``, ``formal/ordering_pipeline.m``
+     - pass at 13.5 M and 4.2 M states; all 21 broken variants fail as
+       they must
+   * - clock report at SS and FF
+     - every limit met: latest ``clk_core`` sink 314.2 ps at SS, skew
+       63.9 ps. The plan's memory clock lead of 30 to 50 ps is met only
+       from 22.0 to 46.4 ps, and registers lie within 18.8 ps of their mean
+       against the plan's 15 ps.
+   * - hold-buffer area check
+     - 957 buffers, 1.3% of cell area, none on a memory input
+   * - hold at FF in the sign-off timing
+     - +12.1 ps
+

@@ -291,13 +291,14 @@ ordering models*. Each counterexample becomes a case of the testbench's
      - Result
      - Findings carried into this page
    * - ``ordering_messages.m``
-     - not yet measured
-     - not yet run
-     - not yet run
+     - 13,547,399
+     - passes
+     - the clear at the first subcarrier with stale marking
    * - ``ordering_pipeline.m``
-     - not yet measured
-     - not yet run
-     - not yet run
+     - 4,211,628
+     - passes
+     - the commit of a word accepted at its symbol's clear edge is
+       dropped
 
 Gather pipeline
 ---------------
@@ -533,31 +534,36 @@ about half at FF, to 15 to 25 ps.
    * - registers on ``clk_core``
      - 350 ps
      - mean at most 335 ps, spread 30 ps
-     - not yet measured
-     - not yet measured
+     - 277.9 to 314.2 ps, mean 296.7 ps
+     - latest 224.5 ps
    * - data bank clock pins
      - 350 ps
      - 30 to 50 ps before the register mean
-     - not yet measured
-     - not yet measured
+     - 250.3 to 274.2 ps
+     - within the 224.5 ps above
    * - index macro clock pins
      - 350 ps
      - 30 to 50 ps before the register mean
-     - not yet measured
-     - not yet measured
+     - 252.8 to 274.7 ps
+     - within the 224.5 ps above
    * - registers on ``clk_reg``
      - 420 ps
      - short branch after the gate
-     - not yet measured
-     - not yet measured
+     - 281.4 to 282.6 ps
+     - 200.8 ps
    * - skew, all ``clk_core`` sinks
      - 80 ps
      - 65 ps
-     - not yet measured
-     - not yet measured
+     - 63.9 ps
+     - 47.7 ps
 
-The measured columns are filled in from the clock report of the first
-routed run at SS and FF.
+The measured columns come from the clock report of layout run
+*clock_scan_order 5*, read with the sign-off's extracted parasitics. Every
+limit is met. The memory clock pins lead the register mean by 22.0 to
+46.4 ps, against the plan's 30 to 50 ps, and the registers lie from
+-18.8 ps to +17.5 ps around their mean, against the plan's 15 ps. The trunk
+takes about 180 ps to its taps, which leaves little room to move single
+branches.
 
 Timing budget
 -------------
@@ -700,13 +706,28 @@ sets the outline.
      - 314 um
    * - Core height, 314 / 1.25
      - 251 um
-   * - Outline from the synthesized netlist at RTL freeze
-     - not yet measured
+   * - Standard cells of the frozen RTL, synthesized
+     - 4,739.1 um2
+   * - Core at 53%, (36,325 + 4,739.1) / 0.53, on 920 rows of 5,773 sites
+     - 311.742 x 248.400 um, 77,437 um2
+   * - Die, with a 2.16 um margin
+     - 316.062 x 252.720 um, 79,876 um2
 
 Each further 1,000 um2 of standard cells adds about 1,900 um2 of core, or
 3.7 um of width and 3.0 um of height. Macros are 46% of the core, so the
-standard cells fill only about 15% of the area left to them. The outline is
-recomputed from the synthesized netlist at RTL freeze.
+standard cells fill only about 15% of the area left to them. The outline was
+recomputed from the synthesized netlist at RTL freeze (commit 34e330d) and
+is kept from then on.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 34e330d. Its last changes came from failing
+testbench runs: the commit clear at the first subcarrier with stale
+marking, the configuration-ready flag on ``clk_reg`` edges, and the commit
+dropped at a clear edge (*Pembina-CSB design review*, findings 3.1 and
+3.2). After freeze, an RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
 
 Zones
 ~~~~~
@@ -833,22 +854,19 @@ model. Its runs are these.
 Beyond the testbench there are the two Murphi models, a four-state
 simulation of power-up in which no control output may be unknown after
 reset, a scan shift simulation through every chain, the clock report per
-sink class at SS and FF, and the hold-buffer area check. None of these has
-been run on the design yet.
+sink class at SS and FF, and the hold-buffer area check. Their results are
+listed in *Pembina-CSB design review*, section "Results".
 
 Open points
 -----------
 
-* RTL freeze is not declared. ``UNPACK_LANES`` and the outline are open
-  until the first synthesis counts are in.
-* Every measured figure on this page is not yet measured.
-* The models of the ordering protocol have not been run.
+* The RTL is frozen at commit 34e330d, with ``UNPACK_LANES`` at 12. The
+  outline above was derived from its synthesized netlist (floorplan of
+  commit 5c6634d) and is kept in the layout settings. A later RTL change
+  needs a reason from a report, a review or a failing test.
+* Figures still marked "not yet measured" have no run behind them yet.
 * Hold at the SRAM inputs at FF may need two buffers on the shortest nets,
   which the one-per-pin plan does not cover. The 10% limit still holds if
   fewer than about 2,900 extra buffers are needed in all.
-* If the index entry of RB 0 is written at the edge after the commit clear,
-  a gather of RB 0 of the old slot issued in the cycle before the clear is
-  held by the collision rule and then reads the new entry with the old
-  words. When the width code of RB 0 differs between the two slots, that
-  beat is wrong. The ``overwrite`` run and the pipeline model must cover
-  this case.
+* The memory clock lead and the register window of the plan are not fully
+  met, as the clock table above shows.

@@ -38,6 +38,13 @@ set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
 set sites [expr {round(($ratio * $die_height - 2.0 * $margin) / $site_width)}]
+puts "outline at $CORE_UTILIZATION%: $rows rows of $sites sites"
+
+# Keep the frozen outline where one is set
+if {[info exists CORE_ROWS]} {
+  set rows $CORE_ROWS
+  set sites $CORE_SITES
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]

@@ -37,6 +37,12 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 set CORE_UTILIZATION 53
 set DIE_ASPECT_RATIO 1.25
 set CORE_MARGIN 2.16
+
+# Outline frozen with the RTL: 920 rows of 5,773 sites, a core of 311.742 x 248.400 um
+# It was derived at 53% from the netlist of the frozen RTL (4,739.1 um2 of cells), and later
+# netlists keep it.
+set CORE_ROWS 920
+set CORE_SITES 5773
 set PLACE_SITE asap7sc7p5t
 set DATA_BANK_MASTER fakeram7_256x256
 set INDEX_MASTER fakeregfile_128x64

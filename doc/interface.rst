@@ -46,7 +46,11 @@ two edges of its clock after the port is first sampled low and leaves it
 two edges after the port is first sampled high. The ready outputs of a
 port are low from the edge at which its logic enters reset at the latest.
 The core's ready outputs fall one edge earlier, at the edge after
-``rst_core_n`` is first sampled low.
+``rst_core_n`` is first sampled low. At power-up the outputs are undefined
+until the resets have acted: every ``axil_*`` output until the register
+logic has entered reset, and every other output until the core logic has.
+A master must take no ready or response from the register port before
+then.
 
 Core reset alone
    Ingest, packing, the write queue, the commit counts, the gather pipeline,

@@ -317,6 +317,8 @@ module csb_tb;
   bit         gth_en_shadow;
   longint     gth_en_change_edge;
   bit         reset_acted;
+  bit         reset_acted_before;
+  bit         reg_reset_acted;
   bit         core_reset_window;
   longint     reg_release_sample_edge;
   bit         phase_before;
@@ -762,15 +764,18 @@ module csb_tb;
     core_logic_reset = !core_port_history[2];
     core_held = !core_port_history[3];
     core_running = core_port_history == 4'b1111;
-    if (core_held) begin
+    if (core_held && !reset_acted) begin
+      $display("bench: core reset acted, ports judged from edge %0d", edge_count);
       reset_acted = 1'b1;
     end
     if (core_port_history[1:0] == 2'b01) begin
       core_release_edge = edge_count;
     end
-    reg_edge_now = axil_phase;
-    ing_taken_now = ing_tvalid && ing_tready;
-    desc_taken_now = desc_valid && desc_ready;
+
+    // Judge no port before the core reset has acted, and no register access port before the register reset has
+    reg_edge_now = reset_acted && axil_phase;
+    ing_taken_now = reset_acted && ing_tvalid && ing_tready;
+    desc_taken_now = reset_acted && desc_valid && desc_ready;
 
     // Ports held off while the core logic is in reset
     if (core_held && reset_acted) begin
@@ -846,21 +851,22 @@ module csb_tb;
         fail($sformatf("beat changed before it was taken (tvalid %0d, tuser %h, was %h)", gth_tvalid, gth_tuser, hold_user));
       end
     end
-    hold_valid = gth_tvalid && !gth_tready;
+    hold_valid = reset_acted && gth_tvalid && !gth_tready;
     hold_data = gth_tdata;
     hold_user = gth_tuser;
     hold_last = gth_tlast;
-    if (gth_tvalid && gth_tready) begin
+    if (reset_acted && gth_tvalid && gth_tready) begin
       check_beat();
     end
 
     // Register access outputs change only at clk_reg edges
+    // The edge at which the core reset acts may still be a clk_reg edge, so the check starts one edge later.
     axil_outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
-    if (reset_acted && !phase_previous && axil_outputs != axil_previous[37:0]) begin
+    if (reset_acted_before && !phase_previous && axil_outputs != axil_previous[37:0]) begin
       fail($sformatf("register access outputs changed at an edge that is not a clk_reg edge (%h to %h)",
                      axil_previous[37:0], axil_outputs));
     end
-    if (reset_acted && axil_awready != axil_wready) begin
+    if (reg_reset_acted && axil_awready != axil_wready) begin
       fail("axil_awready and axil_wready differ");
     end
     if (reg_logic_reset && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid)) begin
@@ -870,13 +876,13 @@ module csb_tb;
     phase_previous = axil_phase;
 
     // Check that no address is taken while a response is pending
-    if (reset_acted && !reg_logic_reset && (axil_awready && axil_bvalid || axil_arready && axil_rvalid)) begin
+    if (reg_reset_acted && !reg_logic_reset && (axil_awready && axil_bvalid || axil_arready && axil_rvalid)) begin
       fail($sformatf("address ready with a response pending (awready %0d bvalid %0d arready %0d rvalid %0d)",
                      axil_awready, axil_bvalid, axil_arready, axil_rvalid));
     end
 
     // Responses held unchanged until taken
-    if (reg_edge_now && !reg_logic_reset) begin
+    if (reg_edge_now && reg_reset_acted && !reg_logic_reset) begin
       if (write_response_held && (!axil_bvalid || axil_bresp != held_bresp)) begin
         fail("write response changed before it was taken");
       end
@@ -890,11 +896,11 @@ module csb_tb;
     end
 
     // Register access handshakes at clk_reg edges
-    aw_taken_now = reg_edge_now && axil_awvalid && axil_awready;
-    w_taken_now = reg_edge_now && axil_wvalid && axil_wready;
-    b_taken_now = reg_edge_now && axil_bvalid && axil_bready;
-    ar_taken_now = reg_edge_now && axil_arvalid && axil_arready;
-    r_taken_now = reg_edge_now && axil_rvalid && axil_rready;
+    aw_taken_now = reg_edge_now && reg_reset_acted && axil_awvalid && axil_awready;
+    w_taken_now = reg_edge_now && reg_reset_acted && axil_wvalid && axil_wready;
+    b_taken_now = reg_edge_now && reg_reset_acted && axil_bvalid && axil_bready;
+    ar_taken_now = reg_edge_now && reg_reset_acted && axil_arvalid && axil_arready;
+    r_taken_now = reg_edge_now && reg_reset_acted && axil_rvalid && axil_rready;
     if (aw_taken_now != w_taken_now) begin
       fail("write address and data not taken at the same edge");
     end
@@ -942,6 +948,10 @@ module csb_tb;
         gth_en_shadow = 1'b1;
       end
       reg_logic_reset = reg_held;
+      if (reg_held && !reg_reset_acted) begin
+        $display("bench: register reset acted at edge %0d", edge_count);
+        reg_reset_acted = 1'b1;
+      end
     end
 
     // Core logic in reset in the cycle just ended: the bench view is cleared
@@ -975,6 +985,7 @@ module csb_tb;
       gth_busy_model = busy_now;
       gth_busy_change_edge = edge_count;
     end
+    reset_acted_before = reset_acted;
   end
 
   // GTH_BUSY is 0 with nothing accepted or offered, and 1 while the next beat waits for its commit
@@ -2592,9 +2603,22 @@ module csb_tb;
       last_planned[s] = 0;
       symbol_done_edge[s] = -1;
     end
-    for (int r = 0; r < RBS; r++) begin
-      content_pool[0][r] = -1;
-      content_alt[0][r] = -1;
+    for (int v = 0; v < VERSIONS; v++) begin
+      version_symbol[v] = 0;
+      for (int r = 0; r < RBS; r++) begin
+        plan_pool[v][r] = 0;
+        plan_mod[v][r] = 0;
+        content_pool[v][r] = -1;
+        content_code[v][r] = 0;
+        content_alt[v][r] = -1;
+      end
+    end
+    for (int i = 0; i < DESC_IDS; i++) begin
+      desc_accept_edge[i] = -1;
+      desc_probe[i] = 1'b0;
+      desc_replay[i] = 1'b0;
+      desc_started[i] = 1'b0;
+      desc_order[i] = 0;
     end
     ingest_enable = 1'b1;
     ingest_gap_percent = 0;
@@ -2614,6 +2638,8 @@ module csb_tb;
     reg_port_history = '1;
     reg_logic_reset = 1'b0;
     reset_acted = 1'b0;
+    reset_acted_before = 1'b0;
+    reg_reset_acted = 1'b0;
     core_reset_window = 1'b0;
     reg_release_sample_edge = -1;
     overlap_desc = -1;
@@ -2653,6 +2679,10 @@ module csb_tb;
     hold_last = 1'b0;
     write_request = 1'b0;
     read_request = 1'b0;
+    write_address = '0;
+    write_data_value = '0;
+    write_strobe = '0;
+    read_address = '0;
     axil_immediate = 1'b0;
     response_wait_percent = 0;
     write_response_held = 1'b0;
@@ -2700,11 +2730,21 @@ module csb_tb;
     desc_queue.delete();
     expect_queue.delete();
 
-    // Load the model's vectors
+    // Load the model's vectors over a fill of ones, which no last vector equals, so a short file is caught
+    for (int i = 0; i < POOL; i++) begin
+      pool_input[i] = '1;
+    end
+    for (int i = 0; i < 4 * POOL; i++) begin
+      pool_expect[i] = '1;
+    end
+    for (int i = 0; i < 32; i++) begin
+      descriptor_cases[i] = '0;
+    end
     $readmemh("tests/cases/pool_input.hex", pool_input);
     $readmemh("tests/cases/pool_expect.hex", pool_expect);
     $readmemh("tests/cases/descriptors.hex", descriptor_cases);
     if ($isunknown(pool_input[POOL - 1]) || $isunknown(pool_expect[4 * POOL - 1])
+        || pool_input[POOL - 1] == '1 || pool_expect[4 * POOL - 1] == '1
         || descriptor_cases[31] != 28'hFFF_FFFF) begin
       fail("reference vectors in tests/cases did not load");
       $display("BENCH FAIL");
@@ -2728,6 +2768,10 @@ module csb_tb;
     endcase
 
     step(10);
+    if (!reset_acted || !reg_reset_acted) begin
+      fail($sformatf("the core reset (%0d) or the register reset (%0d) never acted, so ports went unjudged",
+                     reset_acted, reg_reset_acted));
+    end
     $display("bench: %0d edges, %0d ingest transfers, %0d beats checked, %0d descriptors",
              edge_count, ingest_transfers, beats_seen, accepted_descriptors);
     if (error_count == 0) begin

@@ -13,7 +13,7 @@ SIM_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',').
 sim_passed = ! grep -q -e "BENCH FAIL" -e "%Error" -e "^ERROR" -e "Assertion failed" $(1) \
   && grep "^BENCH " $(1) | tail -1 | grep -qx "BENCH PASS"
 
-.PHONY: model-test cases bench bench-poppy bench-lanes powerup-xcheck powerup-xcheck-bad
+.PHONY: model-test cases bench bench-starts bench-poppy bench-lanes powerup-xcheck powerup-xcheck-bad
 
 # Reference model and the vectors it writes
 model-test:
@@ -40,6 +40,19 @@ bench: $(SIM_DIR)/verilator/csb_tb
 	  else echo "bench: $$run FAIL, see $$log"; status=1; fi; \
 	  grep "^FIGURE" $$log || true; \
 	done; exit $$status
+
+# Every run again from three random start states and from all ones, as the netlist runs are made
+SIM_STARTS := seed1 seed2 seed3 ones
+
+bench-starts: $(SIM_DIR)/verilator/csb_tb
+	@status=0; for run in $(SIM_RUNS); do for start in $(SIM_STARTS); do \
+	  log=$(SIM_DIR)/verilator.$$run.$$start.log; \
+	  case $$start in ones) init="+verilator+rand+reset+1";; \
+	    *) init="+verilator+rand+reset+2 +verilator+seed+$${start#seed}";; esac; \
+	  $< $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS) $$init > $$log 2>&1; \
+	  if $(call sim_passed,$$log); then echo "bench-starts: $$run from $$start pass"; \
+	  else echo "bench-starts: $$run from $$start FAIL, see $$log"; status=1; fi; \
+	done; done; exit $$status
 
 # Poppy, four states, at the design's default lane count
 $(SIM_DIR)/poppy/files.f: design.json $(SIM_MODELS)

@@ -121,3 +121,19 @@ macros included. The record named in the first column gives the conditions.
      - 919
      - 0
      - 42,705
+   * - signoff_full_first
+     - whole sign-off run, layout of 59bb9bd
+     - +46.9 (sign-off)
+     - 0
+     - not read / +0.4 (sign-off)
+     - not read
+     - 0 router, 2,543 deck markers
+     - 42,922
+   * - power_grid_m7
+     - 7_eco, GDS, at c16ff36
+     - +32.9 (flow)
+     - 0
+     - +31.4 / +8.5 (flow)
+     - 913
+     - 0 router
+     - 42,710

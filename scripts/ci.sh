@@ -35,8 +35,8 @@ verdict() {
 # Reference model and vectors
 step model make model-test
 
-# Lock, design, bench and mutants
-step signoff-function signoff run signoff/pembina_csb.toml --only lock,design,bench,mutants --out "$out/signoff_function"
+# Lock, design, bench, coverage and mutants
+step signoff-function signoff run signoff/pembina_csb.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
 verdict "$out/signoff-function.log"
 
 # Bench at the other lane count and four-state power-up

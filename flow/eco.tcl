@@ -41,7 +41,7 @@ report_corner_slack 7_eco_before
 # Take the fill out and repair inside an incremental route
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $SLEW_MARGIN
+repair_design -slew_margin $ECO_SLEW_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 detailed_placement

@@ -71,8 +71,15 @@ $(HANDOFF_NAME)_pins.csv: $(HANDOFF_SOURCE) flow/pin_order.py
 	@$(PYTHON) flow/pin_order.py --def $(HANDOFF_DEF) --out $@
 
 # Clock report per sink class, made by the project's own check on the same layout
+# It reads the parasitics that the sign-off extracted from this layout, since the placement
+# estimate reads the tree about 90 ps slow.
+HANDOFF_SPEF_DIR ?= build/signoff/pembina_csb/parasitics
+
 $(HANDOFF_NAME)_clock.rst: $(HANDOFF_SOURCE)
-	@$(MAKE) --no-print-directory clock-report CHECK_DEF=$(HANDOFF_DEF) CHECKS_DIR=$(HANDOFF_DIR)/clock
+	@test -f $(HANDOFF_SPEF_DIR)/SS.spef -a -f $(HANDOFF_SPEF_DIR)/FF.spef \
+	  || { echo "handoff: no sign-off parasitics in $(HANDOFF_SPEF_DIR); run the sign-off first or give HANDOFF_SPEF_DIR"; exit 1; }
+	@$(MAKE) --no-print-directory clock-report CHECK_DEF=$(HANDOFF_DEF) CHECKS_DIR=$(HANDOFF_DIR)/clock \
+	  CHECK_SPEF_SLOW=$(HANDOFF_SPEF_DIR)/SS.spef CHECK_SPEF_FAST=$(HANDOFF_SPEF_DIR)/FF.spef
 	cp $(HANDOFF_DIR)/clock/clock_report.rst $@
 
 # Read the views back against the block's ports and die

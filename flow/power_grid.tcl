@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACIN
 add_pdn_stripe -grid core -layer M6 -width $PDN_M6_WIDTH -spacing $PDN_M6_SPACING \
   -pitch $PDN_M6_PITCH -offset $PDN_M6_OFFSET
 add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING \
-  -pitch $PDN_MESH_PITCH -offset $PDN_M7_OFFSET
+  -pitch $PDN_M7_PITCH -offset $PDN_M7_OFFSET
 add_pdn_stripe -grid core -layer M8 -width $PDN_MESH_WIDTH -spacing $PDN_MESH_SPACING \
   -pitch $PDN_MESH_PITCH -offset $PDN_MESH_OFFSET
 add_pdn_stripe -grid core -layer M9 -width $PDN_MESH_WIDTH -spacing $PDN_MESH_SPACING \
@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Step up through narrow M7 straps under the M9 straps, with the cuts spaced apart
+# Step up through narrow M7 straps at half the mesh pitch, with the cuts spaced apart
 # A stack from M6 straight to M9 drew M7 pads as wide as M9, over the M7 width limit, and V6
 # arrays closer than the deck's 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_MID_CUT_PITCH

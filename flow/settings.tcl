@@ -158,9 +158,9 @@ set SETUP_MARGIN 5
 set HOLD_MARGIN 5
 set HOLD_BUFFER_PERCENT 10
 set SLEW_MARGIN 10
-# The routed repair keeps a wider margin, since the sign-off's extraction read one input at
-# 0.3465 ns against the 0.32 ns limit where the flow's own read it inside a 10% margin.
-set ECO_SLEW_MARGIN 25
+# The routed repair keeps a wider margin, since the sign-off's extraction read inputs up to
+# 0.3465 ns against the 0.32 ns limit where the flow's own read them inside a 10 to 25% margin.
+set ECO_SLEW_MARGIN 40
 
 # Global and detailed routing
 set ROUTING_LAYER_ADJUSTMENT {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}

@@ -41,7 +41,12 @@ report_corner_slack 7_eco_before
 # Take the fill out and repair inside an incremental route
 remove_fillers
 global_route -start_incremental
+# Repair slew with the test controls free
+# Case analysis makes scan_en a constant in both modes, so its buffer tree carries no slew and
+# was never repaired, while the sign-off's electrical check reads it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $ECO_SLEW_MARGIN
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 detailed_placement

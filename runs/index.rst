@@ -137,3 +137,28 @@ macros included. The record named in the first column gives the conditions.
      - 913
      - 0 router
      - 42,710
+   * - signoff_full_second
+     - whole sign-off run, layout of c16ff36
+     - +39.4 (sign-off)
+     - 0
+     - +31.2 / +11.6 (sign-off)
+     - 913
+     - 0 router, 0 deck markers
+     - 42,345
+   * - signoff_full_third
+     - whole sign-off run, layout of 2c4a8c0, stopped before DRC
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - not read
+     - 0 router
+     - 42,325
+   * - signoff_full_fourth
+     - whole sign-off run, layout of f14cd74, stopped after electrical
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - not read
+     - 0 router
+     - 42,325
+

@@ -184,8 +184,8 @@ Results
 -------
 
 These results come from the testbench in Verilator on commit bed2cbe, the
-ordering models on commit 21c1057, and the layout run *clock_scan_order 5*
-with the sign-off's extraction.
+ordering models on commit 21c1057, and the layout of commit e9a5c1e with
+the parasitics of the fifth whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +206,12 @@ with the sign-off's extraction.
      - pass at 13.5 M and 4.2 M states; all 21 broken variants fail as
        they must
    * - clock report at SS and FF
-     - every limit met: latest ``clk_core`` sink 314.2 ps at SS, skew
-       63.9 ps. The plan's memory clock lead of 30 to 50 ps is met only
-       from 22.0 to 46.4 ps, and registers lie within 18.8 ps of their mean
+     - every limit met: latest ``clk_core`` sink 312.5 ps at SS, skew
+       65.6 ps. The plan's memory clock lead of 30 to 50 ps is met only
+       from 20.1 to 45.0 ps, and registers lie within 20.6 ps of their mean
        against the plan's 15 ps.
    * - hold-buffer area check
-     - 957 buffers, 1.3% of cell area, none on a memory input
+     - 992 buffers, 85.0 um2, 1.4% of cell area
    * - hold at FF in the sign-off timing
-     - +12.1 ps
+     - +10.5 ps, whole sign-off run full5
 

@@ -534,34 +534,34 @@ about half at FF, to 15 to 25 ps.
    * - registers on ``clk_core``
      - 350 ps
      - mean at most 335 ps, spread 30 ps
-     - 277.9 to 314.2 ps, mean 296.7 ps
-     - latest 224.5 ps
+     - 272.1 to 312.5 ps, mean 291.8 ps
+     - 190.1 to 226.0 ps
    * - data bank clock pins
      - 350 ps
      - 30 to 50 ps before the register mean
-     - 250.3 to 274.2 ps
-     - within the 224.5 ps above
+     - 250.7 to 271.8 ps
+     - 172.8 to 190.1 ps
    * - index macro clock pins
      - 350 ps
      - 30 to 50 ps before the register mean
-     - 252.8 to 274.7 ps
-     - within the 224.5 ps above
+     - 246.9 to 258.8 ps
+     - 174.1 to 182.9 ps
    * - registers on ``clk_reg``
      - 420 ps
      - short branch after the gate
-     - 281.4 to 282.6 ps
-     - 200.8 ps
+     - 283.5 to 284.6 ps
+     - 202.0 to 203.0 ps
    * - skew, all ``clk_core`` sinks
      - 80 ps
      - 65 ps
-     - 63.9 ps
-     - 47.7 ps
+     - 65.6 ps
+     - 53.2 ps
 
-The measured columns come from the clock report of layout run
-*clock_scan_order 5*, read with the sign-off's extracted parasitics. Every
-limit is met. The memory clock pins lead the register mean by 22.0 to
-46.4 ps, against the plan's 30 to 50 ps, and the registers lie from
--18.8 ps to +17.5 ps around their mean, against the plan's 15 ps. The trunk
+The measured columns come from the clock report of the layout of commit
+e9a5c1e, read with the parasitics that the fifth whole sign-off run
+extracted. Every limit is met. The memory clock pins lead the register mean
+by 20.1 to 45.0 ps, against the plan's 30 to 50 ps, and the registers lie
+up to 20.6 ps from their mean, against the plan's 15 ps. The trunk
 takes about 180 ps to its taps, which leaves little room to move single
 branches.
 
@@ -808,10 +808,10 @@ standard cells at the activity of the ``workload`` run.
      - Measured
    * - Worst static IR drop, VDD
      - 3%
-     - not yet measured
+     - 2.27% (15.9 mV), whole sign-off run full5
    * - Worst static IR drop, VSS
      - 3%
-     - not yet measured
+     - 2.23% (15.6 mV), same run
 
 Verification
 ------------

@@ -161,4 +161,12 @@ macros included. The record named in the first column gives the conditions.
      - not read
      - 0 router
      - 42,325
+   * - signoff_full_fifth
+     - whole sign-off run, layout of e9a5c1e, SIGNOFF PASS
+     - +78.3 (sign-off)
+     - 0
+     - +29.3 / +10.5 (sign-off)
+     - not read
+     - 0 router, 0 deck markers
+     - 42,333
 

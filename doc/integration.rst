@@ -178,7 +178,9 @@ so the modem-level budget must leave room for the block's share.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of the block.
+``make handoff`` builds every view from the routed database of the block
+into ``build/handoff/``. *Pembina-CSB hand-off views* describes each file
+and how it is checked.
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +193,9 @@ The Makefile builds every view from the routed database of the block.
        references without layout.
    * - LEF
      - the block's abstract, with its pins at the edges given above, supply
-       pins on M9 and obstructions on the signal layers M1 to M7
+       pins on M9 and obstructions over the whole die on every layer in use
    * - Liberty
-     - timing views of the block at SS and FF
+     - timing views of the block at SS, TT and FF, one session each
    * - Netlist
      - the routed Verilog netlist with scan stitched and the clock tree
        inserted
@@ -210,6 +212,7 @@ The Makefile builds every view from the routed database of the block.
        macros, ``clk_reg`` sinks) at SS and FF
 
 Every timing figure in these views rests on memory models with typical
-timing only, so the figures at SS and FF are estimates. No view has been
-built yet, because the block has not been routed. The README states which
-commit the views and their figures come from once they exist.
+timing only, so the figures at SS and FF are estimates. The views were
+last built from the layout of commit e9a5c1e, the one that passed the
+whole sign-off run, and ``make handoff`` read all of them back against the
+block's 605 ports and its die.

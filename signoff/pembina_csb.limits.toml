@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 50,000 cells
-cells = 100000
+# Ceiling: twice the 29,000 cells that synthesis of the full design gives
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -109,3 +109,8 @@ max = 0
 [[goal]]
 figure = "bench_gather_latency_cycles"
 max = 8
+
+# Outline: 53% utilization on the netlist of the frozen RTL, 316.062 x 252.720 um
+[[goal]]
+figure = "die_area_um2"
+max = 79876

@@ -117,8 +117,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb flow/stream_gds.py flow/setting
 	  > $(LAYOUT_DIR)/logs/stream_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/stream_gds.log; exit 1; }
 	@grep -h '^gds:' $(LAYOUT_DIR)/logs/stream_gds.log | sed 's/^/layout:   /'
 
-# Pictures of the routed design, full size and small for the README
-final-picture: $(LAYOUT_DIR)/final.png doc/layout.png
+# Pictures of the routed design, full size and small for the README, and its floorplan
+final-picture: $(LAYOUT_DIR)/final.png doc/layout.png doc/floorplan.png
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/7_eco.odb flow/picture.tcl
 	@echo "layout: picture $@"
@@ -129,6 +129,14 @@ doc/layout.png: $(LAYOUT_DIR)/7_eco.odb flow/picture.tcl
 	@echo "layout: picture $@"
 	@DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ RESOLUTION=0.7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/logs/doc_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/doc_picture.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "layout: $@ is over 300 KB"; exit 1; }
+
+doc/floorplan.png: $(LAYOUT_DIR)/7_eco.odb flow/floorplan_picture.tcl
+	@echo "layout: picture $@"
+	@DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -no_settings \
+	  -exit flow/floorplan_picture.tcl > $(LAYOUT_DIR)/logs/floorplan_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/floorplan_picture.log; exit 1; }
+	@grep -h '^picture:' $(LAYOUT_DIR)/logs/floorplan_picture.log | sed 's/^/layout:   /'
 	@test $$(stat -c %s $@) -lt 300000 || { echo "layout: $@ is over 300 KB"; exit 1; }
 
 clean-layout:

@@ -169,4 +169,11 @@ macros included. The record named in the first column gives the conditions.
      - not read
      - 0 router, 0 deck markers
      - 42,333
-
+   * - place_checks_bad_input, final DEF
+     - floorplan check on the placed and final DEF of e9a5c1e, 38 of 38 on both after the DEF reader fix
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

@@ -30,6 +30,74 @@ taken off its net, which cuts chain 4 after 1,043 flops::
 
 Both runs exited with 1. On the good DEF all 38 of its checks pass.
 
+Floorplan check on the final DEF
+--------------------------------
+
+The floorplan check must hold on the final DEF too, because ``make signoff``
+will run it there. It was run on ``2_place.def`` and ``final.def`` of the
+layout of commit e9a5c1e (the copies in ``build/snap7/layout``), with
+``flow/settings.tcl``, that layout's ``scan_chains.txt`` and
+``build/synth/pembina_csb.v``. The placed DEF passed
+all 38 checks, and the final DEF failed the scan-enable tree::
+
+   check_floorplan: pass: scan enable reaches 8794 of 8794 flops
+   check_floorplan: FAIL: scan enable port drives a buffer tree (35 loads on the port)
+   check_floorplan: 1 checks failed
+
+The tree meets the item in both DEFs, since the port drives one buffer
+(``load_slew5360``) in each. The routed repair rebuffered the tree below
+that buffer (406 repeaters after placement, 413 in the final DEF, some of
+them SLVT), but the check traces through repeaters, so that change did not
+matter. The cause was the DEF reader of the check. It took every pair in
+parentheses in a net's entry for a pin, and in a routed DEF the wiring that
+follows the pins is written as points such as ``( 55980 5520 )`` and
+``( 45996 * )``. The port's net carries 34 of them, so the item counted 35
+loads. Over the whole final DEF, 37,963 of the 38,098 nets were read with
+1,348,538 such false pins. No other item counts the members of a net, and
+the items that trace nets (the chains and the scan-enable reach) look for
+pin names that no point carries, so they passed on the final DEF for the
+right reason.
+
+The reader now takes the pairs of a net's entry only up to its first option
+(``+ ROUTED``, ``+ USE`` and the like), which holds for the placed and the
+routed DEF alike. The item is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - Before the fix
+     - After the fix
+   * - ``2_place.def``
+     - 38 of 38 pass, 1 load on the port
+     - 38 of 38 pass, 1 load on the port
+   * - ``final.def``
+     - 37 of 38 pass, 35 loads on the port
+     - 38 of 38 pass, 1 load on the port
+
+After the fix, the check prints the same lines for both DEFs, the file name
+aside. To see the item
+fail again, the SE pins of 20 flops (the first found, starting with
+``u_even_group.write_data[24]``) were taken off their buffer nets and put on
+the net of the ``scan_en`` port, once in a copy of the placed DEF and once in
+a copy of the final DEF, where they stand ahead of the net's wiring. Both
+copies failed this item and nothing else, and both runs exited with 1::
+
+   check_floorplan: pass: scan enable reaches 8794 of 8794 flops
+   check_floorplan: FAIL: scan enable port drives a buffer tree (21 loads on the port)
+   check_floorplan: 1 checks failed
+
+In a third copy, of the final DEF, the SE pin of ``u_align.odd_word[15]`` was
+taken off its net. The reach item failed alone, with exit 1::
+
+   check_floorplan: FAIL: scan enable reaches 8793 of 8794 flops
+   check_floorplan: 1 checks failed
+
+These copies were made in ``build/h4/bad/``. The earlier bad inputs (the
+turned bank and the cut chain) were not run again on the final DEF. The
+``check-floorplan`` rule still reads the placed DEF, so the runs on the final
+DEF were started outside make, with the same arguments.
+
 Flow checks
 -----------
 

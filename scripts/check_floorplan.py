@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed design"""
+"""Floorplan and scan check of the placed or routed design"""
 
 import argparse
 import fnmatch
@@ -87,8 +87,22 @@ def read_def(path):
     for entry in section.split(";"):
         name = re.search(r"-\s+(\S+)", entry)
         if name:
-            layout["nets"][name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+            layout["nets"][name.group(1)] = net_connections(entry)
     return layout
+
+
+def net_connections(entry):
+    """( instance pin ) pairs of a NETS entry, read up to its first option"""
+    # A routed net's wiring follows its pins as points such as ( 55980 5520 ) and ( 45996 * ), which
+    # must not be taken for pins.
+    pairs = []
+    for match in re.finditer(r"\(([^()]*)\)|\+", entry):
+        if match.group(0) == "+":
+            break
+        words = match.group(1).split()
+        if len(words) >= 2:
+            pairs.append((words[0], words[1]))
+    return pairs
 
 
 def netlist_masters(path, sizes):

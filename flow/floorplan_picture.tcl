@@ -144,9 +144,14 @@ proc draw {} {
   }
 
   # Name the bank groups in the west channel
+  set core [$block getCoreArea]
+  set banks_lx 1e9
+  foreach inst [concat $even_banks $odd_banks] {
+    set banks_lx [expr {min($banks_lx, [lindex [box_of $inst] 0])}]
+  }
+  set west_x [expr {([ord::dbu_to_microns [$core xMin]] + $banks_lx) / 2}]
   lassign [box_of [lindex $even_banks 0]] north_lx north_ly north_ux north_uy
   lassign [box_of [lindex $odd_banks 0]] south_lx south_ly south_ux south_uy
-  set west_x [expr {min($north_lx, $south_lx) / 2}]
   set north_y [expr {($north_ly + $north_uy) / 2}]
   set south_y [expr {($south_ly + $south_uy) / 2}]
   label_at $west_x [expr {$north_y + 4}] "group 0" 13
@@ -167,7 +172,6 @@ proc draw {} {
   label_at [expr {($index_lx + $index_ux) / 2}] [expr {$index_ly - 5}] "index macros" 13
 
   # Name the standard cells east of the index row
-  set core [$block getCoreArea]
   label_at [expr {($index_ux + [ord::dbu_to_microns [$core xMax]]) / 2}] [expr {$index_ly + 10}] "standard cells"
 
   # Name the clock entry and the trunk along the band

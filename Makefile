@@ -14,7 +14,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) $(PNR_HOOKS) $(STAGE_ENV)
 
 .PHONY: floorplan place place-reports picture check-floorplan ci-flow clean-layout cts groute route final eco \
-  final-picture FORCE
+  final-picture congestion-map trunk-rule FORCE
 FORCE:
 
 # A stage reruns only when the content of its inputs changes. Its digest file is rewritten, and so
@@ -138,6 +138,16 @@ doc/floorplan.png: $(LAYOUT_DIR)/7_eco.odb flow/floorplan_picture.tcl
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/floorplan_picture.log; exit 1; }
 	@grep -h '^picture:' $(LAYOUT_DIR)/logs/floorplan_picture.log | sed 's/^/layout:   /'
 	@test $$(stat -c %s $@) -lt 300000 || { echo "layout: $@ is over 300 KB"; exit 1; }
+
+# Map of the global route's overflow, and the trunk's rule in the routed layout
+congestion-map: $(LAYOUT_DIR)/reports/4_groute_congestion.png
+
+$(LAYOUT_DIR)/reports/4_groute_congestion.png: $(LAYOUT_DIR)/4_groute.odb scripts/congestion_map.py
+	@$(PYTHON) scripts/congestion_map.py --def $(LAYOUT_DIR)/3_cts.def \
+	  --report $(LAYOUT_DIR)/reports/4_groute_congestion.rpt --out $@
+
+trunk-rule: $(LAYOUT_DIR)/7_eco.odb
+	@$(PYTHON) scripts/trunk_rule.py --def $(LAYOUT_DIR)/final.def
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

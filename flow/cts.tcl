@@ -101,8 +101,10 @@ foreach iterm $sinks {
 }
 puts "clock: $moved sinks on $tap_count taps, [llength $trunk_nets] trunk buffers"
 
-# Give the trunk double width and spacing on the upper layers
-create_ndr -name $CLOCK_TRUNK_NDR -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Give the trunk double spacing on the upper layers
+# ASAP7's M6 and M7 have no via or width entry for a doubled width, so a wider rule was written as
+# taper at the default rule. Double spacing at the default width keeps a free track on each side.
+create_ndr -name $CLOCK_TRUNK_NDR -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   if {[lsearch -exact $tap_nets $net] < 0} {
     assign_ndr -ndr $CLOCK_TRUNK_NDR -net [$net getName]

@@ -129,6 +129,24 @@ foreach inst $index_macros {
 }
 puts [format "central band %.2f to %.2f um, index row at %.2f um" $band_ly $band_uy $index_y]
 
+# Keep the read select out of the far ends of the bank channels
+# Each bank's read data pins fill the 37 um of its pin edge next to the die edge. Left to the placer,
+# a row's read select gathers in one channel there, and the read bits of five banks converge on M6,
+# the only horizontal layer over the banks, in that strip alone. Kept out, the select stands further
+# towards the band, and the read bits can cross the row at other heights. The blockages are soft, so
+# that hold and repair buffers may still stand next to the pins.
+set far_depth [expr {$READ_PIN_DEPTH + $MACRO_ROWS_HALO_Y}]
+set blocked 0
+foreach x $bank_x {
+  set channel_lx [expr {max($core_lx, $x - $BANK_CHANNEL)}]
+  foreach {ly uy} [list $core_ly [expr {$south_y + $far_depth}] [expr {$north_y + $bank_height - $far_depth}] $core_uy] {
+    set blockage [odb::dbBlockage_create $block [dbu $channel_lx] [dbu $ly] [dbu $x] [dbu $uy]]
+    $blockage setSoft
+    incr blocked
+  }
+}
+puts [format "floorplan: %d soft blockages, %.1f um deep, at the far ends of the bank channels" $blocked $far_depth]
+
 # Fix every macro where it stands
 foreach inst [concat $north_banks $south_banks $index_macros] {
   $inst setPlacementStatus FIRM

@@ -53,6 +53,7 @@ set SOUTH_BANK_ORIENT R0
 set INDEX_ORIENT R0
 set BANK_CHANNEL 14.0
 set INDEX_CHANNEL 6.0
+set READ_PIN_DEPTH 37.0
 set INDEX_X_GRID 0.432
 set INDEX_X_PHASE 0.270
 set MACRO_ROWS_HALO_X 1.08
@@ -163,7 +164,9 @@ set SLEW_MARGIN 10
 set ECO_SLEW_MARGIN 40
 
 # Global and detailed routing
-set ROUTING_LAYER_ADJUSTMENT {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+# The global router already takes the straps' tracks out of its capacity. M6 and M7 carry no cell pins,
+# and their vias and the trunk's double spacing take under 2% of their tracks, so a tenth is held back.
+set ROUTING_LAYER_ADJUSTMENT {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.1 M7 0.1}
 set ROUTE_ITERATIONS 64
 
 # Fill

@@ -14,7 +14,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) $(PNR_HOOKS) $(STAGE_ENV)
 
 .PHONY: floorplan place place-reports picture check-floorplan ci-flow clean-layout cts groute route final eco \
-  final-picture congestion-map trunk-rule FORCE
+  final-picture congestion-map trunk-rule worst-paths FORCE
 FORCE:
 
 # A stage reruns only when the content of its inputs changes. Its digest file is rewritten, and so
@@ -148,6 +148,15 @@ $(LAYOUT_DIR)/reports/4_groute_congestion.png: $(LAYOUT_DIR)/4_groute.odb script
 
 trunk-rule: $(LAYOUT_DIR)/7_eco.odb
 	@$(PYTHON) scripts/trunk_rule.py --def $(LAYOUT_DIR)/final.def
+
+# Worst paths of the sign-off run, and the hold margins at the memories
+worst-paths:
+	@mkdir -p build/checks
+	@$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT) > build/checks/worst_paths.txt; status=$$?; \
+	  grep '^worst paths' build/checks/worst_paths.txt; exit $$status
+	@SIGNOFF_RUN=$(SIGNOFF_OUT) PATH_COUNT=20 NETLIST=$(LAYOUT_DIR)/final.v sta -no_init -no_splash -exit \
+	  scripts/memory_hold.tcl > build/checks/memory_hold.txt 2>&1; status=$$?; \
+	  grep '^memory hold' build/checks/memory_hold.txt; exit $$status
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

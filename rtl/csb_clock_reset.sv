@@ -8,12 +8,12 @@ module csb_clock_reset (
   output logic clk_reg,
   output logic core_reset,
   output logic reg_reset,
+  output logic reg_reset_early,
   output logic axil_phase,
   output logic cfg_ready
 );
 
   logic core_reset_early;
-  logic reg_reset_early;
   logic divider;
   logic reg_edge_seen;
 

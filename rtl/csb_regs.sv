@@ -3,6 +3,7 @@
 module csb_regs (
   input  logic        clk_reg,
   input  logic        reg_reset,
+  input  logic        reg_reset_early,
   input  logic        axil_awvalid,
   output logic        axil_awready,
   // verilator lint_off UNUSEDSIGNAL
@@ -57,6 +58,8 @@ module csb_regs (
   assign read_word = axil_araddr[7:2];
 
   // Answer the write channel
+  // The readys take the first reset stage, so no request is taken at the edge at
+  // which the logic enters reset.
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
       axil_awready <= 1'b0;
@@ -66,7 +69,7 @@ module csb_regs (
     end else begin
       axil_awready <= 1'b0;
       axil_wready <= 1'b0;
-      if (!axil_awready && !axil_bvalid && axil_awvalid && axil_wvalid) begin
+      if (!reg_reset_early && !axil_awready && !axil_bvalid && axil_awvalid && axil_wvalid) begin
         axil_awready <= 1'b1;
         axil_wready <= 1'b1;
       end
@@ -118,7 +121,7 @@ module csb_regs (
       axil_rdata <= 32'd0;
       axil_rresp <= RESP_OKAY;
     end else begin
-      axil_arready <= !axil_arready && !axil_rvalid && axil_arvalid;
+      axil_arready <= !reg_reset_early && !axil_arready && !axil_rvalid && axil_arvalid;
       if (read_taken) begin
         axil_rvalid <= 1'b1;
         axil_rdata <= read_value;

@@ -62,18 +62,20 @@ module pembina_csb
   logic clk_reg;
   logic core_reset;
   logic reg_reset;
+  logic reg_reset_early;
   logic cfg_ready;
 
   csb_clock_reset u_clock_reset (
-    .clk_core  (clk_core),
-    .rst_core_n(rst_core_n),
-    .rst_reg_n (rst_reg_n),
-    .scan_en   (scan_en),
-    .clk_reg   (clk_reg),
-    .core_reset(core_reset),
-    .reg_reset (reg_reset),
-    .axil_phase(axil_phase),
-    .cfg_ready (cfg_ready)
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .rst_reg_n      (rst_reg_n),
+    .scan_en        (scan_en),
+    .clk_reg        (clk_reg),
+    .core_reset     (core_reset),
+    .reg_reset      (reg_reset),
+    .reg_reset_early(reg_reset_early),
+    .axil_phase     (axil_phase),
+    .cfg_ready      (cfg_ready)
   );
 
   // Registers and status
@@ -92,34 +94,35 @@ module pembina_csb
   logic        gth_active;
 
   csb_regs u_regs (
-    .clk_reg     (clk_reg),
-    .reg_reset   (reg_reset),
-    .axil_awvalid(axil_awvalid),
-    .axil_awready(axil_awready),
-    .axil_awaddr (axil_awaddr),
-    .axil_wvalid (axil_wvalid),
-    .axil_wready (axil_wready),
-    .axil_wdata  (axil_wdata),
-    .axil_wstrb  (axil_wstrb),
-    .axil_bvalid (axil_bvalid),
-    .axil_bready (axil_bready),
-    .axil_bresp  (axil_bresp),
-    .axil_arvalid(axil_arvalid),
-    .axil_arready(axil_arready),
-    .axil_araddr (axil_araddr),
-    .axil_rvalid (axil_rvalid),
-    .axil_rready (axil_rready),
-    .axil_rdata  (axil_rdata),
-    .axil_rresp  (axil_rresp),
-    .cfg_ready   (cfg_ready),
-    .ing_sync    (ing_sync),
-    .gth_busy    (gth_busy),
-    .desc_errors (desc_errors),
-    .ing_errors  (ing_errors),
-    .ing_symbols (ing_symbols),
-    .ing_enable  (ing_enable),
-    .gth_enable  (gth_enable),
-    .width_table (width_table)
+    .clk_reg        (clk_reg),
+    .reg_reset      (reg_reset),
+    .reg_reset_early(reg_reset_early),
+    .axil_awvalid   (axil_awvalid),
+    .axil_awready   (axil_awready),
+    .axil_awaddr    (axil_awaddr),
+    .axil_wvalid    (axil_wvalid),
+    .axil_wready    (axil_wready),
+    .axil_wdata     (axil_wdata),
+    .axil_wstrb     (axil_wstrb),
+    .axil_bvalid    (axil_bvalid),
+    .axil_bready    (axil_bready),
+    .axil_bresp     (axil_bresp),
+    .axil_arvalid   (axil_arvalid),
+    .axil_arready   (axil_arready),
+    .axil_araddr    (axil_araddr),
+    .axil_rvalid    (axil_rvalid),
+    .axil_rready    (axil_rready),
+    .axil_rdata     (axil_rdata),
+    .axil_rresp     (axil_rresp),
+    .cfg_ready      (cfg_ready),
+    .ing_sync       (ing_sync),
+    .gth_busy       (gth_busy),
+    .desc_errors    (desc_errors),
+    .ing_errors     (ing_errors),
+    .ing_symbols    (ing_symbols),
+    .ing_enable     (ing_enable),
+    .gth_enable     (gth_enable),
+    .width_table    (width_table)
   );
 
   csb_status u_status (

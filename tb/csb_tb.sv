@@ -935,6 +935,12 @@ module csb_tb;
         reg_release_sample_edge = edge_count;
       end
       reg_held = !reg_port_history[2];
+
+      // No transfer at an edge at which the register logic enters or stays in reset
+      if (reg_held && reg_reset_acted && (axil_awready || axil_wready || axil_arready)) begin
+        fail($sformatf("register port ready at a clk_reg edge at which its logic is in reset (awready %0d wready %0d arready %0d)",
+                       axil_awready, axil_wready, axil_arready));
+      end
       if (reg_held && !reg_logic_reset) begin
         width_previous = width_shadow;
         width_change_edge = edge_count;
@@ -1949,7 +1955,57 @@ module csb_tb;
     gth_ready_percent = 100;
     gather_symbol(4);
     gather_symbol(3);
+    reg_reset_held_write();
     finish_status();
+  endtask
+
+  // A write held valid across the clk_reg edge at which rst_reg_n is first sampled low
+  // With the valid raised before that edge the write may be taken at the next one, before the
+  // logic enters reset. Raised after it, the write must wait until the reset has ended.
+  task automatic reg_reset_held_write();
+    longint start;
+    for (int late = 0; late < 2; late++) begin
+      if (late) begin
+        $display("bench: reg_reset, write of WIDTH raised after the edge that first samples rst_reg_n low");
+      end else begin
+        $display("bench: reg_reset, write of WIDTH raised before the edge that first samples rst_reg_n low");
+      end
+      wait_reg_edge();
+      rst_reg_n = 1'b0;
+      if (late) begin
+        wait_reg_edge();
+      end
+      write_address = ADDR_WIDTH;
+      write_data_value = 32'h0000_0039 + late;
+      write_strobe = 4'hF;
+      write_address_done = 1'b0;
+      write_data_done = 1'b0;
+      write_done = 1'b0;
+      write_request = 1'b1;
+      axil_immediate = 1'b1;
+      step();
+      axil_immediate = 1'b0;
+      repeat (6) begin
+        wait_reg_edge();
+      end
+      rst_reg_n = 1'b1;
+      wait_reg_edge();
+      start = edge_count;
+      while (!write_done) begin
+        step();
+        if (edge_count - start > 100) begin
+          fail("write held across the register reset was not answered");
+          write_request = 1'b0;
+          break;
+        end
+      end
+      $display("bench: reg_reset, write taken at edge %0d, rst_reg_n first sampled high at edge %0d",
+               write_transfer_edge, reg_release_sample_edge);
+      if (late && write_transfer_edge <= reg_release_sample_edge) begin
+        fail("write raised after the reset was sampled was taken before the reset ended");
+      end
+      check_register(ADDR_WIDTH, late ? 32'h0000_003A : WIDTH_RESET);
+    end
   endtask
 
   // Gathers that trail ingest of the same symbol, at each width

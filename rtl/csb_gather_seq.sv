@@ -16,6 +16,7 @@ module csb_gather_seq
   input  logic [25:0]  desc_data,
 
   input  logic [125:0] commit_counts,
+  input  logic [13:0]  symbol_faults,
   input  logic         gather_hold,
   input  logic         idx_wr_valid,
   input  logic [10:0]  idx_wr_address,
@@ -111,29 +112,36 @@ module csb_gather_seq
   logic [8:0]  head_rb;
   logic [8:0]  head_count;
   logic        head_error;
+  logic        beat_error;
   logic        head_last;
   logic [9:0]  head_end;
   logic [8:0]  head_committed_count;
   logic        head_committed;
+  logic        head_fault;
 
   assign head_symbol = queue_symbol[0];
   assign head_rb = queue_rb[0];
   assign head_count = queue_count[0];
   assign head_end = {1'b0, head_rb} + {1'b0, head_count};
   assign head_error = (head_count == 9'd0) | (head_symbol >= 4'(SYMBOLS)) | (head_end > 10'(RBS));
-  assign head_last = head_error | (head_count == 9'd1);
-  assign head_pop = issue & head_last;
 
   always_comb begin
     head_committed_count = '0;
+    head_fault = 1'b0;
     for (int s = 0; s < SYMBOLS; s++) begin
       if (head_symbol == 4'(s)) begin
         head_committed_count = commit_counts[9*s +: 9];
+        head_fault = symbol_faults[s];
       end
     end
   end
 
   assign head_committed = head_rb < head_committed_count;
+
+  // An issued RB that is not committed belongs to a faulted symbol and ends its descriptor in an error beat
+  assign beat_error = head_error | ~head_committed;
+  assign head_last = beat_error | (head_count == 9'd1);
+  assign head_pop = issue & head_last;
 
   // Index word of the head RB
   logic [10:0] symbol_index_base;
@@ -171,7 +179,7 @@ module csb_gather_seq
   assign rate_open = (UNPACK_LANES == 12) | ~stage1_valid;
 
   assign issue = queue_valid[0] & credit_available & rate_open & ~gather_hold
-               & (head_error | (head_committed & ~index_collision));
+               & (head_error | (head_committed ? ~index_collision : head_fault));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -187,7 +195,7 @@ module csb_gather_seq
     if (core_reset) begin
       ev_desc_error <= 1'b0;
     end else begin
-      ev_desc_error <= issue & head_error;
+      ev_desc_error <= issue & beat_error;
     end
   end
 
@@ -202,7 +210,7 @@ module csb_gather_seq
       index_read <= 1'b0;
     end else begin
       stage1_valid <= issue;
-      index_read <= issue & ~head_error;
+      index_read <= issue & ~beat_error;
     end
   end
 
@@ -210,8 +218,8 @@ module csb_gather_seq
     if (issue) begin
       index_address <= candidate_address;
       index_slot <= rb_remainder;
-      stage1_error <= head_error;
-      stage1_user <= {head_error, head_symbol, head_rb, queue_tag[0]};
+      stage1_error <= beat_error;
+      stage1_user <= {beat_error, head_symbol, head_rb, queue_tag[0]};
       stage1_last <= head_last;
     end
   end

@@ -18,6 +18,7 @@ module csb_ingest (
   output logic [1:0]  sc_width,
   output logic        sc_abort,
   output logic        sc_start,
+  output logic [13:0] sc_fault,
   output logic        ing_active,
   output logic        ev_ing_error
 );
@@ -38,6 +39,7 @@ module csb_ingest (
 
   logic        taking;
   logic        finished;
+  logic        skipping;
   logic [3:0]  symbol;
   logic [8:0]  rb_count;
   logic [3:0]  position;
@@ -47,6 +49,8 @@ module csb_ingest (
   logic        fault;
   logic        overrun;
   logic        continue_good;
+  logic        abandon;
+  logic        orphan;
   logic        accept;
   logic [3:0]  accept_position;
   logic [8:0]  accept_rb;
@@ -76,6 +80,11 @@ module csb_ingest (
   assign fault = taking & ~beat_first & ((beat_symbol != symbol) | (beat_rb != rb_count));
   assign overrun = finished & ~beat_first;
   assign continue_good = taking & ~beat_first & ~fault;
+  assign abandon = taking & (beat_first | fault);
+
+  // RB 0 discarded for want of its marker, unless it belongs to a symbol skipped with ING_EN low
+  assign orphan = ~beat_first & ~continue_good & (beat_rb == 9'd0) & ing_enable & (beat_symbol <= LAST_SYMBOL)
+                & ~(skipping & (beat_symbol == symbol));
   assign accept = beat_valid & (start_good | continue_good);
   assign accept_position = beat_first ? 4'd0 : position;
   assign accept_rb = beat_first ? 9'd0 : rb_count;
@@ -85,6 +94,7 @@ module csb_ingest (
     if (core_reset) begin
       taking <= 1'b0;
       finished <= 1'b0;
+      skipping <= 1'b0;
       symbol <= 4'd0;
       rb_count <= 9'd0;
       position <= 4'd0;
@@ -92,6 +102,7 @@ module csb_ingest (
       if (beat_first) begin
         taking <= start_good;
         finished <= 1'b0;
+        skipping <= ~ing_enable;
         symbol <= beat_symbol;
         rb_count <= 9'd0;
         position <= 4'd1;
@@ -117,17 +128,24 @@ module csb_ingest (
   assign ing_active = taking;
 
   // Pass accepted subcarriers to the compressor
+  // An abandoned attempt with a record on its way is closed in order behind its words, one with
+  // none is faulted at once together with an orphaned RB 0.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       sc_valid <= 1'b0;
       sc_abort <= 1'b0;
       sc_start <= 1'b0;
+      sc_fault <= '0;
       ev_ing_error <= 1'b0;
     end else begin
       sc_valid <= accept;
-      sc_abort <= beat_valid & taking & (beat_first | fault);
+      sc_abort <= beat_valid & abandon & (rb_count != 9'd0);
       sc_start <= beat_valid & start_good;
-      ev_ing_error <= beat_valid & (start_bad | fault | overrun);
+      for (int s = 0; s < SYMBOLS; s++) begin
+        sc_fault[s] <= beat_valid & ((orphan & (beat_symbol == 4'(s)))
+                                     | (abandon & (rb_count == 9'd0) & (symbol == 4'(s))));
+      end
+      ev_ing_error <= beat_valid & (start_bad | fault | overrun | (beat_first & taking));
     end
   end
 

@@ -8,14 +8,14 @@ module csb_pack (
   input  logic [1:0]   rec_width,
   input  logic [8:0]   rec_rb,
   input  logic [3:0]   rec_symbol,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         rec_abort,
-  // verilator lint_on UNUSEDSIGNAL
   output logic         word_valid,
   output logic [255:0] word_data,
   output logic [3:0]   word_symbol,
   output logic [7:0]   word_index,
   output logic [8:0]   word_commit,
+  output logic         abandon_valid,
+  output logic [3:0]   abandon_symbol,
   output logic         clear_valid,
   output logic [3:0]   clear_symbol,
   output logic         idx_wr_valid,
@@ -36,6 +36,7 @@ module csb_pack (
   logic [15:0]  row_offset;
 
   logic         coarse_valid;
+  logic         coarse_abort;
   logic [435:0] coarse;
   logic [15:0]  coarse_start;
   logic [7:0]   coarse_length;
@@ -146,7 +147,7 @@ module csb_pack (
   // Finish the shift and merge into the open word
   // RB 0 starts from an empty word. Because records and aborts share one in-order
   // stream and the record after an abort is always RB 0, this also drops the
-  // partial word of an abandoned symbol, and rec_abort needs no logic here.
+  // partial word of an abandoned symbol.
   assign fine = {12'd0, coarse} << {coarse_start[3:2], 2'd0};
   assign fine_low = fine[255:0];
   assign fine_high = {64'd0, fine[447:256]};
@@ -159,6 +160,25 @@ module csb_pack (
   always_ff @(posedge clk) begin
     if (coarse_valid) begin
       partial <= word_full ? fine_high : merged;
+    end
+  end
+
+  // Close the abandoned attempt behind its last word
+  // An abort follows the attempt's last record by at least one cycle, and the next
+  // attempt's first word needs two records, so no word leaves at the same edge.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      coarse_abort <= 1'b0;
+      abandon_valid <= 1'b0;
+    end else begin
+      coarse_abort <= rec_abort;
+      abandon_valid <= coarse_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coarse_abort) begin
+      abandon_symbol <= coarse_symbol;
     end
   end
 

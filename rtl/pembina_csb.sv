@@ -149,6 +149,7 @@ module pembina_csb
   logic [1:0]  sc_width;
   logic        sc_abort;
   logic        sc_start;
+  logic [13:0] sc_fault;
 
   csb_ingest u_ingest (
     .clk         (clk_core),
@@ -168,6 +169,7 @@ module pembina_csb
     .sc_width    (sc_width),
     .sc_abort    (sc_abort),
     .sc_start    (sc_start),
+    .sc_fault    (sc_fault),
     .ing_active  (ing_active),
     .ev_ing_error(ev_ing_error)
   );
@@ -204,6 +206,8 @@ module pembina_csb
   logic [3:0]   word_symbol;
   logic [7:0]   word_index;
   logic [8:0]   word_commit;
+  logic         abandon_valid;
+  logic [3:0]   abandon_symbol;
   logic         clear_valid;
   logic [3:0]   clear_symbol;
   logic         idx_wr_valid;
@@ -225,6 +229,8 @@ module pembina_csb
     .word_symbol   (word_symbol),
     .word_index    (word_index),
     .word_commit   (word_commit),
+    .abandon_valid (abandon_valid),
+    .abandon_symbol(abandon_symbol),
     .clear_valid   (clear_valid),
     .clear_symbol  (clear_symbol),
     .idx_wr_valid  (idx_wr_valid),
@@ -243,29 +249,34 @@ module pembina_csb
   logic         wq_accept;
   logic         gather_hold;
   logic [125:0] commit_counts;
+  logic [13:0]  symbol_faults;
 
   csb_write_stage u_write_stage (
-    .clk          (clk_core),
-    .core_reset   (core_reset),
-    .word_valid   (word_valid),
-    .word_data    (word_data),
-    .word_symbol  (word_symbol),
-    .word_index   (word_index),
-    .word_commit  (word_commit),
-    .clear_valid  (clear_valid),
-    .clear_symbol (clear_symbol),
-    .start_valid  (sc_start),
-    .start_symbol (sc_symbol),
-    .wq_valid     (wq_valid),
-    .wq_group     (wq_group),
-    .wq_bank      (wq_bank),
-    .wq_address   (wq_address),
-    .wq_data      (wq_data),
-    .wq_force     (wq_force),
-    .wq_accept    (wq_accept),
-    .gather_hold  (gather_hold),
-    .commit_counts(commit_counts),
-    .ev_ing_symbol(ev_ing_symbol)
+    .clk           (clk_core),
+    .core_reset    (core_reset),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_symbol   (word_symbol),
+    .word_index    (word_index),
+    .word_commit   (word_commit),
+    .abandon_valid (abandon_valid),
+    .abandon_symbol(abandon_symbol),
+    .clear_valid   (clear_valid),
+    .clear_symbol  (clear_symbol),
+    .start_valid   (sc_start),
+    .start_symbol  (sc_symbol),
+    .fault_mark    (sc_fault),
+    .wq_valid      (wq_valid),
+    .wq_group      (wq_group),
+    .wq_bank       (wq_bank),
+    .wq_address    (wq_address),
+    .wq_data       (wq_data),
+    .wq_force      (wq_force),
+    .wq_accept     (wq_accept),
+    .gather_hold   (gather_hold),
+    .commit_counts (commit_counts),
+    .symbol_faults (symbol_faults),
+    .ev_ing_symbol (ev_ing_symbol)
   );
 
   // Gather sequencer
@@ -298,6 +309,7 @@ module pembina_csb
     .desc_ready      (desc_ready),
     .desc_data       (desc_data),
     .commit_counts   (commit_counts),
+    .symbol_faults   (symbol_faults),
     .gather_hold     (gather_hold),
     .idx_wr_valid    (idx_wr_valid),
     .idx_wr_address  (idx_wr_address),

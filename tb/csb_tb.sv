@@ -8,6 +8,7 @@ module csb_tb;
   localparam int SYMBOL_BEATS = RBS * SUBCARRIERS;
   localparam int POOL = 1024;
   localparam int VERSIONS = 128;
+  localparam int ORPHAN_VERSION = VERSIONS - 1;
   localparam int DESC_IDS = 4096;
   localparam int MAX_ERRORS = 20;
   localparam int LATENCY_LIMIT = 8;
@@ -15,6 +16,7 @@ module csb_tb;
   localparam int CLEAR_DELAY = 2;
   localparam int STATUS_MARGIN = 4;
   localparam int COMMIT_SETTLE = 64;
+  localparam int ABANDON_SETTLE = 40;
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_WIDTH = 8'h04;
@@ -170,6 +172,10 @@ module csb_tb;
   int      last_planned [SYMBOLS];
   longint  symbol_done_edge [SYMBOLS];
 
+  // Abandoned versions and the count that their full words commit, -1 where a width is in doubt
+  longint  version_fault_edge [VERSIONS];
+  int      version_final [VERSIONS];
+
   // Versions in the order that ingest made them current; version 0 is empty
   typedef struct packed {
     logic [7:0]  symbol;
@@ -196,7 +202,9 @@ module csb_tb;
   localparam int ING_IDLE = 0;
   localparam int ING_ACTIVE = 1;
   localparam int ING_DONE = 2;
+  localparam int ING_SKIP = 3;
   int ing_state;
+  int skip_symbol;
   int ing_symbol;
   int ing_version;
   int ing_count;
@@ -228,6 +236,8 @@ module csb_tb;
   bit     desc_probe [DESC_IDS];
   bit     desc_replay [DESC_IDS];
   bit     desc_started [DESC_IDS];
+  int     desc_cut_rb [DESC_IDS];
+  longint desc_cut_edge [DESC_IDS];
   int     desc_order [DESC_IDS];
   longint last_accept_edge;
   longint accepted_descriptors;
@@ -368,7 +378,7 @@ module csb_tb;
     int pool_index;
     version = version_count;
     version_count++;
-    if (version >= VERSIONS) begin
+    if (version >= ORPHAN_VERSION) begin
       fail("out of symbol versions");
       return 0;
     end
@@ -432,9 +442,58 @@ module csb_tb;
     return ctrl_shadow[0];
   endfunction
 
+  // A new count for a symbol: a symbol finished this recently may never count in ING_SYMBOLS
+  function automatic void supersede(int symbol);
+    if (symbol_done_edge[symbol] >= 0 && edge_count - symbol_done_edge[symbol] < COMMIT_SETTLE) begin
+      expected_ing_symbols--;
+      unsettled_ing_symbols++;
+      symbol_done_edge[symbol] = -1;
+    end
+  endfunction
+
+  // Abandoned attempt: only the RBs that lie wholly in its full words are ever committed
+  function automatic void abandon_version(int version);
+    int bits;
+    int full_bits;
+    int final_count;
+    bit known;
+    bits = 0;
+    known = 1'b1;
+    for (int r = 0; r < RBS && content_pool[version][r] >= 0; r++) begin
+      bits += 4 + 24 * (5 + int'(content_code[version][r]));
+      if (content_alt[version][r] >= 0) begin
+        known = 1'b0;
+      end
+    end
+    full_bits = bits - bits % 256;
+    bits = 0;
+    final_count = 0;
+    for (int r = 0; r < RBS && content_pool[version][r] >= 0; r++) begin
+      bits += 4 + 24 * (5 + int'(content_code[version][r]));
+      if (bits > full_bits) begin
+        break;
+      end
+      final_count++;
+    end
+    version_fault_edge[version] = edge_count;
+    version_final[version] = known ? final_count : -1;
+  endfunction
+
+  // RB 0 sent without its first-subcarrier bit clears the symbol's count and faults it
+  function automatic void orphan_rb0(int symbol);
+    int newest;
+    newest = newest_in_history(symbol);
+    if (newest >= 0 && int'(history[newest].version) == ORPHAN_VERSION) begin
+      return;
+    end
+    supersede(symbol);
+    history.push_back({8'(symbol), 16'(ORPHAN_VERSION), 64'(edge_count)});
+  endfunction
+
   // Bench view of ingest, applied to every transfer
   function automatic void ingest_model(ingest_beat_t beat);
     bit first;
+    bit early;
     int symbol;
     int rb;
     int mod;
@@ -445,40 +504,50 @@ module csb_tb;
     rb = int'(beat.user[12:4]);
     mod = int'(beat.user[14:13]);
     if (first) begin
+
+      // A first subcarrier inside a symbol abandons it, and the transfer counts once
+      early = ing_state == ING_ACTIVE;
+      if (early) begin
+        abandon_version(ing_version);
+      end
       if (!ingest_enabled_at(edge_count)) begin
-        ing_state = ING_IDLE;
+        if (early) begin
+          expected_ing_errors = saturate(expected_ing_errors + 1);
+        end
+        ing_state = ING_SKIP;
+        skip_symbol = symbol;
         return;
+      end
+      if (early || symbol > SYMBOLS - 1 || rb != 0) begin
+        expected_ing_errors = saturate(expected_ing_errors + 1);
       end
       if (symbol > SYMBOLS - 1 || rb != 0) begin
-        expected_ing_errors = saturate(expected_ing_errors + 1);
         ing_state = ING_IDLE;
         return;
       end
-      // Count a symbol taken again this soon as unsettled, because its last RBs may never commit
-      if (symbol_done_edge[symbol] >= 0 && edge_count - symbol_done_edge[symbol] < COMMIT_SETTLE) begin
-        expected_ing_symbols--;
-        unsettled_ing_symbols++;
-        symbol_done_edge[symbol] = -1;
-      end
+      supersede(symbol);
       ing_state = ING_ACTIVE;
       ing_symbol = symbol;
       ing_version = int'(beat.version);
       ing_count = 0;
       history.push_back({8'(symbol), 16'(ing_version), 64'(edge_count)});
-    end else if (ing_state == ING_DONE) begin
-      expected_ing_errors = saturate(expected_ing_errors + 1);
-      ing_state = ING_IDLE;
-      return;
-    end else if (ing_state != ING_ACTIVE) begin
+    end else if (ing_state != ING_ACTIVE || symbol != ing_symbol || rb != ing_count / SUBCARRIERS) begin
+
+      // Discarded transfer: RB 0 without its marker, a transfer too many or a sideband fault
+      if (rb == 0 && ctrl_shadow[0] && symbol < SYMBOLS && !(ing_state == ING_SKIP && symbol == skip_symbol)) begin
+        orphan_rb0(symbol);
+      end
+      if (ing_state == ING_DONE || ing_state == ING_ACTIVE) begin
+        expected_ing_errors = saturate(expected_ing_errors + 1);
+        if (ing_state == ING_ACTIVE) begin
+          abandon_version(ing_version);
+        end
+        ing_state = ING_IDLE;
+      end
       return;
     end
     expected_rb = ing_count / SUBCARRIERS;
     subcarrier = ing_count % SUBCARRIERS;
-    if (symbol != ing_symbol || rb != expected_rb) begin
-      expected_ing_errors = saturate(expected_ing_errors + 1);
-      ing_state = ING_IDLE;
-      return;
-    end
     if (subcarrier == 0) begin
       width_codes(mod, edge_count, ing_code, ing_alt);
     end
@@ -531,6 +600,8 @@ module csb_tb;
     desc_replay[id] = item.replay;
     desc_started[id] = 1'b0;
     desc_order[id] = 0;
+    desc_cut_rb[id] = -1;
+    desc_cut_edge[id] = -1;
     last_accept_edge = edge_count;
     accepted_descriptors++;
     if (symbol == overlap_symbol && overlap_desc < 0) begin
@@ -652,6 +723,36 @@ module csb_tb;
     return -1;
   endfunction
 
+  // An error beat may end a descriptor at an RB that the attempt it reads can no longer commit
+  function automatic bit error_beat_allowed(expect_t beat);
+    int symbol;
+    int id;
+    int version;
+    longint next_edge;
+    symbol = int'(beat.symbol);
+    id = int'(beat.desc_id);
+    for (int i = desc_order[id]; i < history.size(); i++) begin
+      if (int'(history[i].symbol) != symbol) begin
+        continue;
+      end
+      next_edge = -1;
+      for (int j = i + 1; j < history.size(); j++) begin
+        if (int'(history[j].symbol) == symbol) begin
+          next_edge = longint'(history[j].edge_number);
+          break;
+        end
+      end
+      if (next_edge >= 0 && next_edge + CLEAR_DELAY <= desc_accept_edge[id]) begin
+        continue;
+      end
+      version = int'(history[i].version);
+      if (version_fault_edge[version] >= 0 && (version_final[version] < 0 || int'(beat.rb) >= version_final[version])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Beat transferred
   function automatic void check_beat();
     expect_t beat;
@@ -665,6 +766,22 @@ module csb_tb;
     beat = expect_queue.pop_front();
     id = int'(beat.desc_id);
     beats_seen++;
+
+    // An error beat in place of data ends the descriptor
+    if (gth_tuser[17] && !beat.error) begin
+      if (!error_beat_allowed(beat)) begin
+        fail($sformatf("error beat for symbol %0d RB %0d, which its attempt can still commit", beat.symbol, beat.rb));
+      end
+      expected_desc_errors = saturate(expected_desc_errors + 1);
+      desc_cut_rb[id] = int'(beat.rb);
+      desc_cut_edge[id] = edge_count;
+      $display("bench: descriptor %0d ended by an error beat at symbol %0d RB %0d, edge %0d", id, beat.symbol, beat.rb, edge_count);
+      beat.error = 1'b1;
+      beat.last = 1'b1;
+      while (expect_queue.size() > 0 && int'(expect_queue[0].desc_id) == id) begin
+        void'(expect_queue.pop_front());
+      end
+    end
     if ($isunknown({gth_tdata, gth_tuser, gth_tlast})) begin
       fail("unknown value in a beat");
     end
@@ -1532,6 +1649,7 @@ module csb_tb;
   // Error descriptors, sideband faults and the counters
   task automatic test_errors();
     int saturating_errors;
+    int waiting;
     int symbols[$];
     int version;
     longint first_edge;
@@ -1601,6 +1719,7 @@ module csb_tb;
     wait_gather_idle();
 
     // Gather an RB that the abandoned symbol never committed, then an RB field fault
+    waiting = desc_next_id;
     gather(0, 272, 1);
     version = new_version(1, -1);
     queue_beats(version, 0, 10 * SUBCARRIERS + 5);
@@ -1608,12 +1727,12 @@ module csb_tb;
     ingest_queue[ingest_queue.size() - 7].user[12:4] = 9'd11;
     wait_ingest_idle();
     step(1000);
-    if (expect_queue.size() != 1) begin
-      fail("gather of an uncommitted RB of an abandoned symbol did not wait");
+    if (desc_cut_rb[waiting] != 272) begin
+      fail("gather of an RB that the abandoned symbol never committed did not end in an error beat");
     end
-    expect_status(1'b0, 1'b1);
+    expect_status(1'b0, 1'b0);
 
-    // Abandon symbol 4 inside RB 60 with a first subcarrier of symbol 1, which is no error
+    // Abandon symbol 4 inside RB 60 with a first subcarrier of symbol 1, which is counted
     $display("bench: errors, a first subcarrier in mid-symbol");
     version = new_version(4, -1);
     queue_beats(version, 0, 60 * SUBCARRIERS + 3);
@@ -1622,7 +1741,7 @@ module csb_tb;
       step();
     end
     step(8);
-    expect_status(1'b1, 1'b1);
+    expect_status(1'b1, 1'b0);
     version = new_version(1, -1);
     queue_symbol(version);
     ingest_enable = 1'b1;
@@ -1646,7 +1765,7 @@ module csb_tb;
     ingest_queue[ingest_queue.size() - 5].user[3:0] = 4'd6;
     wait_ingest_idle();
     step(8);
-    expect_status(1'b0, 1'b1);
+    expect_status(1'b0, 1'b0);
     axil_write(ADDR_CTRL, 32'h0000_0003);
     step(8);
     check_register(ADDR_ING_ERRORS, 32'(expected_ing_errors));
@@ -1657,8 +1776,8 @@ module csb_tb;
     ingest_queue.push_back(make_beat(version, SYMBOL_BEATS - 1));
     wait_ingest_idle();
 
-    // Ingest symbol 0 again, which releases the waiting gather
-    $display("bench: errors, symbol 0 again releases the waiting gather");
+    // Ingest symbol 0 again, which clears its fault
+    $display("bench: errors, symbol 0 taken again");
     version = new_version(0, -1);
     queue_symbol(version);
     wait_ingest_idle();
@@ -2194,7 +2313,117 @@ module csb_tb;
     wait_ingest_idle();
     wait_gather_idle();
     gather_symbol(2);
+    wait_gather_idle();
+    resync_lost_marker();
+    resync_early_marker();
     finish_status();
+  endtask
+
+  // Symbol 3 abandoned after RB 99 by an early first subcarrier of symbol 4, with gathers queued behind it
+  task automatic resync_early_marker();
+    int version;
+    int whole;
+    int trailing;
+    int skipped;
+    $display("bench: resync, symbol 3 abandoned after RB 99 by the first subcarrier of symbol 4");
+    version = new_version(3, 3);
+    queue_beats(version, 0, 100 * SUBCARRIERS);
+    queue_symbol(new_version(4, -1));
+    wait_ingest_count(version, 2 * SUBCARRIERS);
+    whole = desc_next_id;
+    gather(3, 0, RBS);
+    gather(4, 0, 20);
+    gather(2, 0, 30);
+    trailing = whole + 3;
+    gather(3, 150, 10);
+    wait_ingest_count(version, 100 * SUBCARRIERS);
+    wait_transfers(1);
+    step(ABANDON_SETTLE);
+    if (expect_queue.size() > 0 && int'(expect_queue[0].desc_id) == whole) begin
+      fail($sformatf("gather of symbol 3 still waits at RB %0d, %0d edges after the abandon",
+                     expect_queue[0].rb, edge_count - version_fault_edge[version]));
+    end
+    wait_ingest_idle();
+    wait_gather_idle(200);
+    if (desc_cut_rb[whole] != version_final[version]) begin
+      fail($sformatf("descriptor (3, 0, 273) ended at RB %0d, expected an error beat at RB %0d",
+                     desc_cut_rb[whole], version_final[version]));
+    end else begin
+      $display("bench: resync, RBs 0 to %0d of symbol 3 returned, error beat %0d edges after the abandon",
+               version_final[version] - 1, desc_cut_edge[whole] - version_fault_edge[version]);
+    end
+    if (desc_cut_rb[trailing] != 150) begin
+      fail("descriptor (3, 150, 10) did not end in an error beat at RB 150");
+    end
+
+    // A symbol discarded with ING_EN low leaves the abandoned attempt as it was
+    $display("bench: resync, symbol 3 discarded with ING_EN low, then gathered");
+    axil_write(ADDR_CTRL, 32'h0000_0002);
+    step(8);
+    queue_symbol(new_version(3, -1));
+    wait_ingest_idle();
+    axil_write(ADDR_CTRL, 32'h0000_0003);
+    step(8);
+    skipped = desc_next_id;
+    gather(3, 120, 4);
+    gather(3, 0, 5);
+    wait_gather_idle(200);
+    if (desc_cut_rb[skipped] != 120 || desc_cut_rb[skipped + 1] >= 0) begin
+      fail("gathers after the discarded symbol 3 did not keep the abandoned attempt's count");
+    end
+  endtask
+
+  // Symbol 6 sent without its first-subcarrier bit after a full slot
+  task automatic resync_lost_marker();
+    int symbols[$];
+    int version;
+    int lost;
+    symbols = '{5, 6, 7};
+    $display("bench: resync, symbols 5 to 7 of the previous slot");
+    preload(symbols);
+    $display("bench: resync, symbol 6 of the next slot sent without its first-subcarrier bit");
+    queue_symbol(new_version(5, -1));
+    version = new_version(6, -1);
+    queue_symbol(version);
+    ingest_queue[ingest_queue.size() - SYMBOL_BEATS].user[15] = 1'b0;
+    queue_symbol(new_version(7, -1));
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+    lost = desc_next_id;
+    gather(6, 0, RBS);
+    gather(6, 200, 10);
+    gather(7, 0, 10);
+    wait_gather_idle(200);
+    if (desc_cut_rb[lost] != 0 || desc_cut_rb[lost + 1] != 200 || desc_cut_rb[lost + 2] >= 0) begin
+      fail($sformatf("gathers of symbol 6 ended at RBs %0d and %0d, expected error beats at RBs 0 and 200",
+                     desc_cut_rb[lost], desc_cut_rb[lost + 1]));
+    end
+
+    // The same loss with ING_EN low keeps the count
+    $display("bench: resync, symbol 7 without its first-subcarrier bit while ING_EN is low");
+    axil_write(ADDR_CTRL, 32'h0000_0002);
+    step(8);
+    queue_symbol(new_version(7, -1));
+    ingest_queue[ingest_queue.size() - SYMBOL_BEATS].user[15] = 1'b0;
+    wait_ingest_idle();
+    axil_write(ADDR_CTRL, 32'h0000_0003);
+    step(8);
+    lost = desc_next_id;
+    gather(7, 0, 12);
+    wait_gather_idle(200);
+    if (desc_cut_rb[lost] >= 0) begin
+      fail("symbol 7 was faulted by transfers taken while ING_EN was low");
+    end
+
+    // The next taken start of symbol 6 clears its fault
+    queue_symbol(new_version(6, -1));
+    wait_ingest_idle();
+    lost = desc_next_id;
+    gather(6, 0, RBS);
+    wait_gather_idle(600);
+    if (desc_cut_rb[lost] >= 0) begin
+      fail("symbol 6 still faulted after it was taken again");
+    end
   endtask
 
   // Offer one RB on every cycle until ingest has been idle for 40 edges, and count the empty issue slots
@@ -2593,7 +2822,7 @@ module csb_tb;
     gather(9, RBS - 2, 2);
     wait_gather_idle();
 
-    // Abandoned slot case, where a fault after RB 5 of a new slot leaves RBs 0 to 4 committed and RBs 5 and 10 waiting
+    // Abandoned slot case, where a fault after RB 5 of a new slot leaves RBs 0 to 4 committed and RBs 5 and 10 in error
     $display("bench: ordering, abandoned slot, symbol 0 at 64QAM, then at 256QAM with a fault after RB 5");
     version = new_version(0, 2);
     queue_symbol(version);
@@ -2604,12 +2833,15 @@ module csb_tb;
     ingest_queue[ingest_queue.size() - 1].user[12:4] = 9'd7;
     wait_ingest_idle();
     step(40);
+    previous = desc_next_id;
     gather(0, 0, 5);
     gather(0, 5, 1);
     gather(0, 10, 1);
     step(300);
-    if (expect_queue.size() != 2) begin
-      fail($sformatf("%0d beats outstanding after the abandoned slot, expected RBs 5 and 10 waiting", expect_queue.size()));
+    if (expect_queue.size() != 0 || desc_cut_rb[previous] >= 0 || desc_cut_rb[previous + 1] != 5
+        || desc_cut_rb[previous + 2] != 10) begin
+      fail($sformatf("%0d beats outstanding after the abandoned slot, expected RBs 0 to 4 and error beats at RBs 5 and 10",
+                     expect_queue.size()));
     end
     version = new_version(0, -1);
     queue_symbol(version);
@@ -2669,7 +2901,15 @@ module csb_tb;
         content_alt[v][r] = -1;
       end
     end
+    for (int v = 0; v < VERSIONS; v++) begin
+      version_fault_edge[v] = -1;
+      version_final[v] = 0;
+    end
+    version_fault_edge[ORPHAN_VERSION] = 0;
+    skip_symbol = -1;
     for (int i = 0; i < DESC_IDS; i++) begin
+      desc_cut_rb[i] = -1;
+      desc_cut_edge[i] = -1;
       desc_accept_edge[i] = -1;
       desc_probe[i] = 1'b0;
       desc_replay[i] = 1'b0;

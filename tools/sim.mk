@@ -104,3 +104,48 @@ powerup-xcheck-bad: $(SIM_DIR)/poppy/files.f
 	  > $(SIM_DIR)/poppy/powerup_bad.log 2>&1; then \
 	  echo "powerup-xcheck-bad: a sequence without the register reset passed"; exit 1; \
 	else echo "powerup-xcheck-bad: the sequence without the register reset fails, as it must"; fi
+
+# ING_SYMBOLS saturation run, a bench of its own beside the sign-off runs
+# Poppy runs it, in about a minute for 215 million edges. Verilator with the bench's options manages
+# about 43,000 edges a second on this design, so the same run would take over an hour there.
+SATURATION_DIR := build/saturation
+SATURATION_BENCH := tb/csb_saturation_tb.sv
+SATURATION_SECONDS ?= 900
+SATURATION_BAD ?= +saturation=fffe
+
+.PHONY: saturation saturation-bad saturation-verilator
+
+$(SATURATION_DIR)/files.f: design.json $(SIM_MODELS)
+	mkdir -p $(@D)
+	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) > $@
+
+saturation: $(SATURATION_DIR)/files.f
+	@log=$(SATURATION_DIR)/saturation.log; set -o pipefail; \
+	timeout $(SATURATION_SECONDS) poppy sim -f $< $(SATURATION_BENCH) --top csb_saturation_tb --seed 1 --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $$log; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && $(call sim_passed,$$log); then echo "saturation: pass"; \
+	else echo "saturation: FAIL, exit $$status, see $$log"; exit 1; fi
+
+# The same bench with a wrong expectation must fail
+saturation-bad: $(SATURATION_DIR)/files.f
+	@log=$(SATURATION_DIR)/saturation_bad.log; \
+	if timeout $(SATURATION_SECONDS) poppy sim -f $< $(SATURATION_BENCH) --top csb_saturation_tb --seed 1 \
+	  --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +period_ns=$(SIM_PERIOD_NS) \
+	  $(SATURATION_BAD) > $$log 2>&1 && $(call sim_passed,$$log); then \
+	  echo "saturation-bad: the run with $(SATURATION_BAD) passed"; exit 1; \
+	else grep "BENCH FAIL" $$log | head -n 5; echo "saturation-bad: the run with $(SATURATION_BAD) fails, as it must"; fi
+
+# Verilator build with the options of the sign-off bench, to keep the bench portable
+$(SATURATION_DIR)/verilator/csb_saturation_tb: $(SIM_RTL) $(SIM_MODELS) $(SATURATION_BENCH)
+	mkdir -p $(SATURATION_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --build-jobs $(SIM_THREADS) \
+	  --top-module csb_saturation_tb -Mdir $(SATURATION_DIR)/verilator -o csb_saturation_tb \
+	  $(SIM_RTL) $(SIM_MODELS) $(SATURATION_BENCH) > $(SATURATION_DIR)/verilator.log 2>&1
+
+saturation-verilator: $(SATURATION_DIR)/verilator/csb_saturation_tb
+	@log=$(SATURATION_DIR)/verilator.run.log; \
+	$< +verilator+seed+1 +period_ns=$(SIM_PERIOD_NS) $(SATURATION_ARGS) 2>&1 | tee $$log; \
+	if $(call sim_passed,$$log); then echo "saturation-verilator: pass"; \
+	else echo "saturation-verilator: FAIL, see $$log"; exit 1; fi

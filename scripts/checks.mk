@@ -6,7 +6,7 @@ CHECK_CHAINS ?= build/layout/scan_chains.txt
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 SCAN_DIR := $(CHECKS_DIR)/scan
-OWN_CHECKS := clock-report area-report scan-shift
+OWN_CHECKS := clock-report area-report scan-shift floorplan-final
 
 # Later steps are started by a plain make command and not by $(MAKE), so that make -n signoff only
 # prints the sign-off run instead of starting it.
@@ -14,7 +14,7 @@ CHECK_MAKE := make --no-print-directory
 
 include tools/checks_sim.mk
 
-.PHONY: clock-report area-report scan-shift scan-shift-prepare project-checks signoff
+.PHONY: clock-report area-report scan-shift scan-shift-prepare floorplan-final project-checks signoff
 
 # Clock insertion delay, skew and memory clock offsets at SS and FF
 clock-report:
@@ -46,6 +46,11 @@ scan-shift-sim: scan-shift-prepare
 scan-shift: scan-shift-sim
 	@$(PYTHON) scripts/scan_shift_check.py judge --work $(SCAN_DIR)
 
+# Floorplan and scan targets held on the final layout
+floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+	  --chains $(CHECK_CHAINS) --netlist $(SYNTH_NETLIST)
+
 # Run every project check, and fail at the end if one failed
 project-checks:
 	@status=0; \
@@ -55,8 +60,8 @@ project-checks:
 	exit $$status
 
 # Rebuild the layout to GDS, run the sign-off command, the project checks, the four-state power-up
-# run and the bench at the other lane count. The clock report reads the parasitics that the sign-off
-# run extracted, where it left them.
+# run, the bench at the other lane count and the ING_SYMBOLS saturation run. The clock report reads
+# the parasitics that the sign-off run extracted, where it left them.
 SIGNOFF_OUT := build/signoff/pembina_csb
 
 signoff: final build/layout/final.def
@@ -70,7 +75,7 @@ signoff: final build/layout/final.def
 	for check in $(OWN_CHECKS); do \
 	  $(CHECK_MAKE) $$check $$spefs || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	for check in powerup-xcheck bench-lanes; do \
+	for check in powerup-xcheck bench-lanes saturation; do \
 	  $(CHECK_MAKE) -f tools/sim.mk $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

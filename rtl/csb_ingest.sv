@@ -128,8 +128,10 @@ module csb_ingest (
   assign ing_active = taking;
 
   // Pass accepted subcarriers to the compressor
-  // An abandoned attempt with a record on its way is closed in order behind its words, one with
-  // none is faulted at once together with an orphaned RB 0.
+  // An attempt abandoned after two RBs is closed in order behind its last word. One abandoned
+  // sooner has no full word, so it is faulted at once like an orphaned RB 0. Its in-order
+  // clear may still follow a new start of the symbol and lift the stale mark, which an abandon
+  // in order behind it would then take for the new attempt's.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       sc_valid <= 1'b0;
@@ -139,11 +141,11 @@ module csb_ingest (
       ev_ing_error <= 1'b0;
     end else begin
       sc_valid <= accept;
-      sc_abort <= beat_valid & abandon & (rb_count != 9'd0);
+      sc_abort <= beat_valid & abandon & (rb_count > 9'd1);
       sc_start <= beat_valid & start_good;
       for (int s = 0; s < SYMBOLS; s++) begin
         sc_fault[s] <= beat_valid & ((orphan & (beat_symbol == 4'(s)))
-                                     | (abandon & (rb_count == 9'd0) & (symbol == 4'(s))));
+                                     | (abandon & (rb_count <= 9'd1) & (symbol == 4'(s))));
       end
       ev_ing_error <= beat_valid & (start_bad | fault | overrun | (beat_first & taking));
     end

@@ -2371,6 +2371,25 @@ module csb_tb;
     if (desc_cut_rb[skipped] != 120 || desc_cut_rb[skipped + 1] >= 0) begin
       fail("gathers after the discarded symbol 3 did not keep the abandoned attempt's count");
     end
+
+    // Restart symbol 9 a few transfers after its RB 0, while the first attempt's clear is on its way
+    for (int gap = 0; gap < 6; gap++) begin
+      int restarted;
+      int asked;
+      $display("bench: resync, symbol 9 restarted %0d transfers after its RB 0", gap);
+      queue_beats(new_version(9, 3), 0, SUBCARRIERS + gap);
+      restarted = new_version(9, 3);
+      queue_beats(restarted, 0, 2 * SUBCARRIERS);
+      wait_ingest_count(restarted, 1);
+      step(CLEAR_DELAY + 2);
+      asked = desc_next_id;
+      gather(9, 0, 1);
+      wait_ingest_idle();
+      wait_gather_idle(200);
+      if (desc_cut_rb[asked] >= 0) begin
+        fail($sformatf("RB 0 of symbol 9 restarted %0d transfers after its RB 0 ended in an error beat", gap));
+      end
+    end
   endtask
 
   // Symbol 6 sent without its first-subcarrier bit after a full slot

@@ -2,6 +2,7 @@
 """Clock report of a placed or routed layout"""
 
 import argparse
+import json
 import os
 import statistics
 import subprocess
@@ -21,6 +22,8 @@ REG_LATENCY_PS = 420.0
 CORE_SKEW_PS = 80.0
 PLAN_OFFSET_PS = (30.0, 50.0)
 PLAN_REGISTER_SPREAD_PS = 15.0
+SIGNOFF_TOLERANCE_PS = 1.0
+SIGNOFF_CLOCKS = {"clk_core": "core_register", "clk_reg": "reg_register"}
 
 
 def run_corner(args, corner, work):
@@ -66,6 +69,52 @@ def table(rows, header):
     return lines
 
 
+def read_signoff(folder, corner):
+    """Register arrivals and figures of a sign-off run at one corner, in ps"""
+    label = "SS" if corner == "slow" else "FF"
+    report = os.path.join(folder, "report.json")
+    sinks_file = os.path.join(folder, "timing", "func", label, "sta.tsv")
+    figures = json.load(open(report))["figures"]
+    means = {clock: figures[f"clock_arrival_{clock}_func_{label}_ns"] * 1000.0 for clock in SIGNOFF_CLOCKS}
+    sinks = {clock: {} for clock in SIGNOFF_CLOCKS}
+    for line in open(sinks_file):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "sink" and words[1] in sinks:
+            sinks[words[1]][words[2]] = float(words[3]) * 1000.0
+    for clock, pins in sinks.items():
+        if not pins:
+            raise ValueError(f"no {clock} sinks in {sinks_file}")
+    return figures, means, sinks
+
+
+def compare_signoff(folder, results):
+    """Rows comparing this report's registers with the sign-off run's, and the faults"""
+    rows, faults = [], []
+    for corner in ("slow", "fast"):
+        label = "SS" if corner == "slow" else "FF"
+        figures, means, signoff_sinks = read_signoff(folder, corner)
+        sinks = results[corner][1]
+        for clock, name in SIGNOFF_CLOCKS.items():
+            ours = dict(sinks[name])
+            theirs = signoff_sinks[clock]
+            common = sorted(set(ours) & set(theirs))
+            only_ours, only_theirs = len(set(ours) - set(theirs)), len(set(theirs) - set(ours))
+            mean = statistics.fmean(ours.values())
+            worst = max((abs(ours[pin] - theirs[pin]) for pin in common), default=float("inf"))
+            gap = abs(mean - means[clock])
+            rows.append([f"{clock} registers, {label}", f"{len(common)} ({only_ours}, {only_theirs})",
+                         f"{mean:.3f}", f"{means[clock]:.3f}", f"{gap:.3f}", f"{worst:.3f}"])
+            if only_ours or only_theirs:
+                faults.append(f"{clock} at {label}: {only_ours} registers only here, {only_theirs} only in sign-off")
+            if gap > SIGNOFF_TOLERANCE_PS or worst > SIGNOFF_TOLERANCE_PS:
+                faults.append(f"{clock} at {label}: mean {gap:.3f} ps and a register {worst:.3f} ps from sign-off")
+    spreads = []
+    for corner in ("slow", "fast"):
+        times = [t for _, t in results[corner][1]["core_register"]]
+        spreads.append(max(times) - min(times))
+    return rows, faults, figures, max(spreads)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -76,6 +125,8 @@ def main():
     parser.add_argument("--report", default="build/checks/clock_report.rst")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl"))
+    parser.add_argument("--signoff", default=None, help="sign-off run of the same layout to compare with")
+    parser.add_argument("--jobs", type=int, choices=(1, 2), default=2)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -83,8 +134,15 @@ def main():
     if not os.path.exists(args.def_file):
         print(f"clock_report: FAIL: no layout {args.def_file}")
         return 1
-    jobs = [(corner, *run_corner(args, corner, args.work)) for corner in ("slow", "fast")]
+    if args.signoff and not os.path.exists(os.path.join(args.signoff, "report.json")):
+        print(f"clock_report: FAIL: no sign-off report in {args.signoff}")
+        return 1
     results = {}
+    jobs = []
+    for corner in ("slow", "fast"):
+        jobs.append((corner, *run_corner(args, corner, args.work)))
+        if args.jobs == 1:
+            jobs[-1][1].wait()
     for corner, process, out, log in jobs:
         code = process.wait()
         if code != 0 or not os.path.exists(out):
@@ -185,6 +243,37 @@ def main():
     for row in plan_rows:
         print(f"clock_report: plan: {row[0]} {row[1]} ps, plan {row[2]} ps, {row[3]}")
 
+    # Compare the registers with the sign-off run of the same layout
+    if args.signoff:
+        try:
+            compare_rows, compare_faults, signoff_figures, spread = compare_signoff(args.signoff, results)
+        except (OSError, KeyError, ValueError) as error:
+            print(f"clock_report: FAIL: can't read the sign-off run {args.signoff}: {error}")
+            return 1
+        lines += ["Sign-off", "--------", "",
+                  f"The register arrivals are compared pin by pin with the sign-off run in ``{args.signoff}``, "
+                  "which times the same layout with the same parasitics in one session a corner. The pins column "
+                  "gives the registers found in both, and in brackets those found only here and only in sign-off. "
+                  "Sign-off counts no memory clock pin among its sinks, so the memory classes are not compared.", ""]
+        lines += table(compare_rows, ["Registers", "Pins", "Mean here (ps)", "Mean in sign-off (ps)",
+                                      "Mean apart (ps)", "Largest pin apart (ps)"]) + [""]
+        skew = signoff_figures.get("clock_skew_ns")
+        latency = signoff_figures.get("clock_latency_ns")
+        if skew is None or latency is None:
+            print(f"clock_report: FAIL: the sign-off run {args.signoff} gives no clock_skew_ns or clock_latency_ns")
+            return 1
+        lines += [f"Sign-off gives a clock latency of {latency * 1000:.1f} ps and a register skew of "
+                  f"{skew * 1000:.1f} ps, against a mean of {figures['slow'][0]['core_register']['mean']:.1f} ps "
+                  f"and a largest clk_core register spread of {spread:.1f} ps here.", ""]
+        for fault in compare_faults:
+            print(f"clock_report: FAIL: sign-off differs: {fault}")
+        for row in compare_rows:
+            print(f"clock_report: sign-off: {row[0]}, {row[1]} pins, mean {row[2]} ps here, {row[3]} ps in sign-off, "
+                  f"largest pin {row[5]} ps apart")
+        failures += compare_faults
+    else:
+        lines += ["Sign-off", "--------", "", "No sign-off run was given, so this report was not compared with one.", ""]
+
     lines += ["Limits", "------", "",
               "The specification's limits hold at both corners and decide the check.", ""]
     lines += table(rows, ["Figure", "Value (ps)", "Limit (ps)", "Result"]) + [""]
@@ -195,7 +284,7 @@ def main():
     open(args.report, "w").write("\n".join(lines))
     print(f"clock_report: wrote {args.report}")
     if failures:
-        print(f"clock_report: FAIL: {len(failures)} of {len(rows)} limits missed")
+        print(f"clock_report: FAIL: {len(failures)} faults, limits and sign-off comparison")
         return 1
     print(f"clock_report: pass: {len(rows)} limits met")
     return 0

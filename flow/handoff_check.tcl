@@ -32,6 +32,43 @@ proc compare_ports {view reference found} {
     $view [dict size $found] [dict size $reference] $missing $extra $wrong]
 }
 
+# Describe a pin's shapes by layer, edge and centre, in um
+proc place {shapes} {
+  set words {}
+  foreach shape [lsort -unique $shapes] {
+    lassign $shape layer x1 y1 x2 y2
+    set edge inside
+    if {$x1 == 0} {
+      set edge west
+    } elseif {$x2 == $::die_nm_x} {
+      set edge east
+    } elseif {$y1 == 0} {
+      set edge south
+    } elseif {$y2 == $::die_nm_y} {
+      set edge north
+    }
+    lappend words [format "%s %s (%.3f, %.3f)" $layer $edge [expr {($x1 + $x2) / 2000.0}] [expr {($y1 + $y2) / 2000.0}]]
+  }
+  return [join $words ", "]
+}
+
+# Compare each pin's shapes with the block's
+proc compare_shapes {view reference found} {
+  set compared 0
+  set moved 0
+  dict for {name shapes} $reference {
+    if {![dict exists $found $name]} {
+      continue
+    }
+    incr compared
+    if {[lsort -unique [dict get $found $name]] ne [lsort -unique $shapes]} {
+      fault "$view pin $name lies at [place [dict get $found $name]], the block's at [place $shapes]"
+      incr moved
+    }
+  }
+  puts [format "handoff check: %s: %d pins compared by layer, edge and position, %d differ" $view $compared $moved]
+}
+
 # Read the routed block's ports and die
 read_lef $TECH_LEF
 foreach lef [concat $SC_LEFS $MACRO_LEFS] {
@@ -54,6 +91,27 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "handoff check: block %s from %s, die %.3f x %.3f um, %d ports, %d of them signals" \
   [$block getName] $::env(DEF) $die_width $die_height [dict size $ports] [dict size $signal_ports]]
+
+# Collect the block's pin shapes in nm from the die's lower left corner
+proc nm {value} {
+  expr {round(double($value) * 1000.0 / $::units)}
+}
+set die_nm_x [nm [expr {[$die xMax] - [$die xMin]}]]
+set die_nm_y [nm [expr {[$die yMax] - [$die yMin]}]]
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set block_shapes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend block_shapes [$bterm getName] [list [[$box getTechLayer] getName] \
+        [nm [expr {[$box xMin] - $die_x0}]] [nm [expr {[$box yMin] - $die_y0}]] \
+        [nm [expr {[$box xMax] - $die_x0}]] [nm [expr {[$box yMax] - $die_y0}]]]
+    }
+  }
+}
+set shape_count [llength [concat {*}[dict values $block_shapes]]]
+puts "handoff check: block pins have $shape_count shapes"
 
 # Read the abstract back
 set abstract_lef $::env(ABSTRACT_LEF)
@@ -84,6 +142,18 @@ if {[llength $masters] != 1} {
   puts [format "handoff check: LEF size %.3f x %.3f um, die %.3f x %.3f um" \
     $lef_width $lef_height $die_width $die_height]
 
+  # Compare every pin's layer, edge and position
+  set lef_shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict lappend lef_shapes [$mterm getName] [list [[$box getTechLayer] getName] \
+          [nm [$box xMin]] [nm [$box yMin]] [nm [$box xMax]] [nm [$box yMax]]]
+      }
+    }
+  }
+  compare_shapes "LEF $abstract_lef" $block_shapes $lef_shapes
+
   # Find the supply pins on the top layer
   foreach supply {VDD VSS} {
     set mterm [$master findMTerm $supply]
@@ -110,6 +180,88 @@ if {[llength $masters] != 1} {
     lappend blocked [[$box getTechLayer] getName]
   }
   puts "handoff check: LEF obstructions on [lsort -unique $blocked]"
+}
+
+# Read the GDS's outline, pin shapes and labels
+set gds $::env(GDS)
+set gds_list $::env(GDS_PINS)
+if {[catch {exec $::env(PYTHON) [file join [file dirname [info script]] handoff_gds_pins.py] \
+    --gds $gds --lyt $KLAYOUT_TECH --out $gds_list} message]} {
+  fault "GDS $gds can't be read: $message"
+} else {
+  puts "handoff check: $message"
+  set outlines {}
+  set gds_shapes {}
+  set labels {}
+  set file [open $gds_list]
+  while {[gets $file line] >= 0} {
+    switch -- [lindex $line 0] {
+      top {
+        if {[lindex $line 1] ne $DESIGN_NAME} {
+          fault "GDS top cell is [lindex $line 1], not $DESIGN_NAME"
+        }
+      }
+      outline { lappend outlines [lrange $line 2 end] }
+      shape { lappend gds_shapes [lrange $line 1 end] }
+      label { dict lappend labels [lindex $line 1] [lrange $line 2 end] }
+      default { fault "unreadable line in $gds_list: $line" }
+    }
+  }
+  close $file
+
+  # Match the outline to the die
+  if {$outlines ne [list [list 0 0 $die_nm_x $die_nm_y]]} {
+    fault "GDS outline [join $outlines {, }] nm differs from the die, 0 0 $die_nm_x $die_nm_y nm"
+  }
+  puts [format "handoff check: GDS outline %s nm, die 0 0 %d %d nm" [join $outlines {, }] $die_nm_x $die_nm_y]
+
+  # Find every pin shape of the block in the GDS, and no other
+  set unmatched [lsort [concat {*}[dict values $block_shapes]]]
+  set extra 0
+  foreach shape [lsort $gds_shapes] {
+    set at [lsearch -exact $unmatched $shape]
+    if {$at < 0} {
+      fault "GDS pin shape $shape (nm) belongs to no pin of the block"
+      incr extra
+    } else {
+      set unmatched [lreplace $unmatched $at $at]
+    }
+  }
+  foreach shape $unmatched {
+    fault "GDS lacks the pin shape $shape (nm) of the block"
+  }
+
+  # Name each pin by a label inside one of its shapes
+  set found {}
+  dict for {name shapes} $block_shapes {
+    if {![dict exists $labels $name]} {
+      continue
+    }
+    set placed {}
+    foreach label [dict get $labels $name] {
+      lassign $label layer x y
+      foreach shape $shapes {
+        lassign $shape shape_layer x1 y1 x2 y2
+        if {$layer eq $shape_layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          lappend placed $shape
+        }
+      }
+    }
+    dict set found $name [expr {[llength $placed] ? $shapes : [lmap label [dict get $labels $name] {
+      lassign $label layer x y
+      list $layer $x $y $x $y
+    }]}]
+  }
+  set gds_ports [dict map {name shapes} $found { dict get $ports $name }]
+  foreach name [dict keys $labels] {
+    if {![dict exists $ports $name]} {
+      dict set gds_ports $name label
+    }
+  }
+  compare_ports "GDS $gds" $ports $gds_ports
+  compare_shapes "GDS $gds" $block_shapes $found
+  puts [format "handoff check: GDS %d pin shapes against %d of the block, %d missing, %d extra" \
+    [llength $gds_shapes] $shape_count [llength $unmatched] $extra]
 }
 
 # Read each timing view back

@@ -25,9 +25,3 @@ set physical_cells [concat $FILL_CELLS $TAP_CELL_NAME]
 write_verilog -remove_cells $physical_cells $handoff_dir/$DESIGN_NAME.v
 write_verilog -include_pwr_gnd $handoff_dir/${DESIGN_NAME}_physical.v
 puts "handoff: wrote $handoff_dir/$DESIGN_NAME.v and ${DESIGN_NAME}_physical.v"
-
-# Extract the routed wires with the platform's rules
-# The platform has one set of rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $handoff_dir/$DESIGN_NAME.spef
-puts "handoff: wrote $handoff_dir/$DESIGN_NAME.spef"

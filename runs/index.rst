@@ -121,6 +121,54 @@ macros included. The record named in the first column gives the conditions.
      - 919
      - 0
      - 42,705
+   * - route_overflow 1
+     - 7_eco, GDS (layout of e9a5c1e)
+     - +17.0 (global route)
+     - 0
+     - +29.8 / +9.3
+     - 1,254
+     - 0
+     - not kept
+   * - route_overflow 2
+     - 5_route
+     - +43.7 (global route)
+     - 0
+     - +32.4 / +7.3
+     - 94
+     - 0
+     - 42,687
+   * - route_overflow 3
+     - 5_route
+     - +42.0 (global route)
+     - 0
+     - +22.9 / +7.8
+     - 187
+     - 0
+     - 42,751
+   * - route_overflow 4
+     - 5_route
+     - +51.1 (global route)
+     - 0
+     - +28.7 / +7.8
+     - 420
+     - 0
+     - 42,735
+   * - route_overflow 5
+     - 7_eco, GDS
+     - +30.2 (global route)
+     - 0
+     - +31.5 / +7.3
+     - 34
+     - 0
+     - 42,683
+   * - route_overflow 6
+     - 7_eco, GDS
+     - +50.5 (global route)
+     - 0
+     - +32.2 / +7.0
+     - 4
+     - 0
+     - 42,729
    * - signoff_full_first
      - whole sign-off run, layout of 59bb9bd
      - +46.9 (sign-off)

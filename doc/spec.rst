@@ -496,8 +496,10 @@ Clock tree
 
 The project builds the tree itself. ``clk_core`` enters at the southwest
 corner. The trunk runs north in the west channel to the middle of the
-central band, then east along the band on M6 and M7 at double width and
-spacing. Taps feed the band's registers and branch north and south into the
+central band, then east along the band on M6 and M7 at double spacing. The
+wire keeps the default width, because ASAP7's M6 and M7 have no via or width
+rule for a doubled width, and the router then writes a wider rule as taper
+at the default one. Taps feed the band's registers and branch north and south into the
 bank channels, where each bank's clock pin faces the band. The farthest bank
 is about 470 um of wire from the pin. The ``clk_reg`` gate sits next to the
 register file, on a short branch.

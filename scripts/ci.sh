@@ -5,54 +5,81 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+rm -f "$out"/*.status
 
-# Run one step, log it and count it
+# Threads of each lane
+# Two lanes run side by side on the 15 cores. The layout steps of the flow lane are pinned at 8
+# threads so that a layout repeats exactly, which leaves 7 for the sign-off function checks. The
+# simulator runs after them in the same lane take 4 each.
+function_jobs=7
+early_jobs=8
+
+# Run one step, log it and keep its result for the count
 step() {
   local name="$1"
   shift
   local log="$out/$name.log"
   local start=$SECONDS
+  local report
   echo "ci: $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $((SECONDS - start))" > "$out/$name.status"
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/ci:   /'
+    echo "fail $((SECONDS - start))" > "$out/$name.status"
+    report="ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"$'\n'
+    report+=$(tail -n 25 "$log" | sed 's/^/ci:   /')
+    echo "$report"
   fi
 }
 
-# Show a verdict line of a sign-off run
+# Show the verdict lines of a sign-off run
 verdict() {
   grep -h -E "^(PASS|FAIL|OPEN|SIGNOFF)" "$1" | sed 's/^/ci:   /' | tail -n 40
 }
 
-# Reference model and vectors
-step model make model-test
+# Sign-off function checks, then the bench at 6 lanes and the four-state power-up run
+function_lane() {
+  step signoff-function signoff run signoff/pembina_csb.toml --only lock,design,bench,coverage,mutants \
+    -j "$function_jobs" --out "$out/signoff_function"
+  verdict "$out/signoff-function.log"
+  step bench-lanes make bench-lanes
+  step powerup-xcheck make powerup-xcheck
+}
 
-# Lock, design, bench, coverage and mutants
-step signoff-function signoff run signoff/pembina_csb.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
-verdict "$out/signoff-function.log"
+# Reference model, flow through placement, equivalence and the early sign-off on the placed design
+flow_lane() {
+  step model make model-test
+  step flow make ci-flow
+  step equivalence make equiv-placed
+  step signoff-early signoff run signoff/pembina_csb.toml --early build/layout/2_place.def \
+    -j "$early_jobs" --out "$out/signoff_early"
+  verdict "$out/signoff-early.log"
+}
 
-# Bench at the other lane count and four-state power-up
-step bench-lanes make bench-lanes
-step powerup-xcheck make powerup-xcheck
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+wait "$function_pid" "$flow_pid"
 
-# Flow through placement, held to the router's own checks and the floorplan targets
-step flow make ci-flow
-
-# Equivalence of the placed netlist with the RTL
-step equivalence make equiv-placed
-
-# Constraints and taps on the placed design
-step signoff-early signoff run signoff/pembina_csb.toml --early build/layout/2_place.def --out "$out/signoff_early"
-verdict "$out/signoff-early.log"
-
+# Count every step, and a step that left no result as failed
+passed=0
+failed=0
+failures=""
+echo "ci: step times (s)"
+for name in model signoff-function bench-lanes powerup-xcheck flow equivalence signoff-early; do
+  result="missing 0"
+  [ -f "$out/$name.status" ] && result=$(cat "$out/$name.status")
+  printf 'ci:   %-18s %-8s %6s\n' "$name" ${result}
+  if [ "${result%% *}" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
+echo "ci: wall time $SECONDS s"
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"
 fi

@@ -225,3 +225,11 @@ macros included. The record named in the first column gives the conditions.
      - not read
      - not read
      - not read
+   * - saturation_ing_symbols
+     - RTL simulation at 3fc0fd2, 65,549 whole symbols, BENCH PASS, and three bad inputs fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

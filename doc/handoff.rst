@@ -2,30 +2,66 @@ Pembina-CSB hand-off views
 ==========================
 
 Pembina-CSB is handed to chip integration as a flat hard block in ASAP7. Every
-view is made from the routed layout of the block (``build/layout/final.odb``
-and the DEF, netlist and GDS written with it), so the views always describe
-one and the same layout. The ports and their timing budgets are specified in
+view is made from one routed layout of the block (``final.odb`` and the DEF,
+netlist and GDS written with it) and from the sign-off run of that layout,
+so the views always describe one and the same layout. The views described
+here were built from the layout of commit e9a5c1e, which passed the whole
+sign-off run full5. The ports and their timing budgets are specified in
 *Pembina-CSB interface* and *Pembina-CSB integration notes*.
 
 Building the views
 ------------------
 
-Route the block first with ``make final``, then run::
+Route the block first with ``make final``, run the sign-off on it, then
+run::
 
-   make handoff
+   make -j3 handoff
 
-The target writes every view to ``build/handoff/``. It reads the layout in
-``build/layout/`` unless you name another folder with ``HANDOFF_FROM=DIR``.
-The views follow a checksum of the layout's database, DEF and GDS, so any new
-layout remakes all of them. Do not start ``make final`` while ``make handoff``
-runs, because the two would then read different layouts. The target ends by
-writing ``build/handoff/manifest.sha256``, which holds the checksums of the
-layout that was read and of every view.
+The target writes every view to ``build/handoff/``. Each folder can be
+given on the command line:
 
 .. list-table::
    :header-rows: 1
 
-   * - File in ``build/handoff/``
+   * - Variable
+     - Default
+     - Contents
+   * - ``HANDOFF_FROM``
+     - ``build/layout``
+     - the routed layout to read
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - the views, with the working folders below unless they are moved
+   * - ``HANDOFF_SPEF_DIR``
+     - ``build/signoff/pembina_csb/parasitics``
+     - the sign-off parasitics of the same layout
+   * - ``HANDOFF_SIGNOFF_DIR``
+     - the folder above ``HANDOFF_SPEF_DIR``
+     - the sign-off run, whose ``report.json`` must list the layout's DEF
+   * - ``HANDOFF_LOGS``, ``HANDOFF_CHECK_DIR``, ``HANDOFF_CLOCK_DIR``,
+       ``HANDOFF_SDC_DIR``, ``HANDOFF_CELL_DIR``, ``HANDOFF_BAD_DIR``
+     - ``logs``, ``check``, ``clock``, ``sdc``, ``cells``, ``bad_input``
+       in ``HANDOFF_DIR``
+     - logs, the view check, the clock report's sessions, the constraint
+       sessions, the run-time copies of the clock gate views, and the bad
+       inputs of the check
+
+The views of e9a5c1e were built with::
+
+   make -j3 handoff HANDOFF_FROM=build/snap7/layout HANDOFF_DIR=build/h2/handoff \
+     HANDOFF_SPEF_DIR=build/signoff/full5/parasitics
+
+The views follow a checksum of the layout's database, DEF and GDS, so any
+new layout remakes all of them. Do not start ``make final`` while ``make
+handoff`` runs, because the two would then read different layouts. Every
+session runs on one thread, so ``-j3`` uses three. The target ends by
+writing ``manifest.sha256``, which holds the checksums of the layout that
+was read and of every view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``HANDOFF_DIR``
      - View
      - Contents
    * - ``pembina_csb.gds``
@@ -51,17 +87,20 @@ layout that was read and of every view.
        supply connections and ``VDD`` and ``VSS`` as ports, for LVS and power
    * - ``pembina_csb.spef``
      - parasitics
-     - the extracted wires of the routed block
-   * - ``pembina_csb_func.sdc``, ``_shift.sdc``
+     - the wires of the routed block as the sign-off extracted them
+   * - ``pembina_csb_func_ss.sdc``, ``_func_tt.sdc``, ``_func_ff.sdc``,
+       ``_shift_ss.sdc``, ``_shift_tt.sdc``, ``_shift_ff.sdc``
      - constraints
-     - the block's constraints of modes ``func`` and ``shift``, as committed
+     - the block's constraints of modes ``func`` and ``shift`` at each
+       corner, with the clock latency resolved as numbers
    * - ``pembina_csb_pins.csv``
      - pin order
      - every pin with its edge, layer, centre and size
    * - ``pembina_csb_clock.rst``
      - clock report
      - insertion delay and skew per sink class (registers on ``clk_core``,
-       data banks, index macros, registers on ``clk_reg``) at SS and FF
+       data banks, index macros, registers on ``clk_reg``) at SS and FF,
+       against the specification's limits and the sign-off run
    * - ``pembina_csb_figures.txt``
      - figures
      - clock-to-output, setup and hold of a few ports at each corner, timed
@@ -74,9 +113,9 @@ Each view is the functional mode at one corner: SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C), with the cells of that corner and the extracted wires
 of the layout. Each is written in a session of its own, in which no other
 corner is loaded, so that no view takes another corner's delays. The
-constraints are a run-time copy of ``constraints/pembina_csb_func.sdc``
-without its ``set_driving_cell`` line, because the driving cell would
-otherwise be counted into every arc of the view.
+constraints are a run-time copy of the hand-off constraints of mode ``func``
+at the same corner without the ``set_driving_cell`` line, because the
+driving cell would otherwise be counted into every arc of the view.
 
 Every arc counts from the ``clk_core`` pin and includes the block's own
 clock tree. Time the block with propagated clocks. With an ideal clock, a
@@ -95,17 +134,19 @@ FF as much as at TT.
 
 Only the functional mode has a timing view. Scan shift runs at 10 ns with
 4.0 ns port budgets. If you need it at the modem level, time it flat with the
-netlist, the SPEF and ``pembina_csb_shift.sdc``.
+netlist, the SPEF and the ``shift`` constraints of the corner.
 
 Parasitics
 ----------
 
-The platform has one set of extraction rules, so one SPEF serves every
-corner. The SPEF annotates every net of ``pembina_csb.v`` that has a load.
-When the SPEF of the run below was read in the timer with that netlist, 109
-drivers were left without parasitics. Each of them drives no load: 100 are the
-unused read data bits 54 to 63 of the ten index macros, and 9 are unused
-outputs of standard cells.
+The SPEF is the sign-off's own extraction of the layout. The router's
+extraction with the platform's rules gives the vias no resistance and read
+the clock tree over 100 ps faster (*Parasitics of the clock report* in the
+run records), so the views no longer use it. ``make handoff`` copies the
+SPEF only after checking that the sign-off run read the layout's DEF, by
+its checksum in the run's ``report.json``. The platform has one set of
+extraction rules, so the SS, TT and FF files of the run are the same and
+one SPEF serves every corner. The target fails if they differ.
 
 Abstract and pins
 -----------------
@@ -126,35 +167,43 @@ the die's lower left corner.
 Constraints
 -----------
 
-Both SDC files refer the port delays to the mean clock arrival at the
-block's registers through the procedure ``at_mean_arrival``, which they take
-from the sign-off command's helper file ``/opt/signoff/sdc.tcl``. Where that
-file is not installed, replace each ``{*}$core`` and ``{*}$reg`` by
-``-clock clk_core`` and ``-clock clk_reg``, and give the block's clock
-latency from the clock report instead.
+The committed constraints take the clock latency from the sign-off
+command's helper file, which is installed only with that command. Each
+hand-off file holds the latency that the helper resolved on this layout as
+numbers, and needs no outside file. How they are derived and checked is
+given in *Pembina-CSB integration notes*, section "Clock latency in the
+constraints". Read the file of the corner at which you time the block, and
+time it with propagated clocks.
+
+The constraint sessions read run-time copies of the sequential cell views in
+which the clock gates' clock arc has no state condition. With the
+condition, the timer passes no rising edge through a gate whose test
+enable is held at 1, and in mode ``shift`` every register behind a gate
+would be unclocked. The sign-off times those registers, and so do the
+copies.
 
 Figures
 -------
 
-These figures come from ``make handoff`` on the routed layout of the working
-tree on top of commit 59bb9bd (``final.odb`` with SHA-256 ``369ca4cb``). Port
-figures are timed on the three views under a wrapper, with the clock
-propagated, zero input transition and the block's own loads (4 fF, and
-10 fF on ``gth_*``). Clock-to-output is the late arrival. Setup and hold are
-the view's own checks at the ``clk_core`` pin, and a negative setup means
-the data may arrive after the edge at that pin.
+These figures come from ``make handoff`` on the routed layout of commit
+e9a5c1e with the parasitics of the sign-off run full5. Port figures are
+timed on the three views under a wrapper, with the clock propagated, zero
+input transition and the block's own loads (4 fF, and 10 fF on ``gth_*``).
+Clock-to-output is given early and late. Setup and hold are the view's own
+checks at the ``clk_core`` pin, and a negative setup means the data may
+arrive after the edge at that pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Die and abstract size
-     - 316.008 x 252.720 um
+   * - Die, abstract and GDS outline
+     - 316.062 x 252.720 um
    * - Signal pins (south, east, north, west)
      - 603 (120, 405, 28, 50)
    * - Supply pins
-     - ``VDD``, ``VSS`` on M9
+     - ``VDD`` and ``VSS`` on M9, 15 straps each, 633 pin shapes in all
 
 .. list-table::
    :header-rows: 1
@@ -163,47 +212,44 @@ the data may arrive after the edge at that pin.
      - SS
      - TT
      - FF
-   * - Minimum period of the view
-     - 851.3
-     - 684.0
-     - 596.0
-   * - ``ing_tready`` clock to output
-     - 519.8
-     - 397.9
-     - 332.1
+   * - ``ing_tready`` clock to output, early / late
+     - 447.7 / 476.3
+     - 347.3 / 365.0
+     - 291.2 / 306.7
    * - ``desc_ready`` clock to output
-     - 595.0
-     - 436.9
-     - 349.1
+     - 478.4 / 512.9
+     - 360.2 / 380.5
+     - 296.0 / 309.2
    * - ``gth_tdata[0]`` clock to output
-     - 525.2
-     - 387.7
-     - 313.8
+     - 466.5 / 503.6
+     - 354.7 / 375.8
+     - 292.8 / 307.3
    * - ``axil_rdata[0]`` clock to output
-     - 450.6
-     - 340.6
-     - 281.9
-   * - ``ing_tvalid`` setup / hold
-     - -57.6 / 156.2
-     - -74.8 / 151.3
-     - -85.4 / 147.4
-   * - ``desc_valid`` setup / hold
-     - 55.3 / 196.9
-     - 13.8 / 163.1
-     - -7.0 / 149.4
-   * - ``gth_tready`` setup / hold
-     - 24.0 / 180.1
-     - -9.1 / 161.4
-     - -28.2 / 153.9
-   * - ``axil_wdata[0]`` setup / hold
-     - -93.1 / 210.6
-     - -104.5 / 188.7
-     - -111.0 / 177.2
+     - 415.0 / 440.9
+     - 316.6 / 333.3
+     - 263.5 / 275.9
+   * - ``ing_tvalid`` hold / setup
+     - 189.8 / -93.6
+     - 171.5 / -96.7
+     - 160.7 / -101.1
+   * - ``desc_valid`` hold / setup
+     - 180.1 / 11.6
+     - 150.5 / -9.5
+     - 136.5 / -16.3
+   * - ``gth_tready`` hold / setup
+     - 210.8 / -8.0
+     - 182.2 / -37.3
+     - 166.1 / -49.9
+   * - ``axil_wdata[0]`` hold / setup
+     - 197.5 / -81.1
+     - 178.8 / -94.6
+     - 167.4 / -104.3
 
 The hold figures are large because each arc includes the block's clock tree
-(a mean register arrival of 174.4 ps at SS in the clock report of the same
-run). A modem tree that is balanced to that latency, as the integration notes
-ask, absorbs it.
+(a mean register arrival of 291.8 ps at SS in full5). A modem tree that is
+balanced to that latency, as the integration notes ask, absorbs it. The
+clock latencies in the constraints and the clock report's figures are given
+in *Pembina-CSB integration notes*, section "Figures".
 
 What is checked
 ---------------
@@ -212,22 +258,33 @@ What is checked
 on any difference:
 
 * the abstract is read in OpenROAD, and its pins must match the ports of the
-  layout's DEF in name and direction, its size must equal the die, and
-  ``VDD`` and ``VSS`` must lie on M9 only,
+  layout's DEF in name and direction, every pin's shapes must match the
+  DEF's in layer and position (and so in edge), its size must equal the die,
+  and ``VDD`` and ``VSS`` must lie on M9 only,
+* the GDS is read with KLayout: its outline must equal the die, every pin
+  shape of the DEF must be found on the layer's pin purpose and no other,
+  and every pin's label must lie inside one of its shapes,
 * each Liberty view is read in OpenROAD, must hold exactly one cell named
   ``pembina_csb``, and its pins must match the DEF's signal ports in name
   and direction,
 * the port declarations of ``pembina_csb.v`` must match the DEF's signal
   ports,
 * the pin order must place every signal pin on an edge of the die,
+* the SPEF must come from a sign-off run that read the layout's DEF,
+* each hand-off SDC must hold no ``source``, no helper call and no reference
+  pin, and must give every port the setup and hold slack of the committed
+  SDC within 1 ps (at most 0.001 ps apart on e9a5c1e),
+* the clock report must meet the specification's limits at SS and FF, and
+  its register arrivals must agree with the sign-off run within 1 ps,
 * the three views must load as corners in OpenSTA under a wrapper and give a
   path to every port of the figures.
 
-``make handoff-bad-input`` runs the same check on a copy of the abstract with
-the ``gth_tvalid`` pin taken out, and passes only when the check fails.
+``make handoff-bad-input`` and ``make handoff-moved-pin`` run the view check
+on a copy of the abstract without the ``gth_tvalid`` pin, and on one with
+that pin moved 2 um along its edge. Each passes only when the check fails.
+The runs are recorded in *Hand-off view check on bad inputs*.
 
-The GDS is not read back by the target. The SPEF was read with the netlist
-once, for the run above, and not by the target. Whether a router at the
-modem level can reach the pins through the abstract's full-layer blockage
-has not been tried. The timing views have not been compared with flat timing
-of the block's netlist and SPEF.
+The SPEF was not read with the netlist by the target. Whether a router at
+the modem level can reach the pins through the abstract's full-layer
+blockage has not been tried. The timing views have not been compared with
+flat timing of the block's netlist and SPEF.

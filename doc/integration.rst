@@ -24,9 +24,10 @@ through a clock gate. You do not supply it and you must not build a second
 divided clock for the register master. The master runs on ``clk_core`` and
 uses ``axil_phase`` as described below.
 
-The insertion delay of the block's tree is given in the clock report of the
-hand-off. Use the mean register arrival from that report as the block's
-clock latency when you balance the modem's tree against it.
+The block's tree is built and routed. Its insertion delay, per sink class and
+corner, is given in the clock report of the hand-off and in the table under
+"Figures". Use the mean register arrival of ``clk_core`` at each corner as
+the block's clock latency when you balance the modem's tree against it.
 
 Resets and power-up
 -------------------
@@ -89,73 +90,122 @@ registers, and the minimum input and output delay is 0 everywhere. Every
 clock has 27 ps of setup and 8 ps of hold uncertainty. The last column is
 the time left inside the block for setup.
 
+Every port is launched and sampled at a rising edge of its clock. A rising
+edge of ``clk_reg`` is the rising edge of ``clk_core`` that ends a cycle
+with ``axil_phase`` high, so the ``clk_reg`` budgets span two ``clk_core``
+cycles.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Edge of the die
      - Ports
-     - Clock
+     - Clock edge
      - Input delay
      - Output delay
      - Inside the block
    * - West, central band
      - ``ing_*``
-     - ``clk_core``
+     - rising ``clk_core``
      - 400 ps
      - 400 ps
      - 462 ps
    * - North, above the sequencer's channel
      - ``desc_*``
-     - ``clk_core``
+     - rising ``clk_core``
      - 445 ps
      - 445 ps
      - 417 ps
    * - East, central band
      - ``gth_*``
-     - ``clk_core``
+     - rising ``clk_core``
      - 480 ps
      - 480 ps
      - 382 ps
    * - South, west end
      - ``axil_*`` other than ``axil_phase``
-     - ``clk_reg``
+     - rising ``clk_reg``
      - 889 ps
      - 889 ps
      - 862 ps
    * - South, west end
      - ``axil_phase``
-     - ``clk_core``
+     - rising ``clk_core``
      - 
      - 444.5 ps
      - 417.5 ps
    * - South, west end
      - ``scan_*`` in mode ``func``
-     - ``clk_core``
+     - rising ``clk_core``
      - 445 ps
      - 445 ps
      - 417 ps
    * - Southwest corner
      - ``rst_core_n``
-     - ``clk_core``
+     - rising ``clk_core``
      - 444.5 ps
      - 
      - 417.5 ps
    * - Southwest corner
      - ``rst_reg_n``
-     - ``clk_reg``
+     - rising ``clk_reg``
      - 889 ps
      - 
      - 862 ps
    * - Every edge
      - every port in mode ``shift``
-     - ``clk_core`` at 10 ns
+     - rising ``clk_core`` at 10 ns
      - 4.0 ns
      - 4.0 ns
      - 5.973 ns
 
 Your side of each port has the input or output delay of its row, measured
 from the same mean arrival. The port registers' spread around that mean is
-at most 15 ps, and the clock report gives the measured figure.
+at most 15 ps by the plan, and 20.7 ps was measured (see "Figures").
+
+Clock latency in the constraints
+--------------------------------
+
+The committed constraints take the mean arrival from the sign-off command's
+helper file, which the modem's flow does not have. While the SDC is read,
+the helper times the built tree, picks for each clock the register whose
+arrival (midway between early and late) is nearest the mean of all the
+clock's registers, and gives every port delay that register as
+``-reference_pin``. The timer then starts an input at the register's early
+arrival for hold and its late arrival for setup, and it ends an output at
+the same sides.
+
+The hand-off constraints carry the result as numbers, in one file for each
+mode and corner (``pembina_csb_func_ss.sdc`` and so on), because the
+latency changes by about 86 ps between SS and FF and a propagated clock
+takes no ``set_clock_latency``. ``flow/handoff_sdc.tcl`` reads the committed
+SDC on the routed layout with the sign-off parasitics, one session per mode
+and corner, takes the register that the helper chose and writes its early
+and late arrival as ``core_early`` and ``core_late`` (``reg_early`` and
+``reg_late`` for ``clk_reg``). Each port delay then names its clock and has
+the latency added, for example::
+
+   set_input_delay -clock clk_core -max [expr {400 + $core_late}] $ingest_in
+   set_output_delay -clock clk_core -max [expr {400 - $core_late}] [get_ports ing_tready]
+
+For ``clk_reg`` the timer already adds the clock gate's own insertion to
+each port delay as the generated clock's source latency. The ``reg_*``
+values are therefore counted from the gate's output. The copies end with
+``set_propagated_clock [all_clocks]``, and they are only valid with
+propagated clocks.
+
+``flow/handoff_sdc_check.tcl`` times each copy alone, with no outside file,
+and compares the setup and hold slack through every port with those of the
+committed SDC on the same layout. ``make handoff`` fails if any port differs
+by more than 1 ps. The latencies and the largest difference are in the table
+under "Figures".
+
+Note that an output is held to the reference register's late arrival for
+setup and its early arrival for hold, which are the lenient sides. Against
+the mean, an output budget is therefore lenient by half the tree's derate
+spread, 22.6 ps at SS and 15.5 ps at FF on ``clk_core``, and an input
+budget is strict by the same amount. Keep that margin on your side of an
+output that is close to its budget.
 
 Scan
 ----
@@ -169,18 +219,110 @@ chain order is in the hand-off netlist.
 Power
 -----
 
-The supply pins are on M9, on an M8 and M9 mesh, and M8 and M9 carry no
-signals. Static IR drop inside the block is kept within 3% of each rail,
-measured from the block's M9 pins with 4 mW for each data bank and 1 mW for
-each index macro. The drop of the modem's grid up to those pins adds to it,
-so the modem-level budget must leave room for the block's share.
+The supply pins ``VDD`` and ``VSS`` are on M9, each as 15 straps of 1.6 um
+across the full height of the core, on an M8 and M9 mesh. M8 and M9 carry
+no signals. You join the supply on M9 at the pins.
+
+The specification keeps static IR drop inside the block within 3% of each
+rail, measured from the block's M9 pins. The specification counts 4 mW for
+each data bank and 1 mW for each index macro. The sign-off run loaded more:
+each memory got its typical view's internal power at the activity of the
+``workload`` run with those 4 mW or 1 mW added, about 7.2 mW per memory and
+157.7 mW for the 22 memories. The drop in the table below rests on that
+load. The drop of the modem's grid up to the pins adds to it, so the
+modem-level budget must leave room for the block's share.
+
+Figures
+-------
+
+Every figure comes from the routed layout of commit e9a5c1e. "full5" is
+the fifth whole sign-off run, which passed, and "hand-off" is ``make
+handoff`` on the same layout with the parasitics that full5 extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup slack, mode ``func``, SS
+     - +78.3 ps
+     - full5
+   * - Worst hold slack, mode ``func``, SS / FF
+     - +29.3 ps / +10.5 ps
+     - full5
+   * - Mean register arrival, ``clk_core``, SS / TT / FF
+     - 291.8 / 234.9 / 206.0 ps
+     - full5
+   * - Mean register arrival, ``clk_reg``, SS / TT / FF
+     - 284.0 / 230.0 / 202.4 ps
+     - full5
+   * - Register skew, ``clk_core``
+     - 40.4 ps
+     - full5
+   * - Port registers from their mean, at most
+     - 20.7 ps
+     - full5
+   * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
+     - 312.5 / 226.0 ps
+     - hand-off
+   * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
+     - 284.6 / 203.0 ps
+     - hand-off
+   * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
+     - 65.6 / 53.2 ps
+     - hand-off
+   * - ``core_early`` / ``core_late``, mode ``func``, SS
+     - 269.246 / 314.443 ps
+     - hand-off
+   * - ``core_early`` / ``core_late``, mode ``func``, TT
+     - 216.616 / 253.129 ps
+     - hand-off
+   * - ``core_early`` / ``core_late``, mode ``func``, FF
+     - 190.450 / 221.454 ps
+     - hand-off
+   * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
+     - 19.092 / 22.933, 14.777 / 17.657, 12.593 / 14.833 ps
+     - hand-off
+   * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
+     - 269.304 / 314.276, 217.053 / 252.645, 190.456 / 221.426 ps
+     - hand-off
+   * - Port slack of the hand-off constraints against the committed ones
+     - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
+     - hand-off
+   * - Register arrivals of the clock report against full5, SS and FF
+     - means equal, every register within 0.001 ps
+     - hand-off
+   * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
+     - 2.27% (15.9 mV) / 2.23% (15.6 mV)
+     - full5
+   * - Power, ``workload`` run at TT, memories included
+     - 168.2 mW
+     - full5
+
+Figures on the typical memory views
+-----------------------------------
+
+Both memories have a typical timing view only, and it is used at every
+corner with a doubled derate. These figures rest on it and are estimates:
+
+* every slack of a path that starts or ends at a memory. In full5 the worst
+  setup path (``gth_tready`` into the output stage) and the worst hold path
+  (between two registers of the sequencer) touch no memory,
+* the arcs of the Liberty views that pass through a memory,
+* the clock arrival at the memory clock pins, and to a small degree every
+  arrival of the tree, since the memory clock pins' load comes from the
+  typical view,
+* the power of the memories and therefore the IR drop.
+
+The port budgets, the register arrivals and the latencies in the
+constraints do not pass through a memory.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database of the block
-into ``build/handoff/``. *Pembina-CSB hand-off views* describes each file
-and how it is checked.
+``make handoff`` builds every view from the routed layout of the block.
+*Pembina-CSB hand-off views* describes each file and how it is checked.
 
 .. list-table::
    :header-rows: 1
@@ -198,21 +340,17 @@ and how it is checked.
      - timing views of the block at SS, TT and FF, one session each
    * - Netlist
      - the routed Verilog netlist with scan stitched and the clock tree
-       inserted
+       inserted, and a physical netlist with every cell and the supplies
    * - SPEF
-     - parasitics of the routed block at each extraction corner, for flat
-       timing of the modem with the block's netlist
+     - the sign-off extraction of the routed block, which serves every
+       corner, for flat timing of the modem with the block's netlist
    * - SDC
-     - the block's constraints in modes ``func`` and ``shift``
+     - the block's constraints in modes ``func`` and ``shift``, one file for
+       each mode and corner, with the clock latency as numbers
    * - Pin order
      - every pin with its edge, layer and position, in order from the
        southwest corner
    * - Clock report
-     - insertion delay and skew per sink class (flops, data banks, index
-       macros, ``clk_reg`` sinks) at SS and FF
-
-Every timing figure in these views rests on memory models with typical
-timing only, so the figures at SS and FF are estimates. The views were
-last built from the layout of commit e9a5c1e, the one that passed the
-whole sign-off run, and ``make handoff`` read all of them back against the
-block's 605 ports and its die.
+     - insertion delay and skew per sink class (registers on ``clk_core``,
+       data banks, index macros, registers on ``clk_reg``) at SS and FF,
+       compared with the sign-off run

@@ -233,3 +233,27 @@ macros included. The record named in the first column gives the conditions.
      - n/a
      - n/a
      - n/a
+   * - handoff_bad_input, views of e9a5c1e
+     - hand-off views and their check, sign-off parasitics of full5
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - handoff_bad_input, pin taken out
+     - view check on a bad abstract, FAIL as it must
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - handoff_bad_input, pin moved 2 um
+     - view check on a bad abstract, FAIL as it must
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

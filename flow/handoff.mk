@@ -82,6 +82,8 @@ $(HANDOFF_CELL_DIR)/%.lib: $(HANDOFF_PLATFORM_LIBS)/%.lib
 # Timing views, one session a corner
 # The driving cell is taken out of the constraints, because the view would otherwise count it into
 # every arc. Only the functional mode gets a view.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_func_$(corner).sdc)
+
 $(HANDOFF_DIR)/model_func_%.sdc: $(HANDOFF_NAME)_func_%.sdc
 	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@! grep -q 'set_driving_cell' $@ || { echo "handoff: FAIL: a driving cell is left in $@"; exit 1; }
@@ -141,9 +143,10 @@ $(HANDOFF_NAME)_clock.rst: $(HANDOFF_SOURCE) $(HANDOFF_NAME).spef scripts/clock_
 	@cp $(HANDOFF_CLOCK_DIR)/clock_report.rst $@
 
 # Read the views back against the block's ports, die and GDS
-HANDOFF_CHECK_ENV = DEF=$(HANDOFF_DEF) GDS=$(HANDOFF_GDS) NETLIST=$(HANDOFF_NAME).v LIBERTY_VIEWS="$(HANDOFF_LIBS)" \
+HANDOFF_CHECK_ENV = DEF=$(HANDOFF_DEF) GDS=$(HANDOFF_NAME).gds NETLIST=$(HANDOFF_NAME).v LIBERTY_VIEWS="$(HANDOFF_LIBS)" \
   PYTHON=$(PYTHON)
-HANDOFF_CHECK_INPUTS := $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_LIBS) $(HANDOFF_SOURCE) flow/handoff_check.tcl \
+HANDOFF_CHECK_INPUTS := $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME).gds $(HANDOFF_LIBS) $(HANDOFF_SOURCE) \
+  flow/handoff_check.tcl \
   flow/handoff_gds_pins.py
 
 handoff-check: $(HANDOFF_CHECK_INPUTS)

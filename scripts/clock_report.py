@@ -254,7 +254,11 @@ def main():
                   f"The register arrivals are compared pin by pin with the sign-off run in ``{args.signoff}``, "
                   "which times the same layout with the same parasitics in one session a corner. The pins column "
                   "gives the registers found in both, and in brackets those found only here and only in sign-off. "
-                  "Sign-off counts no memory clock pin among its sinks, so the memory classes are not compared.", ""]
+                  "Sign-off counts no memory clock pin among its sinks, so the memory classes are not compared. "
+                  "Sign-off prints each arrival in ns to six digits, so 0.001 ps is the closest agreement that can be "
+                  "read. It reads the layout from a database and clock gate views whose clock arc has no state "
+                  "condition, where this report reads the DEF and the platform's views. In mode func no gate's "
+                  "enable is held, so neither difference moves an arrival.", ""]
         lines += table(compare_rows, ["Registers", "Pins", "Mean here (ps)", "Mean in sign-off (ps)",
                                       "Mean apart (ps)", "Largest pin apart (ps)"]) + [""]
         skew = signoff_figures.get("clock_skew_ns")

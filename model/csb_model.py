@@ -166,10 +166,13 @@ class Buffer:
         self.banks = {}
         self.index = {}
         self.commit = [0] * SYMBOLS
+        self.fault = [False] * SYMBOLS
 
-    def store_symbol(self, symbol, rbs, width_table):
-        """Ingest one whole symbol; rbs holds (mod, subcarriers) for RBs 0 to 272."""
+    def store_symbol(self, symbol, rbs, width_table, abandoned=False):
+        """Ingest a symbol; rbs holds (mod, subcarriers) for RBs 0 to 272, or for the RBs
+        completed before the attempt was abandoned."""
         self.commit[symbol] = 0
+        self.fault[symbol] = False
         row = Row()
         for rb, (mod, subcarriers) in enumerate(rbs):
             m = mantissa_width(width_table, mod)
@@ -179,10 +182,23 @@ class Buffer:
             row.append(encode_record(exponent, mantissas, m), m)
         words = row.words()
         assert len(words) <= ROW_WORDS - 6, "row longer than 210 words"
+
+        # An abandoned attempt writes its full words only, and its symbol is in fault
+        if abandoned:
+            assert len(rbs) < RBS
+            words = words[:row.length // WORD_BITS]
+            self.fault[symbol] = True
+        else:
+            assert len(rbs) == RBS
         for w, word in enumerate(words):
             self.banks[word_location(symbol, w)] = word
         self.commit[symbol] = row.committed(len(words))
         return row
+
+    def lose_marker(self, symbol):
+        """RB 0 of a symbol discarded for want of its marker, while ingest is enabled."""
+        self.commit[symbol] = 0
+        self.fault[symbol] = True
 
     def read_rb(self, symbol, rb):
         entry = self.index[index_location(symbol, rb)]
@@ -204,7 +220,10 @@ class Buffer:
             return [dict(error=1, symbol=symbol, rb=first, tag=tag, data=0, last=1)]
         beats = []
         for rb in range(first, first + count):
-            assert rb < self.commit[symbol], "gather of an uncommitted RB waits"
+            if rb >= self.commit[symbol]:
+                assert self.fault[symbol], "gather of an uncommitted RB waits"
+                beats.append(dict(error=1, symbol=symbol, rb=rb, tag=tag, data=0, last=1))
+                break
             data = pack_beat_data(self.read_rb(symbol, rb))
             beats.append(dict(error=0, symbol=symbol, rb=rb, tag=tag, data=data,
                               last=int(rb == first + count - 1)))
@@ -291,6 +310,28 @@ def self_test(seed):
     for _ in range(5):
         row.append(0, 8)
     assert row.committed(3) == 3 and row.committed(4) == 5
+
+    # Abandon symbol 3 after RB 99 at 256QAM: RBs 0 to 98 lie in full words, RB 99 ends the gather
+    rbs = [(3, random_rb(rng)) for _ in range(100)]
+    buffer.store_symbol(3, rbs, width_table, abandoned=True)
+    assert buffer.commit[3] == 99
+    beats = buffer.gather(descriptor(3, 0, RBS, 5))
+    assert len(beats) == 100 and beats[-1]["error"] == 1 and beats[-1]["rb"] == 99 and beats[-1]["last"] == 1
+    assert all(beat["error"] == 0 and beat["last"] == 0 for beat in beats[:-1])
+    for beat in beats[:-1]:
+        assert beat["data"] == pack_beat_data(rb_result(rbs[beat["rb"]][1], 8))
+    beats = buffer.gather(descriptor(3, 150, 10, 5))
+    assert len(beats) == 1 and beats[0]["error"] == 1 and beats[0]["rb"] == 150 and beats[0]["data"] == 0
+    print("self-test: abandoned symbol ends its gathers in an error beat at RB 99")
+
+    # Lose the marker of symbol 6, then take it again
+    buffer.lose_marker(6)
+    beats = buffer.gather(descriptor(6, 200, 10, 1))
+    assert len(beats) == 1 and beats[0]["error"] == 1 and beats[0]["rb"] == 200
+    rbs = [(rng.randint(0, 3), random_rb(rng)) for _ in range(RBS)]
+    buffer.store_symbol(6, rbs, width_table)
+    assert all(beat["error"] == 0 for beat in buffer.gather(descriptor(6, 0, RBS, 1)))
+    print("self-test: a lost marker faults its symbol until the next start")
     print("self-test: PASS")
 
 

@@ -257,3 +257,11 @@ macros included. The record named in the first column gives the conditions.
      - not read
      - not read
      - not read
+   * - ci_time
+     - CI in a fresh clone of 8807ade, 7 passed and 0 failed in 251 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -1,0 +1,110 @@
+CI time
+=======
+
+CI runs the README's test command, ``make ci``, which is
+``scripts/ci.sh``. Its last clean run, from a fresh clone with an empty
+``HOME`` and an empty ``build/``, was reported at about 24 minutes against an
+aim of 20, with about 20 of them in the sign-off function step (lock, design,
+bench, coverage and mutants). That run was not repeated for this record.
+
+Cause
+-----
+
+Every step was timed alone in a clone of commit 804b499, with at most 4
+threads each. The layout steps, pinned at 8 threads in CI, were given 4 for
+this, so the flow time is an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time (s)
+   * - ``model``
+     - 1
+     - 1.5
+   * - ``signoff-function``
+     - ``-j 4``
+     - 358 (17.5 minutes of CPU)
+   * - ``bench-lanes``
+     - 4
+     - 11.1
+   * - ``powerup-xcheck``
+     - 4
+     - 0.7
+   * - ``flow``
+     - synthesis 4, layout 4
+     - 57.4
+   * - ``equivalence``
+     - 4
+     - 15.9
+   * - ``signoff-early``
+     - ``-j 4``
+     - 199.6
+
+The steps add up to under 11 minutes even on 4 threads, so the time goes to
+the two sign-off steps. Both ran without ``-j`` before. A probe of the
+mutant check without ``-j`` showed up to 13 of its processes at once, so its
+default is not a single core, but why the function step took 20 minutes in
+the last run was not found out.
+
+Fix
+---
+
+``scripts/ci.sh`` now gives both sign-off steps an explicit core count and
+runs the steps in two lanes side by side. The function lane runs the sign-off
+function checks with ``-j 7``, then the bench at 6 lanes and the four-state
+power-up run (4 threads each). The flow lane runs the reference model, the
+flow through placement (synthesis on 4 threads, layout on its pinned 8), the
+equivalence check (4) and the early sign-off with ``-j 8``. At no point do
+the two lanes take more than 15 threads. Every step still writes its own log
+under ``build/ci`` and a result file beside it, and a step that leaves no
+result counts as failed. The script closes with a table of the step times,
+its wall time and the line ``N passed, N failed``.
+
+Result
+------
+
+The CI run of commit 8807ade, from ``git clone /work/main /tmp/ci_h3`` and
+``HOME=$(mktemp -d) .ci/run``, started at a machine load of 7.2 and took
+251 s from start to exit, package install included:
+
+.. code-block:: text
+
+   ci: step times (s)
+   ci:   model              pass          2
+   ci:   signoff-function   pass        232
+   ci:   bench-lanes        pass         13
+   ci:   powerup-xcheck     pass          1
+   ci:   flow               pass         56
+   ci:   equivalence        pass         15
+   ci:   signoff-early      pass        171
+   ci: wall time 246 s
+   7 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - CI wall time
+     - about 24 minutes (last clean run, as reported)
+     - 251 s
+   * - Sign-off function step
+     - about 20 minutes
+     - 232 s (``-j 7``), mutants 231 s
+   * - Early sign-off step
+     - not known
+     - 171 s (``-j 8``)
+
+The lanes end within a few seconds of each other (246 s and 244 s).
+
+Not checked
+-----------
+
+The lock item was not applicable in this run, because the clone in
+``/tmp/ci_h3`` has no ``shared`` folder beside it. In CI it has one, and the
+item is judged there. The run was made on a machine that other work shared,
+so the times can move by some tens of seconds. The layout steps were timed
+at 4 threads for the table above and at 8 only in the CI run.

@@ -25,6 +25,11 @@ const
   BROKEN_NO_FLUSH: 0;
   BROKEN_NO_STALE: 0;
   BROKEN_CLEAR_AT_RB0_ONLY: 0;
+  BROKEN_WAIT_ON_FAULT: 0;
+  BROKEN_FAULT_AT_ABANDON: 0;
+
+  -- records an attempt has taken before its abandon is sent in order; 1 is the fault first found
+  IN_ORDER_ABANDON_RECORDS: 2;
 
 type
   symbol_t: 0..SYMBOLS - 1;
@@ -45,7 +50,7 @@ type
     width: width_t;
   end;
 
-  kind_t: enum { CLEAR_MESSAGE, WORD_MESSAGE };
+  kind_t: enum { CLEAR_MESSAGE, WORD_MESSAGE, ABANDON_MESSAGE };
 
   -- packer to write stage, in order
   write_message_t: record
@@ -76,6 +81,7 @@ type
   end;
 
   queue_entry_t: record
+    abandon: boolean;
     symbol: symbol_t;
     word: word_t;
     commit: count_t;
@@ -137,6 +143,7 @@ var
   fill: 0..QUEUE_DEPTH;
   count: array [symbol_t] of count_t;
   stale: array [symbol_t] of boolean;
+  fault: array [symbol_t] of boolean;
 
   -- ghosts: the latest start applied, and the attempt that the count belongs to
   newest: array [symbol_t] of version_t;
@@ -300,6 +307,7 @@ begin
     next_word[s] := 0;
     count[s] := 0;
     stale[s] := false;
+    fault[s] := false;
     newest[s] := 0;
     count_owner[s] := 0;
     index_next[s] := 0;
@@ -338,16 +346,50 @@ begin
 end;
 end;
 
--- Ingest: sideband fault between RBs; the partial word is dropped
+-- Ingest: sideband fault between RBs; the partial word is dropped. An attempt that has taken two
+-- records is closed in order behind its words; its clear has reached the write stage, since the
+-- packer takes a record only with the link empty. An attempt with fewer records has no full word
+-- and is marked in fault at once.
 rule "ingest abandons the symbol"
-  active & ingest_symbol = 0
+  active & ingest_symbol = 0 & !start_link.valid
+  & (ingest_rb < IN_ORDER_ABANDON_RECORDS | write_fill < WRITE_LINK)
 ==>
+var
+  s: symbol_t;
 begin
+  s := ingest_symbol;
+  if ingest_rb >= IN_ORDER_ABANDON_RECORDS & BROKEN_FAULT_AT_ABANDON = 0 then
+    send_write(ABANDON_MESSAGE, s, 0, 0, ingest_version);
+  else
+    count[s] := 0;
+    stale[s] := true;
+    fault[s] := true;
+    if ingest_version > count_owner[s] then
+      count_owner[s] := ingest_version;
+    end;
+  end;
   active := false;
   undefine ingest_symbol;
   undefine ingest_layout;
   undefine ingest_rb;
   undefine ingest_version;
+end;
+
+-- Ingest: RB 0 of symbol 0 arrives without its first subcarrier and is discarded. It clears the
+-- count and marks the symbol in fault at once, like a start of an attempt that is abandoned at once.
+ruleset s: symbol_t do
+rule "ingest discards RB 0 for want of its first subcarrier"
+  !active & !start_link.valid & s = 0 & started[s] < attempts(s)
+==>
+begin
+  started[s] := started[s] + 1;
+  finished[s] := false;
+  newest[s] := started[s];
+  count_owner[s] := started[s];
+  count[s] := 0;
+  stale[s] := true;
+  fault[s] := true;
+end;
 end;
 
 -- Write stage takes a start: the count is cleared and its commits are blocked
@@ -369,6 +411,7 @@ begin
     stale[m.symbol] := true;
     count_owner[m.symbol] := m.version;
   end;
+  fault[m.symbol] := false;
 end;
 
 -- Packer takes the next record and sends its clear, index entry and words.
@@ -477,11 +520,17 @@ begin
       end;
       fill := keep;
     end;
+  elsif m.kind = ABANDON_MESSAGE then
+    queue[fill].abandon := true;
+    queue[fill].symbol := m.symbol;
+    queue[fill].version := m.version;
+    fill := fill + 1;
   else
     if m.version != owner[m.symbol] | m.word != next_word[m.symbol] then
       error "write stage: word of a slot or position that it does not expect";
     end;
     next_word[m.symbol] := m.word + 1;
+    queue[fill].abandon := false;
     queue[fill].symbol := m.symbol;
     queue[fill].word := m.word;
     queue[fill].commit := m.commit;
@@ -505,9 +554,26 @@ begin
   return BROKEN_COMMIT_AT_ENQUEUE = 0 & (!stale[queue[0].symbol] | BROKEN_NO_STALE = 1);
 end;
 
+-- Write stage: an abandon at the head marks its symbol in fault unless a later start made it stale
+rule "write stage takes an abandon"
+  fill > 0 & queue[0].abandon
+==>
+begin
+  if !stale[queue[0].symbol] then
+    fault[queue[0].symbol] := true;
+  end;
+  for i: 0..QUEUE_DEPTH - 2 do
+    if i + 1 < fill then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  undefine queue[fill - 1];
+  fill := fill - 1;
+end;
+
 -- Write stage: the head takes its bank and, unless its symbol is stale, its commit in one step
 rule "write stage writes the head"
-  fill > 0 & !old_bank_read(queue[0].symbol, queue[0].version)
+  fill > 0 & !queue[0].abandon & !old_bank_read(queue[0].symbol, queue[0].version)
   & (!head_commits() | queue[0].version != count_owner[queue[0].symbol]
      | entries_written(queue[0].symbol, queue[0].commit, queue[0].version))
 ==>
@@ -613,6 +679,41 @@ begin
   end;
 end;
 
+-- The attempt that owns the count can still commit: it is being ingested, or a word of it is on its way
+function owner_can_commit(s: symbol_t): boolean;
+begin
+  return (active & ingest_symbol = s & ingest_version = count_owner[s])
+       | (exists i: 0..WRITE_LINK - 1 do
+            i < write_fill & write_link[i].kind = WORD_MESSAGE & write_link[i].symbol = s
+            & write_link[i].version = count_owner[s] end)
+       | (exists i: 0..QUEUE_DEPTH - 1 do
+            i < fill & !queue[i].abandon & queue[i].symbol = s & queue[i].version = count_owner[s] end);
+end;
+
+-- Sequencer ends the descriptor with an error beat at an RB that its faulted symbol will not commit.
+-- The beat carries no data and keeps its place behind the RBs before it, so it is taken here once
+-- they have left.
+rule "sequencer issues an error beat"
+  descriptor.valid & descriptor.rb >= count[descriptor.symbol] & fault[descriptor.symbol]
+  & read_fill = 0 & data_fill = 0 & BROKEN_WAIT_ON_FAULT = 0
+==>
+begin
+  if owner_can_commit(descriptor.symbol) then
+    error "error beat for an RB that its attempt can still commit";
+  end;
+  if descriptor.first then
+    if last_out.valid then
+      error "RB out of order: a new descriptor before the last one ended";
+    end;
+  elsif !(last_out.valid & last_out.symbol = descriptor.symbol & last_out.rb + 1 = descriptor.rb) then
+    error "RB out of order or missing";
+  end;
+  undefine last_out;
+  last_out.valid := false;
+  undefine descriptor;
+  descriptor.valid := false;
+end;
+
 -- Index reads the entry for the oldest request
 rule "index reads an entry"
   read_fill > 0 & data_fill < READ_LINK
@@ -683,15 +784,8 @@ begin
 end;
 end;
 
--- Nothing is left to do: no message in flight, and a waiting RB is one that no attempt will commit
-rule "quiet"
-  !active & !start_link.valid & write_fill = 0 & fill = 0 & !index_link.valid
-  & read_fill = 0 & data_fill = 0
-  & descriptor.valid & descriptor.rb >= count[descriptor.symbol]
-  & started[descriptor.symbol] = attempts(descriptor.symbol) & !finished[descriptor.symbol]
-==>
-begin
-end;
+-- No rule is needed for a quiet end: a waiting RB is always committed or ended by an error beat,
+-- so a state in which a descriptor waits and nothing else can happen is a deadlock.
 
 -- A finished attempt is fully committed once its words have left the link and the queue
 invariant "finished symbol fully committed"
@@ -718,3 +812,9 @@ cover "read of the old slot in flight over a start"
     | (i < data_fill & data_link[i].expected < count_owner[data_link[i].symbol])
   end;
 cover "two words queued" fill = 2;
+cover "abandon queued behind a word of its attempt"
+  fill = 2 & !queue[0].abandon & queue[1].abandon & queue[0].symbol = queue[1].symbol;
+cover "abandon overtaken by a later start"
+  fill > 0 & queue[0].abandon & stale[queue[0].symbol];
+cover "error beat due at an RB of a committed prefix"
+  descriptor.valid & fault[descriptor.symbol] & descriptor.rb >= count[descriptor.symbol] & count[descriptor.symbol] > 0;

@@ -41,6 +41,13 @@ const
   BROKEN_FLUSH_COMMIT: 0;
   BROKEN_NO_STALE: 0;
   BROKEN_CLEAR_AT_RB0_ONLY: 0;
+  BROKEN_FAULT_AT_ABANDON: 0;
+
+  -- RBs an attempt has completed before its abandon is sent in order; 1 is the fault first found
+  IN_ORDER_ABANDON_RECORDS: 2;
+
+  -- ingest choice for RB 0 of symbol 0 without its first subcarrier
+  ORPHAN_ACTION: 2 + SYMBOLS * LAYOUTS;
 
 type
   symbol_t: 0..SYMBOLS - 1;
@@ -87,11 +94,19 @@ type
     width: width_t;
   end;
 
-  -- start from ingest, or in-order clear from the packer
+  -- start or fault mark from ingest, in-order clear or abandon from the packer
   mark_t: record
     valid: boolean;
     symbol: symbol_t;
     version: version_t;
+  end;
+
+  -- abandon in the compressor, counted like a record from the edge that takes its transfer
+  abort_t: record
+    valid: boolean;
+    symbol: symbol_t;
+    version: version_t;
+    stage: stage_t;
   end;
 
   word_reg_t: record
@@ -108,6 +123,7 @@ type
     commit: count_t;
     version: version_t;
     live: boolean;
+    abandon: boolean;
   end;
 
   commit_reg_t: record
@@ -143,6 +159,7 @@ type
     newest: version_t;
     first: boolean;
     last: boolean;
+    failed: boolean;
     entry: entry_t;
   end;
 
@@ -174,7 +191,11 @@ var
   ingest: ingest_t;
   started: array [symbol_t] of version_t;
   start_reg: mark_t;
+  fault_reg: mark_t;
   compress: compress_t;
+  abort: abort_t;
+  abort_staged: mark_t;
+  abandon_reg: mark_t;
   staged: record_t;
   clear_reg: mark_t;
   index_write: record_t;
@@ -193,6 +214,7 @@ var
   commit_reg: commit_reg_t;
   count: array [symbol_t] of count_t;
   stale: array [symbol_t] of boolean;
+  fault: array [symbol_t] of boolean;
 
   -- data banks
   bank: array [group_t] of array [bank_t] of array [address_t] of version_t;
@@ -268,7 +290,7 @@ end;
 
 function needs_bank(r: gather_t; g: group_t; b: bank_t): boolean;
 begin
-  if !r.valid then
+  if !r.valid | r.failed then
     return false;
   end;
   for w: word_t do
@@ -314,6 +336,12 @@ begin
   return descriptor.valid & descriptor.rb < count[descriptor.symbol];
 end;
 
+-- An RB that is not committed while its symbol is in fault ends the descriptor in an error beat.
+function head_lost(): boolean;
+begin
+  return descriptor.valid & descriptor.rb >= count[descriptor.symbol] & fault[descriptor.symbol];
+end;
+
 -- The three RBs of a symbol share one index word.
 function collision(): boolean;
 begin
@@ -322,7 +350,7 @@ end;
 
 function issue_now(): boolean;
 begin
-  return head_committed() & !collision() & !gather_hold();
+  return (head_committed() & !collision() | head_lost()) & !gather_hold();
 end;
 
 function descriptor_frees(): boolean;
@@ -333,7 +361,40 @@ begin
   if BROKEN_SKIP_ON_HOLD = 1 & head_committed() & collision() & descriptor.rb = descriptor.last then
     return true;
   end;
-  return issue_now() & descriptor.rb = descriptor.last;
+  return issue_now() & (descriptor.rb = descriptor.last | head_lost());
+end;
+
+-- The commit that a record's word carries, 0 if the record completes no word
+function record_commit(l: layout_t; r: rb_t): count_t;
+var
+  end_unit: unit_t;
+  done_word: word_t;
+begin
+  end_unit := record_offset(l, r) + record_width(l, r);
+  done_word := record_offset(l, r) / WORD_UNITS;
+  if end_unit = WORD_UNITS * (done_word + 1) then
+    return r + 1;
+  elsif end_unit > WORD_UNITS * (done_word + 1) then
+    return r;
+  end;
+  return 0;
+end;
+
+-- The attempt that owns the count of s is still being ingested, or a record or word of it on its
+-- way commits RB r
+function owner_can_commit(s: symbol_t; r: rb_t): boolean;
+var
+  v: version_t;
+begin
+  v := count_owner[s];
+  return (ingest.active & ingest.symbol = s & ingest.version = v)
+    | (compress.valid & compress.symbol = s & compress.version = v & record_commit(compress.layout, compress.rb) > r)
+    | (staged.valid & staged.symbol = s & staged.version = v & staged.offset + staged.width > WORD_UNITS * (staged.offset / WORD_UNITS + 1))
+    | (word_reg.valid & word_reg.symbol = s & word_reg.version = v & word_reg.commit > r)
+    | (flush.valid & flush.symbol = s & flush.version = v & flush.commit > r)
+    | (exists i: slot_t do
+         i < fill & queue[i].live & queue[i].symbol = s & queue[i].version = v & queue[i].commit > r end)
+    | (commit_reg.valid & commit_reg.symbol = s & commit_reg.version = v & commit_reg.commit > r);
 end;
 
 -- Environment choices
@@ -348,12 +409,16 @@ begin
   return 1;
 end;
 
--- Ingest choices: 0 next subcarrier or idle, 1 sideband fault, 2 to 7 first subcarrier of a symbol
+-- Ingest choices: 0 next subcarrier or idle, 1 sideband fault, 2 to 7 first subcarrier of a symbol,
+-- 8 RB 0 of symbol 0 without its first subcarrier
 
-function ingest_ok(action: 0..1 + SYMBOLS * LAYOUTS): boolean;
+function ingest_ok(action: 0..ORPHAN_ACTION): boolean;
 var
   s: symbol_t;
 begin
+  if action = ORPHAN_ACTION then
+    return !ingest.active & started[0] < attempts(0);
+  end;
   -- a fault takes effect between RBs, a new first subcarrier at any subcarrier
   if action = 1 & ingest.active & ingest.position != 0 then
     return false;
@@ -388,8 +453,16 @@ begin
   ingest.active := false;
   undefine start_reg;
   start_reg.valid := false;
+  undefine fault_reg;
+  fault_reg.valid := false;
   undefine compress;
   compress.valid := false;
+  undefine abort;
+  abort.valid := false;
+  undefine abort_staged;
+  abort_staged.valid := false;
+  undefine abandon_reg;
+  abandon_reg.valid := false;
   undefine staged;
   staged.valid := false;
   undefine clear_reg;
@@ -429,6 +502,7 @@ begin
   for s: symbol_t do
     count[s] := 0;
     stale[s] := false;
+    fault[s] := false;
     started[s] := 0;
     newest[s] := 0;
     count_owner[s] := 0;
@@ -448,7 +522,7 @@ begin
   end;
 end;
 
-ruleset action: 0..1 + SYMBOLS * LAYOUTS; d: 0..DESCRIPTORS do
+ruleset action: 0..ORPHAN_ACTION; d: 0..DESCRIPTORS do
 rule "clock edge"
   ingest_ok(action) & descriptor_ok(d)
 ==>
@@ -459,7 +533,14 @@ var
   live: boolean;
   head: queue_entry_t;
   pre_start: mark_t;
+  pre_fault: mark_t;
   pre_clear: mark_t;
+  pre_abort: abort_t;
+  pre_abort_staged: mark_t;
+  pre_abandon: mark_t;
+  lost: boolean;
+  abandon_here: boolean;
+  mark_here: boolean;
   pre_compress: compress_t;
   pre_staged: record_t;
   pre_index_write: record_t;
@@ -481,11 +562,17 @@ var
 begin
   -- Decide from the state before the edge
   issue := issue_now();
+  lost := head_lost();
   accept := accept_now();
   live := head_live();
   pop := fill > 0 & (!queue[0].live | accept);
+  abandon_here := fill > 0 & queue[0].abandon;
   pre_start := start_reg;
+  pre_fault := fault_reg;
   pre_clear := clear_reg;
+  pre_abort := abort;
+  pre_abort_staged := abort_staged;
+  pre_abandon := abandon_reg;
   pre_compress := compress;
   pre_staged := staged;
   pre_index_write := index_write;
@@ -511,6 +598,12 @@ begin
     assert head_wait <= FORCE_WAIT "write queue head waited past the force limit";
   end;
 
+  -- An error beat only for an RB that the attempt owning the count can no longer commit
+  if issue & lost then
+    assert !owner_can_commit(descriptor.symbol, descriptor.rb)
+      "error beat for an RB that its attempt can still commit";
+  end;
+
   -- Count cycles that a committed RB waits
   if head_committed() & !issue then
     assert stall < STALL_LIMIT "committed RB held past the stall limit";
@@ -524,8 +617,8 @@ begin
     assert !needs_bank(bank_address, write_reg.group, write_reg.bank)
       "bank read and write at one edge";
   end;
-  if bank_address.valid then
-    -- Check the returned record and its order
+  if bank_address.valid & !bank_address.failed then
+    -- Check the returned record
     assert bank_address.entry.version = bank_address.expected
       "data: index entry is not the committed record's";
     for wd: word_t do
@@ -550,6 +643,9 @@ begin
     end;
     assert bank_address.entry.version = bank_address.newest
       "data: RB issued after its symbol's first subcarrier returns an older slot's record";
+  end;
+  if bank_address.valid then
+    -- Check the order of every beat, error beats included
     if bank_address.first then
       assert !last_out.valid "RB out of order: a new descriptor before the last one ended";
     else
@@ -571,10 +667,10 @@ begin
   end;
 
   -- Index macro: read for the index-address stage, masked write from the request register
-  if index_address.valid & index_request.valid then
+  if index_address.valid & !index_address.failed & index_request.valid then
     assert index_address.symbol != index_request.symbol "index read and write of one word at one edge";
   end;
-  if index_address.valid then
+  if index_address.valid & !index_address.failed then
     new_entry := index[index_address.symbol][index_address.rb];
   end;
   if index_request.valid then
@@ -586,7 +682,7 @@ begin
   -- Gather stages advance
   bank_address := index_data;
   index_data := index_address;
-  if index_data.valid then
+  if index_data.valid & !index_data.failed then
     index_data.entry := new_entry;
   end;
   undefine issued;
@@ -598,13 +694,14 @@ begin
     issued.expected := count_owner[descriptor.symbol];
     issued.newest := newest[descriptor.symbol];
     issued.first := descriptor.first;
-    issued.last := descriptor.rb = descriptor.last;
+    issued.last := descriptor.rb = descriptor.last | lost;
+    issued.failed := lost;
   end;
   index_address := issued;
 
   -- Sequencer
   if issue then
-    if descriptor.rb = descriptor.last then
+    if descriptor.rb = descriptor.last | lost then
       undefine descriptor;
       descriptor.valid := false;
     else
@@ -633,8 +730,27 @@ begin
     end;
   end;
 
-  -- Write stage: commit counts and stale marks, a start or clear taking priority
+  -- Write stage: fault marks from ingest or from an abandon leaving the queue, a start clearing them
   for s: symbol_t do
+    mark_here := pre_fault.valid & pre_fault.symbol = s;
+    if pre_start.valid & pre_start.symbol = s then
+      fault[s] := false;
+    elsif mark_here | (abandon_here & queue[0].symbol = s & !stale[s]) then
+      fault[s] := true;
+    end;
+    if mark_here then
+      if pre_fault.version > newest[s] then
+        newest[s] := pre_fault.version;
+      end;
+      if pre_fault.version > count_owner[s] then
+        count_owner[s] := pre_fault.version;
+      end;
+    end;
+  end;
+
+  -- Write stage: commit counts and stale marks, a start, clear or fault mark taking priority
+  for s: symbol_t do
+    mark_here := pre_fault.valid & pre_fault.symbol = s;
     start_here := pre_start.valid & pre_start.symbol = s & BROKEN_CLEAR_AT_RB0_ONLY = 0;
     clear_here := pre_clear.valid & pre_clear.symbol = s;
     if pre_start.valid & pre_start.symbol = s then
@@ -643,7 +759,7 @@ begin
     if clear_here then
       assert pre_clear.version <= newest[s] "clear of an attempt whose start has not been applied";
     end;
-    if start_here | clear_here then
+    if start_here | clear_here | mark_here then
       count[s] := 0;
       if start_here & pre_start.version > count_owner[s] then
         count_owner[s] := pre_start.version;
@@ -658,7 +774,7 @@ begin
         "commit covers an RB whose index entry is not written";
       count[s] := pre_commit.commit;
     end;
-    if start_here then
+    if start_here | mark_here then
       stale[s] := true;
     elsif clear_here then
       stale[s] := false;
@@ -700,6 +816,7 @@ begin
       if i < fill then
         if queue[i].symbol = pre_clear.symbol then
           queue[i].live := false;
+          queue[i].abandon := false;
         end;
       end;
     end;
@@ -718,10 +835,24 @@ begin
     queue[fill].commit := pre_word.commit;
     queue[fill].version := pre_word.version;
     queue[fill].live := !(pre_clear.valid & pre_clear.symbol = pre_word.symbol);
+    queue[fill].abandon := false;
     fill := fill + 1;
     if BROKEN_COMMIT_AT_ENQUEUE = 1 & queue[fill - 1].live & !stale[pre_word.symbol] then
       count[pre_word.symbol] := pre_word.commit;
     end;
+  end;
+
+  -- Write stage: take the packer's abandon, dead if it meets the clear of its symbol
+  if pre_abandon.valid then
+    assert !pre_word.valid "word and abandon at one edge";
+    assert pre_fill < QUEUE_DEPTH "write queue overflow";
+    queue[fill].symbol := pre_abandon.symbol;
+    queue[fill].word := 0;
+    queue[fill].commit := 0;
+    queue[fill].version := pre_abandon.version;
+    queue[fill].live := false;
+    queue[fill].abandon := !(pre_clear.valid & pre_clear.symbol = pre_abandon.symbol);
+    fill := fill + 1;
   end;
 
   -- Index request register takes the packer's entry
@@ -777,6 +908,20 @@ begin
         end;
       end;
     end;
+  end;
+
+  -- Packer: the abandon follows the attempt's last word
+  abandon_reg := pre_abort_staged;
+  undefine abort_staged;
+  abort_staged.valid := false;
+  if pre_abort.valid & pre_abort.stage = COMPRESS_EDGES then
+    abort_staged.valid := true;
+    abort_staged.symbol := pre_abort.symbol;
+    abort_staged.version := pre_abort.version;
+    undefine abort;
+    abort.valid := false;
+  elsif pre_abort.valid then
+    abort.stage := pre_abort.stage + 1;
   end;
 
   -- Late clear variant: the clear follows the attempt's first word by one edge
@@ -836,12 +981,35 @@ begin
     end;
   end;
 
-  -- Ingest: a fault or a new first subcarrier abandons the unfinished attempt
-  if action >= 1 then
+  -- Ingest: a fault or a new first subcarrier abandons the unfinished attempt. One that has
+  -- completed two RBs is closed in order behind its words, one with fewer is faulted at once.
+  undefine fault_reg;
+  fault_reg.valid := false;
+  if action >= 1 & action < ORPHAN_ACTION & pre_ingest.active then
+    if pre_ingest.rb >= IN_ORDER_ABANDON_RECORDS & BROKEN_FAULT_AT_ABANDON = 0 then
+      assert !abort.valid "two abandons in the compressor";
+      abort.valid := true;
+      abort.symbol := pre_ingest.symbol;
+      abort.version := pre_ingest.version;
+      abort.stage := 0;
+    else
+      fault_reg.valid := true;
+      fault_reg.symbol := pre_ingest.symbol;
+      fault_reg.version := pre_ingest.version;
+    end;
+  end;
+  if action = ORPHAN_ACTION then
+    started[0] := started[0] + 1;
+    finished[0] := false;
+    fault_reg.valid := true;
+    fault_reg.symbol := 0;
+    fault_reg.version := started[0];
+  end;
+  if action >= 1 & action < ORPHAN_ACTION then
     undefine ingest;
     ingest.active := false;
   end;
-  if action >= 2 then
+  if action >= 2 & action < ORPHAN_ACTION then
     ingest.active := true;
     ingest.symbol := (action - 2) / LAYOUTS;
     ingest.layout := (action - 2) % LAYOUTS;
@@ -903,5 +1071,10 @@ cover "clear of an attempt after the start of the next"
 cover "RB of an abandoned slot read"
   bank_address.valid & !finished[bank_address.symbol] & !ingest.active
   & bank_address.expected = started[bank_address.symbol];
+cover "abandon leaves the queue behind a word of its attempt"
+  fill = 2 & queue[0].live & queue[1].abandon & queue[0].symbol = queue[1].symbol;
+cover "abandon overtaken by a later start" fill > 0 & queue[0].abandon & stale[queue[0].symbol];
+cover "error beat after committed RBs of its descriptor"
+  bank_address.valid & bank_address.failed & !bank_address.first;
 cover "record across both groups read"
-  bank_address.valid & first_word(bank_address.entry) != last_word(bank_address.entry);
+  bank_address.valid & !bank_address.failed & first_word(bank_address.entry) != last_word(bank_address.entry);

@@ -5,8 +5,9 @@ CHECK_DEF ?= build/layout/final.def
 CHECK_CHAINS ?= build/layout/scan_chains.txt
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
+CHECK_SIGNOFF ?=
 SCAN_DIR := $(CHECKS_DIR)/scan
-OWN_CHECKS := clock-report area-report scan-shift floorplan-final
+OWN_CHECKS := clock-report area-report scan-shift floorplan-final trunk-rule
 
 # Later steps are started by a plain make command and not by $(MAKE), so that make -n signoff only
 # prints the sign-off run instead of starting it.
@@ -21,7 +22,8 @@ clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/clock_report.py --def $(CHECK_DEF) --work $(CHECKS_DIR)/clock \
 	  --report $(CHECKS_DIR)/clock_report.rst \
-	  $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST))
+	  $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST)) \
+	  $(if $(CHECK_SIGNOFF),--signoff $(CHECK_SIGNOFF))
 
 # Utilization, hold-buffer area and threshold mix
 area-report:
@@ -70,11 +72,12 @@ signoff: final build/layout/final.def
 	signoff run signoff/pembina_csb.toml || { status=1; failed="$$failed sign-off"; }; \
 	spefs=""; \
 	if [ -f $(SIGNOFF_OUT)/parasitics/SS.spef ] && [ -f $(SIGNOFF_OUT)/parasitics/FF.spef ]; then \
-	  spefs="CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef"; \
+	  spefs="CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef CHECK_SIGNOFF=$(SIGNOFF_OUT)"; \
 	fi; \
 	for check in $(OWN_CHECKS); do \
 	  $(CHECK_MAKE) $$check $$spefs || { status=1; failed="$$failed $$check"; }; \
 	done; \
+	$(CHECK_MAKE) worst-paths || { status=1; failed="$$failed worst-paths"; }; \
 	for check in powerup-xcheck bench-lanes saturation; do \
 	  $(CHECK_MAKE) -f tools/sim.mk $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \

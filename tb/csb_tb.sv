@@ -2316,7 +2316,42 @@ module csb_tb;
     wait_gather_idle();
     resync_lost_marker();
     resync_early_marker();
+    resync_fault_per_symbol();
     finish_status();
+  endtask
+
+  // Fault each symbol in turn, then check that only its own next start clears the fault
+  task automatic resync_fault_per_symbol();
+    int version;
+    int other;
+    int asked;
+    $display("bench: resync, each symbol faulted by a lost first subcarrier while the next one starts");
+    for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+      other = (symbol + 1) % SYMBOLS;
+      queue_beats(new_version(symbol, 3), 0, SUBCARRIERS);
+      ingest_queue[ingest_queue.size() - SUBCARRIERS].user[15] = 1'b0;
+      queue_beats(new_version(other, 3), 0, 2 * SUBCARRIERS);
+      wait_ingest_idle();
+      asked = desc_next_id;
+      gather(symbol, 100, 1);
+      wait_gather_idle(200);
+      if (desc_cut_rb[asked] != 100) begin
+        fail($sformatf("symbol %0d left its fault at the start of symbol %0d", symbol, other));
+      end
+
+      // RB 0 asked for right after the symbol's own start waits for its commit
+      version = new_version(symbol, 3);
+      queue_beats(version, 0, 2 * SUBCARRIERS);
+      wait_ingest_count(version, 1);
+      step(CLEAR_DELAY + 2);
+      asked = desc_next_id;
+      gather(symbol, 0, 1);
+      wait_ingest_idle();
+      wait_gather_idle(200);
+      if (desc_cut_rb[asked] >= 0) begin
+        fail($sformatf("symbol %0d kept its fault after its own start", symbol));
+      end
+    end
   endtask
 
   // Symbol 3 abandoned after RB 99 by an early first subcarrier of symbol 4, with gathers queued behind it

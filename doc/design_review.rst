@@ -5,10 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show with a
 failing case. A second review then worked resets, power-up and register
-access through the port contract. The plan and *Pembina-CSB interface*
-were changed as each fix says. A covering test names a run of the
-testbench, a model or a physical check. The results of the covering tests
-are given after the tables.
+access through the port contract. A third review read the RTL changes
+made after the first review, and showed each of its findings by reading
+alone. The plan and *Pembina-CSB interface* were changed as each fix says.
+A covering test names a run of the testbench, a model or a physical check.
+The results of the covering tests are given after the tables.
 
 First review
 ------------
@@ -179,13 +180,95 @@ with the fault that the testbench and the ordering models then found.
      - ``ordering`` (symbol 7 restarted while symbol 8 hammers its banks),
        ``formal/ordering_pipeline.m`` with its ``CLEAR_EDGE_COMMIT``
        variant
+   * - 3.3
+     - The fix of finding 4.1 first sent every abandon in order behind the
+       attempt's words. Symbol 9 was restarted by its own first subcarrier
+       up to three transfers after its RB 0. The first attempt's in-order
+       clear then reached the write stage after the new start and lifted
+       the stale mark, so the abandon behind it was taken for the new
+       attempt's, and RB 0 of the new attempt ended in an error beat. The
+       fault was found while the abandon was written into the message
+       model.
+     - serious
+     - An attempt abandoned within its first two RBs has no full word, so
+       ingest puts its symbol in fault at once, with the count cleared. Only
+       an attempt abandoned later, whose clear has been taken by then, is
+       closed in order.
+     - ``resync`` (symbol 9 restarted 0 to 5 transfers after its RB 0),
+       both ordering models with ``IN_ORDER_ABANDON_RECORDS`` at 1
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 4.1
+     - Symbol 3 is abandoned after RB 99 because a first subcarrier of
+       symbol 4 arrives early. RB 99 and later are never committed, so a
+       descriptor (3, 0, 273) stops after RB 98, and every later descriptor
+       queues behind it until symbol 3 of the next slot starts, about
+       560,000 cycles later. RBs 99 to 272 then leave as valid beats that
+       carry the next slot's records. With ``CTRL.ING_EN`` low at that
+       start, the gather port waits until a core reset. The abandon by a
+       first subcarrier is not counted.
+     - serious
+     - A symbol whose attempt is abandoned is put in fault once the
+       attempt's last full word is written. A gather of an RB that is not
+       committed while its symbol is in fault ends its descriptor in one
+       error beat for that RB, counted in ``DESC_ERRORS``. The next start
+       of the symbol clears the fault. A first subcarrier inside a symbol
+       is counted in ``ING_ERRORS``. Waiting at the commit frontier of a
+       symbol being ingested, or not yet taken, is unchanged.
+     - ``resync`` (symbol 3 abandoned by a first subcarrier of symbol 4
+       with descriptors queued behind it, then skipped with
+       ``CTRL.ING_EN`` low), ``errors`` and ``ordering`` (error beats where
+       they waited before), both ordering models
+   * - 4.2
+     - Slot k-1 filled symbol 6. In slot k the first transfer of symbol 6
+       arrives without its first-subcarrier bit. Symbol 5 is abandoned on
+       its 3,277th transfer, all of symbol 6 is discarded while ingest
+       waits for a first subcarrier, and its count of 273 stays. A gather
+       of symbol 6 returns slot k-1's records as valid beats.
+     - serious
+     - An RB 0 transfer that ingest discards for want of a first
+       subcarrier while ``CTRL.ING_EN`` is high clears the count of the
+       symbol that its field names and puts the symbol in fault, so its
+       gathers end in error beats. Transfers of a symbol skipped with
+       ``CTRL.ING_EN`` low are exempt while they carry its field.
+     - ``resync`` (symbol 6 sent without its first-subcarrier bit after a
+       full slot, and symbol 7 the same way with ``CTRL.ING_EN`` low),
+       both ordering models
+   * - 4.3
+     - ``rst_reg_n`` is first sampled low at ``clk_reg`` edge R0, so the
+       register logic enters reset at R2. At R1 the slave raises its write
+       readys, and at R2 the write transfers as the logic takes its reset
+       values. The write is lost and no response follows. The rule allowed
+       this, since only the core's readys fell one edge early.
+     - minor
+     - The readys of the register port take the first stage of the
+       ``rst_reg_n`` pipeline and fall one ``clk_reg`` edge before the
+       logic enters reset. The interface states that the register master
+       must be reset with ``rst_reg_n``, since a response raised at that
+       edge is dropped.
+     - ``reg_reset`` (a write held valid across the edge at which
+       ``rst_reg_n`` is first sampled low, raised before and after it),
+       four-state power-up simulation
 
 Results
 -------
 
-These results come from the testbench in Verilator on commit bed2cbe, the
-ordering models on commit 21c1057, and the layout of commit e9a5c1e with
-the parasitics of the fifth whole sign-off run.
+These results come from the testbench in Verilator on commit 6dca519, the
+ordering models on commit 39e9379, and the layout of commit e9a5c1e with
+the parasitics of the fifth whole sign-off run. That layout predates the
+RTL changes of the third review, so its rows below are those of the RTL
+before them.
 
 .. list-table::
    :header-rows: 1
@@ -196,15 +279,29 @@ the parasitics of the fifth whole sign-off run.
      - passes, replay 3,829 edges, latency 8, no ingest stall
    * - ``random``, ``errors``, ``config``, ``core_reset``, ``reg_reset``,
        ``frontier``, ``overwrite``, ``powerup``, ``resync``, ``ordering``
-     - pass; ``ordering`` failed on finding 3.2 before its fix
+     - pass; ``ordering`` failed on finding 3.2 before its fix. Before
+       their fixes ``resync`` failed on findings 4.1 and 4.2 and on the
+       first fix of 4.1 (3.3), and ``reg_reset`` on 4.3, with the lines
+       quoted below
+   * - sign-off function run (design, bench, coverage, mutants) on commit
+       6dca519
+     - passes; 663 of 663 lines and 273 of 273 branches covered; 28 of 30
+       mutants caught over all modules and 18 of 20 in control logic,
+       against 27 of 30 and 19 of 20 in the mutant check of the RTL before
+       the third review (commit 1b5b617).
+       The new control survivor is the guard that drops a queued abandon
+       at a clear, which timing leaves unreachable (*Pembina-CSB design
+       specification*, section "Mutants that no test can catch")
    * - bench run at 6 lanes
-     - passes in the simulator, replay 7,650 edges (3,825 scaled to 12
-       lanes), latency 8
+     - passes in the simulator on commit 6dca519, replay 7,650 edges
+       (3,825 scaled to 12 lanes), latency 8
    * - four-state power-up simulation
-     - passes, no control output unknown after reset
+     - passes on commit 6dca519, no control output unknown after reset
    * - ``formal/ordering_messages.m``, ``formal/ordering_pipeline.m``
-     - pass at 13.5 M and 4.2 M states; all 21 broken variants fail as
-       they must
+     - pass at 15.0 M and 8.5 M states, in 68 s and 210 s of the 300 s
+       that the model make file allows; all 21 broken variants that it
+       lists fail as they must, and so do the 5 added with the fault marks,
+       which were run by hand because the make file does not list them
    * - clock report at SS and FF
      - every limit met: latest ``clk_core`` sink 312.5 ps at SS, skew
        65.6 ps. The plan's memory clock lead of 30 to 50 ps is met only
@@ -214,4 +311,33 @@ the parasitics of the fifth whole sign-off run.
      - 992 buffers, 85.0 um2, 1.4% of cell area
    * - hold at FF in the sign-off timing
      - +10.5 ps, whole sign-off run full5
+
+The failing runs before the fixes gave these lines, among others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run on the RTL before its fix
+     - Lines
+   * - 4.1
+     - ``resync`` on the frozen RTL (commit 1b5b617)
+     - ``gather of symbol 3 still waits at RB 99, 40 edges after the
+       abandon``; ``gathers do not finish, 234 beats outstanding, next
+       symbol 3 RB 99``; ``register 0x10 reads 0x00000002, expected
+       0x00000003``
+   * - 4.2
+     - ``resync`` on the frozen RTL (commit 1b5b617)
+     - ``symbol 6 RB 0 returned the data of the version taken at edge
+       13621, no longer current when the descriptor was accepted at edge
+       30067``, and the same for RBs 1 to 19
+   * - 4.3
+     - ``reg_reset`` on the frozen RTL (commit 1b5b617)
+     - ``register port ready at a clk_reg edge at which its logic is in
+       reset (awready 1 wready 1 arready 0)``; ``write held across the
+       register reset was not answered``
+   * - 3.3
+     - ``resync`` on commit eb08357
+     - ``error beat for symbol 9 RB 0, which its attempt can still
+       commit``, for restarts 0 to 3 transfers after RB 0
 

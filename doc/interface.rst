@@ -43,10 +43,10 @@ edges that end a cycle with ``axil_phase`` high.
 Both resets are synchronous. Each passes through a pipeline of two registers
 on its own clock before it reaches the logic, so the logic enters reset
 two edges of its clock after the port is first sampled low and leaves it
-two edges after the port is first sampled high. The ready outputs of a
-port are low from the edge at which its logic enters reset at the latest.
-The core's ready outputs fall one edge earlier, at the edge after
-``rst_core_n`` is first sampled low. At power-up the outputs are undefined
+two edges after the port is first sampled high. The ready outputs of each
+port fall one edge earlier, at the edge after its reset is first sampled
+low, so no transfer is taken at the edge at which the logic enters reset.
+At power-up the outputs are undefined
 until the resets have acted: every ``axil_*`` output until the register
 logic has entered reset, and every other output until the core logic has.
 A master must take no ready or response from the register port before
@@ -66,9 +66,15 @@ Register reset alone
    The width table and enables return to their reset values and the
    AXI4-Lite slave returns to idle with no response pending. While the
    register logic is in reset every ``axil_*ready`` and ``axil_*valid``
-   output is low. The core runs on. Ingest, gathers, the commit counts and
-   the status counters are not affected. An RB whose first subcarrier is
-   taken during the register reset uses the reset value of the width table.
+   output is low. A request can still be taken at the ``clk_reg`` edge
+   after ``rst_reg_n`` is first sampled low, if its ready was raised at the
+   edge before. Its response is raised there and is dropped at the next
+   ``clk_reg`` edge, at which the logic enters reset, unless the master
+   takes it at that edge. You must therefore reset the register master
+   with ``rst_reg_n``. The core runs on. Ingest, gathers, the commit
+   counts and the status counters are not affected. An RB whose first
+   subcarrier is taken during the register reset uses the reset value of
+   the width table.
 
 Power-up
    Hold ``rst_core_n`` and ``rst_reg_n`` low together for at least 4
@@ -121,8 +127,7 @@ symbol only. Valid may drop between any two transfers. Ingest never lowers
 Ingest takes a symbol only from a transfer with ``ing_tuser[15]`` set. It
 discards every other transfer until then, after a core reset too, so a
 reset in mid-symbol cannot misalign later RBs. A transfer with
-``ing_tuser[15]`` set always starts a new symbol, and an unfinished symbol
-before it is abandoned without being counted as an error.
+``ing_tuser[15]`` set always starts a new symbol.
 
 The symbol is checked on every transfer. It is abandoned, and counted in
 ``ING_ERRORS``, when any of these holds:
@@ -131,18 +136,43 @@ The symbol is checked on every transfer. It is abandoned, and counted in
 * the RB field is not 0 at the first subcarrier,
 * the symbol field differs from the one at the first subcarrier,
 * the RB field differs from the RB that the count of transfers gives,
-* more than 3,276 transfers arrive before the next first subcarrier.
+* a transfer with ``ing_tuser[15]`` set arrives before the symbol's
+  3,276th transfer, and starts the next symbol.
+
+A transfer after the 3,276th and before the next first subcarrier is
+counted in ``ING_ERRORS`` too. A transfer is counted once, even when it
+abandons one symbol and starts the next with bad fields.
 
 An abandoned symbol's remaining transfers are discarded until the next
-first subcarrier. Its RBs that were already committed stay readable, and
-its later RBs are never committed, so gathers of them wait until the symbol
-is ingested again.
+first subcarrier. The RBs whose records lie wholly in the attempt's full
+words are committed and stay readable. The partly filled last word is
+dropped, so the later RBs are never committed. If the attempt completed
+RBs whose records are L bits long in all, its commit count ends at the
+number of those RBs that end at or below bit 256 x floor(L / 256). An
+attempt abandoned within its first two RBs therefore commits nothing.
+The symbol is then in fault, at most 20 ``clk_core`` edges after the
+transfer that abandons it, once its last full word is written.
+
+A transfer of RB 0 without ``ing_tuser[15]`` that ingest discards while
+``CTRL.ING_EN`` is high, and whose symbol field is 13 or below, clears the
+commit count of that symbol two edges later and puts the symbol in fault.
+This keeps a symbol whose first subcarrier was lost from returning the
+previous slot's records. The transfers of a symbol discarded because
+``CTRL.ING_EN`` was low at its first subcarrier are exempt while they
+carry that symbol's field. These transfers are not counted in
+``ING_ERRORS``, apart from a transfer after the 3,276th as above.
+
+A symbol stays in fault until it is next taken, when its count is
+cleared, or until a core reset. Gathers of a symbol in fault end in an
+error beat at its first RB that is not committed, as described under
+"Gather descriptors".
 
 ``CTRL.ING_EN`` is sampled at the first subcarrier of each symbol. When it
 is low, the whole symbol is discarded with ``ing_tready`` still high, and
-the symbol's commit count and data are left as they were. The fields of a
-discarded symbol are not checked, so it is never counted as an error. A change of the
-enable inside a symbol takes effect at the next symbol.
+the symbol's commit count, fault and data are left as they were. The
+fields of a discarded symbol are not checked, so it is never counted as an
+error. A change of the enable inside a symbol takes effect at the next
+symbol.
 
 The modulation order and the width table are sampled at the first
 subcarrier of each RB. A register write reaches ingest within 4
@@ -193,10 +223,10 @@ Each symbol has a commit count, the number of its RBs, counted from RB 0,
 whose records lie wholly in words already written to the banks. Ingest
 clears the count of a symbol two edges after the edge that takes its first
 subcarrier, and only when the symbol is taken (enabled and with valid
-fields). Until
-then the symbol's data belong to the slot that last wrote them. Words of
-an abandoned attempt at the symbol that are still on their way to the banks
-are written, but they never raise the new count.
+fields), or after a discarded RB 0 transfer as described under "Ingest".
+Until then the symbol's data belong to the slot that last wrote them.
+Words of an abandoned attempt at the symbol that are still on their way to
+the banks are written, but they never raise the new count.
 
 Gather descriptors (north edge)
 -------------------------------
@@ -236,7 +266,15 @@ symbol, RB and tag fields equal to the descriptor's ``symbol``,
 Descriptors are served in the order accepted, and RBs within a descriptor
 in ascending order. An RB is sent only once its commit count covers it. If
 it is not yet committed, the gather waits for ingest, and RBs behind it
-wait too.
+wait too. A gather of a symbol that has not been taken since the core
+reset waits in the same way.
+
+If the RB is not committed and its symbol is in fault (see "Ingest"), the
+descriptor ends instead with an error beat for that RB: the error bit
+set, ``gth_tlast`` high, zero data, and the descriptor's symbol and tag
+with the RB's number. The RBs before it have been sent as data, and no
+later RB of the descriptor is sent. The beat is counted in
+``DESC_ERRORS``.
 
 Gather output (east edge)
 -------------------------
@@ -377,12 +415,12 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
      - ``DESC_ERRORS``
      - RO
      - 0
-     - ``[15:0]`` error descriptors answered, saturating at 0xFFFF
+     - ``[15:0]`` descriptors answered with an error beat, saturating at 0xFFFF
    * - 0x10
      - ``ING_ERRORS``
      - RO
      - 0
-     - ``[15:0]`` symbols abandoned on a sideband fault, saturating
+     - ``[15:0]`` transfers that abandon a symbol, start one with bad fields or follow a finished one (see "Ingest"), saturating
    * - 0x14
      - ``ING_SYMBOLS``
      - RO
@@ -466,6 +504,14 @@ A new slot over old data
    12 more cycles. Every RB of s issued after it waits for the new commit
    and returns the new record. A returned RB is never a mix of the two
    slots.
+
+A gather and an abandon of its symbol
+   An RB that the abandoned attempt's full words cover is returned. A
+   gather waiting at a later RB ends in an error beat once the symbol is
+   in fault. If the symbol is taken again before that, the RB waits for
+   the new attempt instead. An error beat issued at or before the edge at
+   which the new attempt clears the count belongs to the old attempt, in
+   the same way as a returned record.
 
 A descriptor in the first cycle after a reset
    ``desc_ready`` is low until the core reset pipeline and the

@@ -145,25 +145,27 @@ Units
    * - Module
      - Function
    * - ``csb_ingest``
-     - stream slave, sideband checks, symbol start and abandon, collects the
-       12 subcarriers of an RB
+     - stream slave, sideband checks, symbol start and abandon, fault marks
+       for an early abandon and a discarded RB 0, collects the 12
+       subcarriers of an RB
    * - ``csb_compress``
      - block exponent over the 24 components, mantissas rounded and
        saturated to m bits
    * - ``csb_pack``
      - appends records to the row, emits full words, index entries, the
-       symbol's commit clear and the flush word at the end of a symbol
+       symbol's commit clear, the flush word at the end of a symbol and the
+       abandon behind an abandoned attempt's last word
    * - ``csb_write_stage``
      - in-order write queue, bank arbitration with the write guard, commit
-       counts of the 14 symbols
+       counts and fault marks of the 14 symbols
    * - ``csb_bank_group``
      - six data bank wrappers, interleave decode, read select along the row
        (instantiated twice)
    * - ``csb_index``
      - ten index macro wrappers, masked entry writes, read select
    * - ``csb_gather_seq``
-     - descriptor queue, descriptor checks, RB sequencer, commit wait, index
-       address, collision hold
+     - descriptor queue, descriptor checks, RB sequencer, commit wait or
+       error beat, index address, collision hold
    * - ``csb_align``
      - joins the even and odd words and extracts the record at its offset
    * - ``csb_unpack``
@@ -270,6 +272,24 @@ block are these.
   new entry of RB 0 and the first word of the new row are written at least
   12 cycles after the clear, and the issued RB reads the index within 1 cycle
   and reaches the banks within 3.
+* Each symbol has a fault mark, which a start of the symbol clears. A gather
+  RB that is not committed while its symbol is in fault is issued at once
+  as an error beat with no index or bank read, and it ends its descriptor.
+* An attempt abandoned after two or more complete RBs is closed in order.
+  The packer sends the abandon behind the attempt's last full word, and the
+  write stage enters it in the write queue, where it leaves as soon as it
+  reaches the head. It then sets the fault mark, unless the symbol is
+  stale, in which case a later start has overtaken it and the abandon is
+  dropped. The count then holds exactly the RBs of the attempt's full
+  words. A clear of the symbol drops a queued abandon like a queued word.
+* An attempt abandoned within its first two RBs has no full word. Ingest
+  marks it at once, with its count cleared and the symbol stale, and does
+  the same for an RB 0 transfer discarded for want of a first subcarrier.
+  Such an attempt's in-order clear can still follow a new start of the
+  symbol and lift the stale mark that the start set, so an abandon sent in
+  order behind it would be taken for the new attempt's. After two RBs the
+  clear has been taken, since it leaves with RB 0 and the second record
+  completes 12 cycles later.
 
 Ordering models
 ~~~~~~~~~~~~~~~
@@ -278,7 +298,11 @@ The protocol is model-checked in Murphi before its RTL is written. There are
 two models, one of the messages (``formal/ordering_messages.m``) and one of
 the gather pipeline cycle by cycle (``formal/ordering_pipeline.m``). They
 run at 2 symbols of 3 RBs, 2 banks a group and a queue of 2 entries, and
-check ownership, data, order and deadlock. The models, what they leave out
+check ownership, data, order and deadlock. They also model the fault marks
+of abandoned symbols and of a discarded RB 0, and check that an error beat
+is given only at an RB that the attempt owning the count can no longer
+commit. The message model fails on any gather that waits with nothing left
+to commit its RB. The models, what they leave out
 and the decisions taken while writing them are described in *Memory
 ordering models*. Each counterexample becomes a case of the testbench's
 ``ordering`` run.
@@ -291,11 +315,12 @@ ordering models*. Each counterexample becomes a case of the testbench's
      - Result
      - Findings carried into this page
    * - ``ordering_messages.m``
-     - 13,547,399
+     - 14,979,936
      - passes
-     - the clear at the first subcarrier with stale marking
+     - the clear at the first subcarrier with stale marking; an attempt
+       abandoned within its first two RBs is faulted at once
    * - ``ordering_pipeline.m``
-     - 4,211,628
+     - 8,540,067
      - passes
      - the commit of a word accepted at its symbol's clear edge is
        dropped
@@ -471,9 +496,11 @@ write queue, the commit counts, the gather pipeline, the output buffer and
 the status, and stops ``clk_reg`` while the register contents are kept. A
 register reset alone returns the width table and enables to their reset
 values while the core runs on. No port accepts a transfer while the logic
-behind it is in reset. The exact behaviour of each reset, the power-up
-order and the first access after each reset are specified in *Pembina-CSB
-interface*, section "Clocks and resets".
+behind it is in reset. The ready outputs of both ports fall one edge before
+the logic behind them enters reset, those of the register port from the
+first stage of the ``rst_reg_n`` pipeline. The exact behaviour of each
+reset, the power-up order and the first access after each reset are
+specified in *Pembina-CSB interface*, section "Clocks and resets".
 
 The configuration-ready flag is a ``clk_core`` register in
 ``csb_clock_reset``. The core reset clears it, and it is set once the
@@ -731,6 +758,11 @@ dropped at a clear edge (*Pembina-CSB design review*, findings 3.1 and
 3.2). After freeze, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit.
 
+The third design review changed the RTL after freeze (*Pembina-CSB design
+review*, findings 4.1 to 4.3 and 3.3), in commits ec242a3, eb08357 and
+b3f3759. The outline was not recomputed for them, and the layout of the
+changed netlist is not yet built.
+
 Zones
 ~~~~~
 
@@ -832,7 +864,8 @@ model. Its runs are these.
    * - ``random``
      - random descriptors, widths, valid gaps and backpressure
    * - ``errors``
-     - error descriptors back to back, sideband faults, counters
+     - error descriptors back to back, sideband faults, error beats at the
+       RBs that abandoned symbols never commit, counters
    * - ``config``
      - width table and enables changed in mid-traffic, disabled ingest
    * - ``core_reset``
@@ -840,7 +873,8 @@ model. Its runs are these.
        the first cycle after it
    * - ``reg_reset``
      - register reset alone in mid-traffic, then an access in the first
-       cycle after it
+       cycle after it, and a write held valid across the edge that first
+       samples ``rst_reg_n`` low
    * - ``frontier``
      - gathers of the symbol being ingested at every width
    * - ``overwrite``
@@ -849,7 +883,9 @@ model. Its runs are these.
      - the power-up order of the two resets, first transfers
    * - ``resync``
      - core reset in mid-symbol, ingest waits for the next first
-       subcarrier
+       subcarrier; a symbol without its first subcarrier, a symbol
+       abandoned by an early one and restarts right after RB 0, each with
+       the error beats or waits that follow
    * - ``ordering``
      - one case for each counterexample of the ordering models
 
@@ -859,6 +895,52 @@ reset, a scan shift simulation through every chain, the clock report per
 sink class at SS and FF, and the hold-buffer area check. Their results are
 listed in *Pembina-CSB design review*, section "Results".
 
+Mutants that no test can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, from the text of each expression, so the RTL changes of the
+third design review renumbered them. In the mutant check of the sign-off
+function run on commit 6dca519, two of the 30 and two of the 20 survive,
+and no sequence at the ports can tell any of them from the design. The
+bars of the check allow for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 18 (17 before the third review)
+     - bit 0 of ``hold_width`` in ``csb_compress`` inverted in every cycle
+       in which no RB completes, so the held width code toggles
+     - The held code is read in only two cycles after it is loaded: by the
+       exponent stage in the first, before any toggle, and by the field
+       placement two cycles later, after two toggles. Both see the loaded
+       value. An odd count would need a reader at another distance from
+       the load, or a new load between the two reads. The stages between
+       load and reads have no stall, and an RB completes at most once in
+       12 cycles, since it takes 12 transfers, so neither can happen.
+   * - 29 (27 before)
+     - bit 1 of the index entry read stuck at 0
+     - Every record is 4 + 24m bits long, a multiple of 4, so bits 1 and 0
+       of every offset are 0. Mutant 31 of the earlier draw, the aligner's
+       step by offset bit 1, was equivalent for the same reason and is no
+       longer drawn.
+   * - 91 (90 before), control
+     - the enable of the even word register in the aligner stuck at 1
+     - The register then also loads for a record that needs only the odd
+       word, and no RB ever uses a word loaded for an earlier RB.
+   * - 96, control
+     - a clear no longer drops an abandon queued for its symbol
+     - The last word of an abandoned attempt enters the write queue at
+       most 7 edges after the transfer that abandons it and is written
+       within 9 more, so the abandon behind it leaves at the latest 17
+       edges after that transfer. The next attempt's clear acts 7 edges
+       after the last subcarrier of its RB 0, which comes at least 11
+       transfers after its first subcarrier, so no earlier than 18 edges
+       after the same transfer. The drop is kept as a guard.
+
 Open points
 -----------
 
@@ -866,6 +948,9 @@ Open points
   outline above was derived from its synthesized netlist (floorplan of
   commit 5c6634d) and is kept in the layout settings. A later RTL change
   needs a reason from a report, a review or a failing test.
+* The RTL changes of the third design review (commits ec242a3 to b3f3759)
+  are not yet laid out, so the layout, timing and power figures on this
+  page are those of the RTL before them.
 * Figures still marked "not yet measured" have no run behind them yet.
 * Hold at the SRAM inputs at FF may need two buffers on the shortest nets,
   which the one-per-pin plan does not cover. The 10% limit still holds if

@@ -20,8 +20,8 @@ SRAM_CLASSES = ("data_bank", "index_macro")
 CORE_LATENCY_PS = 350.0
 REG_LATENCY_PS = 420.0
 CORE_SKEW_PS = 80.0
-PLAN_OFFSET_PS = (30.0, 50.0)
-PLAN_REGISTER_SPREAD_PS = 15.0
+PLAN_OFFSET_PS = (15.0, 50.0)
+PLAN_REGISTER_SPREAD_PS = 20.0
 SIGNOFF_TOLERANCE_PS = 1.0
 SIGNOFF_CLOCKS = {"clk_core": "core_register", "clk_reg": "reg_register"}
 
@@ -282,8 +282,9 @@ def main():
               "The specification's limits hold at both corners and decide the check.", ""]
     lines += table(rows, ["Figure", "Value (ps)", "Limit (ps)", "Result"]) + [""]
     lines += ["Plan", "----", "",
-              "The plan sets the memory clock pins early to share the memories' hold between the tree and the "
-              "hold buffers. These figures are reported only and do not decide the check.", ""]
+              "The plan sets the memory clock pins early, for the memories' read paths and input hold, and "
+              "keeps the registers close to their mean, for the skew limit. These figures are reported only "
+              "and do not decide the check.", ""]
     lines += table(plan_rows, ["Figure", "Value (ps)", "Plan (ps)", "Result"]) + [""]
     open(args.report, "w").write("\n".join(lines))
     print(f"clock_report: wrote {args.report}")

@@ -36,6 +36,13 @@ Both resets are active low and synchronous. ``rst_core_n`` is timed on
 ``clk_core``, and ``rst_reg_n`` on ``clk_reg``. Bring the block up in this
 order:
 
+#. Reset the register master with ``rst_reg_n``, at power-up and at every
+   register reset. A request that the block takes at the ``clk_reg`` edge
+   after ``rst_reg_n`` is first sampled low has its response raised there,
+   and the response is dropped at the next ``clk_reg`` edge, at which the
+   register logic enters reset, unless the master takes it at that edge. A
+   master that is not reset with ``rst_reg_n`` can therefore be left
+   waiting for a response that never comes.
 #. Start ``clk_core`` and hold both resets low together for at least 4
    ``clk_core`` edges.
 #. Release ``rst_core_n``. ``clk_reg`` starts, and ``axil_phase`` begins to

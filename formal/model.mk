@@ -6,6 +6,9 @@ MODEL_CC ?= cc
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 
+# Compile jobs for the variants beside a running verifier
+VARIANT_BUILD_JOBS ?= 2
+
 # The pipeline model drops the commit of a word accepted at the edge of its symbol's clear, as the
 # RTL does. The variant with that commit kept is the fault the model first found in the RTL.
 PIPELINE_FIXED := CLEAR_EDGE_COMMIT=0
@@ -66,16 +69,20 @@ define model_check
 timeout $(MODEL_SECONDS) $$copy > $$copy.log 2>&1; echo $$? > $$copy.status
 endef
 
-.PHONY: model model-run model-variants
+.PHONY: model model-run model-variants model-variants-build model-variants-check
 
-# Run the variants even when a model fails, and fail at the end.
+# Build the variants while the models run, run the variants even when a model fails, and fail at
+# the end. Each verifier runs 4 threads and two compile jobs run beside it, so the target never
+# runs more than 6 threads, and the verifiers run one at a time.
 model:
 	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-variants-build & build=$$!; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-run || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-variants || status=1; \
+	wait $$build || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-variants-check || status=1; \
 	exit $$status
 
-# The compiler runs one job for each verifier thread, and the verifiers run one at a time.
+# The models build in parallel, one compile job each.
 model-run:
 	@mkdir -p $(FORMAL_DIR)
 	@echo "model: building $(words $(MODEL_RUNS)) verifiers"; \
@@ -108,10 +115,13 @@ model-run:
 	done; \
 	exit $$failed
 
+model-variants: model-variants-build
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-variants-check
+
 # The variants are copies in the build folder with constants changed.
-model-variants:
+model-variants-build:
 	@mkdir -p $(FORMAL_DIR)/variants
-	@echo "model: building $(words $(MODEL_VARIANTS)) variants"; \
+	@echo "model: building $(words $(MODEL_VARIANTS)) variants, $(VARIANT_BUILD_JOBS) at a time"; \
 	running=0; \
 	for variant in $(MODEL_VARIANTS); do \
 	  name=$$(echo "$$variant" | cut -d: -f1); \
@@ -120,10 +130,13 @@ model-variants:
 	  rm -f $$copy $$copy.status; \
 	  { $(model_copy) && $(model_build); } > $$copy.build.log 2>&1 & \
 	  running=$$((running + 1)); \
-	  if [ $$running -ge $(MODEL_THREADS) ]; then wait; running=0; fi; \
+	  if [ $$running -ge $(VARIANT_BUILD_JOBS) ]; then wait; running=0; fi; \
 	done; \
 	wait; \
-	failed=0; \
+	echo "model: variants built"
+
+model-variants-check:
+	@failed=0; \
 	for variant in $(MODEL_VARIANTS); do \
 	  name=$$(echo "$$variant" | cut -d: -f1); \
 	  constants=$$(echo "$$variant" | cut -d: -f2); \

@@ -1,14 +1,16 @@
 Memory ordering models
 ======================
 
-The commit counts with their stale marks, the in-order write queue, the
-bank arbitration with its forced write, the index collision hold and the
-slot overwrite together form the memory ordering protocol of Pembina-CSB.
-Two Murphi models check this protocol at the smallest size at which
-requests collide. You run them with ``make model``, which builds each model
-with rumur, compiles the verifiers with ``-O2 -mcx16`` (one compile job for
-each of the 4 threads) and runs them one at a time with 4 threads. They are
-not part of CI.
+The commit counts with their stale and fault marks, the in-order write
+queue, the bank arbitration with its forced write, the index collision hold
+and the slot overwrite together form the memory ordering protocol of
+Pembina-CSB. Two Murphi models check this protocol at the smallest size at
+which requests collide. You run them with ``make model``, which builds each
+model and each broken variant with rumur and compiles the verifiers with
+``-O2 -mcx16``. Every verifier runs 4 threads and is given 300 s. The
+verifiers run one at a time, first the two models and then the variants,
+and the variants are compiled two at a time while the models run, so the
+target never uses more than 6 threads. The models are not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +22,7 @@ not part of CI.
    * - Message model
      - ``formal/ordering_messages.m``
      - one rule for each message that a unit takes, in any order
-     - a state with no enabled rule
+     - a state with no enabled rule, a waiting gather included
    * - Pipeline model
      - ``formal/ordering_pipeline.m``
      - one rule for each ``clk_core`` edge, every register of the protocol
@@ -51,6 +53,20 @@ Both models follow the rules that the RTL keeps:
   never overtakes its index entry.
 * The sequencer issues an RB below the count unless the packer's index
   write is to the same index word or ``gather_hold`` is high.
+* Each symbol has a fault mark, which a start of the symbol clears. The
+  sequencer ends a descriptor with an error beat at an RB that is not
+  committed while its symbol is in fault. The beat reads neither the index
+  nor the banks, and it follows the RBs issued before it in order.
+* An attempt abandoned after two complete RBs is closed in order. The
+  packer sends an abandon behind the attempt's last full word, and the
+  write stage queues it like a word. It leaves the queue as soon as it
+  reaches the head and then sets the fault mark, unless the symbol is
+  stale because a later start has overtaken it. A clear of the symbol drops
+  a queued abandon.
+* An attempt abandoned within its first two RBs has no full word, and
+  neither has an RB 0 transfer that ingest discards for want of its first
+  subcarrier. Ingest marks the symbol in fault at once, and the write stage
+  clears its count and marks it stale as it does for a start.
 
 Scaled geometry
 ---------------
@@ -82,10 +98,11 @@ Each row has 3 words. Word w of symbol s lies in group ``w mod 2``, bank
 addresses. The three RBs of a symbol share one index word, so every index
 write of a symbol can meet a read of another of its RBs.
 
-Symbol 0 has up to two attempts, each in any layout, and either can be
-abandoned. Symbol 1 is ingested once, whole, in layout B. This limit keeps
-each model under five minutes. Words of symbol 1 still contend with gathers
-of symbol 0 for the same banks, and the reverse.
+Symbol 0 has up to two attempts, each in any layout. Either can be
+abandoned after any number of complete RBs, and either can instead be an
+RB 0 transfer that ingest discards. Symbol 1 is ingested once, whole, in
+layout B. This limit keeps each model within its 300 s. Words of symbol 1
+still contend with gathers of symbol 0 for the same banks, and the reverse.
 
 Properties
 ----------
@@ -107,22 +124,26 @@ Both models check the same properties.
      - RBs are returned in descriptor order, each descriptor in ascending RB order, none missing.
    * - No lost commit
      - Once a finished attempt's words have left the packer and the queue, its commit count is 3.
+   * - Error beat
+     - An error beat is given only at an RB that the attempt owning the count can no longer commit. In the message model that attempt is no longer being ingested and none of its words is on the link or in the queue. In the pipeline model it is no longer being ingested and no record, word or commit of it on its way covers the RB. The order check takes the error beat as the last beat of its descriptor.
    * - Deadlock
-     - Message model: no state without an enabled rule, apart from a gather that waits for a symbol that no attempt will commit. Pipeline model: a committed RB issues within 1 cycle, and a word leaves the queue within 9 cycles of becoming its head.
+     - Message model: no state without an enabled rule. A gather that waits at an RB that nothing will commit or end in an error beat is such a state. Pipeline model: a committed RB issues within 1 cycle, and a word leaves the queue within 9 cycles of becoming its head.
 
 The pipeline model also checks that every RB covered by a commit has its
 index entry in the macro when the count is loaded, the single-port rule at
 every bank, the index macro rule (no read and write of one word at one
-edge), and the queue depth. Like the RTL, it counts a dropped word that has
-not yet left the queue, and it fails when a word arrives at a full queue.
+edge), and the queue depth. Like the RTL, it counts a dropped word or
+abandon that has not yet left the queue, and it fails when a word or an
+abandon arrives at a full queue, when both arrive at one edge, and when the
+compressor would hold two abandons.
 
 Pipeline model
 --------------
 
 The pipeline model holds every register of the protocol and advances them
 all at each edge. The environment chooses, at each edge, what ingest does
-(next subcarrier, a fault or a first subcarrier of a new attempt) and
-whether a descriptor is offered.
+(next subcarrier, a fault, a first subcarrier of a new attempt or a
+discarded RB 0) and whether a descriptor is offered.
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +151,19 @@ whether a descriptor is offered.
    * - Unit
      - Registers and tables in the model
    * - ``csb_ingest``
-     - symbol, RB, subcarrier position, layout, attempt, ``sc_start``
+     - symbol, RB, subcarrier position, layout, attempt, ``sc_start``, ``sc_fault``
    * - ``csb_compress``
-     - the record in flight and its stage (four register stages)
+     - the record or ``sc_abort`` in flight and its stage (four register stages)
    * - ``csb_pack``
-     - taken record, ``clear_valid``, ``idx_wr_*``, ``word_*``, pending flush word
+     - taken record, ``clear_valid``, ``idx_wr_*``, ``word_*``, pending flush word, the abandon's two registers up to ``abandon_valid``
    * - ``csb_index``
      - request register, 2 x 3 entries (attempt, offset, width)
    * - ``csb_write_stage``
-     - queue of 2 (symbol, word, commit, attempt, live), head wait, commit register, commit count and stale mark per symbol
+     - queue of 2 (symbol, word, commit, attempt, live, abandon), head wait, commit register, commit count, stale mark and fault mark per symbol
    * - Bank groups
      - write register, 2 x 2 x 2 words (attempt that wrote them)
    * - ``csb_gather_seq`` and read path
-     - descriptor register, index address register, index read data, bank address registers
+     - descriptor register, index address register, index read data, bank address registers, each with an error-beat flag
 
 Timing follows the RTL. Edges below count from E0, the edge at which the
 port takes the first subcarrier of an attempt, or from X, the edge at which
@@ -166,6 +187,18 @@ it takes the last subcarrier of an RB.
 * ``gather_hold`` is high in the cycle in which the head has waited 6
   cycles, and ``wq_force`` in the cycle in which it has waited 8, so the
   empty issue slot reaches the bank-address stage in the cycle of the force.
+* An abandon is counted from A, the edge at which the port takes the
+  transfer that abandons the attempt (a new first subcarrier, or the
+  transfer after a sideband fault). ``sc_fault`` of an attempt with fewer
+  than two complete RBs is loaded at A + 1 and applied at A + 2, like a
+  start. A discarded RB 0 transfer does the same.
+* ``sc_abort`` of an attempt with two or more complete RBs follows the
+  stages of a record. The abandon enters the queue at A + 8, one edge or more behind the attempt's
+  last word, and sets the fault mark at the edge at which it leaves the
+  head.
+* An error beat is issued in any cycle without ``gather_hold`` in which
+  the RB at the head of the descriptor is not committed and its symbol is
+  in fault. It passes the gather stages without an index or bank read.
 
 Margins
 ~~~~~~~
@@ -183,7 +216,14 @@ protocol relies on is checked in cycles as the RTL has it:
 * An index entry is in the macro one edge before the count can cover its
   RB, and three edges before the first index read that the count allows.
 * Words arrive one record apart apart from the flush word, and each leaves
-  within 9 cycles of becoming the head, so the queue holds at most 2.
+  within 9 cycles of becoming the head, so the queue holds at most 2. An
+  abandon leaves as soon as it reaches the head.
+* An attempt is closed in order only after its RB 1 is complete. Its clear
+  is applied at X + 7 of its RB 0, and the abandon enters the queue no
+  earlier than X + 21 of the same RB, so the clear has always been taken.
+  When the abandoning transfer starts the same symbol again, its start is
+  applied at A + 2, after that clear, and the abandon is dropped, either at
+  the head because the symbol is stale or by the new attempt's clear.
 
 Left out of the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,8 +246,14 @@ Left out of the pipeline model
   shown to be needed.
 * Descriptors other than a single RB or all 3 RBs of a symbol, and
   descriptors with the error bit.
-* The register file, resets and scan. The enables and ``scan_mode`` play no
-  part in ordering.
+* A check that a waiting gather ends. The environment can always offer
+  another edge, so the pipeline model has no deadlock check, and no check
+  of it would fail a sequencer that waited at an RB of a faulted symbol.
+  Only the message model's deadlock check covers this, at the level of
+  messages.
+* The register file, the error counters, resets and scan. The enables and
+  ``scan_mode`` play no part in ordering, and the counters only count the
+  error beats and abandons that the model makes.
 
 Message model
 -------------
@@ -223,7 +269,7 @@ model, without a clock. Each rule is one unit taking one message:
    * - ingest to write stage, 1 deep
      - start (symbol, attempt)
    * - packer to write stage, in order, 2 deep
-     - clear, word (symbol, word, commit, attempt)
+     - clear, word (symbol, word, commit, attempt), abandon (symbol, attempt)
    * - packer to index, 1 deep
      - entry write (symbol, RB, attempt, offset, width)
    * - sequencer to index, 2 deep
@@ -257,13 +303,19 @@ since breaking any of them fails one of its checks.
      - ``clear_valid`` leads ``idx_wr_valid`` by one edge, and ``csb_index`` adds one more.
    * - A read issued under an older count reads the index and banks before a newer attempt writes them.
      - See the second margin above.
+   * - An abandon is sent in order only after its attempt's clear has reached the write stage.
+     - The clear is applied at X + 7 of RB 0, and the abandon of an attempt with two complete RBs enters the queue no earlier than X + 21.
+   * - An immediate fault mark, with the count clear and stale mark that go with it, takes effect before any later start of its symbol.
+     - ``sc_fault`` and ``sc_start`` take the same two edges, so a later start cannot overtake the mark. A start applied at the same edge leaves the symbol out of fault.
 
 The model leaves out the cycle timing itself, so arbitration, the collision
 hold, the forced write and the queue depth are checked only in the pipeline
 model. The packer waits for room on its links instead of overflowing them,
-and one start at a time is in flight. A livelock, in which states repeat
-without serving a committed RB, is not checked in the message model. In the
-pipeline model the bounded waits rule it out.
+and one start at a time is in flight. An abandon in the message model comes
+between records, and a new first subcarrier is taken only after it. A
+livelock, in which states repeat without serving a committed RB, is not
+checked in the message model. In the pipeline model the bounded waits rule
+it out.
 
 Decisions
 ---------
@@ -273,15 +325,26 @@ stated, and the RTL must keep to the same choices, or the models must be
 changed and run again.
 
 * A word accepted at the edge at which the clear of its symbol is applied
-  must not raise the count. The RTL does not keep this rule yet (see the
-  finding below).
+  must not raise the count. The RTL keeps this rule since the finding
+  below was fixed.
 * A start and a clear of one symbol at one edge: the start wins and the
   symbol stays stale.
 * The clear carries no attempt number, so the clear of an attempt that was
   abandoned right after RB 0 can come after the start of the next attempt
   and remove its stale mark. This is safe, because RB 0 never completes a
-  word and the clear drops every queued word of the symbol. Both models
-  reach this case.
+  word, the clear drops every queued word of the symbol, and such an
+  attempt is marked in fault at once rather than by an abandon behind its
+  clear. Both models reach this case.
+* Only an attempt with two or more complete RBs is closed in order. With
+  one complete RB, the abandon sent behind a late clear was taken for the
+  next attempt's, as the variant with ``IN_ORDER_ABANDON_RECORDS`` = 1
+  shows.
+* An abandon that reaches the head while its symbol is stale is dropped,
+  since the start that made the symbol stale belongs to a later attempt.
+* An error beat ends its descriptor. The RBs before it are returned as
+  data, and no later RB of the descriptor is issued.
+* A discarded RB 0 transfer counts in the models as an attempt that is
+  abandoned at once, so it uses up one of symbol 0's two attempts.
 * "Waited 8 cycles" counts from the cycle in which the word becomes the
   head of the queue. Each word therefore leaves within 9 cycles of becoming
   the head, not of entering the queue.
@@ -310,34 +373,78 @@ Results
      - Time (4 threads)
      - Result
    * - Message model
-     - 13,547,399
-     - 70 s
+     - 14,979,936
+     - 73 s
      - no error, every cover reached
    * - Pipeline model, write stage as in the RTL (``CLEAR_EDGE_COMMIT`` = 0)
-     - 4,211,628
-     - 94 s
+     - 8,540,067
+     - 226 s
      - no error, every cover reached
    * - Pipeline model, commit kept at the clear edge (``CLEAR_EDGE_COMMIT`` = 1, the RTL before the fix)
-     - 2,051,362 when stopped
-     - 44 s
+     - 3,859,467 when stopped
+     - 99 s
      - fails: commit from a slot that does not own the count
-   * - 21 broken variants, the one above included
-     - 232 to 806,180 each
-     - up to 17 s each
+   * - 25 other broken variants
+     - 257 to 1,467,733 each
+     - up to 34 s each
      - each fails with its expected message
 
-The figures come from ``make model`` on the models and RTL in this commit,
-with rumur 2025.02.02. The whole target passes. Its last run took about
-5 minutes and a half, over the five minutes planned, although each single
-model runs in under two. The times vary by up to
-a third between runs, and the number of states before a failure varies with
-the order in which the threads meet it. The covers confirm that the runs
-reached a collision hold, a forced write, two words in the queue, a dropped
-word at the head, a gather of the old slot in flight over a start, a word
-of an abandoned attempt queued at a new first subcarrier, a commit held
-back by a stale mark, a word accepted at its symbol's clear edge, a start
-and a clear of one symbol at one edge, an RB of an abandoned attempt being
-read and a record read from both groups.
+These figures come from run B below, ``make model`` with the make file of
+this commit on the models of commit 39e9379, with rumur 2025.02.02. Run A
+used the make file of commit 72a35d8, which lists the same 26 variants but
+builds them four at a time after the models. Other jobs kept the machine's
+load between 12 and 19 on its 15 cores during both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run A
+     - Run B
+   * - Build of the two models
+     - 14 s
+     - 14 s
+   * - Message model
+     - 68 s
+     - 73 s
+   * - Pipeline model
+     - 213 s
+     - 226 s
+   * - Build of the 26 variants
+     - 97 s
+     - 172 s, while the models run
+   * - Checks of the 26 variants
+     - 249 s, 119 s of them for ``CLEAR_EDGE_COMMIT`` = 1
+     - 306 s, 99 s of them for ``CLEAR_EDGE_COMMIT`` = 1
+   * - Whole target
+     - 641 s
+     - 622 s
+
+Both runs pass. The whole target took about 5 minutes and a half before the
+fault marks were added and now takes between 10 and 11 minutes, about 5
+minutes longer and about twice the five minutes planned. The fault marks doubled
+the pipeline model's time (94 s before) and the time to the failure of
+``CLEAR_EDGE_COMMIT`` = 1 (44 s before). The pipeline model now uses three
+quarters of its 300 s, so a busier machine can fail it as a time-out.
+
+Building the variants while the models run saves their 97 s of build, but
+run B gained only 19 s, because its variant checks took 57 s longer. The
+number of states before a failure varies with the order in which the
+threads meet it, and so does the time. The variant checks themselves are
+not run side by side. Each verifier runs 4 threads, so two do not fit in
+6 threads, and fewer threads make the long checks slower. Run by hand with
+2 threads, ``CLEAR_EDGE_COMMIT`` = 1 had not failed after 251 s and 4.89
+million states, close to its 300 s, and with 1 thread the variant that
+reuses a registered word took 149 s against 17 s with 4.
+
+The covers confirm that the runs reached a collision hold, a forced write,
+two words in the queue, a dropped word at the head, a gather of the old
+slot in flight over a start, a word of an abandoned attempt queued at a new
+first subcarrier, a commit held back by a stale mark, a word accepted at its
+symbol's clear edge, a start and a clear of one symbol at one edge, an RB
+of an abandoned attempt being read, a record read from both groups, an
+abandon queued behind a word of its attempt, an abandon overtaken by a
+later start and an error beat after committed RBs of its descriptor.
 
 Finding in the RTL
 ~~~~~~~~~~~~~~~~~~
@@ -406,9 +513,16 @@ stated latencies keep them.
   checks it at every commit.
 
 The earlier difference between the specification, which clears the count
-at the first subcarrier, and the packer's clear at RB 0 is gone: the start
+at the first subcarrier, and the packer's clear at RB 0 is gone. The start
 pulse now clears the count two edges after the first subcarrier, as the
 specification states.
+
+When the abandon was first written into the message model, every abandon
+was sent in order. The model then failed as the variant with
+``IN_ORDER_ABANDON_RECORDS`` = 1 does now, and the testbench's ``resync``
+run showed the same fault on the RTL (finding 3.3 of *Pembina-CSB design
+review*, section "Found during verification"). An attempt abandoned within
+its first two RBs is now marked in fault at once.
 
 Variants seen to fail
 ~~~~~~~~~~~~~~~~~~~~~
@@ -449,6 +563,15 @@ The broken copies are not kept in the repository.
    * - Message
      - count cleared only at the packer's clear
      - RB issued after its symbol's first subcarrier returns an older slot's record
+   * - Message
+     - no error beat, a gather of a faulted symbol waits (``BROKEN_WAIT_ON_FAULT``)
+     - deadlock
+   * - Message
+     - every abandon faults the symbol at once (``BROKEN_FAULT_AT_ABANDON``)
+     - error beat for an RB that its attempt can still commit
+   * - Message
+     - an attempt closed in order after one complete RB (``IN_ORDER_ABANDON_RECORDS`` = 1)
+     - error beat for an RB that its attempt can still commit
    * - Pipeline
      - both groups always read, a registered word reused
      - stale or mixed word in a returned RB
@@ -485,6 +608,15 @@ The broken copies are not kept in the repository.
    * - Pipeline
      - count cleared only at the packer's clear
      - RB issued after its symbol's first subcarrier returns an older slot's record
+   * - Pipeline
+     - every abandon faults the symbol at once (``BROKEN_FAULT_AT_ABANDON``)
+     - error beat for an RB that its attempt can still commit
+   * - Pipeline
+     - an attempt closed in order after one complete RB (``IN_ORDER_ABANDON_RECORDS`` = 1)
+     - error beat for an RB that its attempt can still commit
+   * - Pipeline
+     - commit kept at the clear edge (``CLEAR_EDGE_COMMIT`` = 1)
+     - commit from a slot that does not own the count
 
 In the pipeline model without the stale mark, attempt 1 of symbol 0 is
 abandoned by a new first subcarrier inside RB 2, while its word 0 enters
@@ -493,6 +625,22 @@ start has cleared the count. With the count cleared only at the packer's
 clear, a gather issued between the new first subcarrier and the clear
 returns the old record. The commit applied when a word is queued fails
 either data check, depending on which the threads meet first.
+
+Without the error beat, the message model reaches a state in which symbol 0
+has been abandoned and then lost its first subcarrier, symbol 1 is fully
+committed, and a gather of RB 0 of symbol 0 waits with no rule left to
+fire. When every abandon faults the symbol at once, an attempt in layout A
+abandoned after RB 1 loses word 0, which carries the commit of RBs 0 and 1
+and is still on its way, and a gather of RB 0 ends in an error beat. In
+the pipeline model the same happens to the second attempt of symbol 0.
+
+With ``IN_ORDER_ABANDON_RECORDS`` = 1, both models show the fault given
+under the findings for the specification above. Symbol 0 is abandoned after its RB 0 and started again
+before its clear reaches the write stage. The old clear lifts the new
+attempt's stale mark, the abandon behind it then marks the symbol in fault,
+and a gather of RB 0 ends in an error beat while the new attempt is still
+being ingested. In the pipeline model the start is applied one edge before
+the old clear.
 
 A copy of the pipeline model in which the clear wins when it meets a start
 passes at this size (4,216,392 states, with the meeting reached 4,800
@@ -541,13 +689,22 @@ first subcarrier.
      - ``ing_tready`` never falls, and each word is written within 9 cycles of reaching the head of the queue.
    * - Abandoned slot
      - Ingest symbol 0 at 64QAM in full. Start symbol 0 again at 256QAM and send a sideband fault once RB 5 of the new slot has been taken. Send descriptors for RBs 0 to 4, for RB 5 and for RB 10 of symbol 0, then ingest symbol 0 again.
-     - RBs 0 to 4 lie wholly in words 0 to 3 of the abandoned slot, are committed and return its records. RB 5 runs into the dropped word 4, so RBs 5 and 10 wait and return the records of the last slot.
+     - RBs 0 to 4 lie wholly in words 0 to 3 of the abandoned slot, are committed and return its records. RB 5 runs into the dropped word 4, so the descriptors for RB 5 and for RB 10 each end in an error beat at that RB.
    * - Abandoned word at a restart
      - Start symbol 0 at 256QAM and send a new first subcarrier of symbol 0 inside its RB 2, so that word 0 of the abandoned attempt (completed by RB 1) is still on its way. Keep group 0, bank 0 free, and send a descriptor for RB 0 of symbol 0 right after the new first subcarrier.
      - RB 0 waits until the new attempt commits it and returns the new record.
    * - Restart after a finished slot
      - Ingest symbol 7 at 256QAM and start it again 1 to 8 edges after its last subcarrier. Keep the banks of words 208 and 209 (bank 2 of both groups) busy with gathers of symbol 8, and end the hammer at a different edge in each repeat, so that word 209 is accepted at E0 + 18 in one of them. Then send a descriptor for RB 100 of symbol 7.
-     - RB 100 waits for the new attempt's commit and returns its record. This test fails on the current RTL.
+     - RB 100 waits for the new attempt's commit and returns its record. This test failed on the RTL before the fix of the finding above.
    * - Restart inside RB 1
      - Start symbol 0 and send a new first subcarrier of symbol 0 at the fifth subcarrier of its RB 1 (E0 + 16), so that the new start meets the clear of the first attempt. Send a descriptor for RB 0 of symbol 0.
      - RB 0 waits for the second attempt's commit and returns its record.
+   * - Abandon behind waiting gathers (``resync`` run)
+     - Ingest symbol 3 at 256QAM and send a first subcarrier of symbol 4 after its RB 99, with descriptors (3, 0, 273), (4, 0, 20), (2, 0, 30) and (3, 150, 10) queued. Then discard symbol 3 with ``CTRL.ING_EN`` low and send descriptors (3, 120, 4) and (3, 0, 5).
+     - RBs 0 to 98 are returned, and the first descriptor ends in an error beat at RB 99 no later than 40 edges after the abandon. The others follow, and (3, 150, 10) ends in an error beat at RB 150. After the discarded symbol, (3, 120, 4) ends in an error beat at RB 120 and RBs 0 to 4 are returned.
+   * - Restart right after RB 0 (``resync`` run)
+     - Start symbol 9 at 256QAM and start it again 0 to 5 transfers after its RB 0, then send a descriptor for RB 0 of symbol 9 once the new start has been applied.
+     - RB 0 waits for the new attempt's commit and returns its record. No error beat is given.
+   * - Lost first subcarrier (``resync`` run)
+     - Fill symbols 5 to 7, then send the next slot's symbol 6 without its first-subcarrier bit and gather RBs 0 to 272 and 200 to 209 of it. Repeat for symbol 7 with ``CTRL.ING_EN`` low, then take symbol 6 again.
+     - Both gathers of symbol 6 end in an error beat at their first RB. Symbol 7 keeps its count and returns its records. Symbol 6 returns its records once it is taken again.

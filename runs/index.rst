@@ -265,3 +265,12 @@ macros included. The record named in the first column gives the conditions.
      - n/a
      - n/a
      - n/a
+   * - signoff_release (release 1.0)
+     - ``make signoff`` in a fresh clone of f524bc5, SIGNOFF PASS and every
+       own step passed, 2,029 s
+     - +50.1 (sign-off)
+     - 0
+     - +31.4 / +12.4 (sign-off)
+     - 4 (first global route), 2 after repair
+     - 0
+     - 42,381 (cells and macros)

@@ -273,4 +273,4 @@ macros included. The record named in the first column gives the conditions.
      - +31.4 / +12.4 (sign-off)
      - 4 (first global route), 2 after repair
      - 0
-     - 42,381 (cells and macros)
+     - 42,746

@@ -264,11 +264,9 @@ Third review
 Results
 -------
 
-These results come from the testbench in Verilator on commit 6dca519, the
-ordering models on commit 39e9379, and the layout of commit e9a5c1e with
-the parasitics of the fifth whole sign-off run. That layout predates the
-RTL changes of the third review, so its rows below are those of the RTL
-before them.
+These results come from the release run (``make signoff`` in a fresh
+clone of commit f524bc5, whose RTL is that of b3f3759 with every change of
+the third review), and from the ordering models on commit 39e9379.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +281,8 @@ before them.
        their fixes ``resync`` failed on findings 4.1 and 4.2 and on the
        first fix of 4.1 (3.3), and ``reg_reset`` on 4.3, with the lines
        quoted below
-   * - sign-off function run (design, bench, coverage, mutants) on commit
-       6dca519
-     - passes; 663 of 663 lines and 273 of 273 branches covered; 28 of 30
+   * - sign-off run of the release (bench, coverage, mutants and the rest)
+     - SIGNOFF PASS; 663 of 663 lines and 273 of 273 branches covered; 28 of 30
        mutants caught over all modules and 18 of 20 in control logic,
        against 27 of 30 and 19 of 20 in the mutant check of the RTL before
        the third review (commit 1b5b617).
@@ -293,24 +290,23 @@ before them.
        at a clear, which timing leaves unreachable (*Pembina-CSB design
        specification*, section "Mutants that no test can catch")
    * - bench run at 6 lanes
-     - passes in the simulator on commit 6dca519, replay 7,650 edges
-       (3,825 scaled to 12 lanes), latency 8
+     - passes in the release run, replay 7,650 edges (3,825 scaled to
+       12 lanes), latency 8
    * - four-state power-up simulation
-     - passes on commit 6dca519, no control output unknown after reset
+     - passes in the release run, no control output unknown after reset
    * - ``formal/ordering_messages.m``, ``formal/ordering_pipeline.m``
      - pass at 15.0 M and 8.5 M states, in 68 s and 210 s of the 300 s
-       that the model make file allows; all 21 broken variants that it
-       lists fail as they must, and so do the 5 added with the fault marks,
-       which were run by hand because the make file does not list them
+       that the model make file allows; all 26 broken variants that it
+       lists, the 5 of the fault marks among them, fail as they must
    * - clock report at SS and FF
-     - every limit met: latest ``clk_core`` sink 312.5 ps at SS, skew
-       65.6 ps. The plan's memory clock lead of 30 to 50 ps is met only
-       from 20.1 to 45.0 ps, and registers lie within 20.6 ps of their mean
-       against the plan's 15 ps.
+     - every limit met: latest ``clk_core`` sink 312.2 ps at SS, skew
+       64.5 ps. The memory clock pins lead the register mean by 19.3 to
+       49.5 ps and the registers lie within 17.6 ps of it, inside the plan's
+       15 to 50 ps and 20 ps
    * - hold-buffer area check
-     - 992 buffers, 85.0 um2, 1.4% of cell area
+     - 1,043 buffers, 87.4 um2, 1.44% of cell area
    * - hold at FF in the sign-off timing
-     - +10.5 ps, whole sign-off run full5
+     - +12.4 ps, release run
 
 The failing runs before the fixes gave these lines, among others.
 

@@ -5,8 +5,8 @@ Pembina-CSB is handed to chip integration as a flat hard block in ASAP7. Every
 view is made from one routed layout of the block (``final.odb`` and the DEF,
 netlist and GDS written with it) and from the sign-off run of that layout,
 so the views always describe one and the same layout. The views described
-here were built from the layout of commit e9a5c1e, which passed the whole
-sign-off run full5. The ports and their timing budgets are specified in
+here are those of release 1.0, built in the clone of commit f524bc5 right
+after its release run, whose sign-off passed. The ports and their timing budgets are specified in
 *Pembina-CSB interface* and *Pembina-CSB integration notes*.
 
 Building the views
@@ -46,10 +46,10 @@ given on the command line:
        sessions, the run-time copies of the clock gate views, and the bad
        inputs of the check
 
-The views of e9a5c1e were built with::
-
-   make -j3 handoff HANDOFF_FROM=build/snap7/layout HANDOFF_DIR=build/h2/handoff \
-     HANDOFF_SPEF_DIR=build/signoff/full5/parasitics
+The views of release 1.0 were built with the defaults, after ``make
+signoff``, in 814 s. Their manifest names commit f524bc5 "with local
+changes", because ``make final`` had redrawn the two pictures in ``doc/``
+of that checkout. The pictures it drew are the ones committed later.
 
 The views follow a checksum of the layout's database, DEF and GDS, so any
 new layout remakes all of them. Do not start ``make final`` while ``make
@@ -185,8 +185,8 @@ copies.
 Figures
 -------
 
-These figures come from ``make handoff`` on the routed layout of commit
-e9a5c1e with the parasitics of the sign-off run full5. Port figures are
+These figures come from ``make handoff`` on the released layout with the
+parasitics of its release run. Port figures are
 timed on the three views under a wrapper, with the clock propagated, zero
 input transition and the block's own loads (4 fF, and 10 fF on ``gth_*``).
 Clock-to-output is given early and late. Setup and hold are the view's own
@@ -213,40 +213,40 @@ arrive after the edge at that pin.
      - TT
      - FF
    * - ``ing_tready`` clock to output, early / late
-     - 447.7 / 476.3
-     - 347.3 / 365.0
-     - 291.2 / 306.7
+     - 477.1 / 507.6
+     - 367.7 / 385.6
+     - 306.0 / 320.7
    * - ``desc_ready`` clock to output
-     - 478.4 / 512.9
-     - 360.2 / 380.5
-     - 296.0 / 309.2
+     - 523.0 / 556.6
+     - 399.7 / 414.7
+     - 326.1 / 340.8
    * - ``gth_tdata[0]`` clock to output
-     - 466.5 / 503.6
-     - 354.7 / 375.8
-     - 292.8 / 307.3
+     - 466.6 / 497.4
+     - 356.3 / 375.7
+     - 295.4 / 309.6
    * - ``axil_rdata[0]`` clock to output
-     - 415.0 / 440.9
-     - 316.6 / 333.3
-     - 263.5 / 275.9
+     - 416.7 / 444.4
+     - 318.2 / 335.6
+     - 265.1 / 277.7
    * - ``ing_tvalid`` hold / setup
-     - 189.8 / -93.6
-     - 171.5 / -96.7
-     - 160.7 / -101.1
+     - 176.8 / -74.8
+     - 161.6 / -84.0
+     - 152.6 / -91.9
    * - ``desc_valid`` hold / setup
-     - 180.1 / 11.6
-     - 150.5 / -9.5
-     - 136.5 / -16.3
+     - 196.2 / 53.1
+     - 162.3 / 21.9
+     - 146.5 / 6.1
    * - ``gth_tready`` hold / setup
-     - 210.8 / -8.0
-     - 182.2 / -37.3
-     - 166.1 / -49.9
+     - 196.1 / -3.0
+     - 170.9 / -33.3
+     - 157.1 / -47.0
    * - ``axil_wdata[0]`` hold / setup
-     - 197.5 / -81.1
-     - 178.8 / -94.6
-     - 167.4 / -104.3
+     - 186.8 / -73.3
+     - 171.9 / -90.8
+     - 162.9 / -102.6
 
 The hold figures are large because each arc includes the block's clock tree
-(a mean register arrival of 291.8 ps at SS in full5). A modem tree that is
+(a mean register arrival of 297.3 ps at SS in the release run). A modem tree that is
 balanced to that latency, as the integration notes ask, absorbs it. The
 clock latencies in the constraints and the clock report's figures are given
 in *Pembina-CSB integration notes*, section "Figures".
@@ -273,7 +273,7 @@ on any difference:
 * the SPEF must come from a sign-off run that read the layout's DEF,
 * each hand-off SDC must hold no ``source``, no helper call and no reference
   pin, and must give every port the setup and hold slack of the committed
-  SDC within 1 ps (at most 0.001 ps apart on e9a5c1e),
+  SDC within 1 ps (at most 0.001 ps apart on the released layout),
 * the clock report must meet the specification's limits at SS and FF, and
   its register arrivals must agree with the sign-off run within 1 ps,
 * the three views must load as corners in OpenSTA under a wrapper and give a

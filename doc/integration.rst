@@ -242,9 +242,10 @@ modem-level budget must leave room for the block's share.
 Figures
 -------
 
-Every figure comes from the routed layout of commit e9a5c1e. "full5" is
-the fifth whole sign-off run, which passed, and "hand-off" is ``make
-handoff`` on the same layout with the parasitics that full5 extracted.
+Every figure comes from the released layout (release 1.0). "release" is
+the release run, ``make signoff`` in a fresh clone of commit f524bc5, whose
+sign-off passed, and "hand-off" is ``make -j3 handoff`` run after it in the
+same clone, with the parasitics that its sign-off extracted.
 
 .. list-table::
    :header-rows: 1
@@ -253,59 +254,59 @@ handoff`` on the same layout with the parasitics that full5 extracted.
      - Value
      - Run
    * - Worst setup slack, mode ``func``, SS
-     - +78.3 ps
-     - full5
+     - +50.1 ps
+     - release
    * - Worst hold slack, mode ``func``, SS / FF
-     - +29.3 ps / +10.5 ps
-     - full5
+     - +31.4 ps / +12.4 ps
+     - release
    * - Mean register arrival, ``clk_core``, SS / TT / FF
-     - 291.8 / 234.9 / 206.0 ps
-     - full5
+     - 297.3 / 239.3 / 209.7 ps
+     - release
    * - Mean register arrival, ``clk_reg``, SS / TT / FF
-     - 284.0 / 230.0 / 202.4 ps
-     - full5
+     - 286.2 / 231.5 / 203.6 ps
+     - release
    * - Register skew, ``clk_core``
-     - 40.4 ps
-     - full5
+     - 32.6 ps
+     - release
    * - Port registers from their mean, at most
-     - 20.7 ps
-     - full5
+     - 13.2 ps
+     - release
    * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
-     - 312.5 / 226.0 ps
+     - 312.2 / 222.6 ps
      - hand-off
    * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
-     - 284.6 / 203.0 ps
+     - 286.6 / 204.1 ps
      - hand-off
    * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
-     - 65.6 / 53.2 ps
+     - 64.5 / 48.9 ps
      - hand-off
    * - ``core_early`` / ``core_late``, mode ``func``, SS
-     - 269.246 / 314.443 ps
+     - 275.609 / 318.880 ps
      - hand-off
    * - ``core_early`` / ``core_late``, mode ``func``, TT
-     - 216.616 / 253.129 ps
+     - 221.139 / 257.412 ps
      - hand-off
    * - ``core_early`` / ``core_late``, mode ``func``, FF
-     - 190.450 / 221.454 ps
+     - 193.990 / 225.415 ps
      - hand-off
    * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
-     - 19.092 / 22.933, 14.777 / 17.657, 12.593 / 14.833 ps
+     - 18.890 / 22.625, 14.587 / 17.390, 12.352 / 14.551 ps
      - hand-off
    * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
-     - 269.304 / 314.276, 217.053 / 252.645, 190.456 / 221.426 ps
+     - 275.043 / 319.330, 221.155 / 257.294, 194.020 / 225.305 ps
      - hand-off
    * - Port slack of the hand-off constraints against the committed ones
      - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
      - hand-off
-   * - Register arrivals of the clock report against full5, SS and FF
+   * - Register arrivals of the clock report against the release run, SS and FF
      - means equal, every register within 0.001 ps
      - hand-off
    * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
-     - full5
+     - release
    * - Power, ``workload`` run at TT, memories included
-     - 168.2 mW
-     - full5
+     - 168.6 mW
+     - release
 
 Figures on the typical memory views
 -----------------------------------
@@ -313,9 +314,11 @@ Figures on the typical memory views
 Both memories have a typical timing view only, and it is used at every
 corner with a doubled derate. These figures rest on it and are estimates:
 
-* every slack of a path that starts or ends at a memory. In full5 the worst
-  setup path (``gth_tready`` into the output stage) and the worst hold path
-  (between two registers of the sequencer) touch no memory,
+* every slack of a path that starts or ends at a memory. In the release run
+  the worst setup path (``desc_valid`` into the sequencer's queue) and the
+  worst hold path (a scan link between two registers of the sequencer)
+  touch no memory. The worst hold into a memory input is +17.1 ps at FF,
+  and from a memory output +182.0 ps,
 * the arcs of the Liberty views that pass through a memory,
 * the clock arrival at the memory clock pins, and to a small degree every
   arrival of the tree, since the memory clock pins' load comes from the

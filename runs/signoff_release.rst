@@ -68,7 +68,9 @@ The project's own steps that followed:
    saturation: pass
    signoff: every step passed
 
-The floorplan check passed all 38 of its items on the final DEF, and the
+The clock report of the run, per sink class at SS and FF, is kept in
+*Clock report of the release run*. The floorplan check passed all 38 of
+its items on the final DEF, and the
 scan shift checked 300 bits through each of the eight chains (1,104 or
 1,105 flops each) with none wrong.
 

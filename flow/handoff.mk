@@ -24,7 +24,7 @@ HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
   $(HANDOFF_SDC_DIR)/$(mode)_$(corner)_handoff.txt))
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: handoff handoff-check handoff-bad-input handoff-moved-pin
+.PHONY: handoff handoff-check handoff-bad-input handoff-moved-pin handoff-bad-gds
 
 # The views follow the content of the routed layout, not its date, so that a layout taken from
 # another folder, or rebuilt, always remakes them.
@@ -173,7 +173,7 @@ HANDOFF_BAD_PORT := gth_tvalid
 HANDOFF_MOVED_PORT := gth_tvalid
 HANDOFF_MOVE_UM := 2
 
-handoff_bad_check = $(HANDOFF_CHECK_ENV) ABSTRACT_LEF=$(1)/pembina_csb.lef WRAPPER=$(1)/wrapper.v \
+handoff_bad_check = $(HANDOFF_CHECK_ENV) $(4) ABSTRACT_LEF=$(1)/pembina_csb.lef WRAPPER=$(1)/wrapper.v \
   GDS_PINS=$(1)/gds_pins.txt $(HANDOFF_OPENROAD) flow/handoff_check.tcl > $(1)/check.log 2>&1; \
   status=$$?; grep -h '^handoff check' $(1)/check.log | sed 's/^/handoff:   /'; \
   if [ $$status -ne 0 ] && grep -q '$(2)' $(1)/check.log; then \
@@ -199,3 +199,18 @@ handoff-moved-pin: $(HANDOFF_CHECK_INPUTS)
 	  [ $$(diff $(HANDOFF_NAME).lef $(HANDOFF_BAD_DIR)/moved/pembina_csb.lef | grep -c '^>') -eq 1 ] \
 	  || { echo "handoff: FAIL: the copy does not move exactly one shape"; exit 1; }
 	@$(call handoff_bad_check,$(HANDOFF_BAD_DIR)/moved,LEF .* pin $(HANDOFF_MOVED_PORT) lies at,moved pin)
+
+# Run the view check on bad copies of the GDS, which must fail
+# One copy has the outline's top edge 1 um low, and in the other a pin and its label are moved 2 um.
+HANDOFF_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+handoff-bad-gds: $(HANDOFF_CHECK_INPUTS) flow/handoff_bad_gds.py
+	@mkdir -p $(HANDOFF_BAD_DIR)/gds_outline $(HANDOFF_BAD_DIR)/gds_pin
+	@cp $(HANDOFF_NAME).lef $(HANDOFF_BAD_DIR)/gds_outline/pembina_csb.lef
+	@cp $(HANDOFF_NAME).lef $(HANDOFF_BAD_DIR)/gds_pin/pembina_csb.lef
+	@$(PYTHON) flow/handoff_bad_gds.py --gds $(HANDOFF_NAME).gds --lyt $(HANDOFF_LYT) --shrink-um 1 \
+	  --out $(HANDOFF_BAD_DIR)/gds_outline/pembina_csb.gds | sed 's/^/handoff:   /'
+	@$(call handoff_bad_check,$(HANDOFF_BAD_DIR)/gds_outline,GDS outline .* differs from the die,short outline,GDS=$(HANDOFF_BAD_DIR)/gds_outline/pembina_csb.gds)
+	@$(PYTHON) flow/handoff_bad_gds.py --gds $(HANDOFF_NAME).gds --lyt $(HANDOFF_LYT) --move-pin $(HANDOFF_MOVED_PORT) \
+	  --move-um $(HANDOFF_MOVE_UM) --out $(HANDOFF_BAD_DIR)/gds_pin/pembina_csb.gds | sed 's/^/handoff:   /'
+	@$(call handoff_bad_check,$(HANDOFF_BAD_DIR)/gds_pin,GDS lacks the pin shape,moved GDS pin,GDS=$(HANDOFF_BAD_DIR)/gds_pin/pembina_csb.gds)

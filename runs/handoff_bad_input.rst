@@ -160,11 +160,30 @@ at an edge.
      - 0, 1
      - FAIL, as it must
 
+Bad copies of the GDS on the released layout
+--------------------------------------------
+
+``make handoff-bad-gds`` makes two copies of the released GDS with
+``flow/handoff_bad_gds.py`` and runs the check on each, with the good
+abstract. In the first the outline's top edge lies 1 um low, and in the
+second the ``gth_tvalid`` pin shape and its label lie 2 um north. It was run
+in the clone of the release run (commit f524bc5 with the rule added) and
+printed, among the other lines::
+
+   handoff:   bad gds: outline top moved down by 1.0 um
+   handoff check: GDS outline 0 0 316062 251720 nm differs from the die, 0 0 316062 252720 nm
+   handoff check: FAIL: 1 faults
+   handoff: the check failed on the short outline, exit 1, as it must
+   handoff:   bad gds: pin shape of gth_tvalid on M6 moved by 2.0 um
+   handoff check: GDS pin shape M6 315993 140880 316062 140912 (nm) belongs to no pin of the block
+   handoff check: GDS lacks the pin shape M6 315993 138880 316062 138912 (nm) of the block
+   handoff check: FAIL: 3 faults
+   handoff: the check failed on the moved GDS pin, exit 1, as it must
+
 Not checked
 -----------
 
-No GDS with a wrong outline was given to the check, so the outline
-comparison has been seen to pass but not to fail. The check does not compare the SPEF with the netlist,
+The check does not compare the SPEF with the netlist,
 and it cannot see a Liberty view whose arcs are stale while its ports are
 right. The checksum guards against views of an older layout, but no check
 compares a view's timing with the layout.

@@ -281,7 +281,9 @@ on any difference:
 
 ``make handoff-bad-input`` and ``make handoff-moved-pin`` run the view check
 on a copy of the abstract without the ``gth_tvalid`` pin, and on one with
-that pin moved 2 um along its edge. Each passes only when the check fails.
+that pin moved 2 um along its edge, and ``make handoff-bad-gds`` runs it on
+a copy of the GDS with the outline 1 um short and on one with that pin and
+its label moved 2 um. Each passes only when the check fails.
 The runs are recorded in *Hand-off view check on bad inputs*.
 
 The SPEF was not read with the netlist by the target. Whether a router at

@@ -128,3 +128,23 @@ the mean register, registers within 15 ps of their mean) are printed but do
 not decide the check, so no bad input was made for them. No bad input was
 tried on a routed layout, where the clock report extracts parasitics from the
 wires, and none on a SPEF given to it.
+
+Trunk rule, worst paths and memory hold
+---------------------------------------
+
+``scripts/trunk_rule.py`` failed on the final DEF of commit e9a5c1e, whose
+trunk was written as taper, with a line for each trunk net (see *Global
+routing overflow and the trunk rule*) and exit code 1.
+
+``scripts/worst_paths.py`` and ``scripts/memory_hold.tcl`` excerpt the
+sign-off run's reports and fail when a report is missing. On a copy of the
+release run's folder that held only the SS setup report::
+
+   worst paths: func SS setup: 50.1 ps, desc_valid to u_gather_seq.queue_count[0][2]$_DFFE_PP_
+   worst paths: FAIL: [Errno 2] No such file or directory: '/tmp/badrun/timing/func/FF/hold.rpt'
+
+and on a folder without parasitics::
+
+   Error: cannot read file /tmp/badrun2/parasitics/FF.spef.
+
+Both exited with 1.

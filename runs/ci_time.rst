@@ -100,6 +100,14 @@ The CI run of commit 8807ade, from ``git clone /work/main /tmp/ci_h3`` and
 
 The lanes end within a few seconds of each other (246 s and 244 s).
 
+CI on the release
+-----------------
+
+``.ci/run`` was run again in a fresh clone of commit 166c237, after the
+release run, with an empty ``HOME``. It printed ``7 passed, 0 failed``
+after 251 s (the script's own wall time 246 s), with the function lane's
+sign-off step at 235 s and the early sign-off at 170 s.
+
 Not checked
 -----------
 

@@ -907,6 +907,12 @@ reset, a scan shift simulation through every chain, the clock report per
 sink class at SS and FF, and the hold-buffer area check. Their results are
 listed in *Pembina-CSB design review*, section "Results".
 
+A long run of its own (``tb/csb_saturation_tb.sv``, ``make saturation``)
+ingests 65,549 whole symbols, about 215 million edges, and checks through
+the register port that ``ING_SYMBOLS`` holds at 0xFFFF while the other
+counters keep their values, and that gathers of the last slot return the
+reference model's records. ``make signoff`` runs it, and CI does not.
+
 Mutants that no test can catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -14,27 +14,13 @@ foreach {layer share} $ROUTING_LAYER_ADJUSTMENT {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Time on the sign-off's parasitics where the sign-off last read this very layout, else on our own
-# extraction
-set spef_files {}
-set signoff_dir $LAYOUT_DIR/signoff_timing
-if {[file exists $signoff_dir/layout/final.def]
-    && ![catch {exec cmp -s $signoff_dir/layout/final.def $LAYOUT_DIR/6_final.def}]} {
-  foreach {corner name} {ss SS ff FF} {
-    if {[file exists $signoff_dir/parasitics/$name.spef]} {
-      dict set spef_files $corner $signoff_dir/parasitics/$name.spef
-    }
-  }
-}
-if {[dict size $spef_files] != 2} {
-  puts "eco: no sign-off parasitics of this layout for both corners, extracting our own"
-  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-  write_spef $LAYOUT_DIR/7_eco_before.spef
-  set spef_files [dict create ss $LAYOUT_DIR/7_eco_before.spef ff $LAYOUT_DIR/7_eco_before.spef]
-}
-dict for {corner file} $spef_files {
-  puts "eco: $corner parasitics from $file"
-  read_spef -corner $corner $file
+# Time on our own extraction of this layout
+# The stage always extracts, so that a rebuild gives the same database whatever else is in the build
+# folder. Both corners read the same file, because the platform has one set of extraction rules.
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $LAYOUT_DIR/7_eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $LAYOUT_DIR/7_eco_before.spef
 }
 report_corner_slack 7_eco_before
 

@@ -165,6 +165,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include tools/sim.mk
 include formal/model.mk
+include eco/eco.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci

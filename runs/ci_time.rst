@@ -65,9 +65,9 @@ its wall time and the line ``N passed, N failed``.
 Result
 ------
 
-The CI run of commit 8807ade, from ``git clone /work/main /tmp/ci_h3`` and
-``HOME=$(mktemp -d) .ci/run``, started at a machine load of 7.2 and took
-251 s from start to exit, package install included:
+CI was run on a fresh clone of commit 8807ade with an empty ``HOME``
+(``HOME=$(mktemp -d) .ci/run``). It started at a machine load of 7.2 and
+took 251 s from start to exit, package install included:
 
 .. code-block:: text
 
@@ -111,8 +111,8 @@ sign-off step at 235 s and the early sign-off at 170 s.
 Not checked
 -----------
 
-The lock item was not applicable in this run, because the clone in
-``/tmp/ci_h3`` has no ``shared`` folder beside it. In CI it has one, and the
-item is judged there. The run was made on a machine that other work shared,
-so the times can move by some tens of seconds. The layout steps were timed
-at 4 threads for the table above and at 8 only in the CI run.
+The sign-off's lock item was not applicable in the clone of commit
+8807ade, so it was not judged in that run. Other jobs ran on the machine at
+the same time, so the times can move by some tens of seconds. The layout
+steps were timed at 4 threads for the table above and at 8 only in the CI
+run.

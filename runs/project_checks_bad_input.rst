@@ -138,13 +138,14 @@ routing overflow and the trunk rule*) and exit code 1.
 
 ``scripts/worst_paths.py`` and ``scripts/memory_hold.tcl`` excerpt the
 sign-off run's reports and fail when a report is missing. On a copy of the
-release run's folder that held only the SS setup report::
+release run's folder that held only the SS setup report (paths here are
+relative to the run folder that the script was given)::
 
    worst paths: func SS setup: 50.1 ps, desc_valid to u_gather_seq.queue_count[0][2]$_DFFE_PP_
-   worst paths: FAIL: [Errno 2] No such file or directory: '/tmp/badrun/timing/func/FF/hold.rpt'
+   worst paths: FAIL: [Errno 2] No such file or directory: 'timing/func/FF/hold.rpt'
 
 and on a folder without parasitics::
 
-   Error: cannot read file /tmp/badrun2/parasitics/FF.spef.
+   Error: cannot read file parasitics/FF.spef.
 
 Both exited with 1.

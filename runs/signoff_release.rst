@@ -1,10 +1,10 @@
 Release run
 ===========
 
-The release run is ``make signoff`` on commit f524bc5, in a fresh clone
-(``/work/release``) whose ``build/`` was a link to an empty folder, in one
-go. It synthesized the RTL, laid the block out to GDS with the routed ECO,
-ran ``signoff run signoff/pembina_csb.toml`` and then every project check.
+The release run is ``make signoff`` in a fresh clone of commit f524bc5,
+whose ``build/`` was a link to an empty folder, run in one go. It
+synthesized the RTL, laid the block out to GDS with the routed ECO, ran
+``signoff run signoff/pembina_csb.toml`` and then every project check.
 It ended with ``signoff: every step passed`` and exit code 0 after 2,029 s
 (33.8 minutes) of wall time, on a machine that also ran two other jobs
 for part of that time.

@@ -2,9 +2,17 @@ Pembina-CSB interface
 =====================
 
 This page gives everything that is seen at the ports and registers of
-``pembina_csb``. You can verify the block from it alone. Where two requests
-can meet on one address or resource, the outcome is stated, or it is stated
-that the order is free.
+``pembina_csb`` in release 1.1. You can verify the block from it alone.
+Where two requests can meet on one address or resource, the outcome is
+stated, or it is stated that the order is free.
+
+Release 1.1 differs from release 1.0 in the register port only. The three
+event counters (``DESC_ERRORS``, ``ING_ERRORS`` and ``ING_SYMBOLS``) were
+read-only in 1.0 and cleared only by a core reset. In 1.1 a write to a
+counter subtracts the value written, so you can acknowledge the events that
+you have read and keep every event counted after the read. The write
+readys of the register port also fall when the core enters reset. The
+ports, the other registers and every other outcome are as in 1.0.
 
 Clocks and resets
 -----------------
@@ -46,6 +54,9 @@ two edges of its clock after the port is first sampled low and leaves it
 two edges after the port is first sampled high. The ready outputs of each
 port fall one edge earlier, at the edge after its reset is first sampled
 low, so no transfer is taken at the edge at which the logic enters reset.
+In addition, ``axil_awready`` and ``axil_wready`` are raised only at a
+``clk_reg`` edge that samples ``rst_core_n`` high, so no write is taken at a
+``clk_reg`` edge after the core has entered reset.
 At power-up the outputs are undefined
 until the resets have acted: every ``axil_*`` output until the register
 logic has entered reset, and every other output until the core logic has.
@@ -72,9 +83,10 @@ Register reset alone
    ``clk_reg`` edge, at which the logic enters reset, unless the master
    takes it at that edge. You must therefore reset the register master
    with ``rst_reg_n``. The core runs on. Ingest, gathers, the commit
-   counts and the status counters are not affected. An RB whose first
-   subcarrier is taken during the register reset uses the reset value of
-   the width table.
+   counts and the status counters are not affected, and a counter write
+   taken at that last edge is applied. An RB whose first subcarrier is
+   taken during the register reset uses the reset value of the width
+   table.
 
 Power-up
    Hold ``rst_core_n`` and ``rst_reg_n`` low together for at least 4
@@ -381,7 +393,8 @@ follows on the next ``clk_reg`` edge. ``axil_arready`` is raised in the same
 way for a read, and ``axil_rvalid`` with the data follows. One write and one
 read may be in progress together. When a read and a write of the same
 register are taken at the same edge, the read returns the value from before
-the write. Byte strobes are honoured on writable fields.
+the write. Byte strobes are honoured on writable fields and on the value
+written to a counter.
 
 Registers
 ---------
@@ -413,36 +426,84 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
      - ``[0]`` CFG_READY, the configuration-ready flag. ``[1]`` ING_SYNC, ingest is inside a symbol it took. ``[2]`` GTH_BUSY, a descriptor is queued or an RB is in flight.
    * - 0x0C
      - ``DESC_ERRORS``
-     - RO
+     - RW, a write subtracts
      - 0
      - ``[15:0]`` descriptors answered with an error beat, saturating at 0xFFFF
    * - 0x10
      - ``ING_ERRORS``
-     - RO
+     - RW, a write subtracts
      - 0
      - ``[15:0]`` transfers that abandon a symbol, start one with bad fields or follow a finished one (see "Ingest"), saturating
    * - 0x14
      - ``ING_SYMBOLS``
-     - RO
+     - RW, a write subtracts
      - 0
      - ``[15:0]`` symbols whose 273 RBs were all committed, saturating
 
-Unused bits read as 0. Writes to read-only registers are ignored and
-answered with OKAY. An address of 0x18 or above is answered with SLVERR,
-reads return 0 and writes are ignored.
+Unused bits read as 0. A write to ``STATUS`` is ignored and answered with
+OKAY. An address of 0x18 or above is answered with SLVERR, reads return 0
+and writes are ignored.
 
 ``STATUS.ING_SYNC`` rises with the first subcarrier of a taken symbol and
 falls after its 3,276th transfer or when it is abandoned. A read returns
-``STATUS`` and the counters as they stood a few ``clk_core`` edges before
-the ``clk_reg`` edge that takes the address, so a change within 4 edges of
-that edge may or may not be seen. A symbol is counted in ``ING_SYMBOLS``
-when its last word is written. A symbol that is restarted before its last
-word reaches its bank (at most 64 edges after its last transfer) is not
-counted, since its words no longer raise the count.
+``STATUS`` as it stood a few ``clk_core`` edges before the ``clk_reg`` edge
+that takes the address, so a change within 4 edges of that edge may or may
+not be seen.
 
 ``STATUS``, the counters and the configuration-ready flag are registers on
-``clk_core``, cleared by the core reset only. A core event of one cycle is
-counted once, and two events on consecutive cycles are counted twice.
+``clk_core``, cleared by the core reset only. A register reset leaves them
+as they are.
+
+Event counters
+~~~~~~~~~~~~~~
+
+Each counter adds one for every event of its kind and holds at 0xFFFF. A
+core event of one cycle is counted once, and two events on consecutive
+cycles are counted twice. A symbol is counted in ``ING_SYMBOLS`` when its
+last word is written. A symbol that is restarted before its last word
+reaches its bank (at most 64 edges after its last transfer) is not counted,
+since its words no longer raise the count.
+
+A write of V to a counter subtracts V from it, and the result is floored
+at 0. V is ``axil_wdata[15:0]``, with a byte whose strobe is low taken as 0
+(``axil_wstrb[0]`` for bits 7:0, ``axil_wstrb[1]`` for bits 15:8). Bits
+31:16 and their strobes are ignored. The write is answered with OKAY. A
+write of 0xFFFF clears the counter, a write with both strobes low
+changes nothing, and a counter that has saturated subtracts like any other.
+
+To acknowledge events, read a counter and write the value that you read
+back to it. The events counted after the read stay in the counter, so
+none is lost between the read and the write, whatever the delay between
+them.
+
+The timing of reads and writes of a counter is exact. In the table, E is
+the ``clk_reg`` edge that takes the request. E-1 and E+1 are the
+``clk_core`` edges before and after it, and E+2 is the next ``clk_reg``
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - Read taken at E
+     - returns the count held just before E, which is the value after
+       ``clk_core`` edge E-1
+   * - Write of V taken at E
+     - applied exactly once, at ``clk_core`` edge E+1 (the edge that ends
+       a cycle with ``axil_phase`` low). The new count is
+       min(0xFFFF, max(0, C - V) + ev), with C the count before E+1 and
+       ev 1 if an event is counted at E+1, else 0.
+   * - Read and write taken together at E
+     - the read returns the count from before the write
+   * - Read taken at E+2 or later, after a write at E
+     - sees the subtraction
+
+An event at the edge that applies a write is therefore counted after the
+subtraction and is never lost. An event reaches its counter through the
+core's pipelines a few ``clk_core`` edges after the port transfer that
+causes it. A transfer within 4 edges of the edge at which a read or write
+is taken may therefore be counted before or after that request.
 
 Scan
 ----
@@ -527,5 +588,49 @@ A subcarrier in the first cycle after a reset
 A register access in the first cycle after a reset
    After a register reset, the ready outputs rise at the first ``clk_reg``
    edge at which the register logic is out of reset and a request is seen.
-   After a core reset, the first transfer can occur at the first
-   ``axil_phase`` pulse.
+   After a core reset, the first read can occur at the first
+   ``axil_phase`` pulse. A write needs its readys raised at a ``clk_reg``
+   edge that samples ``rst_core_n`` high, so after a core reset that the
+   port holds low for three edges or more, the first write is taken no
+   earlier than the second ``clk_reg`` edge after the reset.
+
+A read and a write of one counter at one edge
+   The read returns the count from before the write, and every read taken
+   at a later ``clk_reg`` edge sees the subtraction. For example, with
+   ``DESC_ERRORS`` at 5 and no further error, a read and a write of 5
+   taken together at ``clk_reg`` edge E return 5, the count is 0 after
+   ``clk_core`` edge E+1, and a read at E+2 returns 0.
+
+A write and a count event at the edge that applies it
+   The event is counted after the subtraction. With ``ING_ERRORS`` at 7,
+   a write of 7 taken at E and an event counted at E+1 leave the count
+   at 1. An event counted at E itself is part of the count from which 7
+   is subtracted.
+
+A write larger than the count
+   The count becomes 0, plus 1 for an event counted at the edge that
+   applies the write.
+
+Back-to-back writes to different counters
+   The slave takes one write at a time, and each write is applied at the
+   ``clk_core`` edge after the ``clk_reg`` edge that took it, before the
+   next write can be taken. Each counter is reduced by the value written
+   to it, and neither write affects the other counter.
+
+A write and a core reset
+   A write taken at the last ``clk_reg`` edge before the core enters reset
+   is answered with OKAY, and its counter is cleared by the reset. No write
+   is taken while the core is in reset, since the write readys are not
+   raised at an edge that samples ``rst_core_n`` low. A write whose request
+   is still held when ``clk_reg`` stops is never applied after the reset.
+   The counters start from 0 after the reset, and the first write after it
+   is applied normally.
+
+A write and a register reset
+   A register reset leaves the counters as they are. A counter write taken
+   at the ``clk_reg`` edge after ``rst_reg_n`` is first sampled low is
+   applied, even if its response is dropped as described under "Register
+   reset alone". Since the master is reset with ``rst_reg_n``, it may not
+   see that response and cannot tell from the port whether the write was
+   applied. Do not repeat such a write, because a write that was applied
+   and is repeated subtracts its value twice.

@@ -15,7 +15,10 @@ The ports, the registers and every outcome that you can observe at them are
 specified in *Pembina-CSB interface*. This page gives the design behind
 them, the sizes and margins that follow from it, and the physical plan.
 Connecting the block at the modem level is described in *Pembina-CSB
-integration notes*.
+integration notes*. Release 1.1 adds writes to the event counters as a
+functional ECO on the routed layout of release 1.0 (section "Release 1.1:
+counters acknowledged by a write"). Everything else on this page holds for
+both releases.
 
 Names
 -----
@@ -173,9 +176,11 @@ Units
    * - ``csb_out``
      - output buffer with credits, stream master
    * - ``csb_status``
-     - status flags and event counters on ``clk_core``
+     - status flags and event counters on ``clk_core``, the shared
+       subtractor of counter writes (1.1)
    * - ``csb_regs``
-     - register slave on ``clk_reg``, width table and enables
+     - register slave on ``clk_reg``, width table and enables, the value
+       and request registers of a counter write (1.1)
    * - ``csb_clock_reset``
      - divider and gate for ``clk_reg``, ``axil_phase``, reset pipelines,
        configuration-ready flag
@@ -770,7 +775,9 @@ The third design review changed the RTL after freeze (*Pembina-CSB design
 review*, findings 4.1 to 4.3 and 3.3), in commits ec242a3, eb08357 and
 b3f3759. The outline was not recomputed for them. The released layout
 is built from the RTL of commit b3f3759, whose netlist has 4,796.3 um2 of
-cells against 4,739.1 um2 at freeze, within the same outline.
+cells against 4,739.1 um2 at freeze, within the same outline. The RTL of
+release 1.1 differs from it only by the counter writes, which are added to
+the routed layout by an ECO.
 
 Zones
 ~~~~~
@@ -960,6 +967,152 @@ bars of the check allow for them.
        transfers after its first subcarrier, so no earlier than 18 edges
        after the same transfer. The drop is kept as a guard.
 
+Release 1.1: counters acknowledged by a write
+---------------------------------------------
+
+Reason
+~~~~~~
+
+In release 1.0 ``DESC_ERRORS``, ``ING_ERRORS`` and ``ING_SYMBOLS`` saturate
+at 0xFFFF and are cleared only by a core reset, which also drops the slot
+in the buffer. Firmware that polls them can therefore only take
+differences until a counter saturates. Release 1.1 lets a write of V
+subtract V from a counter, floored at 0, so that the firmware reads a
+count and writes the same value back. Every event counted after the read
+stays in the counter.
+
+A plain clear on write was rejected. The firmware reads the count at one
+``clk_reg`` edge and clears it at a later one, and every event counted
+between the two is in neither read. With a read and a clearing write
+issued in the usual order, about six edges of events are lost at every
+acknowledgement (*Pembina-CSB design review*, finding 11). The rules that a
+verifier needs, with the exact timing of reads and writes of a counter,
+are given in *Pembina-CSB interface*, section "Event counters".
+
+Path of a write
+~~~~~~~~~~~~~~~
+
+A counter write crosses from the slave on ``clk_reg`` to the counters on
+``clk_core`` through two registers of the slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``csb_regs``
+     - A 16-bit value register loads ``axil_wdata[15:0]`` at every
+       ``clk_reg`` edge, with each byte whose strobe is low taken as 0. It
+       has no reset and is used only with a request. A 3-bit request
+       register, one bit per counter, is set for one ``clk_reg`` cycle by a
+       write taken to that counter. The write readys are raised only at a
+       ``clk_reg`` edge that samples ``rst_core_n`` high.
+   * - ``csb_status``
+     - A request is applied at the first ``clk_core`` edge after the
+       ``clk_reg`` edge that took the write, the edge that ends a cycle
+       with ``axil_phase`` low, and only while ``reg_edge_seen`` is set.
+       One subtractor serves the three counters, since the slave takes one
+       write at a time. An event of the same edge is added after the
+       subtraction, with the count held at 0xFFFF.
+   * - ``csb_clock_reset``
+     - ``reg_edge_seen``, the flag that already gates the
+       configuration-ready flag, is brought out. The core reset clears it,
+       and the first ``clk_reg`` edge after the reset sets it.
+
+A request is held for two ``clk_core`` cycles, but ``axil_phase`` admits it
+at one edge only, so it is applied exactly once. The flag handles a write
+that is taken at the last ``clk_reg`` edge before the core enters reset.
+Its request stays in the register while ``clk_reg`` is stopped, and it
+would otherwise be applied in the first cycle after the reset, with
+``axil_phase`` low. The flag stays clear until a ``clk_reg`` edge has
+reloaded the register, so the held request is dropped.
+
+The paths from the value and request registers to the counters are
+single-cycle paths from ``clk_reg`` to ``clk_core`` of 889 ps, the same as
+those of the status read in the other direction, so the constraints keep
+no false or multicycle path. ``rst_core_n`` now also reaches the write
+readys on ``clk_reg``. A ``clk_reg`` edge is a ``clk_core`` edge, so that
+path has the same 889 ps and the same input delay as the core reset
+pipeline. The constraints are those of release 1.0.
+
+The counters' registers in the 1.0 netlist are not behind a clock gate.
+They hang on ``clk_core`` leaf nets with their enable in front of D, so the
+write needs new logic in front of D only, and no gate enable changes.
+
+Physical rules of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on the routed database of release 1.0, so the
+hand-off views of the two releases fit the same place in the modem. The
+ECO keeps these rules.
+
+* The ports, the pin shapes and their order, and the outline are those of
+  release 1.0.
+* Every logic and clock cell of release 1.0 keeps its place, and no logic
+  cell of release 1.0 is removed.
+* New logic cells go in front of the counters' registers and into the
+  slave's write decode.
+* Filler and decap cells are removed only where a new cell is placed, and
+  the rows are filled again after routing. The finishing stage of release
+  1.0 fills every gap of the rows (189,800 instances beside 34,985 logic
+  cells in the release run), so without this exception no site would be
+  free for a new cell. The frozen-placement rule therefore covers logic
+  and clock cells, with the fill as its one exception.
+* The 19 new registers (16 of the value and 3 of the request) are scan
+  flip-flops, inserted into the eight chains beside nearby registers. The
+  8,837 scan registers of release 1.0, in chains of 1,104 or 1,105 (release
+  run), become 8,856 in eight chains of 1,107.
+* The new registers take their clock from an existing ``clk_reg`` leaf
+  net, so no clock cell is added or moved.
+
+The ECO's sign-off checks these rules against the final DEF of release 1.0,
+among them the count of cells moved and of cells removed, which must both
+be 0. The layout figures of release 1.1 (cells added, area, slack, clock
+arrivals) are not yet measured.
+
+Databases
+~~~~~~~~~
+
+The routed database of release 1.0 is not committed. ``make final``
+rebuilds it from the frozen RTL and the layout scripts, as the release run
+did, and in that run the rebuilt netlist and final DEF were byte for byte
+those built earlier from the same commit (*Release run* in the run
+records). The ECO stage starts from that database and adds the change
+that the RTL of release 1.1 describes. The RTL, the scripts and the
+settings of release 1.0 are kept unchanged, so both releases stay
+buildable from one checkout.
+
+What stays as in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit other than the three above, the data format, the memory map,
+the ordering protocol, the gather pipeline and its latency, ``UNPACK_LANES``
+at 12, the clocks, the clock tree and its budgets, the resets other than
+the write readys, the floorplan, the power grid and the port budgets are
+those of release 1.0. ``STATUS`` and the registers at the other addresses
+behave as before.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench gains these cases for the change. They have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``config``
+     - a read and a clearing write of one counter taken together, then
+       reads at each of the next three ``clk_reg`` edges
+   * - ``errors``, ``workload``
+     - events at every edge between a read and the write of the value
+       read; the per-slot sums of the counts read must equal the events
+       sent
+   * - ``core_reset``
+     - a write held valid across the edge at which ``rst_core_n`` is first
+       sampled low, and the first write after the reset
+
 Open points
 -----------
 
@@ -976,3 +1129,7 @@ Open points
   bits of the outer banks to the middle of each row.
 * Four mutants of the sign-off draw survive, and no port sequence can tell
   them from the design (section "Mutants that no test can catch").
+* Release 1.1 has not been signed off yet. Its layout figures,
+  the results of the new testbench cases and its mutant check are not
+  known. The mutant draw is taken from the text of each expression, so the
+  numbers of the surviving mutants above may change with the 1.1 RTL.

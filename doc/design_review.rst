@@ -7,8 +7,9 @@ cases through it and reported only faults that they could show with a
 failing case. A second review then worked resets, power-up and register
 access through the port contract. A third review read the RTL changes
 made after the first review, and showed each of its findings by reading
-alone. The plan and *Pembina-CSB interface* were changed as each fix says.
-A covering test names a run of the testbench, a model or a physical check.
+alone. The counter change of release 1.1 was reviewed before its ECO. The
+plan, *Pembina-CSB interface* and, for release 1.1, *Pembina-CSB design
+specification* were changed as each fix says. A covering test names a run of the testbench, a model or a physical check.
 The results of the covering tests are given after the tables.
 
 First review
@@ -260,6 +261,82 @@ Third review
      - ``reg_reset`` (a write held valid across the edge at which
        ``rst_reg_n`` is first sampled low, raised before and after it),
        four-state power-up simulation
+
+Review of the counter change (release 1.1)
+------------------------------------------
+
+These findings concern the counter writes of release 1.1 and the ECO that
+adds them to the routed layout of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 10
+     - ``DESC_ERRORS`` is 5, and a read and a clearing write of it are
+       taken together at ``clk_reg`` edge 2. A rule that a read at the edge
+       that raises ``axil_bvalid`` sees the clear conflicts with the rule
+       that a read taken with a write of the same register returns the
+       value from before the write. The clause that a change within 4
+       edges may or may not be seen left the read timing uncheckable.
+     - serious
+     - The write is applied at the first ``clk_core`` edge after its
+       ``clk_reg`` edge. The same-edge rule stays, and every read taken at
+       a later ``clk_reg`` edge sees the write. The read timing of the
+       counters is stated exactly (*Pembina-CSB interface*, section
+       "Event counters").
+     - ``config`` (a read and a write taken together, then reads at each
+       of the next three ``clk_reg`` edges)
+   * - 11
+     - ``ING_ERRORS`` is 7. The firmware reads 7 at edge 2 while events
+       are counted at edges 2 and 3, then clears the counter at edge 3. The
+       event of edge 2 is in neither read. With the read and the clear in
+       the usual order, about six edges of events are lost at each
+       acknowledgement.
+     - serious
+     - A write subtracts the value written, floored at 0, instead of
+       clearing. This takes 16 value registers and 3 request registers, so
+       the block has 8,856 scan registers in eight chains of 1,107.
+     - ``errors`` and ``workload`` (events on every edge between the read
+       and the write, per-slot sums equal to the events sent)
+   * - 12
+     - The finishing stage fills every gap of the rows (189,800 instances
+       against 34,985 logic cells), so no site is free for a new cell,
+       while no cell of release 1.0 may be removed.
+     - minor
+     - Filler and decap cells are removed only where a new cell goes, and
+       the fill is restored after routing. The frozen-placement rule covers
+       logic and clock cells and names the fill as its one exception, with
+       the reason.
+     - the frozen figures of the ECO's sign-off (``cells_moved``,
+       ``cells_removed``)
+   * - 13
+     - The core is first sampled in reset at edge R, and at R+2 a clearing
+       write is taken and answered while the counters reset. ``clk_reg``
+       then stops with the request register set, and after the reset the
+       request clears the counter once more. Nothing wrong is read, but a
+       port accepts a transfer into a reset.
+     - minor
+     - The write readys also fall when the core enters reset, since they
+       are raised only at a ``clk_reg`` edge that samples ``rst_core_n``
+       high. A request held across a stopped ``clk_reg`` is dropped after
+       the reset, because the status block applies a request only once
+       ``reg_edge_seen`` shows a ``clk_reg`` edge since the reset.
+     - ``core_reset`` (a write held valid across the edge at which
+       ``rst_core_n`` is first sampled low, and the first write after the
+       reset)
+
+The counters are not behind a clock gate in the netlist of release 1.0.
+Their registers hang on ``clk_core`` leaf nets with the enable in front of
+D, so no gate enable had to change for the write.
+
+The covering tests of findings 10 to 13 have not been run yet, and the
+results below are those of release 1.0.
 
 Results
 -------

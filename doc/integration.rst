@@ -10,6 +10,14 @@ AXI4-Lite on its south edge. The ports and registers are specified in
 *Pembina-CSB interface*, and the design behind them in *Pembina-CSB design
 specification*.
 
+These notes describe release 1.1. For you, it differs from release 1.0 in
+the register map only. The three event counters, read-only in 1.0, take a
+write that subtracts the value written (see "Register access"). The ports,
+the outline and pins, the clock entry, the resets and power-up, the port
+budgets, scan and the power pins are those of release 1.0, because the
+change is made as an ECO on the routed layout of release 1.0 whose rules
+keep them.
+
 Placement and clock entry
 -------------------------
 
@@ -79,6 +87,14 @@ transfer can occur.
 During a core reset ``axil_phase`` stays low, so a master that follows the
 enable neither completes nor loses a transfer. It resumes at the first
 ``axil_phase`` pulse after the reset.
+
+In release 1.1 you acknowledge the events of ``DESC_ERRORS``,
+``ING_ERRORS`` and ``ING_SYMBOLS`` by writing back the value that you read.
+The write subtracts it, floored at 0, and every event counted after the
+read stays in the counter. The exact rules and timing are in *Pembina-CSB
+interface*, section "Event counters". In release 1.0 a write to these
+addresses was ignored, so firmware that writes them for any other reason
+must be changed before it runs on release 1.1.
 
 At the modem level, the paths between the master and the block span two
 ``clk_core`` cycles. You can time them against ``clk_reg`` as the block does,
@@ -168,7 +184,8 @@ cycles.
 
 Your side of each port has the input or output delay of its row, measured
 from the same mean arrival. The port registers' spread around that mean is
-at most 15 ps by the plan, and 20.7 ps was measured (see "Figures").
+at most 15 ps by the plan, and 13.2 ps was measured in the release run
+(see "Figures").
 
 Clock latency in the constraints
 --------------------------------
@@ -242,71 +259,93 @@ modem-level budget must leave room for the block's share.
 Figures
 -------
 
-Every figure comes from the released layout (release 1.0). "release" is
+The figures of release 1.0 come from its released layout. "release" is
 the release run, ``make signoff`` in a fresh clone of commit f524bc5, whose
 sign-off passed, and "hand-off" is ``make -j3 handoff`` run after it in the
-same clone, with the parasitics that its sign-off extracted.
+same clone, with the parasitics that its sign-off extracted. The figures of
+release 1.1 need its routed ECO layout, which has not been signed off yet.
+They will come from the sign-off run of that layout and from ``make
+handoff`` on it, and each stands as TBD-1.1 until then.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.0
      - Run
+     - Release 1.1
    * - Worst setup slack, mode ``func``, SS
      - +50.1 ps
      - release
+     - TBD-1.1
    * - Worst hold slack, mode ``func``, SS / FF
      - +31.4 ps / +12.4 ps
      - release
+     - TBD-1.1
    * - Mean register arrival, ``clk_core``, SS / TT / FF
      - 297.3 / 239.3 / 209.7 ps
      - release
+     - TBD-1.1
    * - Mean register arrival, ``clk_reg``, SS / TT / FF
      - 286.2 / 231.5 / 203.6 ps
      - release
+     - TBD-1.1
    * - Register skew, ``clk_core``
      - 32.6 ps
      - release
+     - TBD-1.1
    * - Port registers from their mean, at most
      - 13.2 ps
      - release
+     - TBD-1.1
    * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
      - 312.2 / 222.6 ps
      - hand-off
+     - TBD-1.1
    * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
      - 286.6 / 204.1 ps
      - hand-off
+     - TBD-1.1
    * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
      - 64.5 / 48.9 ps
      - hand-off
+     - TBD-1.1
    * - ``core_early`` / ``core_late``, mode ``func``, SS
      - 275.609 / 318.880 ps
      - hand-off
+     - TBD-1.1
    * - ``core_early`` / ``core_late``, mode ``func``, TT
      - 221.139 / 257.412 ps
      - hand-off
+     - TBD-1.1
    * - ``core_early`` / ``core_late``, mode ``func``, FF
      - 193.990 / 225.415 ps
      - hand-off
+     - TBD-1.1
    * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
      - 18.890 / 22.625, 14.587 / 17.390, 12.352 / 14.551 ps
      - hand-off
+     - TBD-1.1
    * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
      - 275.043 / 319.330, 221.155 / 257.294, 194.020 / 225.305 ps
      - hand-off
+     - TBD-1.1
    * - Port slack of the hand-off constraints against the committed ones
      - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
      - hand-off
+     - TBD-1.1
    * - Register arrivals of the clock report against the release run, SS and FF
      - means equal, every register within 0.001 ps
      - hand-off
+     - TBD-1.1
    * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - release
+     - TBD-1.1
    * - Power, ``workload`` run at TT, memories included
      - 168.6 mW
      - release
+     - TBD-1.1
 
 Figures on the typical memory views
 -----------------------------------
@@ -332,7 +371,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed layout of the block.
-*Pembina-CSB hand-off views* describes each file and how it is checked.
+The views of release 1.1 are built by the same target from the ECO's
+routed layout, and those of release 1.0 can still be built from the layout
+that ``make final`` rebuilds. *Pembina-CSB hand-off views* describes each
+file, how each release's views are built and how they are checked.
 
 .. list-table::
    :header-rows: 1

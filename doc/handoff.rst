@@ -4,10 +4,13 @@ Pembina-CSB hand-off views
 Pembina-CSB is handed to chip integration as a flat hard block in ASAP7. Every
 view is made from one routed layout of the block (``final.odb`` and the DEF,
 netlist and GDS written with it) and from the sign-off run of that layout,
-so the views always describe one and the same layout. The views described
-here are those of release 1.0, built in the clone of commit f524bc5 right
-after its release run, whose sign-off passed. The ports and their timing budgets are specified in
-*Pembina-CSB interface* and *Pembina-CSB integration notes*.
+so the views always describe one and the same layout. Release 1.0 was
+handed off with views built in the clone of commit f524bc5 right after its
+release run, whose sign-off passed. The views of release 1.1 are built in
+the same way from the routed layout of its ECO, and they differ from those
+of release 1.0 in the logic behind the register port only. The ports and
+their timing budgets are specified in *Pembina-CSB interface* and
+*Pembina-CSB integration notes*.
 
 Building the views
 ------------------
@@ -45,11 +48,6 @@ given on the command line:
      - logs, the view check, the clock report's sessions, the constraint
        sessions, the run-time copies of the clock gate views, and the bad
        inputs of the check
-
-The views of release 1.0 were built with the defaults, after ``make
-signoff``, in 814 s. Their manifest names commit f524bc5 "with local
-changes", because ``make final`` had redrawn the two pictures in ``doc/``
-of that checkout. The pictures it drew are the ones committed later.
 
 The views follow a checksum of the layout's database, DEF and GDS, so any
 new layout remakes all of them. Do not start ``make final`` while ``make
@@ -105,6 +103,27 @@ was read and of every view.
      - figures
      - clock-to-output, setup and hold of a few ports at each corner, timed
        on the three Liberty views
+
+Views of each release
+---------------------
+
+The defaults read the layout that ``make final`` builds from the RTL and
+scripts of release 1.0, with the parasitics of ``make signoff`` on it, so
+the views of release 1.0 stay buildable with the commands under "Building
+the views".
+
+For release 1.1, run the ECO and its sign-off first. Then run ``make -j3
+handoff`` with ``HANDOFF_FROM`` set to the ECO's routed layout,
+``HANDOFF_SPEF_DIR`` to the parasitics of the ECO's sign-off run, and
+``HANDOFF_DIR`` to a folder of its own, so that the views of the two
+releases are never mixed. The target checks that the sign-off run read the
+DEF of the layout given, so the views cannot pair the ECO's layout with
+the parasitics of release 1.0.
+
+The views of release 1.0 were built with the defaults, after ``make
+signoff``, in 814 s. Their manifest names commit f524bc5 "with local
+changes", because ``make final`` had redrawn the two pictures in ``doc/``
+of that checkout. The pictures it drew are the ones committed later.
 
 Timing views
 ------------
@@ -185,8 +204,10 @@ copies.
 Figures
 -------
 
-These figures come from ``make handoff`` on the released layout with the
-parasitics of its release run. Port figures are
+These figures come from ``make handoff`` on the layout of release 1.0 with
+the parasitics of its release run. The figures of release 1.1 are not yet
+measured. They stand as TBD-1.1 in the first table, and every port figure
+of the second table is TBD-1.1 for release 1.1. Port figures are
 timed on the three views under a wrapper, with the clock propagated, zero
 input transition and the block's own loads (4 fF, and 10 fF on ``gth_*``).
 Clock-to-output is given early and late. Setup and hold are the view's own
@@ -197,13 +218,17 @@ arrive after the edge at that pin.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.0
+     - Release 1.1
    * - Die, abstract and GDS outline
      - 316.062 x 252.720 um
+     - TBD-1.1
    * - Signal pins (south, east, north, west)
      - 603 (120, 405, 28, 50)
+     - TBD-1.1
    * - Supply pins
      - ``VDD`` and ``VSS`` on M9, 15 straps each, 633 pin shapes in all
+     - TBD-1.1
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +279,8 @@ in *Pembina-CSB integration notes*, section "Figures".
 What is checked
 ---------------
 
-``make handoff`` reads the views back against the routed layout and fails
-on any difference:
+``make handoff`` reads the views back against the routed layout that they
+were built from and fails on any difference:
 
 * the abstract is read in OpenROAD, and its pins must match the ports of the
   layout's DEF in name and direction, every pin's shapes must match the
@@ -285,6 +310,11 @@ that pin moved 2 um along its edge, and ``make handoff-bad-gds`` runs it on
 a copy of the GDS with the outline 1 um short and on one with that pin and
 its label moved 2 um. Each passes only when the check fails.
 The runs are recorded in *Hand-off view check on bad inputs*.
+
+The view check compares the views of release 1.1 with the ECO's layout,
+not with release 1.0. That the ECO kept the ports, the pin shapes and
+order and the outline of release 1.0 is judged by the ECO's sign-off
+against the final DEF of release 1.0.
 
 The SPEF was not read with the netlist by the target. Whether a router at
 the modem level can reach the pins through the abstract's full-layer

@@ -1077,10 +1077,11 @@ The routed database of release 1.0 is not committed. ``make final``
 rebuilds it from the frozen RTL and the layout scripts, as the release run
 did, and in that run the rebuilt netlist and final DEF were byte for byte
 those built earlier from the same commit (*Release run* in the run
-records). The ECO stage starts from that database and adds the change
-that the RTL of release 1.1 describes. The RTL, the scripts and the
-settings of release 1.0 are kept unchanged, so both releases stay
-buildable from one checkout.
+records). That layout already ends with a timing ECO after routing. The
+ECO stage of release 1.1 is a functional ECO that starts from the final
+database and adds the change that the RTL of release 1.1 describes. The
+RTL of release 1.0 stays in the repository and its layout is still built
+by make, so both releases can be built from one checkout.
 
 What stays as in release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1095,7 +1096,8 @@ behave as before.
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench gains these cases for the change. They have not been run yet.
+These testbench cases cover the change (*Pembina-CSB design review*,
+findings 10 to 13). None of them has been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -1129,7 +1131,6 @@ Open points
   bits of the outer banks to the middle of each row.
 * Four mutants of the sign-off draw survive, and no port sequence can tell
   them from the design (section "Mutants that no test can catch").
-* Release 1.1 has not been signed off yet. Its layout figures,
-  the results of the new testbench cases and its mutant check are not
-  known. The mutant draw is taken from the text of each expression, so the
+* Release 1.1 has not been signed off yet. Its layout figures, the
+  results of the new testbench cases and its mutant check are not known. The mutant draw is taken from the text of each expression, so the
   numbers of the surviving mutants above may change with the 1.1 RTL.

@@ -57,11 +57,11 @@ low, so no transfer is taken at the edge at which the logic enters reset.
 In addition, ``axil_awready`` and ``axil_wready`` are raised only at a
 ``clk_reg`` edge that samples ``rst_core_n`` high, so no write is taken at a
 ``clk_reg`` edge after the core has entered reset.
-At power-up the outputs are undefined
-until the resets have acted: every ``axil_*`` output until the register
-logic has entered reset, and every other output until the core logic has.
-A master must take no ready or response from the register port before
-then.
+
+At power-up the outputs are undefined until the resets have acted: every
+``axil_*`` output until the register logic has entered reset, and every
+other output until the core logic has. A master must take no ready or
+response from the register port before then.
 
 Core reset alone
    Ingest, packing, the write queue, the commit counts, the gather pipeline,

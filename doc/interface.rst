@@ -387,8 +387,9 @@ hold their values. After the reset ``clk_reg`` resumes with
 
 Every ready and valid output is driven from a register. The slave raises
 ``axil_awready`` and ``axil_wready`` together for one ``clk_reg`` cycle when
-both ``axil_awvalid`` and ``axil_wvalid`` are high and no write response is
-pending, so the address and data are taken at the same edge. The response
+both ``axil_awvalid`` and ``axil_wvalid`` are high, no write response is
+pending and ``rst_core_n`` is sampled high (see "Clocks and resets"), so
+the address and data are taken at the same edge. The response
 follows on the next ``clk_reg`` edge. ``axil_arready`` is raised in the same
 way for a read, and ``axil_rvalid`` with the data follows. One write and one
 read may be in progress together. When a read and a write of the same

@@ -1,13 +1,15 @@
 # Simulation rules
 
-SIM_DIR := build/bench
+SIM_DESIGN ?= design.json
+SIM_TB_DIR ?= tb
+SIM_DIR ?= build/bench
 SIM_THREADS ?= 4
 SIM_PERIOD_NS := 0.889
 SIM_OTHER_LANES := 6
-SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIM_DESIGN)'))['files']))")
 SIM_MODELS := $(wildcard tb/models/*.sv)
-SIM_BENCH := tb/csb_tb.sv
-SIM_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',').replace('+', '') for p in json.load(open('design.json'))['bench']['plusargs']))")
+SIM_BENCH := $(SIM_TB_DIR)/csb_tb.sv
+SIM_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',').replace('+', '') for p in json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))")
 
 # A log passes when its last bench line is BENCH PASS and nothing failed or errored
 sim_passed = ! grep -q -e "BENCH FAIL" -e "%Error" -e "^ERROR" -e "Assertion failed" $(1) \
@@ -55,7 +57,7 @@ bench-starts: $(SIM_DIR)/verilator/csb_tb
 	done; done; exit $$status
 
 # Poppy, four states, at the design's default lane count
-$(SIM_DIR)/poppy/files.f: design.json $(SIM_MODELS)
+$(SIM_DIR)/poppy/files.f: $(SIM_DESIGN) $(SIM_MODELS)
 	mkdir -p $(@D)
 	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) > $@
 
@@ -93,13 +95,13 @@ bench-lanes: $(SIM_DIR)/poppy/files.f $(SIM_DIR)/poppy/lanes.sv
 
 # Four-state power-up check of the control outputs, and its failure on a bad sequence
 powerup-xcheck: $(SIM_DIR)/poppy/files.f
-	poppy sim -f $< tb/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
+	poppy sim -f $< $(SIM_TB_DIR)/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(SIM_DIR)/poppy/powerup.log 2>&1 \
 	  || { tail -5 $(SIM_DIR)/poppy/powerup.log; exit 1; }
 	@$(call sim_passed,$(SIM_DIR)/poppy/powerup.log) && echo "powerup-xcheck: pass"
 
 powerup-xcheck-bad: $(SIM_DIR)/poppy/files.f
-	@if poppy sim -f $< tb/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
+	@if poppy sim -f $< $(SIM_TB_DIR)/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +no_reg_reset \
 	  > $(SIM_DIR)/poppy/powerup_bad.log 2>&1; then \
 	  echo "powerup-xcheck-bad: a sequence without the register reset passed"; exit 1; \
@@ -108,14 +110,14 @@ powerup-xcheck-bad: $(SIM_DIR)/poppy/files.f
 # ING_SYMBOLS saturation run, a bench of its own beside the sign-off runs
 # Poppy runs it, in about a minute for 215 million edges. Verilator with the bench's options manages
 # about 43,000 edges a second on this design, so the same run would take over an hour there.
-SATURATION_DIR := build/saturation
-SATURATION_BENCH := tb/csb_saturation_tb.sv
+SATURATION_DIR ?= build/saturation
+SATURATION_BENCH := $(SIM_TB_DIR)/csb_saturation_tb.sv
 SATURATION_SECONDS ?= 900
 SATURATION_BAD ?= +saturation=fffe
 
 .PHONY: saturation saturation-bad saturation-verilator
 
-$(SATURATION_DIR)/files.f: design.json $(SIM_MODELS)
+$(SATURATION_DIR)/files.f: $(SIM_DESIGN) $(SIM_MODELS)
 	mkdir -p $(@D)
 	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) > $@
 

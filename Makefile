@@ -150,13 +150,15 @@ trunk-rule: $(LAYOUT_DIR)/7_eco.odb
 	@$(PYTHON) scripts/trunk_rule.py --def $(LAYOUT_DIR)/final.def
 
 # Worst paths of the sign-off run, and the hold margins at the memories
+CHECK_LAYOUT_NETLIST ?= $(LAYOUT_DIR)/final.v
+
 worst-paths:
-	@mkdir -p build/checks
-	@$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT) > build/checks/worst_paths.txt; status=$$?; \
-	  grep '^worst paths' build/checks/worst_paths.txt; exit $$status
-	@SIGNOFF_RUN=$(SIGNOFF_OUT) PATH_COUNT=20 NETLIST=$(LAYOUT_DIR)/final.v sta -no_init -no_splash -exit \
-	  scripts/memory_hold.tcl > build/checks/memory_hold.txt 2>&1; status=$$?; \
-	  grep '^memory hold' build/checks/memory_hold.txt; exit $$status
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT) > $(CHECKS_DIR)/worst_paths.txt; status=$$?; \
+	  grep '^worst paths' $(CHECKS_DIR)/worst_paths.txt; exit $$status
+	@SIGNOFF_RUN=$(SIGNOFF_OUT) PATH_COUNT=20 NETLIST=$(CHECK_LAYOUT_NETLIST) sta -no_init -no_splash -exit \
+	  scripts/memory_hold.tcl > $(CHECKS_DIR)/memory_hold.txt 2>&1; status=$$?; \
+	  grep '^memory hold' $(CHECKS_DIR)/memory_hold.txt; exit $$status
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

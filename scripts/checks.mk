@@ -1,11 +1,12 @@
 # Project checks and sign-off
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_DEF ?= build/layout/final.def
 CHECK_CHAINS ?= build/layout/scan_chains.txt
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 CHECK_SIGNOFF ?=
+CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_DIR := $(CHECKS_DIR)/scan
 OWN_CHECKS := clock-report area-report scan-shift floorplan-final trunk-rule
 
@@ -51,7 +52,7 @@ scan-shift: scan-shift-sim
 # Floorplan and scan targets held on the final layout
 floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
-	  --chains $(CHECK_CHAINS) --netlist $(SYNTH_NETLIST)
+	  --chains $(CHECK_CHAINS) --netlist $(CHECK_SYNTH_NETLIST)
 
 # Run every project check, and fail at the end if one failed
 project-checks:

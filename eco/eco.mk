@@ -28,7 +28,7 @@ ECO_INPUTS := flow/eco_counters.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_START_SPEF
 ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) START_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) SDC_FUNC=$(SDC_FUNC) \
   $(PNR_HOOKS)
 
-.PHONY: eco-layout eco-final
+.PHONY: eco-layout eco-final eco-picture
 
 $(ECO_START_SPEF): $(ECO_START) ;
 
@@ -65,3 +65,76 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/2_final.odb flow/stream_gds.py flow/setti
 
 eco-layout: $(ECO_LAYOUT)/1_counters.odb
 eco-final: $(ECO_LAYOUT)/final.gds
+
+# Project checks on the release 1.1 layout, into a folder of their own
+ECO_SYNTH_NETLIST ?= $(ECO_DIR)/synth/pembina_csb.v
+ECO_SIGNOFF_OUT := build/signoff/pembina_csb_eco
+ECO_CHECK_VARS = CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
+  CHECKS_DIR=$(ECO_DIR)/checks CHECK_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+  CHECK_LAYOUT_NETLIST=$(ECO_LAYOUT)/final.v SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+ECO_SIM_VARS = SIM_DESIGN=eco/design.json SIM_TB_DIR=$(ECO_SRC)/tb SIM_DIR=$(ECO_DIR)/bench \
+  SATURATION_DIR=$(ECO_DIR)/saturation
+
+.PHONY: eco-checks eco-sims
+
+# The clock report reads the parasitics of the release 1.1 sign-off run, where it left them.
+eco-checks:
+	@status=0; failed=""; spefs=""; \
+	if [ -f $(ECO_SIGNOFF_OUT)/parasitics/SS.spef ] && [ -f $(ECO_SIGNOFF_OUT)/parasitics/FF.spef ]; then \
+	  spefs="CHECK_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT)"; \
+	fi; \
+	for check in clock-report area-report scan-shift floorplan-final worst-paths; do \
+	  echo "eco: $$check on $(ECO_LAYOUT)"; \
+	  $(CHECK_MAKE) $$check $(ECO_CHECK_VARS) $$spefs || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	echo "eco: trunk-rule on $(ECO_LAYOUT)"; \
+	$(PYTHON) scripts/trunk_rule.py --def $(ECO_LAYOUT)/final.def || { status=1; failed="$$failed trunk-rule"; }; \
+	if [ $$status -eq 0 ]; then echo "eco: every project check passed on $(ECO_LAYOUT)"; \
+	else echo "eco: FAILED on $(ECO_LAYOUT):$$failed"; fi; \
+	exit $$status
+
+# The four-state power-up run, the lane run and the saturation run on the patched sources
+eco-sims: eco-src
+	@status=0; failed=""; \
+	for check in powerup-xcheck bench-lanes saturation; do \
+	  $(CHECK_MAKE) -f tools/sim.mk $$check $(ECO_SIM_VARS) || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "eco: every simulation passed on the patched sources"; \
+	else echo "eco: FAILED:$$failed"; fi; \
+	exit $$status
+
+# Hand-off views of release 1.1, from the ECO layout and its sign-off run
+# Release 1.0's views stay in build/handoff, built by make handoff as before.
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_VARS = HANDOFF_FROM=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  HANDOFF_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
+
+.PHONY: eco-handoff eco-abstract eco-abstract-bad
+
+eco-handoff:
+	@$(CHECK_MAKE) -j3 handoff $(ECO_HANDOFF_VARS)
+	@$(CHECK_MAKE) eco-abstract
+
+# The abstract of release 1.1 must equal release 1.0's in outline and pins
+eco-abstract:
+	@test -f build/handoff/pembina_csb.lef || $(CHECK_MAKE) build/handoff/pembina_csb.lef
+	@$(PYTHON) scripts/compare_abstracts.py build/handoff/pembina_csb.lef $(ECO_HANDOFF_DIR)/pembina_csb.lef
+
+# The comparison fails on a copy of the abstract with one pin moved 2 um along its edge
+eco-abstract-bad:
+	@mkdir -p $(ECO_DIR)/bad
+	@awk '/PIN gth_tvalid/ {pin = 1} pin && $$1 == "RECT" {$$3 = sprintf("%.3f", $$3 + 2); $$5 = sprintf("%.3f", $$5 + 2)} \
+	  /END gth_tvalid/ {pin = 0} {print}' $(ECO_HANDOFF_DIR)/pembina_csb.lef > $(ECO_DIR)/bad/moved_pin.lef
+	@if $(PYTHON) scripts/compare_abstracts.py build/handoff/pembina_csb.lef $(ECO_DIR)/bad/moved_pin.lef; then \
+	  echo "eco-abstract-bad: the abstract with a moved pin passed"; exit 1; \
+	else echo "eco-abstract-bad: the abstract with a moved pin fails, as it must"; fi
+
+# Picture of the corner that the ECO changed, for the documents
+eco-picture: doc/eco_counters.png
+
+doc/eco_counters.png: $(ECO_LAYOUT)/2_final.odb flow/eco_picture.tcl
+	@echo "layout: picture $@"
+	@DEF=$(ECO_LAYOUT)/final.def IMAGE=$@ AREA="0 0 50 32" RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -no_settings -exit flow/eco_picture.tcl > $(ECO_LAYOUT)/logs/eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_LAYOUT)/logs/eco_picture.log; exit 1; }
+	@grep -h '^picture:' $(ECO_LAYOUT)/logs/eco_picture.log | sed 's/^/layout:   /'

@@ -339,12 +339,13 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # Select the counter that the request names
-# The slave raises one request at a time. The select works on the registers' inverted outputs and
+# The slave raises one request at a time. Gates that drive all 16 bits are given a stronger size
+# from the start, as are the apply and carry gates below. The select works on the registers' inverted outputs and
 # gives the inverted count.
-set request_0 [add_gate INVx1_ASAP7_75t_R select_desc_errors $status_anchor [list A [dict get $request_n 0]]]
-set select_ing_errors [add_gate NOR2x1_ASAP7_75t_R select_ing_errors $status_anchor \
+set request_0 [add_gate INVx3_ASAP7_75t_R select_desc_errors $status_anchor [list A [dict get $request_n 0]]]
+set select_ing_errors [add_gate NOR2x2_ASAP7_75t_R select_ing_errors $status_anchor \
   [list A $request_0 B [dict get $request_n 1]]]
-set select_ing_symbols [add_gate AND2x2_ASAP7_75t_R select_ing_symbols $status_anchor \
+set select_ing_symbols [add_gate AND2x4_ASAP7_75t_R select_ing_symbols $status_anchor \
   [list A [dict get $request_n 0] B [dict get $request_n 1]]]
 set selected_n {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -431,11 +432,11 @@ set apply_blocked [add_gate NAND3x1_ASAP7_75t_R counter_apply_blocked $status_an
 foreach counter $counters event $events index {0 1 2} {
   set reg [dict get $counter_regs $counter 0]
   set event_n [nearest_copy [pin_net [find_register $event] QN] [inst_center $reg]]
-  set apply [add_gate NOR2x1_ASAP7_75t_R ${counter}_apply $status_anchor \
+  set apply [add_gate NOR2x2_ASAP7_75t_R ${counter}_apply $status_anchor \
     [list A [dict get $request_n $index] B $apply_blocked]]
-  set apply_n [add_gate OR2x2_ASAP7_75t_R ${counter}_apply_n $status_anchor \
+  set apply_n [add_gate OR2x4_ASAP7_75t_R ${counter}_apply_n $status_anchor \
     [list A [dict get $request_n $index] B $apply_blocked]]
-  set carry [add_gate NOR2x1_ASAP7_75t_R ${counter}_written_carry $status_anchor \
+  set carry [add_gate NOR2x2_ASAP7_75t_R ${counter}_written_carry $status_anchor \
     [list A $event_n B $all_ones]]
   for {set bit 0} {$bit < 16} {incr bit} {
     if {$bit == 0} {
@@ -590,7 +591,11 @@ puts "eco: [dict size $touched_nets] nets open to repair, $held_nets held"
 estimate_parasitics -placement
 repair_design -slew_margin $ECO_SLEW_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+# Repair hold with a wider margin than the flow's
+# With the flow's 5 ps, the new value registers behind axil_wdata came out at 8.1 ps at FF in the
+# sign-off's shift mode, the worst hold of the layout, which the functional repair does not see.
+set eco_hold_margin 15
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $HOLD_BUFFER_PERCENT
 
 hold_frozen FIRM
 detailed_placement -max_displacement {60 20}

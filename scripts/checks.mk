@@ -62,14 +62,16 @@ project-checks:
 	done; \
 	exit $$status
 
-# Rebuild the layout to GDS, run the sign-off command, the project checks, the four-state power-up
-# run, the bench at the other lane count and the ING_SYMBOLS saturation run. The clock report reads
-# the parasitics that the sign-off run extracted, where it left them.
+# Rebuild release 1.0 to GDS and apply the release 1.1 ECO to it. For each release, run its sign-off
+# configuration, the project checks on its layout, the four-state power-up run, the bench at the
+# other lane count and the ING_SYMBOLS saturation run on its sources. The clock reports read the
+# parasitics that each sign-off run extracted, where it left them. Release 1.1 adds the equivalence
+# job of its RTL against release 1.0's and the equivalence of its layout netlist with its RTL.
 SIGNOFF_OUT := build/signoff/pembina_csb
 
-signoff: final build/layout/final.def
+signoff: final build/layout/final.def eco-final eco-synth
 	@status=0; failed=""; \
-	echo "signoff: running signoff/pembina_csb.toml"; \
+	echo "signoff: release 1.0, running signoff/pembina_csb.toml"; \
 	signoff run signoff/pembina_csb.toml || { status=1; failed="$$failed sign-off"; }; \
 	spefs=""; \
 	if [ -f $(SIGNOFF_OUT)/parasitics/SS.spef ] && [ -f $(SIGNOFF_OUT)/parasitics/FF.spef ]; then \
@@ -81,6 +83,11 @@ signoff: final build/layout/final.def
 	$(CHECK_MAKE) worst-paths || { status=1; failed="$$failed worst-paths"; }; \
 	for check in powerup-xcheck bench-lanes saturation; do \
 	  $(CHECK_MAKE) -f tools/sim.mk $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	echo "signoff: release 1.1, running signoff/pembina_csb_eco.toml"; \
+	signoff run signoff/pembina_csb_eco.toml || { status=1; failed="$$failed sign-off-1.1"; }; \
+	for check in eco-checks eco-sims eco-equiv eco-equiv-layout; do \
+	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \
 	exit $$status

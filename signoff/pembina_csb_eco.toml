@@ -52,8 +52,28 @@ names = [
 reason = "address bits 1:0 are ignored for 32-bit registers, and every writable field lies in the lower two bytes (CTRL, WIDTH and the 16-bit counter writes), so the upper data bytes and their strobes are never read"
 
 # The layout of release 1.0 is kept
+# The placement comparison leaves filler and decap cells out, so the fill that the ECO takes out
+# under its new cells needs no exception.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILL*"]
 reason = "filler and decap cells are taken out only where a new cell is placed, because every gap of the rows was filled, and the rows are filled again after routing"
+
+# Targets of the ECO on the frozen figures
+# No release 1.0 logic or clock cell may move or go. The other figures are only recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"

@@ -26,7 +26,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--hints", required=True)
+    parser.add_argument("--hints", help="folder of the netlist's synthesis hints")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600)
@@ -46,7 +46,8 @@ def main():
     hints = work / "hints"
     if hints.exists():
         shutil.rmtree(hints)
-    shutil.copytree(pathlib.Path(args.hints).resolve(), hints)
+    if args.hints:
+        shutil.copytree(pathlib.Path(args.hints).resolve(), hints)
 
     # Write the job
     libs = ", ".join(f"'{lib}'" for lib in args.lib)
@@ -61,12 +62,13 @@ def main():
         "golden_x: free",
         "coarse_cells: true",
         "clock: [clk_core]",
-        "hints: ['hints']",
         "report_json: report.json",
         "log_file: eqcheck.log",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
     ]
+    if args.hints:
+        lines.insert(lines.index("clock: [clk_core]") + 1, "hints: ['hints']")
     if args.scan:
         lines.append("constants: {scan_en: 0}")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")

@@ -20,6 +20,9 @@ $(ECO_PATCHED): $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.
 	  cp $(ECO_DIR)/patch_inputs.sha256 $@ && echo "eco: patched sources in $(ECO_SRC)"; \
 	fi
 
+# Synthesis and equivalence of the patched sources
+include tools/eco.mk
+
 # Layout of release 1.1: the counter ECO on the routed layout of release 1.0, then fill and views
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_START := $(LAYOUT_DIR)/7_eco.odb

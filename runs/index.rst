@@ -274,3 +274,12 @@ macros included. The record named in the first column gives the conditions.
      - 4 (first global route), 2 after repair
      - 0
      - 42,746
+   * - eco_equivalence
+     - release 1.1 RTL against the 1.0 netlist at 8320070, PASS with only the
+       counters, readys and new registers unequal, and the bad input fails
+     - +1 (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -53,7 +53,7 @@ $(ECO_LAYOUT)/digests/2_final.sha256: $(ECO_LAYOUT)/1_counters.odb flow/finish.t
 	@sha256sum $(ECO_LAYOUT)/1_counters.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC) $(CLOCK_REPORT) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_LAYOUT)/2_final.odb $(ECO_LAYOUT)/final.def &: $(ECO_LAYOUT)/digests/2_final.sha256
+$(ECO_LAYOUT)/2_final.odb $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v &: $(ECO_LAYOUT)/digests/2_final.sha256
 	@echo "layout: 2_final (flow/finish.tcl)"
 	@$(ECO_ENV) STAGE=2_final FROM_STAGE=1_counters $(PNR_LAYOUT) flow/finish.tcl > $(ECO_LAYOUT)/logs/2_final.log 2>&1 \
 	  || { tail -n 20 $(ECO_LAYOUT)/logs/2_final.log; echo "layout: 2_final failed, see $(ECO_LAYOUT)/logs/2_final.log"; exit 1; }
@@ -141,3 +141,14 @@ doc/eco_counters.png: $(ECO_LAYOUT)/2_final.odb flow/eco_picture.tcl
 	  openroad -no_init -no_splash -no_settings -exit flow/eco_picture.tcl > $(ECO_LAYOUT)/logs/eco_picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_LAYOUT)/logs/eco_picture.log; exit 1; }
 	@grep -h '^picture:' $(ECO_LAYOUT)/logs/eco_picture.log | sed 's/^/layout:   /'
+
+# Function checks of release 1.1 for continuous integration: the sign-off's bench, coverage and
+# mutants on the patched sources, then the four-state power-up run
+ECO_FUNCTION_JOBS ?= 7
+ECO_FUNCTION_OUT ?= build/signoff/pembina_csb_eco_function
+
+.PHONY: eco-function
+eco-function: eco-src
+	signoff run signoff/pembina_csb_eco.toml --only lock,design,bench,coverage,mutants \
+	  -j $(ECO_FUNCTION_JOBS) --out $(ECO_FUNCTION_OUT)
+	$(CHECK_MAKE) -f tools/sim.mk powerup-xcheck $(ECO_SIM_VARS)

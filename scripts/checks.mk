@@ -86,7 +86,7 @@ signoff: final build/layout/final.def eco-final eco-synth
 	done; \
 	echo "signoff: release 1.1, running signoff/pembina_csb_eco.toml"; \
 	signoff run signoff/pembina_csb_eco.toml || { status=1; failed="$$failed sign-off-1.1"; }; \
-	for check in eco-checks eco-sims eco-equiv eco-equiv-layout; do \
+	for check in eco-checks eco-sims eco-equiv eco-equiv-final; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

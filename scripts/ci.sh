@@ -38,13 +38,16 @@ verdict() {
   grep -h -E "^(PASS|FAIL|OPEN|SIGNOFF)" "$1" | sed 's/^/ci:   /' | tail -n 40
 }
 
-# Sign-off function checks, then the bench at 6 lanes and the four-state power-up run
+# Sign-off function checks, then the bench at 6 lanes and the four-state power-up run, then the
+# function checks and the power-up run of release 1.1 on the patched sources
 function_lane() {
   step signoff-function signoff run signoff/pembina_csb.toml --only lock,design,bench,coverage,mutants \
     -j "$function_jobs" --out "$out/signoff_function"
   verdict "$out/signoff-function.log"
   step bench-lanes make bench-lanes
   step powerup-xcheck make powerup-xcheck
+  step eco-function make eco-function ECO_FUNCTION_JOBS="$function_jobs" ECO_FUNCTION_OUT="$out/signoff_eco_function"
+  verdict "$out/eco-function.log"
 }
 
 # Reference model, flow through placement, equivalence and the early sign-off on the placed design
@@ -68,7 +71,7 @@ passed=0
 failed=0
 failures=""
 echo "ci: step times (s)"
-for name in model signoff-function bench-lanes powerup-xcheck flow equivalence signoff-early; do
+for name in model signoff-function bench-lanes powerup-xcheck eco-function flow equivalence signoff-early; do
   result="missing 0"
   [ -f "$out/$name.status" ] && result=$(cat "$out/$name.status")
   printf 'ci:   %-18s %-8s %6s\n' "$name" ${result}

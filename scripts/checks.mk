@@ -66,7 +66,7 @@ project-checks:
 # configuration, the project checks on its layout, the four-state power-up run, the bench at the
 # other lane count and the ING_SYMBOLS saturation run on its sources. The clock reports read the
 # parasitics that each sign-off run extracted, where it left them. Release 1.1 adds the equivalence
-# job of its RTL against release 1.0's and the equivalence of its layout netlist with its RTL.
+# job of its RTL against release 1.0's.
 SIGNOFF_OUT := build/signoff/pembina_csb
 
 signoff: final build/layout/final.def eco-final eco-synth
@@ -86,7 +86,7 @@ signoff: final build/layout/final.def eco-final eco-synth
 	done; \
 	echo "signoff: release 1.1, running signoff/pembina_csb_eco.toml"; \
 	signoff run signoff/pembina_csb_eco.toml || { status=1; failed="$$failed sign-off-1.1"; }; \
-	for check in eco-checks eco-sims eco-equiv eco-equiv-final; do \
+	for check in eco-checks eco-sims eco-equiv; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

@@ -326,7 +326,10 @@ adds them to the routed layout of release 1.0.
        are raised only at a ``clk_reg`` edge that samples ``rst_core_n``
        high. A request held across a stopped ``clk_reg`` is dropped after
        the reset, because the status block applies a request only once
-       ``reg_edge_seen`` shows a ``clk_reg`` edge since the reset.
+       ``reg_edge_seen`` shows a ``clk_reg`` edge since the reset, or at
+       the edge after the one that first samples ``rst_core_n`` low
+       (``core_reset_early``), where a write taken at that edge is
+       applied.
      - ``core_reset`` (a write held valid across the edge at which
        ``rst_core_n`` is first sampled low, and the first write after the
        reset)

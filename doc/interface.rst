@@ -619,8 +619,12 @@ Back-to-back writes to different counters
    to it, and neither write affects the other counter.
 
 A write and a core reset
-   A write taken at the last ``clk_reg`` edge before the core enters reset
-   is answered with OKAY, and its counter is cleared by the reset. No write
+   A write taken at the ``clk_reg`` edge that first samples ``rst_core_n``
+   low is answered with OKAY and applied at the next ``clk_core`` edge, so
+   a read at the following ``clk_reg`` edge sees it, and the reset then
+   clears the counter. A write taken one ``clk_core`` edge later, where that
+   edge is a ``clk_reg`` edge, is answered with OKAY, and the reset clears
+   its counter at the edge that would apply it. No write
    is taken while the core is in reset, since the write readys are not
    raised at an edge that samples ``rst_core_n`` low. A write whose request
    is still held when ``clk_reg`` stops is never applied after the reset.

@@ -1010,14 +1010,17 @@ A counter write crosses from the slave on ``clk_reg`` to the counters on
    * - ``csb_status``
      - A request is applied at the first ``clk_core`` edge after the
        ``clk_reg`` edge that took the write, the edge that ends a cycle
-       with ``axil_phase`` low, and only while ``reg_edge_seen`` is set.
+       with ``axil_phase`` low, and only while ``reg_edge_seen`` or
+       ``core_reset_early`` is set.
        One subtractor serves the three counters, since the slave takes one
        write at a time. An event of the same edge is added after the
        subtraction, with the count held at 0xFFFF.
    * - ``csb_clock_reset``
      - ``reg_edge_seen``, the flag that already gates the
-       configuration-ready flag, is brought out. The core reset clears it,
-       and the first ``clk_reg`` edge after the reset sets it.
+       configuration-ready flag, is brought out with ``core_reset_early``,
+       the first stage of the core reset pipeline. The core reset port
+       clears the flag, and the first ``clk_reg`` edge after the reset sets
+       it.
 
 A request is held for two ``clk_core`` cycles, but ``axil_phase`` admits it
 at one edge only, so it is applied exactly once. The flag handles a write
@@ -1025,7 +1028,13 @@ that is taken at the last ``clk_reg`` edge before the core enters reset.
 Its request stays in the register while ``clk_reg`` is stopped, and it
 would otherwise be applied in the first cycle after the reset, with
 ``axil_phase`` low. The flag stays clear until a ``clk_reg`` edge has
-reloaded the register, so the held request is dropped.
+reloaded the register, so the held request is dropped. Because the port
+clears the flag at the edge that first samples ``rst_core_n`` low, a write
+taken at that very edge would lose its apply at the next edge, one edge
+before the core enters reset, and a read at the following ``clk_reg`` edge
+would return the count from before the write. ``core_reset_early`` is set
+at exactly that next edge, so it admits that one apply. In the first
+cycles after the reset both are clear.
 
 The paths from the value and request registers to the counters are
 single-cycle paths from ``clk_reg`` to ``clk_core`` of 889 ps, the same as

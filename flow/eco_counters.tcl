@@ -210,6 +210,7 @@ set slave_anchor [inst_center $awready]
 set divider [find_register u_clock_reset.divider]
 set reg_edge_seen [find_register u_clock_reset.reg_edge_seen]
 set core_reset [find_register u_clock_reset.core_reset]
+set core_reset_early [find_register u_clock_reset.core_reset_early]
 
 # Leaf nets of clk_reg that clock the register file
 set reg_leaves [dict create]
@@ -423,8 +424,10 @@ set all_ones [lindex $ones_below 15]
 
 # Apply a request at the clk_core edge after its clk_reg edge
 # That edge has axil_phase low. reg_edge_seen drops a request held while a core reset stopped
-# clk_reg, and the core reset itself takes priority.
-set edge_seen [add_gate INVx1_ASAP7_75t_R reg_edge_seen_true $status_anchor [list A [pin_net $reg_edge_seen QN]]]
+# clk_reg, and the core reset itself takes priority. core_reset_early lets a write taken at the edge
+# that first samples rst_core_n low apply at the next edge, where reg_edge_seen is already low.
+set edge_seen [add_gate NAND2x1_ASAP7_75t_R reg_edge_seen_or_reset_early $status_anchor [list \
+  A [pin_net $reg_edge_seen QN] B [pin_net $core_reset_early QN]]]
 set apply_blocked [add_gate NAND3x1_ASAP7_75t_R counter_apply_blocked $status_anchor [list \
   A [pin_net $divider QN] B $edge_seen C [pin_net $core_reset QN]]]
 

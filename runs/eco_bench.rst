@@ -131,8 +131,15 @@ it was. The folders are under ``build/signoff/``.
      - ``bench,coverage,mutants``
      - ERROR: coverage and mutants need every run to pass unmutated
      - as ``bench_2``
+   * - ``eco_full2``
+     - final, RTL mended (commit 57b29be)
+     - whole run, ``-j 12``
+     - SIGNOFF PASS: bench 15 of 15, 684 of 684 lines and 285 of 285
+       branches, mutants 28 of 30 (2 proved equivalent) and 18 of 20,
+       ``gatesim`` 24 of 24
+     - 13.3 s
 
-The survivors of ``cov_1`` are mutants 18, 29, 91 and 96, with the same
+The survivors of ``cov_1``, and of ``eco_full2`` after the RTL was mended, are mutants 18, 29, 91 and 96, with the same
 changes as those that the *Pembina-CSB design specification* argues in
 section "Mutants that no test can catch". None of its 50 mutants lies in the
 logic added by the change, apart from mutant 106 (the write ready's
@@ -159,11 +166,15 @@ before the write:
    bench: core_reset, DESC_ERRORS read at edge 19391, the last clk_reg edge before the reset, reads 13
    BENCH FAIL edge 19402 (17267535): DESC_ERRORS read at the clk_reg edge after a write taken as rst_core_n is first sampled low is 13 (0xd), expected 12 (0xc)
 
-The case stays in ``core_reset`` as a listed miss until the RTL is mended.
 In a scratch copy of the RTL, clearing ``reg_edge_seen`` from
-``core_reset_early`` alone (not from the port) passed all twelve runs. That
-copy was not synthesized, simulated at gate level or checked in any other
-way.
+``core_reset_early`` alone (not from the port) passed all twelve runs, but
+that changes a register of release 1.0. The RTL was mended instead in the
+status block (commit 57b29be): a request is applied where ``reg_edge_seen``
+or ``core_reset_early`` is set. ``core_reset_early`` is set at exactly the
+edge after the one that first samples ``rst_core_n`` low, and is clear in
+the first cycles after the reset, so the held request of finding 13 is
+still dropped. With that change all twelve runs pass, and the whole
+sign-off run ``eco_full2`` passed with the ECO layout built from it.
 
 Faults that each case caught
 ----------------------------

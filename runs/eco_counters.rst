@@ -74,6 +74,28 @@ The whole sign-off run ``eco_full1`` judged the present stage (commit
 ``record`` failed only because ``runs/signoff.csv`` held no row of the new
 configuration yet.
 
+The bench then found a fault in the first 1.1 RTL: a write taken at the
+``clk_reg`` edge that first samples ``rst_core_n`` low was never applied
+(``runs/eco_bench.rst``). The mended RTL (commit 57b29be) lets
+``core_reset_early`` admit that one apply, and the stage builds the same
+gate, a NAND2 in place of an inverter. The whole run ``eco_full2`` on that
+commit, with the bench of release 1.1, recorded the configuration's figures
+in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 327 s
+   PASS  goals        6 of 6 items passed, 0 s
+           note: cells_added = 499, with no bound
+           note: cells_resized = 0, with no bound
+           note: nets_rerouted = 692, with no bound
+   figures: ... setup_slack_ns=0.049376 hold_slack_ns=0.011047 ...
+   SIGNOFF PASS pembina_csb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its worst setup path is release 1.0's, ``desc_valid`` to the sequencer
+queue, at +49.4 ps. The worst hold is +11.0 ps at FF in ``shift``, from
+``rst_reg_n`` to ``reg_reset_early``, also a release 1.0 path.
+
 .. list-table::
    :header-rows: 1
 
@@ -117,8 +139,8 @@ Weaknesses
   shift hold is positive, but they add about 8 mm of wire.
 * Repair works on placement estimates for the new nets. It took the
   stronger select, apply and carry gates back to x1, because those
-  estimates showed slack. After extraction the new path is the layout's
-  worst setup path, at +36.4 ps.
+  estimates showed slack. In ``eco_full1`` the new path was the layout's
+  worst setup path, at +36.4 ps; in ``eco_full2`` it was not.
 * The project's own equivalence job of the final netlist with the 1.1 RTL
   (``make eco-equiv-final``) ended undecided (exit 2). It finds no relation
   between the registers of the repaired netlist. The sign-off's ``equiv``

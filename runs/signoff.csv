@@ -16,3 +16,20 @@ pembina_csb,setup_slack_ns,0.050118
 pembina_csb,synth_cells,28681
 pembina_csb,timed_endpoints,46520
 pembina_csb,wire_length_um,829434
+pembina_csb_eco,bench_gather_latency_cycles,8
+pembina_csb_eco,bench_ingest_stall_cycles,0
+pembina_csb_eco,bench_replay_cycles,3829
+pembina_csb_eco,bench_unpack_lanes,12
+pembina_csb_eco,cell_area_um2,6115.48
+pembina_csb_eco,core_area_um2,77436.7
+pembina_csb_eco,die_area_um2,79875.2
+pembina_csb_eco,excepted_endpoints,0
+pembina_csb_eco,exceptions,2
+pembina_csb_eco,hold_slack_ns,0.011047
+pembina_csb_eco,period_ns,0.889
+pembina_csb_eco,power_mw,168.572
+pembina_csb_eco,replay_cycles_at_12_lanes,3829
+pembina_csb_eco,setup_slack_ns,0.049376
+pembina_csb_eco,synth_cells,29012
+pembina_csb_eco,timed_endpoints,46596
+pembina_csb_eco,wire_length_um,841019

@@ -164,6 +164,14 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 include scripts/checks.mk
+# Hand-off views of the current release, 1.1, from the ECO layout and its sign-off run. Release 1.0's
+# stay buildable with RELEASE=1.0, into build/handoff.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+HANDOFF_FROM ?= build/eco/layout
+HANDOFF_DIR ?= build/eco/handoff
+HANDOFF_SPEF_DIR ?= build/signoff/pembina_csb_eco/parasitics
+endif
 include flow/handoff.mk
 include tools/sim.mk
 include formal/model.mk

@@ -106,22 +106,20 @@ eco-sims: eco-src
 	else echo "eco: FAILED:$$failed"; fi; \
 	exit $$status
 
-# Hand-off views of release 1.1, from the ECO layout and its sign-off run
-# Release 1.0's views stay in build/handoff, built by make handoff as before.
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_HANDOFF_VARS = HANDOFF_FROM=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-  HANDOFF_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
-
-.PHONY: eco-handoff eco-abstract eco-abstract-bad
-
-eco-handoff:
-	@$(CHECK_MAKE) -j3 handoff $(ECO_HANDOFF_VARS)
-	@$(CHECK_MAKE) eco-abstract
-
 # The abstract of release 1.1 must equal release 1.0's in outline and pins
-eco-abstract:
-	@test -f build/handoff/pembina_csb.lef || $(CHECK_MAKE) build/handoff/pembina_csb.lef
+# make handoff builds release 1.1's views by default and then runs this comparison. Release 1.0's
+# abstract is remade first wherever its layout has changed, since a stale copy differs in pins.
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+
+.PHONY: eco-abstract eco-abstract-bad
+
+ifeq ($(RELEASE),1.1)
+handoff: eco-abstract
+
+eco-abstract: $(ECO_HANDOFF_DIR)/pembina_csb.lef
+	@$(CHECK_MAKE) RELEASE=1.0 build/handoff/pembina_csb.lef
 	@$(PYTHON) scripts/compare_abstracts.py build/handoff/pembina_csb.lef $(ECO_HANDOFF_DIR)/pembina_csb.lef
+endif
 
 # The comparison fails on a copy of the abstract with one pin moved 2 um along its edge
 eco-abstract-bad:

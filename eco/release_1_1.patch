@@ -228,7 +228,7 @@ diff -ruN a/rtl/pembina_csb.sv b/rtl/pembina_csb.sv
      .desc_errors  (desc_errors),
 diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
 --- a/tb/csb_tb.sv	2026-12-20 22:51:32.425346607 +0000
-+++ b/tb/csb_tb.sv	2026-12-21 00:06:31.023692334 +0000
++++ b/tb/csb_tb.sv	2026-12-21 02:51:22.832264974 +0000
 @@ -17,6 +17,12 @@
    localparam int STATUS_MARGIN = 4;
    localparam int COMMIT_SETTLE = 64;
@@ -251,18 +251,21 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
    bit         phase_before;
    bit         check_read_values;
  
-@@ -343,6 +351,10 @@
+@@ -343,6 +351,13 @@
    longint     cfg_ready_change_edge;
    int         overlap_desc;
  
 +  // Last edges without an ingest transfer and without a descriptor accepted
 +  longint     ingest_gap_edge;
 +  longint     desc_gap_edge;
++  longint     desc_offer_gap_edge;
++  longint     beat_last_edge;
++  longint     beat_min_gap;
 +
    // Step the test to just after the next edge
    task automatic step(int count = 1);
      repeat (count) begin
-@@ -371,6 +383,15 @@
+@@ -371,6 +386,15 @@
      return count > 16'hFFFF ? 16'hFFFF : count;
    endfunction
  
@@ -278,7 +281,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
    // Versions
    function automatic int new_version(int symbol, int mod_choice);
      int version;
-@@ -854,7 +875,10 @@
+@@ -854,7 +878,10 @@
          width_previous = width_shadow;
          width_shadow = strobe_merge(width_shadow, data, strobe) & 32'hFF;
          width_change_edge = edge_count;
@@ -290,7 +293,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
        default: begin
        end
      endcase
-@@ -893,6 +917,12 @@
+@@ -893,6 +920,15 @@
      reg_edge_now = reset_acted && axil_phase;
      ing_taken_now = reset_acted && ing_tvalid && ing_tready;
      desc_taken_now = reset_acted && desc_valid && desc_ready;
@@ -300,10 +303,24 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
 +    if (!desc_taken_now) begin
 +      desc_gap_edge = edge_count;
 +    end
++    if (!(reset_acted && desc_valid)) begin
++      desc_offer_gap_edge = edge_count;
++    end
  
      // Ports held off while the core logic is in reset
      if (core_held && reset_acted) begin
-@@ -1051,6 +1081,16 @@
+@@ -973,6 +1009,10 @@
+     hold_user = gth_tuser;
+     hold_last = gth_tlast;
+     if (reset_acted && gth_tvalid && gth_tready) begin
++      if (beat_last_edge >= 0 && edge_count - beat_last_edge < beat_min_gap) begin
++        beat_min_gap = edge_count - beat_last_edge;
++      end
++      beat_last_edge = edge_count;
+       check_beat();
+     end
+ 
+@@ -1051,6 +1091,16 @@
        if (reg_port_history[1:0] == 2'b01) begin
          reg_release_sample_edge = edge_count;
        end
@@ -320,7 +337,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
        reg_held = !reg_port_history[2];
  
        // No transfer at an edge at which the register logic enters or stays in reset
-@@ -1470,6 +1510,110 @@
+@@ -1470,6 +1520,110 @@
      end
    endtask
  
@@ -431,7 +448,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
    // First row word of an RB as ingest stored it, and whether the record runs into the next word
    function automatic void record_place(int version, int rb, output int word, output bit spills);
      int offset;
-@@ -1508,10 +1652,19 @@
+@@ -1508,10 +1662,19 @@
      int current;
      bit ingest_running;
      longint idle_since;
@@ -451,7 +468,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      for (int s = 0; s < SYMBOLS; s++) begin
        version = new_version(s, -1);
        queue_symbol(version);
-@@ -1519,9 +1672,29 @@
+@@ -1519,9 +1682,29 @@
      $display("bench: workload, slot of 14 symbols at one subcarrier per cycle with gathers");
      ingest_running = 1'b1;
      idle_since = edge_count;
@@ -481,7 +498,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
        if (desc_queue.size() == 0 && !desc_valid && expect_queue.size() == 0) begin
          if (edge_count - idle_since > 16) begin
            target = random_below(SYMBOLS);
-@@ -1549,7 +1722,11 @@
+@@ -1549,7 +1732,11 @@
      end
      wait_ingest_idle();
      wait_gather_idle();
@@ -494,13 +511,24 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      $display("bench: workload, replay of the slot on back-to-back descriptors");
      for (int s = 0; s < SYMBOLS; s++) begin
        gather(s, 0, RBS, s == 0, 1'b1);
-@@ -1785,24 +1962,35 @@
+@@ -1649,6 +1836,8 @@
+   // Error descriptors, sideband faults and the counters
+   task automatic test_errors();
+     int saturating_errors;
++    int saturating_ingest;
++    bit zero_written;
+     int waiting;
+     int symbols[$];
+     int version;
+@@ -1785,24 +1974,45 @@
      gather_symbol(0);
      gather_symbol(1);
      finish_status();
 +    errors_acknowledged();
  
      // Drive both error counters into saturation with an error on every cycle
++    // The ingest errors are queued in step with the descriptor errors, so that both counters saturate
++    // together whatever rate the gather path takes descriptors at.
      $display("bench: errors, DESC_ERRORS and ING_ERRORS driven past 0xFFFF");
 -    for (int i = expected_ing_errors; i < 16'hFFFF + 4; i++) begin
 -      ingest_beat_t beat;
@@ -511,23 +539,32 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
 -      ingest_queue.push_back(beat);
 -    end
 -    saturating_errors = 16'hFFFF + 4 - expected_desc_errors;
-+    queue_error_beats(16'hFFFF + SATURATED_ERRORS - expected_ing_errors);
+-    while (saturating_errors > 0 || ingest_queue.size() > 0) begin
++    saturating_ingest = 16'hFFFF + SATURATED_ERRORS - expected_ing_errors;
 +    saturating_errors = 16'hFFFF + SATURATED_ERRORS - expected_desc_errors;
-     while (saturating_errors > 0 || ingest_queue.size() > 0) begin
++    zero_written = 1'b0;
++    while (saturating_errors > 0 || saturating_ingest > 0 || ingest_queue.size() > 0) begin
        while (saturating_errors > 0 && desc_queue.size() < 4) begin
          gather_error();
          saturating_errors--;
        end
++      while (saturating_ingest > saturating_errors && ingest_queue.size() < 4) begin
++        queue_error_beats(1);
++        saturating_ingest--;
++      end
        step();
 +
 +      // Write zero to the saturated counters while errors still arrive on every edge
-+      // Queue enough descriptors to keep that stream running through the writes too.
-+      if (ingest_queue.size() == SATURATED_ERRORS / 2) begin
++      // Queue enough errors to keep both streams running through the writes too.
++      if (!zero_written && saturating_errors <= SATURATED_ERRORS / 2) begin
++        zero_written = 1'b1;
 +        $display("bench: errors, zero written to both saturated counters under byte strobes 0000 and 1100");
 +        for (int i = 0; i < SATURATED_ERRORS / 4; i++) begin
 +          gather_error();
 +          saturating_errors--;
 +        end
++        queue_error_beats(SATURATED_ERRORS / 4);
++        saturating_ingest -= SATURATED_ERRORS / 4;
 +        axil_write(ADDR_DESC_ERRORS, 32'hFFFF_FFFF, 4'b0000);
 +        axil_write(ADDR_ING_ERRORS, 32'hFFFF_FFFF, 4'b1100);
 +        check_register(ADDR_DESC_ERRORS, 32'hFFFF);
@@ -539,7 +576,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      end
      wait_ingest_idle();
      wait_gather_idle();
-@@ -1810,6 +1998,22 @@
+@@ -1810,6 +2020,22 @@
      check_register(ADDR_DESC_ERRORS, 32'hFFFF);
      check_register(ADDR_ING_ERRORS, 32'hFFFF);
  
@@ -562,10 +599,20 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      // Clear the counters with a core reset alone
      $display("bench: errors, core reset alone clears the counters");
      core_reset(8);
-@@ -1821,6 +2025,67 @@
+@@ -1821,6 +2047,76 @@
      expect_status(1'b0, 1'b0);
    endtask
  
++  // Tell whether a counter's error stream ran on every edge that it can take since an edge
++  // With fewer unpack lanes the gather path gives no two beats back to back and does not take a
++  // descriptor on every edge, so there a descriptor offered on every edge counts as running.
++  function automatic bit stream_ran(logic [7:0] counter, longint since);
++    if (counter == ADDR_ING_ERRORS) begin
++      return ingest_gap_edge < since;
++    end
++    return (beat_min_gap > 1 ? desc_offer_gap_edge : desc_gap_edge) < since;
++  endfunction
++
 +  // Error counters acknowledged by firmware while errors arrive on every edge
 +  // Each slot starts from zero, so the values written back and the count left at its end add up to the
 +  // errors sent in the slot. The events follow their port transfers by a few edges, so a pair is judged
@@ -601,8 +648,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
 +        acknowledge(counters[turn], count, read_edge, write_edge);
 +        acknowledged[turn] += count;
 +        pairs[turn]++;
-+        if (ingest_gap_edge < read_edge - EVENT_REACH && desc_gap_edge < read_edge - EVENT_REACH
-+            && edge_count > write_edge + 1) begin
++        if (stream_ran(counters[turn], read_edge - EVENT_REACH) && edge_count > write_edge + 1) begin
 +          full_pairs[turn]++;
 +        end
 +        turn = 1 - turn;
@@ -630,7 +676,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
    // Width table and enables changed in mid-symbol, and the register map
    task automatic test_config();
      int symbols[$];
-@@ -1892,7 +2157,14 @@
+@@ -1892,7 +2188,14 @@
      check_register(ADDR_WIDTH, 32'h55);
      axil_write(ADDR_CTRL, 32'hFFFF_FFFF);
      check_register(ADDR_CTRL, 32'h3);
@@ -645,7 +691,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      axil_write(ADDR_STATUS, 32'hFFFF_FFFF);
      axil_write(8'h18, 32'h1, 4'hF, SLVERR);
      axil_write(8'hFC, 32'h1, 4'hF, SLVERR);
-@@ -1967,9 +2239,106 @@
+@@ -1967,9 +2270,106 @@
        fail($sformatf("read and write taken at edges %0d and %0d", read_transfer_edge, write_transfer_edge));
      end
      check_register(ADDR_WIDTH, 32'hE4);
@@ -752,7 +798,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
    // Core reset alone in mid-traffic
    task automatic test_core_reset();
      int symbols[$];
-@@ -2023,9 +2392,121 @@
+@@ -2023,9 +2423,121 @@
      wait_gather_idle();
      gather_symbol(6);
      gather_symbol(7);
@@ -874,7 +920,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
    // Register reset alone in mid-traffic
    task automatic test_reg_reset();
      int symbols[$];
-@@ -2075,9 +2556,113 @@
+@@ -2075,9 +2587,113 @@
      gather_symbol(4);
      gather_symbol(3);
      reg_reset_held_write();
@@ -988,7 +1034,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
    // A write held valid across the clk_reg edge at which rst_reg_n is first sampled low
    // With the valid raised before that edge the write may be taken at the next one, before the
    // logic enters reset. Raised after it, the write must wait until the reset has ended.
-@@ -2264,6 +2849,16 @@
+@@ -2264,6 +2880,16 @@
      $display("bench: powerup, core released, %0d axil_phase pulses seen", pulses);
      rst_reg_n = 1'b1;
      reg_release = edge_count;
@@ -1005,7 +1051,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      wait_ready(40);
      $display("bench: powerup, rst_reg_n raised after edge %0d, first sampled high at clk_reg edge %0d, flag set at %0d, ready at %0d",
               reg_release, reg_release_sample_edge, cfg_ready_edge, ready_rise_edge);
-@@ -2273,6 +2868,18 @@
+@@ -2273,6 +2899,18 @@
      if (ready_rise_edge != cfg_ready_edge + 1) begin
        fail($sformatf("ing_tready rose at edge %0d, the flag was set at edge %0d", ready_rise_edge, cfg_ready_edge));
      end
@@ -1024,7 +1070,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      axil_read(ADDR_STATUS, unused);
      if (pending_read_mask[0] != 1'b1) begin
        fail("CFG_READY was not settled at the STATUS read");
-@@ -2280,9 +2887,16 @@
+@@ -2280,9 +2918,16 @@
      $display("bench: STATUS reads 0x%08h, expected 0x%08h under mask 0x%08h", unused, pending_read_expect, pending_read_mask);
      check_register(ADDR_CTRL, CTRL_RESET);
      check_register(ADDR_WIDTH, WIDTH_RESET);
@@ -1041,7 +1087,7 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
      finish_status();
    endtask
  
-@@ -2992,6 +3606,10 @@
+@@ -2992,6 +3637,13 @@
      reg_reset_acted = 1'b0;
      core_reset_window = 1'b0;
      reg_release_sample_edge = -1;
@@ -1049,6 +1095,9 @@ diff -ruN a/tb/csb_tb.sv b/tb/csb_tb.sv
 +    core_port_at_reg_edge = 1'b1;
 +    ingest_gap_edge = 0;
 +    desc_gap_edge = 0;
++    desc_offer_gap_edge = 0;
++    beat_last_edge = -1;
++    beat_min_gap = 1000000;
      overlap_desc = -1;
      core_release_edge = -1;
      cfg_ready_edge = -1;

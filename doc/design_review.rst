@@ -338,8 +338,22 @@ The counters are not behind a clock gate in the netlist of release 1.0.
 Their registers hang on ``clk_core`` leaf nets with the enable in front of
 D, so no gate enable had to change for the write.
 
-The covering tests of findings 10 to 13 have not been run yet, and the
-results below are those of release 1.0.
+The first RTL of the change had a fault of its own, which the new
+``core_reset`` case found. A write taken at the ``clk_reg`` edge that first
+samples ``rst_core_n`` low was answered but never applied, because the port
+clears ``reg_edge_seen`` at that edge, so a read at the next ``clk_reg``
+edge returned the count from before the write. The status block now also
+admits a request where ``core_reset_early`` is set, which is exactly the
+edge after that one, and the case passes (``runs/eco_bench.rst``).
+
+In the release run of release 1.1 (``runs/signoff_release_1_1.rst``) every
+covering case of findings 10 to 13 passed in its run, and the ECO's
+sign-off gave 0 cells moved and 0 removed, with the fill left out of the
+placement comparison. Each case was seen to fail on a one-line fault of
+the RTL, and the release 1.0 RTL fails six of the runs under the new bench.
+The guard against a request held across a stopped ``clk_reg`` cannot be
+seen at the ports, since the counters are 0 when it would act, so no bench
+case covers it. The results below are those of release 1.0.
 
 Results
 -------

@@ -15,113 +15,48 @@ their timing budgets are specified in *Pembina-CSB interface* and
 Building the views
 ------------------
 
-Route the block first with ``make final``, run the sign-off on it, then
-run::
+Build both layouts and sign them off with ``make signoff``, then run::
 
    make -j3 handoff
 
-The target writes every view to ``build/handoff/``. Each folder can be
-given on the command line:
+The target builds the views of release 1.1, the current release, from the
+ECO's layout into ``build/eco/handoff/``, and then compares the abstract
+with that of release 1.0 (``make eco-abstract``), which must be equal in
+outline and in every pin. The views of release 1.0 stay buildable with::
+
+   make -j3 handoff RELEASE=1.0
+
+which writes them to ``build/handoff/``. Each folder can also be given on
+the command line:
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
-     - Default
+     - Release 1.1 (default)
+     - Release 1.0
      - Contents
    * - ``HANDOFF_FROM``
+     - ``build/eco/layout``
      - ``build/layout``
      - the routed layout to read
    * - ``HANDOFF_DIR``
+     - ``build/eco/handoff``
      - ``build/handoff``
      - the views, with the working folders below unless they are moved
    * - ``HANDOFF_SPEF_DIR``
+     - ``build/signoff/pembina_csb_eco/parasitics``
      - ``build/signoff/pembina_csb/parasitics``
      - the sign-off parasitics of the same layout
-   * - ``HANDOFF_SIGNOFF_DIR``
-     - the folder above ``HANDOFF_SPEF_DIR``
-     - the sign-off run, whose ``report.json`` must list the layout's DEF
-   * - ``HANDOFF_LOGS``, ``HANDOFF_CHECK_DIR``, ``HANDOFF_CLOCK_DIR``,
-       ``HANDOFF_SDC_DIR``, ``HANDOFF_CELL_DIR``, ``HANDOFF_BAD_DIR``
-     - ``logs``, ``check``, ``clock``, ``sdc``, ``cells``, ``bad_input``
-       in ``HANDOFF_DIR``
-     - logs, the view check, the clock report's sessions, the constraint
-       sessions, the run-time copies of the clock gate views, and the bad
-       inputs of the check
 
-The views follow a checksum of the layout's database, DEF and GDS, so any
-new layout remakes all of them. Do not start ``make final`` while ``make
-handoff`` runs, because the two would then read different layouts. Every
-session runs on one thread, so ``-j3`` uses three. The target ends by
-writing ``manifest.sha256``, which holds the checksums of the layout that
-was read and of every view.
+The target checks that the sign-off run read the DEF of the layout given,
+so the views cannot pair the ECO's layout with the parasitics of release
+1.0.
 
-.. list-table::
-   :header-rows: 1
-
-   * - File in ``HANDOFF_DIR``
-     - View
-     - Contents
-   * - ``pembina_csb.gds``
-     - layout
-     - the routed block with the standard cells merged in. The two memory
-       macros have no layout in the PDK and stand as empty cells, to be
-       replaced by the memory views of the foundry kit.
-   * - ``pembina_csb.lef``
-     - abstract
-     - the block's outline, its 603 signal pins and the ``VDD`` and ``VSS``
-       pins on M9, with every layer in use blocked over the whole die
-   * - ``pembina_csb_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing
-     - one Liberty cell ``pembina_csb`` a corner, in libraries
-       ``pembina_csb_ss``, ``_tt`` and ``_ff``, in ps and fF
-   * - ``pembina_csb.v``
-     - netlist
-     - the routed netlist without fill, decap and tap cells, for simulation
-       and for timing with the SPEF
-   * - ``pembina_csb_physical.v``
-     - netlist
-     - every placed cell, fill, decap and tap cells included, with the
-       supply connections and ``VDD`` and ``VSS`` as ports, for LVS and power
-   * - ``pembina_csb.spef``
-     - parasitics
-     - the wires of the routed block as the sign-off extracted them
-   * - ``pembina_csb_func_ss.sdc``, ``_func_tt.sdc``, ``_func_ff.sdc``,
-       ``_shift_ss.sdc``, ``_shift_tt.sdc``, ``_shift_ff.sdc``
-     - constraints
-     - the block's constraints of modes ``func`` and ``shift`` at each
-       corner, with the clock latency resolved as numbers
-   * - ``pembina_csb_pins.csv``
-     - pin order
-     - every pin with its edge, layer, centre and size
-   * - ``pembina_csb_clock.rst``
-     - clock report
-     - insertion delay and skew per sink class (registers on ``clk_core``,
-       data banks, index macros, registers on ``clk_reg``) at SS and FF,
-       against the specification's limits and the sign-off run
-   * - ``pembina_csb_figures.txt``
-     - figures
-     - clock-to-output, setup and hold of a few ports at each corner, timed
-       on the three Liberty views
-
-Views of each release
----------------------
-
-The defaults read the layout that ``make final`` builds from the RTL and
-scripts of release 1.0, with the parasitics of ``make signoff`` on it, so
-the views of release 1.0 stay buildable with the commands under "Building
-the views".
-
-For release 1.1, run the ECO and its sign-off first. Then run ``make -j3
-handoff`` with ``HANDOFF_FROM`` set to the ECO's routed layout,
-``HANDOFF_SPEF_DIR`` to the parasitics of the ECO's sign-off run, and
-``HANDOFF_DIR`` to a folder of its own, so that the views of the two
-releases are never mixed. The target checks that the sign-off run read the
-DEF of the layout given, so the views cannot pair the ECO's layout with
-the parasitics of release 1.0.
-
-The views of release 1.0 were built with the defaults, after ``make
-signoff``, in 814 s. Their manifest names commit f524bc5 "with local
+The views of release 1.1 were built after the release run on commit
+12bbc10, in its clone, in 747 s, and their abstract equalled that of
+release 1.0 in outline and every pin. The views of release 1.0 were built
+after its own release run, in 814 s. Their manifest names commit f524bc5 "with local
 changes", because ``make final`` had redrawn the two pictures in ``doc/``
 of that checkout. The pictures it drew are the ones committed later.
 
@@ -204,10 +139,16 @@ copies.
 Figures
 -------
 
-These figures come from ``make handoff`` on the layout of release 1.0 with
-the parasitics of its release run. The figures of release 1.1 are not yet
-measured. They stand as TBD-1.1 in the first table, and every port figure
-of the second table is TBD-1.1 for release 1.1. Port figures are
+These figures come from ``make handoff`` on the layout of each release
+with the parasitics of its release run. In the second table the figure of
+release 1.1 follows that of release 1.0 in parentheses. In release 1.1 clock to output of
+``ing_tready`` and ``axil_rdata[0]`` is up to 6 ps later, and
+``axil_wdata[0]``, which now also feeds a value register through the ECO's
+gate, must arrive up to 33 ps earlier at SS. Every port still meets its
+budget in the sign-off of release 1.1. The 19 new sinks on the ``clk_reg``
+leaves account for 2.5 ps of the ``axil_rdata[0]`` change. The cause of
+the ``ing_tready`` change, whose register and buffers the ECO did not
+touch, was not traced. Port figures are
 timed on the three views under a wrapper, with the clock propagated, zero
 input transition and the block's own loads (4 fF, and 10 fF on ``gth_*``).
 Clock-to-output is given early and late. Setup and hold are the view's own
@@ -222,13 +163,13 @@ arrive after the edge at that pin.
      - Release 1.1
    * - Die, abstract and GDS outline
      - 316.062 x 252.720 um
-     - TBD-1.1
+     - 316.062 x 252.720 um, the same outline
    * - Signal pins (south, east, north, west)
      - 603 (120, 405, 28, 50)
-     - TBD-1.1
+     - 603 (120, 405, 28, 50), equal in every shape
    * - Supply pins
      - ``VDD`` and ``VSS`` on M9, 15 straps each, 633 pin shapes in all
-     - TBD-1.1
+     - ``VDD`` and ``VSS`` on M9, 15 straps each, 633 pin shapes in all, equal
 
 .. list-table::
    :header-rows: 1
@@ -238,37 +179,37 @@ arrive after the edge at that pin.
      - TT
      - FF
    * - ``ing_tready`` clock to output, early / late
-     - 477.1 / 507.6
-     - 367.7 / 385.6
-     - 306.0 / 320.7
+     - 477.1 / 507.6 (482.9 / 513.6)
+     - 367.7 / 385.6 (372.3 / 389.9)
+     - 306.0 / 320.7 (309.3 / 324.1)
    * - ``desc_ready`` clock to output
-     - 523.0 / 556.6
-     - 399.7 / 414.7
-     - 326.1 / 340.8
+     - 523.0 / 556.6 (523.0 / 556.7)
+     - 399.7 / 414.7 (399.7 / 414.7)
+     - 326.1 / 340.8 (326.1 / 340.8)
    * - ``gth_tdata[0]`` clock to output
-     - 466.6 / 497.4
-     - 356.3 / 375.7
-     - 295.4 / 309.6
+     - 466.6 / 497.4 (466.6 / 497.4)
+     - 356.3 / 375.7 (356.4 / 375.7)
+     - 295.4 / 309.6 (295.4 / 309.6)
    * - ``axil_rdata[0]`` clock to output
-     - 416.7 / 444.4
-     - 318.2 / 335.6
-     - 265.1 / 277.7
+     - 416.7 / 444.4 (422.3 / 450.7)
+     - 318.2 / 335.6 (322.3 / 340.1)
+     - 265.1 / 277.7 (268.3 / 281.1)
    * - ``ing_tvalid`` hold / setup
-     - 176.8 / -74.8
-     - 161.6 / -84.0
-     - 152.6 / -91.9
+     - 176.8 / -74.8 (176.8 / -74.8)
+     - 161.6 / -84.0 (161.6 / -84.0)
+     - 152.6 / -91.9 (152.6 / -91.9)
    * - ``desc_valid`` hold / setup
-     - 196.2 / 53.1
-     - 162.3 / 21.9
-     - 146.5 / 6.1
+     - 196.2 / 53.1 (196.2 / 53.1)
+     - 162.3 / 21.9 (162.3 / 21.9)
+     - 146.5 / 6.1 (146.5 / 6.1)
    * - ``gth_tready`` hold / setup
-     - 196.1 / -3.0
-     - 170.9 / -33.3
-     - 157.1 / -47.0
+     - 196.1 / -3.0 (196.1 / -3.0)
+     - 170.9 / -33.3 (171.0 / -33.3)
+     - 157.1 / -47.0 (157.1 / -47.0)
    * - ``axil_wdata[0]`` hold / setup
-     - 186.8 / -73.3
-     - 171.9 / -90.8
-     - 162.9 / -102.6
+     - 186.8 / -73.3 (168.8 / -40.4)
+     - 171.9 / -90.8 (160.4 / -70.1)
+     - 162.9 / -102.6 (154.9 / -87.4)
 
 The hold figures are large because each arc includes the block's clock tree
 (a mean register arrival of 297.3 ps at SS in the release run). A modem tree that is

@@ -263,9 +263,11 @@ The figures of release 1.0 come from its released layout. "release" is
 the release run, ``make signoff`` in a fresh clone of commit f524bc5, whose
 sign-off passed, and "hand-off" is ``make -j3 handoff`` run after it in the
 same clone, with the parasitics that its sign-off extracted. The figures of
-release 1.1 need its routed ECO layout, which has not been signed off yet.
-They will come from the sign-off run of that layout and from ``make
-handoff`` on it, and each stands as TBD-1.1 until then.
+release 1.1 come from its release run, ``make signoff`` in a fresh clone of
+commit 12bbc10 (*Release run of release 1.1* in the run records), and from
+``make -j3 handoff`` run after it in the same clone. The layout of that
+clone is byte for byte the one of the later release run on commit 4d2e534,
+which changed the testbench only.
 
 .. list-table::
    :header-rows: 1
@@ -277,75 +279,75 @@ handoff`` on it, and each stands as TBD-1.1 until then.
    * - Worst setup slack, mode ``func``, SS
      - +50.1 ps
      - release
-     - TBD-1.1
+     - +49.4 ps
    * - Worst hold slack, mode ``func``, SS / FF
      - +31.4 ps / +12.4 ps
      - release
-     - TBD-1.1
+     - +31.4 ps / +12.4 ps
    * - Mean register arrival, ``clk_core``, SS / TT / FF
      - 297.3 / 239.3 / 209.7 ps
      - release
-     - TBD-1.1
+     - 297.3 / 239.3 / 209.7 ps
    * - Mean register arrival, ``clk_reg``, SS / TT / FF
      - 286.2 / 231.5 / 203.6 ps
      - release
-     - TBD-1.1
+     - 288.7 / 233.6 / 205.4 ps
    * - Register skew, ``clk_core``
      - 32.6 ps
      - release
-     - TBD-1.1
+     - 32.6 ps
    * - Port registers from their mean, at most
      - 13.2 ps
      - release
-     - TBD-1.1
+     - 13.2 ps
    * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
      - 312.2 / 222.6 ps
      - hand-off
-     - TBD-1.1
+     - 312.3 / 222.7 ps
    * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
      - 286.6 / 204.1 ps
      - hand-off
-     - TBD-1.1
+     - 289.2 / 206.0 ps
    * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
      - 64.5 / 48.9 ps
      - hand-off
-     - TBD-1.1
+     - 64.5 / 48.9 ps
    * - ``core_early`` / ``core_late``, mode ``func``, SS
      - 275.609 / 318.880 ps
      - hand-off
-     - TBD-1.1
+     - 274.938 / 319.638 ps
    * - ``core_early`` / ``core_late``, mode ``func``, TT
      - 221.139 / 257.412 ps
      - hand-off
-     - TBD-1.1
+     - 222.125 / 256.477 ps
    * - ``core_early`` / ``core_late``, mode ``func``, FF
      - 193.990 / 225.415 ps
      - hand-off
-     - TBD-1.1
+     - 193.955 / 225.497 ps
    * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
      - 18.890 / 22.625, 14.587 / 17.390, 12.352 / 14.551 ps
      - hand-off
-     - TBD-1.1
+     - 20.235 / 24.346, 15.612 / 18.674, 13.150 / 15.552 ps
    * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
      - 275.043 / 319.330, 221.155 / 257.294, 194.020 / 225.305 ps
      - hand-off
-     - TBD-1.1
+     - 274.294 / 320.139, 221.740 / 256.763, 194.061 / 225.322 ps
    * - Port slack of the hand-off constraints against the committed ones
      - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
      - hand-off
-     - TBD-1.1
+     - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
    * - Register arrivals of the clock report against the release run, SS and FF
      - means equal, every register within 0.001 ps
      - hand-off
-     - TBD-1.1
+     - means equal, every register within 0.001 ps
    * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - release
-     - TBD-1.1
+     - 2.27% (15.9 mV) / 2.23% (15.6 mV)
    * - Power, ``workload`` run at TT, memories included
      - 168.6 mW
      - release
-     - TBD-1.1
+     - 168.6 mW
 
 Figures on the typical memory views
 -----------------------------------

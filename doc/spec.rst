@@ -1076,8 +1076,17 @@ ECO keeps these rules.
 
 The ECO's sign-off checks these rules against the final DEF of release 1.0,
 among them the count of cells moved and of cells removed, which must both
-be 0. The layout figures of release 1.1 (cells added, area, slack, clock
-arrivals) are not yet measured.
+be 0. In the release run of release 1.1 the stage added 499 cells (387 of
+its own logic, the 19 registers and 93 cells of its repair, buffers and
+rebuilt gates), moved,
+removed and resized none, rerouted 692 nets and took out 480 fill cells.
+The cell area rose from 6,056.1 to 6,115.5 um2. The worst setup slack is
++49.4 ps at SS, on a path of release 1.0, and the new paths from the value
+and request registers to the counters have more. The 19 registers hang on
+the three ``clk_reg`` leaves of the register file, which now drive 72
+sinks. The latest ``clk_reg`` sink arrives at 289.2 ps at SS (1.0:
+286.6 ps), and the port registers on ``clk_reg`` lie within 0.6 ps of
+their mean.
 
 Databases
 ~~~~~~~~~
@@ -1106,7 +1115,11 @@ Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These testbench cases cover the change (*Pembina-CSB design review*,
-findings 10 to 13). None of them has been run yet.
+findings 10 to 13). They are folded into the twelve runs of the bench, and
+a monitor in every run checks that the write readys rise only after a
+``clk_reg`` edge that sampled ``rst_core_n`` high. The run record of the
+bench (``runs/eco_bench.rst``) lists the one-line faults that each case
+catches.
 
 .. list-table::
    :header-rows: 1
@@ -1114,15 +1127,32 @@ findings 10 to 13). None of them has been run yet.
    * - Run
      - Case
    * - ``config``
-     - a read and a clearing write of one counter taken together, then
-       reads at each of the next three ``clk_reg`` edges
-   * - ``errors``, ``workload``
-     - events at every edge between a read and the write of the value
-       read; the per-slot sums of the counts read must equal the events
-       sent
+     - a read and a write of each counter taken together, then reads 1, 2
+       and 3 ``clk_reg`` edges later; byte strobes; writes larger than the
+       count; back-to-back writes to the three counters
+   * - ``errors``
+     - errors on every edge while ``DESC_ERRORS`` and ``ING_ERRORS`` are
+       read and written back, over three slots, the per-slot sums equal to
+       the errors sent; writes of 0, 0x1234 and 0xFFFF to saturated
+       counters
+   * - ``workload``
+     - a read and write-back of ``ING_SYMBOLS`` for every symbol of a slot,
+       the sum equal to 14
    * - ``core_reset``
      - a write held valid across the edge at which ``rst_core_n`` is first
-       sampled low, and the first write after the reset
+       sampled low, a read at the last ``clk_reg`` edge before the reset,
+       and the first write after the reset
+   * - ``reg_reset``
+     - the counts kept across a register reset, and writes held across it
+   * - ``powerup``
+     - a counter write as the first access after power-up
+
+One part of the change cannot be seen at the ports. A request held across
+a stopped ``clk_reg`` would be applied in the first cycle after the reset,
+when every counter is 0 and no event can yet be counted, so the result is
+0 either way. The guard on ``reg_edge_seen`` is therefore shown by
+reasoning and by the equivalence of the layout netlist with the RTL, not by
+a testbench case.
 
 Open points
 -----------

@@ -108,6 +108,34 @@ release run, with an empty ``HOME``. It printed ``7 passed, 0 failed``
 after 251 s (the script's own wall time 246 s), with the function lane's
 sign-off step at 235 s and the early sign-off at 170 s.
 
+CI on release 1.1
+-----------------
+
+Release 1.1 adds a step to the function lane, ``eco-function``, which
+applies the patch and runs the sign-off's lock, design, bench, coverage and
+mutant checks on ``signoff/pembina_csb_eco.toml`` with ``-j 7``, then the
+four-state power-up run on the patched sources. ``.ci/run`` was run in a
+fresh clone of commit d4f8f1c with an empty ``HOME``, and printed
+``8 passed, 0 failed`` after 546 s:
+
+.. code-block:: text
+
+   ci: step times (s)
+   ci:   model              pass          3
+   ci:   signoff-function   pass        257
+   ci:   bench-lanes        pass         12
+   ci:   powerup-xcheck     pass          1
+   ci:   eco-function       pass        269
+   ci:   flow               pass         68
+   ci:   equivalence        pass         19
+   ci:   signoff-early      pass        194
+   ci: wall time 540 s
+   8 passed, 0 failed
+
+The function lane now sets the wall time (540 s against 281 s for the flow
+lane), still well inside the aim of 20 minutes. The lock item was judged
+in this clone.
+
 Not checked
 -----------
 

@@ -283,3 +283,47 @@ macros included. The record named in the first column gives the conditions.
      - n/a
      - n/a
      - n/a
+   * - eco_counters, run of a5e5b89 (timing, layout and frozen checks)
+     - ECO stage on the routed 1.0 layout, detailed routing clean; frozen
+       failed on its own fill exception
+     - +38.2 (sign-off)
+     - 0
+     - +31.4 / +8.1 (sign-off, ``shift``)
+     - not read
+     - 0
+     - 42,804
+   * - eco_counters, ``eco_full1`` (3303200)
+     - whole sign-off of the ECO layout, 29 passed, ``record`` failed for
+       want of a recorded row
+     - +36.4 (sign-off)
+     - 0
+     - +31.4 / +11.9 (sign-off)
+     - not read
+     - 0
+     - 42,805
+   * - eco_bench
+     - release 1.1 bench: 15 faults caught, ``core_reset`` found an RTL
+       fault of the first 1.1 RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco_counters, ``eco_full2`` (57b29be)
+     - whole sign-off of the ECO layout with the mended RTL and the 1.1
+       bench, SIGNOFF PASS, figures recorded
+     - +49.4 (sign-off)
+     - 0
+     - +31.4 / +11.0 (sign-off)
+     - not read
+     - 0
+     - 42,805
+   * - ci_time, release 1.1
+     - CI in a fresh clone of d4f8f1c, 8 passed and 0 failed in 546 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

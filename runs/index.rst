@@ -327,3 +327,22 @@ macros included. The record named in the first column gives the conditions.
      - n/a
      - n/a
      - n/a
+   * - signoff_release_1_1, first run (12bbc10)
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS for 1.0 and 1.1 and
+       every project check passed, but the 1.1 bench failed at 6 lanes;
+       exit 2 after 3,761 s
+     - +50.1 / +49.4 (sign-off, 1.0 / 1.1)
+     - 0
+     - +31.4 / +12.4 and +31.4 / +11.0
+     - 2 after repair (1.0)
+     - 0
+     - 42,746 / 42,805
+   * - signoff_release_1_1, release run (4d2e534)
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS for 1.0 and 1.1 and
+       every step passed, 3,883 s
+     - +50.1 / +49.4 (sign-off, 1.0 / 1.1)
+     - 0
+     - +31.4 / +12.4 and +31.4 / +11.0
+     - 2 after repair (1.0)
+     - 0
+     - 42,746 / 42,805

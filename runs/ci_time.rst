@@ -136,6 +136,12 @@ The function lane now sets the wall time (540 s against 281 s for the flow
 lane), still well inside the aim of 20 minutes. The lock item was judged
 in this clone.
 
+After the release run, ``.ci/run`` was run again in a fresh clone of
+commit 7f1cc93, whose code is that of the release (later commits change
+documents only), with an empty ``HOME``. It printed ``8 passed, 0 failed``
+after 505 s (the script's own wall time 499 s), with ``eco-function`` at
+245 s and ``signoff-function`` at 240 s.
+
 Not checked
 -----------
 

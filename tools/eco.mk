@@ -1,6 +1,7 @@
 # Release 1.1 synthesis and equivalence
 
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_GRADE_SDC := constraints/grade_1125mhz.sdc
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/pembina_csb.v
 ECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
@@ -10,9 +11,9 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Digest the patched sources, so that synthesis reruns only when their content changes
 # The patched copy is rewritten as a whole whenever the patch changes, which would otherwise remake
 # the netlist for a patch that leaves every source as it was.
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_PATCHED) tools/synth.tcl $(SYNTH_SDC) eco/design.json FORCE
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_PATCHED) tools/synth.tcl $(ECO_GRADE_SDC) $(SYNTH_SDC) eco/design.json FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_RTL_FILES) tools/synth.tcl $(SYNTH_SDC) eco/design.json > $@.new
+	@sha256sum $(ECO_RTL_FILES) tools/synth.tcl $(ECO_GRADE_SDC) $(SYNTH_SDC) eco/design.json > $@.new
 	@echo '$(SS_LIBS) UNPACK_LANES=$(UNPACK_LANES)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -20,8 +21,9 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_PATCHED) tools/synth.tcl $(SYNTH_SDC) eco/
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@echo "eco-synth: UNPACK_LANES=$(UNPACK_LANES) from $(ECO_SRC) into $(ECO_SYNTH_DIR)"
 	set -o pipefail; SYNTH_LIBS='$(SS_LIBS)' $(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) \
-	    $(UNPACK_LANES) $(TOOL_THREADS) $(SYNTH_SDC) $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	    $(UNPACK_LANES) $(TOOL_THREADS) $(ECO_GRADE_SDC) $(SYNTH_SDC) $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040\|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+	@! grep -h 'SDC-002' $(ECO_SYNTH_DIR)/synth.log || { echo "eco-synth: a constraint was not applied"; rm -f $@; exit 1; }
 
 # Equivalence of the release 1.1 RTL with the release 1.0 netlist
 # The checker refuses a reference as the candidate, so the 1.1 reference is compared with the 1.0

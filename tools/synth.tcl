@@ -1,7 +1,7 @@
 # Pembina-CSB synthesis
 
-lassign $argv out_dir lanes threads sdc
-set sources [lrange $argv 4 end]
+lassign $argv out_dir lanes threads grade_sdc sdc
+set sources [lrange $argv 5 end]
 file mkdir $out_dir
 puts "synth: UNPACK_LANES=$lanes, [llength $sources] sources, results in $out_dir"
 
@@ -30,6 +30,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 # Read the design
 read_rtl -top pembina_csb -parameter UNPACK_LANES=$lanes $sources
+# The speed grade's file only sets the clk_core period, which read_sdc then sees
+source $grade_sdc
+puts "synth: grade $grade_sdc, clk_core period $core_period ps"
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build, keeping the stages and hints for the equivalence check

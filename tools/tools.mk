@@ -21,20 +21,26 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,\
 SS_LIBS += $(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
 # Synthesis
-SYNTH_DIR := $(if $(filter 12,$(UNPACK_LANES)),build/synth,build/synth/lanes$(UNPACK_LANES))
+# A speed grade other than the first gives its own folder, design file and sources (grade/grade.mk).
+# The grade's period file is sourced ahead of the constraints, since each read_sdc sees only copies of
+# the script's variables.
+SYNTH_DIR ?= $(if $(filter 12,$(UNPACK_LANES)),build/synth,build/synth/lanes$(UNPACK_LANES))
+SYNTH_DESIGN ?= design.json
 SYNTH_NETLIST := $(SYNTH_DIR)/pembina_csb.v
 SYNTH_SDC := constraints/pembina_csb_func.sdc
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
+SYNTH_PREREQS ?= $(RTL_FILES)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
+$(SYNTH_NETLIST): tools/synth.tcl $(GRADE_SDC) $(SYNTH_SDC) $(SYNTH_PREREQS) $(SYNTH_DESIGN)
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: UNPACK_LANES=$(UNPACK_LANES) into $(SYNTH_DIR)"
+	@echo "synth: UNPACK_LANES=$(UNPACK_LANES), grade $(GRADE), into $(SYNTH_DIR)"
 	set -o pipefail; SYNTH_LIBS='$(SS_LIBS)' $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) \
-	    $(UNPACK_LANES) $(TOOL_THREADS) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	    $(UNPACK_LANES) $(TOOL_THREADS) $(GRADE_SDC) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
+	@! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "synth: a constraint was not applied"; rm -f $@; exit 1; }
 
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
@@ -53,8 +59,8 @@ eqcheck: $(SYNTH_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
 
 # Equivalence of the placed netlist, scan stitched, with the RTL
-PLACED_NETLIST := build/layout/2_place.v
-EQ_PLACED_DIR := build/layout/eq
+PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
+EQ_PLACED_DIR := $(LAYOUT_DIR)/eq
 
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)

@@ -2,16 +2,30 @@
 
 .DEFAULT_GOAL := place
 
+# Speed grade: 1125mhz for releases 1.0 and 1.1, 1200mhz for release 2.0. The grade's clk_core period
+# is the only input of the constraints that differs. A grade other than the first builds from the
+# release 1.1 sources into a folder of its own, with its own settings (grade/grade.mk).
+GRADE ?= 1125mhz
+GRADE_SDC := constraints/grade_$(GRADE).sdc
+ifneq ($(GRADE),1125mhz)
+include grade/grade.mk
+endif
+LAYOUT_DIR ?= build/layout
+
 include tools/tools.mk
 
 SHELL := /bin/bash
 
-LAYOUT_DIR := build/layout
+LAYOUT_DIR ?= build/layout
 DIGEST_DIR := $(LAYOUT_DIR)/digests
-SDC_FUNC := constraints/pembina_csb_func.sdc
+SDC_FUNC := $(GRADE_SDC) constraints/pembina_csb_func.sdc
 SDC_SHIFT := constraints/pembina_csb_shift.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) $(PNR_HOOKS) $(STAGE_ENV)
+SDC_func := $(SDC_FUNC)
+SDC_shift := $(SDC_SHIFT)
+GRADE_SETTINGS ?=
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC="$(SDC_FUNC)" GRADE_SETTINGS=$(GRADE_SETTINGS) \
+  $(PNR_HOOKS) $(STAGE_ENV)
 
 .PHONY: floorplan place place-reports picture check-floorplan ci-flow clean-layout cts groute route final eco \
   final-picture congestion-map trunk-rule worst-paths FORCE
@@ -37,7 +51,7 @@ endef
 
 # Floorplan, pins, power grid and scan flops
 $(eval $(call stage,1_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
-$(eval $(call stage,1_2_pins,flow/pins.tcl,$(LAYOUT_DIR)/1_1_floorplan.odb))
+$(eval $(call stage,1_2_pins,flow/pins.tcl,$(LAYOUT_DIR)/1_1_floorplan.odb $(GRADE_PIN_PLACEMENT)))
 $(eval $(call stage,1_3_power_grid,flow/power_grid.tcl,$(LAYOUT_DIR)/1_2_pins.odb))
 $(eval $(call stage,1_floorplan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_3_power_grid.odb,$(LAYOUT_DIR)/1_floorplan.def))
 
@@ -69,9 +83,9 @@ place: $(LAYOUT_DIR)/2_place.odb place-reports picture check-floorplan
 # Slack in both modes, utilization and congestion of the placed design
 PLACE_REPORTS := $(LAYOUT_DIR)/reports/2_place_func.rpt $(LAYOUT_DIR)/reports/2_place_shift.rpt
 
-$(LAYOUT_DIR)/reports/2_place_%.rpt: $(LAYOUT_DIR)/2_place.odb flow/report_place.tcl constraints/pembina_csb_%.sdc
+$(LAYOUT_DIR)/reports/2_place_%.rpt: $(LAYOUT_DIR)/2_place.odb flow/report_place.tcl constraints/pembina_csb_%.sdc $(GRADE_SDC)
 	@echo "layout: placement report, $* mode"
-	@LAYOUT_DIR=$(LAYOUT_DIR) MODE=$* SDC=constraints/pembina_csb_$*.sdc $(PNR_LAYOUT) flow/report_place.tcl \
+	@LAYOUT_DIR=$(LAYOUT_DIR) MODE=$* SDC="$(SDC_$*)" GRADE_SETTINGS=$(GRADE_SETTINGS) $(PNR_LAYOUT) flow/report_place.tcl \
 	  > $(LAYOUT_DIR)/logs/report_$*.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/report_$*.log; exit 1; }
 	@grep -h -e '^place' -e '^Design area' -e '^Layer  ' -e '^Total  ' $(LAYOUT_DIR)/logs/report_$*.log \
@@ -89,14 +103,15 @@ $(LAYOUT_DIR)/2_place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --settings flow/settings.tcl $(GRADE_SETTINGS) \
 	  --chains $(LAYOUT_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST)
 
 # Continuous integration: the flow through placement, held to the router's own checks in both modes
 ci-flow: $(LAYOUT_DIR)/2_place.odb check-floorplan
 	@for mode in func shift; do \
 	  echo "layout: checking the $$mode constraints on the placed design"; \
-	  LAYOUT_DIR=$(LAYOUT_DIR) STAGE=2_place MODE=$$mode SDC=constraints/pembina_csb_$$mode.sdc \
+	  LAYOUT_DIR=$(LAYOUT_DIR) STAGE=2_place MODE=$$mode SDC="$$(test $$mode = func && echo '$(SDC_func)' || echo '$(SDC_shift)')" \
+	    GRADE_SETTINGS=$(GRADE_SETTINGS) \
 	    $(PNR_LAYOUT_STRICT) $(LAYOUT_DIR)/reports/check_$$mode.json flow/check_flow.tcl \
 	    > $(LAYOUT_DIR)/logs/check_$$mode.log 2>&1 \
 	    || { grep -v -e '^read ' -e '^\[INFO' $(LAYOUT_DIR)/logs/check_$$mode.log | tail -n 30; exit 1; }; \
@@ -118,20 +133,22 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb flow/stream_gds.py flow/setting
 	@grep -h '^gds:' $(LAYOUT_DIR)/logs/stream_gds.log | sed 's/^/layout:   /'
 
 # Pictures of the routed design, full size and small for the README, and its floorplan
-final-picture: $(LAYOUT_DIR)/final.png doc/layout.png doc/floorplan.png
+DOC_LAYOUT_PICTURE ?= doc/layout.png
+DOC_FLOORPLAN_PICTURE ?= doc/floorplan.png
+final-picture: $(LAYOUT_DIR)/final.png $(DOC_LAYOUT_PICTURE) $(DOC_FLOORPLAN_PICTURE)
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/7_eco.odb flow/picture.tcl
 	@echo "layout: picture $@"
 	@DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
 
-doc/layout.png: $(LAYOUT_DIR)/7_eco.odb flow/picture.tcl
+$(DOC_LAYOUT_PICTURE): $(LAYOUT_DIR)/7_eco.odb flow/picture.tcl
 	@echo "layout: picture $@"
 	@DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ RESOLUTION=0.7 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	  flow/picture.tcl > $(LAYOUT_DIR)/logs/doc_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/doc_picture.log; exit 1; }
 	@test $$(stat -c %s $@) -lt 300000 || { echo "layout: $@ is over 300 KB"; exit 1; }
 
-doc/floorplan.png: $(LAYOUT_DIR)/7_eco.odb flow/floorplan_picture.tcl
+$(DOC_FLOORPLAN_PICTURE): $(LAYOUT_DIR)/7_eco.odb flow/floorplan_picture.tcl
 	@echo "layout: picture $@"
 	@DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -no_settings \
 	  -exit flow/floorplan_picture.tcl > $(LAYOUT_DIR)/logs/floorplan_picture.log 2>&1 \
@@ -164,18 +181,30 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 include scripts/checks.mk
-# Hand-off views of the current release, 1.1, from the ECO layout and its sign-off run. Release 1.0's
-# stay buildable with RELEASE=1.0, into build/handoff.
-RELEASE ?= 1.1
+# Hand-off views of the current release, 2.0 (the 1.2 GHz grade), from its layout and sign-off run.
+# Release 1.1's stay buildable with RELEASE=1.1, into build/eco/handoff, and release 1.0's with
+# RELEASE=1.0, into build/handoff.
+RELEASE ?= 2.0
 ifeq ($(RELEASE),1.1)
 HANDOFF_FROM ?= build/eco/layout
 HANDOFF_DIR ?= build/eco/handoff
 HANDOFF_SPEF_DIR ?= build/signoff/pembina_csb_eco/parasitics
+HANDOFF_GRADE_SDC := constraints/grade_1125mhz.sdc
+endif
+ifeq ($(RELEASE),1.0)
+HANDOFF_GRADE_SDC := constraints/grade_1125mhz.sdc
+endif
+ifeq ($(RELEASE),2.0)
+HANDOFF_FROM ?= build/grade_1200mhz/layout
+HANDOFF_DIR ?= build/grade_1200mhz/handoff
+HANDOFF_SPEF_DIR ?= build/signoff/pembina_csb_1200mhz/parasitics
+HANDOFF_GRADE_SDC := constraints/grade_1200mhz.sdc
 endif
 include flow/handoff.mk
 include tools/sim.mk
 include formal/model.mk
 include eco/eco.mk
+include grade/rules.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci

@@ -54,7 +54,7 @@
   "model": "model/csb_model.py",
   "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pembina_csb_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/grade_1125mhz.sdc", "constraints/pembina_csb_func.sdc"]},
   "goal": {"figure": "replay_cycles_at_12_lanes", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,7 +1,12 @@
 # Pembina-CSB functional mode
 
 # Times in ps, capacitance in fF
-set core_period 889.0
+# The clk_core period comes from the speed grade's file, read ahead of this one. Every other number
+# here is the same for both grades: the port budgets of the ingest, descriptor, gather and scan ports
+# stay in ps, and the south edge and resets take half the period of their clock.
+if {![info exists core_period]} {
+  error "pembina_csb_func.sdc: no core_period; read constraints/grade_1125mhz.sdc or grade_1200mhz.sdc first"
+}
 
 # Core clock
 create_clock -name clk_core -period $core_period [get_ports clk_core]

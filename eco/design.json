@@ -76,6 +76,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/grade_1125mhz.sdc",
       "constraints/pembina_csb_func.sdc"
     ]
   },

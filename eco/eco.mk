@@ -27,8 +27,9 @@ include tools/eco.mk
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_START := $(LAYOUT_DIR)/7_eco.odb
 ECO_START_SPEF := $(LAYOUT_DIR)/7_eco.spef
-ECO_INPUTS := flow/eco_counters.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_START_SPEF) $(SDC_FUNC) $(CLOCK_REPORT)
-ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) START_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) SDC_FUNC=$(SDC_FUNC) \
+ECO_SDC_FUNC := constraints/grade_1125mhz.sdc constraints/pembina_csb_func.sdc
+ECO_INPUTS := flow/eco_counters.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_START_SPEF) $(ECO_SDC_FUNC) $(CLOCK_REPORT)
+ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) START_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) SDC_FUNC="$(ECO_SDC_FUNC)" \
   $(PNR_HOOKS)
 
 .PHONY: eco-layout eco-final eco-picture
@@ -48,9 +49,9 @@ $(ECO_LAYOUT)/1_counters.odb $(ECO_LAYOUT)/scan_chains.txt &: $(ECO_LAYOUT)/dige
 	@grep -h -e '^eco:' -e '^slack ' -e 'GRT-0096' -e 'Number of violations' $(ECO_LAYOUT)/logs/1_counters.log \
 	  | sed 's/^/layout:   /' || true
 
-$(ECO_LAYOUT)/digests/2_final.sha256: $(ECO_LAYOUT)/1_counters.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC) $(CLOCK_REPORT) FORCE
+$(ECO_LAYOUT)/digests/2_final.sha256: $(ECO_LAYOUT)/1_counters.odb flow/finish.tcl $(FLOW_COMMON) $(ECO_SDC_FUNC) $(CLOCK_REPORT) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_LAYOUT)/1_counters.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC) $(CLOCK_REPORT) > $@.new
+	@sha256sum $(ECO_LAYOUT)/1_counters.odb flow/finish.tcl $(FLOW_COMMON) $(ECO_SDC_FUNC) $(CLOCK_REPORT) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_LAYOUT)/2_final.odb $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v &: $(ECO_LAYOUT)/digests/2_final.sha256

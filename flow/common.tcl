@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade other than the first gives the settings that differ in a file of its own
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 set LAYOUT_DIR $::env(LAYOUT_DIR)
 set REPORT_DIR $LAYOUT_DIR/reports
 file mkdir $REPORT_DIR
@@ -38,8 +43,11 @@ proc load_stage {name} {
 }
 
 # Time a placed stage in one mode
-proc load_timing {sdc} {
-  read_sdc $sdc
+# The functional mode is a list of files: the speed grade's period, then the constraints.
+proc load_timing {sdc_files} {
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
   source $::SET_RC_TCL
   set_dont_use $::DONT_USE_CELLS
 }

@@ -24,6 +24,11 @@ HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
   $(HANDOFF_SDC_DIR)/$(mode)_$(corner)_handoff.txt))
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 
+# Committed constraints of each mode; the functional mode starts with the speed grade's period
+HANDOFF_GRADE_SDC ?= $(GRADE_SDC)
+HANDOFF_SDC_func := $(HANDOFF_GRADE_SDC) constraints/pembina_csb_func.sdc
+HANDOFF_SDC_shift := constraints/pembina_csb_shift.sdc
+
 .PHONY: handoff handoff-check handoff-bad-input handoff-moved-pin handoff-bad-gds
 
 # The views follow the content of the routed layout, not its date, so that a layout taken from
@@ -104,10 +109,10 @@ $(HANDOFF_LIBS) $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v
 # copy holds the numbers that the helper found, and must give every port the same slack.
 define handoff_constraints
 $(HANDOFF_NAME)_$(1)_$(2).sdc $(HANDOFF_SDC_DIR)/$(1)_$(2)_committed.txt &: $(HANDOFF_SOURCE) $(HANDOFF_NAME).spef \
-    constraints/pembina_csb_$(1).sdc $(HANDOFF_GATE_LIBS) flow/handoff_sdc.tcl flow/handoff_timing.tcl flow/settings.tcl
+    $(HANDOFF_SDC_$(1)) $(HANDOFF_GATE_LIBS) flow/handoff_sdc.tcl flow/handoff_timing.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@echo "handoff: constraints of mode $(1) at $(2)"
-	@DEF=$(HANDOFF_DEF) CORNER=$(2) SDC=constraints/pembina_csb_$(1).sdc SPEF=$(HANDOFF_NAME).spef \
+	@DEF=$(HANDOFF_DEF) CORNER=$(2) SDC="$(HANDOFF_SDC_$(1))" SPEF=$(HANDOFF_NAME).spef \
 	  CELL_COPIES=$(HANDOFF_CELL_DIR) OUT_SDC=$(HANDOFF_NAME)_$(1)_$(2).sdc \
 	  SLACKS=$(HANDOFF_SDC_DIR)/$(1)_$(2)_committed.txt $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl \
 	  > $(HANDOFF_SDC_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_SDC_DIR)/$(1)_$(2).log; exit 1; }

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] handoff_timing.tcl]
 
 set def_file $::env(DEF)
 set corner $::env(CORNER)
-set sdc_file $::env(SDC)
+# The functional mode is a list of files: the speed grade's period, then the constraints
+set sdc_files $::env(SDC)
 set spef $::env(SPEF)
 set out_sdc $::env(OUT_SDC)
 set corner_label [string toupper $corner]
@@ -15,29 +16,33 @@ set corner_label [string toupper $corner]
 open_block $def_file $corner
 read_spef $spef
 set ::clock_tree_built 1
-source $sdc_file
+foreach sdc_file $sdc_files {
+  source $sdc_file
+}
 time_as_built
 read_spef $spef
-puts "handoff sdc: read $sdc_file on $def_file at $corner_label"
+puts "handoff sdc: read [join $sdc_files {, }] on $def_file at $corner_label"
 
-# Read the committed SDC into whole commands
-set file [open $sdc_file]
-set lines [split [read $file] \n]
-close $file
-if {[lindex $lines end] eq ""} {
-  set lines [lrange $lines 0 end-1]
-}
+# Read the committed SDC files, in order, into whole commands
 set commands {}
-set pending ""
-foreach line $lines {
-  set pending [expr {$pending eq "" ? $line : "$pending\n$line"}]
-  if {[info complete "$pending\n"]} {
-    lappend commands $pending
-    set pending ""
+foreach sdc_file $sdc_files {
+  set file [open $sdc_file]
+  set lines [split [read $file] \n]
+  close $file
+  if {[lindex $lines end] eq ""} {
+    set lines [lrange $lines 0 end-1]
   }
-}
-if {$pending ne ""} {
-  error "handoff sdc: $sdc_file ends inside a command"
+  set pending ""
+  foreach line $lines {
+    set pending [expr {$pending eq "" ? $line : "$pending\n$line"}]
+    if {[info complete "$pending\n"]} {
+      lappend commands $pending
+      set pending ""
+    }
+  }
+  if {$pending ne ""} {
+    error "handoff sdc: $sdc_file ends inside a command"
+  }
 }
 
 # Split a command's argument text into its Tcl words, keeping each word's text
@@ -75,7 +80,7 @@ set latencies {}
 set delay_lines 0
 set output {}
 lappend output "[string trim [lindex $commands 0]] at $corner_label, for hand-off"
-lappend output "# Written by flow/handoff_sdc.tcl from $sdc_file on $def_file."
+lappend output "# Written by flow/handoff_sdc.tcl from [join $sdc_files {, }] on $def_file."
 lappend output "# Time the clocks propagated: every port delay below holds the latency of the block's own tree."
 foreach command [lrange $commands 1 end] {
   set text [string trim $command]

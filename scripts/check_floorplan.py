@@ -127,7 +127,8 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's settings, then a speed grade's own, whose values take precedence")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -136,8 +137,10 @@ def main():
     checker = Checker()
 
     # Read settings, views and layout
-    print(f"check_floorplan: reading {args.settings}, {args.def_file} and the cell views")
-    settings = read_settings(args.settings)
+    print(f"check_floorplan: reading {', '.join(args.settings)}, {args.def_file} and the cell views")
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     lefs = [path for path in glob.glob(os.path.join(args.lef_dir, "*.lef")) if "tech" not in path]
     sizes, lef_pins = read_lef_sizes(lefs)
     layout = read_def(args.def_file)

@@ -22,7 +22,7 @@ include tools/checks_sim.mk
 clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/clock_report.py --def $(CHECK_DEF) --work $(CHECKS_DIR)/clock \
-	  --report $(CHECKS_DIR)/clock_report.rst \
+	  --report $(CHECKS_DIR)/clock_report.rst --sdc $(SDC_FUNC) \
 	  $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST)) \
 	  $(if $(CHECK_SIGNOFF),--signoff $(CHECK_SIGNOFF))
 
@@ -51,7 +51,7 @@ scan-shift: scan-shift-sim
 
 # Floorplan and scan targets held on the final layout
 floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS) \
 	  --chains $(CHECK_CHAINS) --netlist $(CHECK_SYNTH_NETLIST)
 
 # Run every project check, and fail at the end if one failed

@@ -29,7 +29,7 @@ SIGNOFF_CLOCKS = {"clk_core": "core_register", "clk_reg": "reg_register"}
 def run_corner(args, corner, work):
     out = os.path.join(work, f"sinks_{corner}.txt")
     log = os.path.join(work, f"clock_{corner}.log")
-    env = dict(os.environ, DEF=args.def_file, CORNER=corner, OUT=out, SDC=args.sdc,
+    env = dict(os.environ, DEF=args.def_file, CORNER=corner, OUT=out, SDC=" ".join(args.sdc),
                SPEF=getattr(args, f"spef_{corner}") or "")
     if os.path.exists(out):
         os.remove(out)
@@ -118,7 +118,9 @@ def compare_signoff(folder, results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--sdc", default="constraints/pembina_csb_func.sdc")
+    parser.add_argument("--sdc", nargs="+",
+                        default=["constraints/grade_1125mhz.sdc", "constraints/pembina_csb_func.sdc"],
+                        help="the speed grade's period file, then the functional constraints")
     parser.add_argument("--spef-slow", default=None)
     parser.add_argument("--spef-fast", default=None)
     parser.add_argument("--work", default="build/checks/clock")

@@ -55,7 +55,9 @@ puts "clock report: parasitics $parasitics"
 
 # Read the functional constraints
 set ::clock_tree_built $tree_built
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -17,7 +17,7 @@ gds = "$layout/final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/pembina_csb_func.sdc"]
+sdc = ["constraints/grade_1125mhz.sdc", "constraints/pembina_csb_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -106,86 +106,13 @@ edge.
 Port budgets
 ------------
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` in the block's constraints,
-and every output drives 4 fF, or 10 fF on ``gth_*``, whose receiver is
-across the modem. Delays count from the mean clock arrival at the block's
-registers, and the minimum input and output delay is 0 everywhere. Every
-clock has 27 ps of setup and 8 ps of hold uncertainty. The last column is
-the time left inside the block for setup.
-
-Every port is launched and sampled at a rising edge of its clock. A rising
-edge of ``clk_reg`` is the rising edge of ``clk_core`` that ends a cycle
-with ``axil_phase`` high, so the ``clk_reg`` budgets span two ``clk_core``
-cycles.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge of the die
-     - Ports
-     - Clock edge
-     - Input delay
-     - Output delay
-     - Inside the block
-   * - West, central band
-     - ``ing_*``
-     - rising ``clk_core``
-     - 400 ps
-     - 400 ps
-     - 462 ps
-   * - North, above the sequencer's channel
-     - ``desc_*``
-     - rising ``clk_core``
-     - 445 ps
-     - 445 ps
-     - 417 ps
-   * - East, central band
-     - ``gth_*``
-     - rising ``clk_core``
-     - 480 ps
-     - 480 ps
-     - 382 ps
-   * - South, west end
-     - ``axil_*`` other than ``axil_phase``
-     - rising ``clk_reg``
-     - 889 ps
-     - 889 ps
-     - 862 ps
-   * - South, west end
-     - ``axil_phase``
-     - rising ``clk_core``
-     - 
-     - 444.5 ps
-     - 417.5 ps
-   * - South, west end
-     - ``scan_*`` in mode ``func``
-     - rising ``clk_core``
-     - 445 ps
-     - 445 ps
-     - 417 ps
-   * - Southwest corner
-     - ``rst_core_n``
-     - rising ``clk_core``
-     - 444.5 ps
-     - 
-     - 417.5 ps
-   * - Southwest corner
-     - ``rst_reg_n``
-     - rising ``clk_reg``
-     - 889 ps
-     - 
-     - 862 ps
-   * - Every edge
-     - every port in mode ``shift``
-     - rising ``clk_core`` at 10 ns
-     - 4.0 ns
-     - 4.0 ns
-     - 5.973 ns
-
-Your side of each port has the input or output delay of its row, measured
-from the same mean arrival. The port registers' spread around that mean is
-at most 15 ps by the plan, and 13.2 ps was measured in the release run
-(see "Figures").
+The clocks and the port budgets of both speed grades, with the drivers and
+loads that the block's constraints assume, are given in *Pembina-CSB
+interface*, section "Port timing". Your side of each port has the delay of
+its row there. The delays of the ingest, descriptor and gather edges are
+the same in both grades, so the FFT, the descriptor source and the
+equalizer keep their budgets in release 2.0. The register master and the
+resets have half the period of their clock in each grade.
 
 Clock latency in the constraints
 --------------------------------

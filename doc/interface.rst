@@ -2,9 +2,9 @@ Pembina-CSB interface
 =====================
 
 This page gives everything that is seen at the ports and registers of
-``pembina_csb`` in release 1.1. You can verify the block from it alone.
-Where two requests can meet on one address or resource, the outcome is
-stated, or it is stated that the order is free.
+``pembina_csb`` in releases 1.1 and 2.0. You can verify the block from it
+alone. Where two requests can meet on one address or resource, the outcome
+is stated, or it is stated that the order is free.
 
 Release 1.1 differs from release 1.0 in the register port only. The three
 event counters (``DESC_ERRORS``, ``ING_ERRORS`` and ``ING_SYMBOLS``) were
@@ -13,6 +13,11 @@ counter subtracts the value written, so you can acknowledge the events that
 you have read and keep every event counted after the read. The write
 readys of the register port also fall when the core enters reset. The
 ports, the other registers and every other outcome are as in 1.0.
+
+Release 2.0 is the 1.2 GHz grade. It has the function of release 1.1,
+cycle for cycle, at a ``clk_core`` period of 833 ps. Every rule on this
+page is given in clock edges and holds for both releases. Only the clock
+periods and the port budgets differ, as given under "Port timing".
 
 Clocks and resets
 -----------------
@@ -27,7 +32,7 @@ Clocks and resets
    * - ``clk_core``
      - in
      - 1
-     - Core clock, 889 ps (1.125 GHz). Every port but ``axil_*`` is sampled on its rising edge.
+     - Core clock, 889 ps (1.125 GHz) in releases 1.0 and 1.1, 833 ps (1.2 GHz) in release 2.0. Every port but ``axil_*`` is sampled on its rising edge.
    * - ``rst_core_n``
      - in
      - 1
@@ -44,7 +49,7 @@ Clocks and resets
 ``clk_reg`` is generated inside the block. It is ``clk_core`` through a
 clock gate that opens every second cycle, so each ``clk_reg`` rising edge is
 a ``clk_core`` rising edge, and ``clk_reg`` is high for half a ``clk_core``
-period out of every 1,778 ps. ``axil_phase`` is the register that opens the
+period out of every two. ``axil_phase`` is the register that opens the
 gate. A ``clk_reg`` rising edge therefore occurs exactly at the ``clk_core``
 edges that end a cycle with ``axil_phase`` high.
 
@@ -536,6 +541,120 @@ Scan
 In mode ``func`` both ``scan_en`` and ``scan_mode`` are low. In mode
 ``shift`` both are high and ``clk_core`` runs at 10 ns. The chains are
 inserted in layout, so ``scan_out`` is driven low in the RTL.
+
+Port timing
+-----------
+
+The block comes in two speed grades with the same ports and the same
+function, edge for edge. Releases 1.0 and 1.1 are the 1.125 GHz grade and
+release 2.0 is the 1.2 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 1.125 GHz grade (1.0, 1.1)
+     - 1.2 GHz grade (2.0)
+   * - ``clk_core``, mode ``func``
+     - 889 ps
+     - 833 ps
+   * - ``clk_reg``, generated inside
+     - 1,778 ps, high for 444.5 ps
+     - 1,666 ps, high for 416.5 ps
+   * - ``clk_core``, mode ``shift``
+     - 10 ns
+     - 10 ns
+
+Every port is launched and sampled at a rising edge of its clock. A rising
+edge of ``clk_reg`` is the rising edge of ``clk_core`` that ends a cycle
+with ``axil_phase`` high, so the ``clk_reg`` budgets span two ``clk_core``
+cycles.
+
+Delays count from the mean clock arrival at the block's registers, and the
+minimum input and output delay is 0 everywhere. Every input is driven by
+``BUFx4_ASAP7_75t_R``, and every output drives 4 fF, or 10 fF on
+``gth_*``, whose receiver is across the modem. Every clock has 27 ps of
+setup and 8 ps of hold uncertainty. The delay of a row is the input delay,
+the output delay or both, as the port's direction gives. "Inside" is the
+time that the delay leaves inside the block for setup, the period less the
+delay and the 27 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock edge
+     - Delay, 1.125 GHz
+     - Inside, 1.125 GHz
+     - Delay, 1.2 GHz
+     - Inside, 1.2 GHz
+   * - ``ing_*``
+     - rising ``clk_core``
+     - 400 ps
+     - 462 ps
+     - 400 ps
+     - 406 ps
+   * - ``desc_*``
+     - rising ``clk_core``
+     - 445 ps
+     - 417 ps
+     - 445 ps
+     - 361 ps
+   * - ``gth_*``
+     - rising ``clk_core``
+     - 480 ps
+     - 382 ps
+     - 480 ps
+     - 326 ps
+   * - ``axil_*`` other than ``axil_phase``
+     - rising ``clk_reg``
+     - 889 ps
+     - 862 ps
+     - 833 ps
+     - 806 ps
+   * - ``axil_phase`` (output)
+     - rising ``clk_core``
+     - 444.5 ps
+     - 417.5 ps
+     - 416.5 ps
+     - 389.5 ps
+   * - ``scan_*`` in mode ``func``
+     - rising ``clk_core``
+     - 445 ps
+     - 417 ps
+     - 445 ps
+     - 361 ps
+   * - ``rst_core_n`` (input)
+     - rising ``clk_core``
+     - 444.5 ps
+     - 417.5 ps
+     - 416.5 ps
+     - 389.5 ps
+   * - ``rst_reg_n`` (input)
+     - rising ``clk_reg``
+     - 889 ps
+     - 862 ps
+     - 833 ps
+     - 806 ps
+   * - every port in mode ``shift``
+     - rising ``clk_core`` at 10 ns
+     - 4.0 ns
+     - 5.973 ns
+     - 4.0 ns
+     - 5.973 ns
+
+The delays of ``ing_*``, ``desc_*`` and ``gth_*`` are the neighbours'
+clock-to-output and wire, which do not shrink with the period. They stay
+in picoseconds in both grades, as does the delay of ``scan_*`` in mode
+``func``, so the time inside the block is 56 ps shorter at 833 ps. The
+register port and the resets take half the period of their clock in each
+grade.
+
+The port registers lie within 15 ps of the mean arrival by the plan. The
+spread was 13.2 ps in the release runs of releases 1.0 and 1.1, and
+|fig:grade_port_register_spread| in release 2.0. Each release's
+clock-to-output and setup and hold at the ports, timed on its views, are
+given in *Pembina-CSB hand-off views*, section "Figures".
 
 Requests that meet
 ------------------

@@ -712,10 +712,10 @@ Port budgets
 ~~~~~~~~~~~~
 
 The delays at each edge, and the time that they leave inside the block, are
-given in *Pembina-CSB integration notes*, section "Port budgets". Delays count
-from the mean clock arrival at the registers. The ``rst_reg_n`` port has half
-of the ``clk_reg`` period outside the block, so it must be captured on
-``clk_reg``. A ``clk_core`` register fed straight from the port would have
+given for both grades in *Pembina-CSB interface*, section "Port timing".
+Delays count from the mean clock arrival at the registers. The
+``rst_reg_n`` port has half of the ``clk_reg`` period outside the block, so
+it must be captured on ``clk_reg``. A ``clk_core`` register fed straight from the port would have
 889 - 889 - 27 = -27 ps at the ``clk_core`` edge that falls between two
 ``clk_reg`` edges.
 

@@ -17,8 +17,11 @@ them, the sizes and margins that follow from it, and the physical plan.
 Connecting the block at the modem level is described in *Pembina-CSB
 integration notes*. Release 1.1 adds writes to the event counters as a
 functional ECO on the routed layout of release 1.0 (section "Release 1.1:
-counters acknowledged by a write"). Everything else on this page holds for
-both releases.
+counters acknowledged by a write"). Release 2.0 has the function of release
+1.1 at a core clock of 833 ps (1.2 GHz), laid out anew in the same outline
+and pins (section "Release 2.0: the 1.2 GHz grade"). Everything else on
+this page holds for every release, and its figures are those of the
+1.125 GHz grade.
 
 Names
 -----
@@ -31,7 +34,8 @@ Names
    * - Top module and sign-off level
      - ``pembina_csb``
    * - Clocks
-     - ``clk_core`` (port, 889 ps), ``clk_reg`` (generated inside, 1,778 ps)
+     - ``clk_core`` (port, 889 ps, or 833 ps in release 2.0), ``clk_reg``
+       (generated inside, 1,778 ps, or 1,666 ps)
    * - Modes
      - ``func``, ``shift`` (scan shift, ``clk_core`` at 10 ns)
    * - Port prefixes
@@ -1154,6 +1158,180 @@ when every counter is 0 and no event can yet be counted, so the result is
 reasoning and by the equivalence of the layout netlist with the RTL, not by
 a testbench case.
 
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Reason
+~~~~~~
+
+The modem's next platform runs the receive path at 1.2 GHz. Release 2.0 is
+a second speed grade of the block: the function of release 1.1, cycle for
+cycle, laid out anew at a ``clk_core`` period of 833 ps. It goes into the
+same place of the modem floorplan as the 1.125 GHz grade, so its outline
+(316.062 x 252.720 um), ports, pin shapes and pin order are those of
+release 1.0. Releases 1.0 and 1.1, the 1.125 GHz grade, stay in production
+and keep building from the same scripts.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rule of *Pembina-CSB interface* holds for release 2.0 as for release
+1.1, in edges: the registers, the counter writes, the resets and power-up,
+the latency of 8 edges, the replay of a slot in under 4,000 edges at
+N = 12, and no ingest stall. Only the periods and what follows from them
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz grade (1.0, 1.1)
+     - 1.2 GHz grade (2.0)
+   * - ``clk_core``, ``clk_reg``
+     - 889 ps, 1,778 ps
+     - 833 ps, 1,666 ps
+   * - Mode ``shift``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, derates
+     - 27 ps setup, 8 ps hold, 5% OCV, 10% on the macros
+     - the same
+   * - Insertion delay, skew
+     - 350 ps (``clk_core``), 420 ps (``clk_reg``), 80 ps
+     - the same
+   * - Hold buffers, SLVT share, IR drop
+     - under 10% of cell area, at most 35% of cells, 3%
+     - the same
+   * - Full-load power counted for IR drop
+     - 4 mW a data bank, 1 mW an index macro
+     - 4.27 mW a data bank, 1.07 mW an index macro
+   * - ``UNPACK_LANES``
+     - 12
+     - 12
+
+The port delays of the ingest, descriptor and gather edges stay at 400,
+445 and 480 ps, because they are the neighbours' clock-to-output and wire,
+which do not shrink with the period. The register port and the resets keep
+half the period of their clock. The full-load power of the memories
+scales with the clock, by 1.2 / 1.125 (4 x 1.067 = 4.27 mW and
+1 x 1.067 = 1.07 mW). The port budgets of both grades are given in
+*Pembina-CSB interface*, section "Port timing".
+
+Budget at 833 ps
+~~~~~~~~~~~~~~~~
+
+Every path inside ``clk_core`` loses 889 - 833 = 56 ps. The slack figures
+of the 1.125 GHz grade below are those of release 1.0's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - At 889 ps
+     - At 833 ps
+   * - Descriptor input to the sequencer queue (input buffer, accept
+       decode, setup)
+     - 889 - 445 - 27 = 417 ps available, 367 ps used
+     - 833 - 445 - 27 = 361 ps available, 6 ps short
+   * - Gather output
+     - 889 - 480 - 27 = 382 ps available, 277 ps used
+     - 833 - 480 - 27 = 326 ps available, about 50 ps left
+   * - Aligner's funnel shift, index read to bank address, index read to
+       write guard
+     - 50 to 55 ps of slack
+     - about 1 to 6 ps short
+   * - Counter writes, value and request registers on ``clk_reg`` through
+       the subtractor and floor into the counters on ``clk_core``
+     - one ``clk_core`` period, with more slack than the worst path of
+       release 1.1 (+49.4 ps)
+     - one ``clk_core`` period, 56 ps less, possibly short
+   * - Placed timing at SS, before the clock tree
+     - -44 ps (5% of 889 ps)
+     - -42 ps (5% of 833 ps)
+
+The descriptor input is bound by its fixed 445 ps outside the block, so
+the 6 ps can only be won back inside it. The starting list of paths is
+taken from release 1.1's sign-off, since the grade has release 1.1's
+function, and it names the counter write paths (*Pembina-CSB design
+review*, finding 15). The 1.125 GHz grade used 10.4% SLVT against
+the limit of 35%, so the first means are the Vt mix, cell sizes and a
+placement that shortens these paths. Placed timing at SS must reach -42 ps
+before the grade's clock tree is built (finding 16).
+
+Unpacker width of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is built and signed off at ``UNPACK_LANES`` = 12 only. At N = 6
+the funnel shift and the unpacking of lanes 0 to 5 share the cycle before
+edge 6 (section "Unpacker width"). The funnel shift alone had 50 to 55 ps
+at 889 ps, so at 833 ps that cycle is not expected to close, and the
+latency of 8 edges leaves no cycle to split it into (finding 17). The
+bench run at N = 6 stays a function check of the RTL and says nothing of
+timing at 833 ps.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The floorplan of release 1.0 is used unchanged so far: the macro places,
+the bank channels and the central band. The pins are not placed again.
+``scripts/pin_placement.py`` writes them from release 1.0's final DEF into
+``grade/pins_release_1_0.txt``, and the pin stage of the grade reads that
+file, so every pin keeps the layer, shape and position that it has in
+release 1.0. The floorplan may change inside the outline and pins where
+the paths above ask for it, and any such change will be given here with
+its reason.
+
+RTL and build
+~~~~~~~~~~~~~
+
+The RTL of release 2.0 is the RTL of release 1.1, with no timing patch so
+far. A patch is made only where a report shows a path that layout cannot
+close. It is carried on its own on top of the release 1.1 patch, keeps
+every port transfer on the edge of release 1.1, and adds no stage on the
+gather path or between an ingest transfer and its commit. The testbench of
+release 1.1 is the function check and stays unchanged. It would not see a
+transfer moved by one edge, so the grade's netlist is also proved equal to
+the release 1.1 RTL at every register and output (``make grade-equiv``).
+``make grade-equiv-bad`` runs the same proof on a copy of the RTL in which
+the gather sequencer sees the commit counts one edge later, and must fail
+(finding 14). A patch that moves or adds registers will need a lockstep
+simulation of both RTLs that compares every output port at every edge
+instead.
+
+Both grades are built from one set of constraints and the same stage
+scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+   * - Build
+     - ``make GRADE=1200mhz``, into ``build/grade_1200mhz``
+   * - Period
+     - ``constraints/grade_1200mhz.sdc`` (``constraints/grade_1125mhz.sdc``
+       for 1.0 and 1.1), read ahead of ``constraints/pembina_csb_func.sdc``,
+       which holds the clocks and interfaces of both grades
+   * - Layout settings that differ
+     - ``grade/settings.tcl``, read after ``flow/settings.tcl``; so far only
+       the pin file
+   * - Design file
+     - ``grade/design.json``, 833 ps, with the bench run at
+       ``+period_ns=0.833``, and the RTL at its default ``UNPACK_LANES`` of
+       12
+   * - Sign-off
+     - ``signoff/pembina_csb_1200mhz.toml`` with the limits
+       ``signoff/pembina_csb_1200mhz.limits.toml``, and a ``[frozen]``
+       table that keeps the ports, pins, pin order and outline of release
+       1.0's final DEF
+   * - Hand-off views
+     - ``make handoff`` (``RELEASE`` 2.0 by default), into
+       ``build/grade_1200mhz/handoff``; ``RELEASE=1.1`` and
+       ``RELEASE=1.0`` build the views of the 1.125 GHz grade
+
+Every other figure on this page, where it depends on the period, is that
+of the 1.125 GHz grade. No layout of the grade has been run yet.
+
 Open points
 -----------
 
@@ -1170,6 +1348,12 @@ Open points
   bits of the outer banks to the middle of each row.
 * Four mutants of the sign-off draw survive, and no port sequence can tell
   them from the design (section "Mutants that no test can catch").
-* Release 1.1 has not been signed off yet. Its layout figures, the
-  results of the new testbench cases and its mutant check are not known. The mutant draw is taken from the text of each expression, so the
-  numbers of the surviving mutants above may change with the 1.1 RTL.
+* Release 1.1 is signed off (*Release run of release 1.1* in the run
+  records, commit 4d2e534), with 28 of 30 and 18 of 20 mutants caught, as
+  in release 1.0. The mutant draw is taken from the text of each
+  expression, so the survivors of release 1.1 may carry other numbers than
+  those above.
+* Release 2.0 has not been laid out or signed off. None of its layout
+  figures is known, and it is not known yet whether the paths of section
+  "Budget at 833 ps" close without a change of the floorplan or an RTL
+  patch.

@@ -10,13 +10,43 @@ AXI4-Lite on its south edge. The ports and registers are specified in
 *Pembina-CSB interface*, and the design behind them in *Pembina-CSB design
 specification*.
 
-These notes describe release 1.1. For you, it differs from release 1.0 in
-the register map only. The three event counters, read-only in 1.0, take a
-write that subtracts the value written (see "Register access"). The ports,
-the outline and pins, the clock entry, the resets and power-up, the port
-budgets, scan and the power pins are those of release 1.0, because the
-change is made as an ECO on the routed layout of release 1.0 whose rules
-keep them.
+These notes describe releases 1.1 and 2.0. For you, release 1.1 differs
+from release 1.0 in the register map only. The three event counters,
+read-only in 1.0, take a write that subtracts the value written (see
+"Register access"). The ports, the outline and pins, the clock entry, the
+resets and power-up, the port budgets, scan and the power pins are those
+of release 1.0, because the change is made as an ECO on the routed layout
+of release 1.0 whose rules keep them. Release 2.0 has the function of
+release 1.1 at a faster clock, as described below.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is for the platform that runs the receive path at 1.2 GHz. It
+is a new layout with the function of release 1.1, and it behaves exactly
+as release 1.1, edge for edge, at every port and register. Releases 1.0 and 1.1 form the
+1.125 GHz grade and stay in production, so you choose the grade with the
+platform. These are the changes for you:
+
+* Drive ``clk_core`` at 833 ps (1.2 GHz) at SS. The block generates
+  ``clk_reg`` at 1,666 ps (600 MHz) inside, as before, and the register
+  master still runs on ``clk_core`` with ``axil_phase`` as its clock
+  enable. Scan shift stays at 10 ns.
+* The port budgets change only where they follow the clock period
+  (section "Port budgets").
+* Time and place an instance of release 2.0 with the views of release 2.0
+  only. ``make handoff`` builds them into
+  ``build/grade_1200mhz/handoff``: the Liberty views at SS, TT and FF
+  (``pembina_csb_ss.lib``, ``pembina_csb_tt.lib``, ``pembina_csb_ff.lib``),
+  the netlist, SPEF, constraints, GDS, abstract and pin order. The layout
+  and its clock tree are new, so every arc, the clock latency and the
+  constraints' latency numbers differ from those of release 1.1.
+* The full-load power of the memories rises with the clock (section
+  "Power").
+* The outline (316.062 x 252.720 um), the ports, the pin shapes and the
+  pin order are those of release 1.0, so the block goes into the same place
+  as the 1.125 GHz grade. The sign-off of release 2.0 compares them with
+  release 1.0's final layout.
 
 Placement and clock entry
 -------------------------
@@ -27,7 +57,8 @@ root. ``clk_core``, ``rst_core_n`` and ``rst_reg_n`` have their pins within
 pin. Drive ``clk_core`` from the root with no further branching, because
 the block's skew budget assumes one entry point.
 
-The block generates ``clk_reg`` (562.5 MHz) inside, from ``clk_core``
+The block generates ``clk_reg`` (562.5 MHz, or 600 MHz in release 2.0)
+inside, from ``clk_core``
 through a clock gate. You do not supply it and you must not build a second
 divided clock for the register master. The master runs on ``clk_core`` and
 uses ``axil_phase`` as described below.
@@ -175,13 +206,17 @@ across the full height of the core, on an M8 and M9 mesh. M8 and M9 carry
 no signals. You join the supply on M9 at the pins.
 
 The specification keeps static IR drop inside the block within 3% of each
-rail, measured from the block's M9 pins. The specification counts 4 mW for
-each data bank and 1 mW for each index macro. The sign-off run loaded more:
-each memory got its typical view's internal power at the activity of the
-``workload`` run with those 4 mW or 1 mW added, about 7.2 mW per memory and
-157.7 mW for the 22 memories. The drop in the table below rests on that
-load. The drop of the modem's grid up to the pins adds to it, so the
-modem-level budget must leave room for the block's share.
+rail, measured from the block's M9 pins. It counts the full-load power of
+each memory, which scales with the clock: 4 mW for each data bank and 1 mW
+for each index macro in the 1.125 GHz grade, and 4.27 mW and 1.07 mW in
+release 2.0 (1.2 / 1.125 times as much). The sign-off runs of releases 1.0
+and 1.1 loaded more: each memory got its typical view's internal power at
+the activity of the ``workload`` run with those 4 mW or 1 mW added, about
+7.2 mW per memory and 157.7 mW for the 22 memories. The sign-off of release
+2.0 adds 4.27 mW or 1.07 mW in the same way, |fig:grade_memory_load_mw| for
+the 22 memories. The drop in the table below rests on that load. The drop
+of the modem's grid up to the pins adds to it, so the modem-level budget
+must leave room for the block's share.
 
 Figures
 -------
@@ -194,7 +229,9 @@ release 1.1 come from its release run, ``make signoff`` in a fresh clone of
 commit 12bbc10 (*Release run of release 1.1* in the run records), and from
 ``make -j3 handoff`` run after it in the same clone. The layout of that
 clone is byte for byte the one of the later release run on commit 4d2e534,
-which changed the testbench only.
+which changed the testbench only. Release 2.0 has not been laid out yet,
+so its column holds marked placeholders until its release run and
+hand-off give the figures.
 
 .. list-table::
    :header-rows: 1
@@ -203,78 +240,97 @@ which changed the testbench only.
      - Release 1.0
      - Run
      - Release 1.1
+     - Release 2.0
    * - Worst setup slack, mode ``func``, SS
      - +50.1 ps
      - release
      - +49.4 ps
+     - |fig:grade_setup_slack_func_ss|
    * - Worst hold slack, mode ``func``, SS / FF
      - +31.4 ps / +12.4 ps
      - release
      - +31.4 ps / +12.4 ps
+     - |fig:grade_hold_slack_func_ss_ff|
    * - Mean register arrival, ``clk_core``, SS / TT / FF
      - 297.3 / 239.3 / 209.7 ps
      - release
      - 297.3 / 239.3 / 209.7 ps
+     - |fig:grade_core_mean_arrival_ss_tt_ff|
    * - Mean register arrival, ``clk_reg``, SS / TT / FF
      - 286.2 / 231.5 / 203.6 ps
      - release
      - 288.7 / 233.6 / 205.4 ps
+     - |fig:grade_reg_mean_arrival_ss_tt_ff|
    * - Register skew, ``clk_core``
      - 32.6 ps
      - release
      - 32.6 ps
+     - |fig:grade_core_register_skew|
    * - Port registers from their mean, at most
      - 13.2 ps
      - release
      - 13.2 ps
+     - |fig:grade_port_register_spread|
    * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
      - 312.2 / 222.6 ps
      - hand-off
      - 312.3 / 222.7 ps
+     - |fig:grade_latest_core_sink_ss_ff|
    * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
      - 286.6 / 204.1 ps
      - hand-off
      - 289.2 / 206.0 ps
+     - |fig:grade_latest_reg_sink_ss_ff|
    * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
      - 64.5 / 48.9 ps
      - hand-off
      - 64.5 / 48.9 ps
+     - |fig:grade_core_skew_ss_ff|
    * - ``core_early`` / ``core_late``, mode ``func``, SS
      - 275.609 / 318.880 ps
      - hand-off
      - 274.938 / 319.638 ps
+     - |fig:grade_core_latency_func_ss|
    * - ``core_early`` / ``core_late``, mode ``func``, TT
      - 221.139 / 257.412 ps
      - hand-off
      - 222.125 / 256.477 ps
+     - |fig:grade_core_latency_func_tt|
    * - ``core_early`` / ``core_late``, mode ``func``, FF
      - 193.990 / 225.415 ps
      - hand-off
      - 193.955 / 225.497 ps
+     - |fig:grade_core_latency_func_ff|
    * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
      - 18.890 / 22.625, 14.587 / 17.390, 12.352 / 14.551 ps
      - hand-off
      - 20.235 / 24.346, 15.612 / 18.674, 13.150 / 15.552 ps
+     - |fig:grade_reg_latency_func_ss_tt_ff|
    * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
      - 275.043 / 319.330, 221.155 / 257.294, 194.020 / 225.305 ps
      - hand-off
      - 274.294 / 320.139, 221.740 / 256.763, 194.061 / 225.322 ps
+     - |fig:grade_core_latency_shift_ss_tt_ff|
    * - Port slack of the hand-off constraints against the committed ones
      - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
      - hand-off
      - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
+     - |fig:grade_handoff_port_slack_difference|
    * - Register arrivals of the clock report against the release run, SS and FF
      - means equal, every register within 0.001 ps
      - hand-off
      - means equal, every register within 0.001 ps
+     - |fig:grade_clock_report_against_signoff|
    * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - release
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
+     - |fig:grade_ir_drop_vdd_vss|
    * - Power, ``workload`` run at TT, memories included
      - 168.6 mW
      - release
      - 168.6 mW
+     - |fig:grade_power_workload_tt|
 
 Figures on the typical memory views
 -----------------------------------
@@ -299,10 +355,11 @@ constraints do not pass through a memory.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed layout of the block.
-The views of release 1.1 are built by the same target from the ECO's
-routed layout, and those of release 1.0 can still be built from the layout
-that ``make final`` rebuilds. *Pembina-CSB hand-off views* describes each
+``make handoff`` builds every view from the routed layout of one release.
+By default it builds those of release 2.0 from the grade's layout into
+``build/grade_1200mhz/handoff``. The views of release 1.1 are built with
+``RELEASE=1.1`` from the ECO's routed layout, and those of release 1.0 with
+``RELEASE=1.0`` from the layout that ``make final`` rebuilds. *Pembina-CSB hand-off views* describes each
 file, how each release's views are built and how they are checked.
 
 .. list-table::

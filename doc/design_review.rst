@@ -7,8 +7,9 @@ cases through it and reported only faults that they could show with a
 failing case. A second review then worked resets, power-up and register
 access through the port contract. A third review read the RTL changes
 made after the first review, and showed each of its findings by reading
-alone. The counter change of release 1.1 was reviewed before its ECO. The
-plan, *Pembina-CSB interface* and, for release 1.1, *Pembina-CSB design
+alone. The counter change of release 1.1 was reviewed before its ECO, and
+the 1.2 GHz grade of release 2.0 before its layout. The plan, *Pembina-CSB
+interface* and, for releases 1.1 and 2.0, *Pembina-CSB design
 specification* were changed as each fix says. A covering test names a run of the testbench, a model or a physical check.
 The results of the covering tests are given after the tables.
 
@@ -354,6 +355,94 @@ the RTL, and the release 1.0 RTL fails six of the runs under the new bench.
 The guard against a request held across a stopped ``clk_reg`` cannot be
 seen at the ports, since the counters are 0 when it would act, so no bench
 case covers it. The results below are those of release 1.0.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+These findings concern release 2.0, the function of release 1.1 laid out
+anew at 833 ps in the outline and pins of release 1.0. They were shown by
+reading, and nothing was run. The periods, the 56 ps lost on every
+``clk_core`` path, the budgets of the descriptor input (361 ps against
+367 ps used) and the gather output (326 ps against 277 ps), the scaled
+memory power, the replay, the outline and the scan chains were recomputed
+and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 14
+     - A timing patch registers the write guard one edge later. A gather
+       that waits at the commit frontier of the symbol being ingested then
+       issues its RB, and ``gth_tvalid`` rises, one edge later than in
+       release 1.1. No stall is seen, the uncontended latency is still 8,
+       the replay runs after ingest, and data and order are unchanged, so
+       the testbench of release 1.1 passes. An equivalence run that names
+       only the changed point accepts it too.
+     - serious
+     - The RTL of release 2.0 must be equal to that of release 1.1 at every
+       register and output. It is the 1.1 RTL so far, with no timing patch,
+       and the grade's netlist is proved equal to the 1.1 RTL at every
+       register and output. The same proof must fail on a copy of the RTL
+       in which the gather sequencer sees the commit counts one edge later.
+       A patch that moves or adds registers will need a lockstep simulation
+       of both RTLs at every output port instead (*Pembina-CSB design
+       specification*, section "RTL and build").
+     - ``make grade-equiv``, ``make grade-equiv-bad``
+   * - 15
+     - The four short path classes came from release 1.0's sign-off, but
+       the grade has release 1.1's function. The counter write paths, from
+       the value and request registers on ``clk_reg`` through the
+       subtractor and floor into the counters on ``clk_core``, must close
+       in one period of 833 ps and were not in the list.
+     - minor
+     - The starting list of paths is taken from release 1.1's sign-off and
+       names the counter write paths.
+     - placed and sign-off timing of the grade, worst paths by class
+       (``runs/grade_1200mhz_timing.rst``)
+   * - 16
+     - The placement gate of -44 ps is 5% of 889 ps. At 833 ps it is 2 ps
+       looser than the rule.
+     - minor
+     - Placed timing at SS must reach -42 ps (5% of 833 ps) before the
+       grade's clock tree is built.
+     - placed timing run of the grade (``runs/grade_1200mhz_timing.rst``)
+   * - 17
+     - At N = 6 the funnel shift and six lanes of unpacking share the cycle
+       before edge 6, where the funnel shift alone had 50 to 55 ps at
+       889 ps. At 833 ps that cycle is not expected to close, and the
+       latency of 8 edges leaves no cycle to split it into.
+     - minor
+     - The grade is built and signed off at ``UNPACK_LANES`` = 12 only. The
+       bench run at N = 6 stays a function check of the RTL.
+     - ``grade/design.json``, the grade's sign-off at N = 12
+
+The figures of the grade's runs are not known yet, and the record of its
+timing runs is not written. Each result below is a marked placeholder until
+then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Covering test
+     - Result
+   * - ``make grade-equiv``
+     - |fig:grade_equiv_result|
+   * - ``make grade-equiv-bad``
+     - |fig:grade_equiv_bad_result|
+   * - placed timing of the grade at SS, against -42 ps
+     - |fig:grade_placed_wns_ss|
+   * - sign-off timing of the grade, worst paths by class (descriptor
+       input, funnel shift, index to bank address, index to write guard,
+       counter writes)
+     - |fig:grade_worst_paths_by_class|
+   * - sign-off of the grade at N = 12
+     - |fig:grade_signoff_n12_result|
 
 Results
 -------

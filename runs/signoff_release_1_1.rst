@@ -33,7 +33,7 @@ First run, commit 12bbc10
    SIGNOFF PASS pembina_csb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pembina_csb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    eco: every project check passed on build/eco/layout
-   bench-lanes: test=errors FAIL at 6 lanes, see build/eco/bench/poppy/lanes6.test=errors.log
+   bench-lanes: test=errors FAIL at 6 lanes, see [the simulator's folder of the 1.1 bench]/lanes6.test=errors.log
    eco-equiv: PASS
    signoff: FAILED: eco-sims
 

@@ -8,50 +8,60 @@ so the views always describe one and the same layout. Release 1.0 was
 handed off with views built in the clone of commit f524bc5 right after its
 release run, whose sign-off passed. The views of release 1.1 are built in
 the same way from the routed layout of its ECO, and they differ from those
-of release 1.0 in the logic behind the register port only. The ports and
-their timing budgets are specified in *Pembina-CSB interface* and
-*Pembina-CSB integration notes*.
+of release 1.0 in the logic behind the register port only. The views of
+release 2.0, the 1.2 GHz grade, are built from its own layout and
+sign-off run in the same way. The ports and their timing budgets are
+specified in *Pembina-CSB interface* and *Pembina-CSB integration notes*.
 
 Building the views
 ------------------
 
-Build both layouts and sign them off with ``make signoff``, then run::
+Build the layouts and sign them off with ``make signoff``, then run::
 
    make -j3 handoff
 
-The target builds the views of release 1.1, the current release, from the
-ECO's layout into ``build/eco/handoff/``, and then compares the abstract
-with that of release 1.0 (``make eco-abstract``), which must be equal in
-outline and in every pin. The views of release 1.0 stay buildable with::
+The target builds the views of release 2.0, the current release, from the
+grade's layout into ``build/grade_1200mhz/handoff/``. The views of the
+1.125 GHz grade stay buildable with::
 
+   make -j3 handoff RELEASE=1.1
    make -j3 handoff RELEASE=1.0
 
-which writes them to ``build/handoff/``. Each folder can also be given on
-the command line:
+The first writes the views of release 1.1 from the ECO's layout to
+``build/eco/handoff/`` and then compares their abstract with that of
+release 1.0 (``make eco-abstract``), which must be equal in outline and in
+every pin. The second writes those of release 1.0 to ``build/handoff/``.
+Each folder can also be given on the command line:
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
-     - Release 1.1 (default)
+     - Release 2.0 (default)
+     - Release 1.1
      - Release 1.0
      - Contents
    * - ``HANDOFF_FROM``
+     - ``build/grade_1200mhz/layout``
      - ``build/eco/layout``
      - ``build/layout``
      - the routed layout to read
    * - ``HANDOFF_DIR``
+     - ``build/grade_1200mhz/handoff``
      - ``build/eco/handoff``
      - ``build/handoff``
      - the views, with the working folders below unless they are moved
    * - ``HANDOFF_SPEF_DIR``
+     - ``build/signoff/pembina_csb_1200mhz/parasitics``
      - ``build/signoff/pembina_csb_eco/parasitics``
      - ``build/signoff/pembina_csb/parasitics``
      - the sign-off parasitics of the same layout
 
-The target checks that the sign-off run read the DEF of the layout given,
-so the views cannot pair the ECO's layout with the parasitics of release
-1.0.
+The constraints of mode ``func`` start with the period file of the
+release's grade, ``constraints/grade_1200mhz.sdc`` for release 2.0 and
+``constraints/grade_1125mhz.sdc`` for the others. The target checks that
+the sign-off run read the DEF of the layout given, so the views cannot
+pair one layout with the parasitics of another.
 
 The views of release 1.1 were built after the release run on commit
 12bbc10, in its clone, in 747 s, and their abstract equalled that of
@@ -210,6 +220,37 @@ arrive after the edge at that pin.
      - 186.8 / -73.3 (168.8 / -40.4)
      - 171.9 / -90.8 (160.4 / -70.1)
      - 162.9 / -102.6 (154.9 / -87.4)
+
+The views of release 2.0 have not been built yet. Their figures, timed
+in the same way, are marked placeholders until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+   * - Die, abstract and GDS outline
+     - |fig:grade_handoff_outline|
+   * - Signal pins (south, east, north, west)
+     - |fig:grade_handoff_signal_pins|
+   * - Supply pins
+     - |fig:grade_handoff_supply_pins|
+   * - ``ing_tready`` clock to output, early / late, SS / TT / FF
+     - |fig:grade_ing_tready_clock_to_output|
+   * - ``desc_ready`` clock to output, SS / TT / FF
+     - |fig:grade_desc_ready_clock_to_output|
+   * - ``gth_tdata[0]`` clock to output, SS / TT / FF
+     - |fig:grade_gth_tdata_clock_to_output|
+   * - ``axil_rdata[0]`` clock to output, SS / TT / FF
+     - |fig:grade_axil_rdata_clock_to_output|
+   * - ``ing_tvalid`` hold / setup, SS / TT / FF
+     - |fig:grade_ing_tvalid_hold_setup|
+   * - ``desc_valid`` hold / setup, SS / TT / FF
+     - |fig:grade_desc_valid_hold_setup|
+   * - ``gth_tready`` hold / setup, SS / TT / FF
+     - |fig:grade_gth_tready_hold_setup|
+   * - ``axil_wdata[0]`` hold / setup, SS / TT / FF
+     - |fig:grade_axil_wdata_hold_setup|
 
 The hold figures are large because each arc includes the block's clock tree
 (a mean register arrival of 297.3 ps at SS in the release run). A modem tree that is

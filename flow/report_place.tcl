@@ -21,6 +21,12 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
   -format full_clock >> $report
 report_checks -path_delay max -group_path_count 200 -format end >> $report
 
+# Worst path of each class that limits the clock
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] .. scripts path_classes.tcl]
+  report_path_classes place
+}
+
 if {$mode eq "func"} {
   # Utilization and the test enable's tree
   report_design_area

@@ -1,19 +1,12 @@
 # Hold margins at the memories
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
-
 set run $::env(SIGNOFF_RUN)
 set count $::env(PATH_COUNT)
 
-# Read the routed netlist at FF with the sign-off run's parasitics and constraints
-foreach lib $FAST_LIB_FILES {
-  read_liberty $lib
-}
-read_verilog $::env(NETLIST)
-link_design $DESIGN_NAME
-read_spef $run/parasitics/FF.spef
-read_sdc $run/timing/func/FF/effective.sdc
-puts "memory hold: read $::env(NETLIST) with $run/parasitics/FF.spef"
+# Read the routed layout at FF as the sign-off run timed it
+source [file join [file dirname [info script]] signoff_timing.tcl]
+read_signoff_timing $run FF
+puts "memory hold: read $run/layout/final.odb with $run/parasitics/FF.spef"
 
 # Report the worst hold paths from the memory clocks and into the memory inputs
 set memory_clocks [get_pins -hierarchical {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
@@ -31,3 +24,15 @@ report_checks -path_delay min -to $memory_inputs -group_path_count $count -endpo
   -format end -digits 4
 puts "memory hold: worst path from a memory output"
 report_checks -path_delay min -from $memory_clocks -digits 4
+
+# Fail where no hold path leaves a memory or one misses
+set worst [lindex [find_timing_paths -path_delay min -from $memory_clocks -group_path_count 1] 0]
+if {$worst eq ""} {
+  error "memory hold: no hold path from a memory output"
+}
+set slack [expr {1e12 * [$worst slack]}]
+puts [format "memory hold: worst slack from a memory output %.1f ps, to %s" $slack \
+  [get_full_name [get_property $worst endpoint]]]
+if {$slack < 0} {
+  error "memory hold: a hold path from a memory output misses"
+}

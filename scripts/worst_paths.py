@@ -76,6 +76,13 @@ def main():
             for label, pick in (("into a memory input", lambda row: MEMORY.search(row[1])),
                                 ("from a memory output", lambda row: MEMORY.search(row[2]))):
                 found = [row for row in rows if pick(row)]
+                # The table holds each endpoint's own worst path, and a register fed by a memory can
+                # have a worse one from a select register. memory_hold.tcl then times the memory's.
+                if not found and label == "from a memory output":
+                    print(f"worst paths: {mode} FF hold: no endpoint's worst path starts at a memory output, "
+                          "see the memory hold report")
+                    lines.append(f"  worst path {label}: no endpoint's worst path starts there")
+                    continue
                 if not found:
                     raise ValueError(f"no {mode} hold path {label}")
                 worst = found[0]

@@ -83,12 +83,17 @@ place: $(LAYOUT_DIR)/2_place.odb place-reports picture check-floorplan
 # Slack in both modes, utilization and congestion of the placed design
 PLACE_REPORTS := $(LAYOUT_DIR)/reports/2_place_func.rpt $(LAYOUT_DIR)/reports/2_place_shift.rpt
 
-$(LAYOUT_DIR)/reports/2_place_%.rpt: $(LAYOUT_DIR)/2_place.odb flow/report_place.tcl constraints/pembina_csb_%.sdc $(GRADE_SDC)
+# Release 1.0 has no counter write paths, which release 1.1 added.
+PATH_CLASSES ?= descriptor_input funnel_shift index_to_address index_to_guard
+
+$(LAYOUT_DIR)/reports/2_place_%.rpt: $(LAYOUT_DIR)/2_place.odb flow/report_place.tcl constraints/pembina_csb_%.sdc $(GRADE_SDC) \
+    scripts/path_classes.tcl
 	@echo "layout: placement report, $* mode"
-	@LAYOUT_DIR=$(LAYOUT_DIR) MODE=$* SDC="$(SDC_$*)" GRADE_SETTINGS=$(GRADE_SETTINGS) $(PNR_LAYOUT) flow/report_place.tcl \
+	@LAYOUT_DIR=$(LAYOUT_DIR) MODE=$* SDC="$(SDC_$*)" GRADE_SETTINGS=$(GRADE_SETTINGS) PATH_CLASSES="$(PATH_CLASSES)" \
+	  $(PNR_LAYOUT) flow/report_place.tcl \
 	  > $(LAYOUT_DIR)/logs/report_$*.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/report_$*.log; exit 1; }
-	@grep -h -e '^place' -e '^Design area' -e '^Layer  ' -e '^Total  ' $(LAYOUT_DIR)/logs/report_$*.log \
+	@grep -h -e '^place' -e '^path classes' -e '^Design area' -e '^Layer  ' -e '^Total  ' $(LAYOUT_DIR)/logs/report_$*.log \
 	  | sed 's/^/layout:   /'
 
 place-reports: $(PLACE_REPORTS)
@@ -173,7 +178,7 @@ worst-paths:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT) > $(CHECKS_DIR)/worst_paths.txt; status=$$?; \
 	  grep '^worst paths' $(CHECKS_DIR)/worst_paths.txt; exit $$status
-	@SIGNOFF_RUN=$(SIGNOFF_OUT) PATH_COUNT=20 NETLIST=$(CHECK_LAYOUT_NETLIST) sta -no_init -no_splash -exit \
+	@SIGNOFF_RUN=$(SIGNOFF_OUT) PATH_COUNT=20 openroad -no_init -no_splash -exit -threads 2 \
 	  scripts/memory_hold.tcl > $(CHECKS_DIR)/memory_hold.txt 2>&1; status=$$?; \
 	  grep '^memory hold' $(CHECKS_DIR)/memory_hold.txt; exit $$status
 

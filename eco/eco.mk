@@ -87,7 +87,7 @@ eco-checks:
 	if [ -f $(ECO_SIGNOFF_OUT)/parasitics/SS.spef ] && [ -f $(ECO_SIGNOFF_OUT)/parasitics/FF.spef ]; then \
 	  spefs="CHECK_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT)"; \
 	fi; \
-	for check in clock-report area-report scan-shift floorplan-final worst-paths; do \
+	for check in clock-report area-report scan-shift floorplan-final worst-paths path-classes; do \
 	  echo "eco: $$check on $(ECO_LAYOUT)"; \
 	  $(CHECK_MAKE) $$check $(ECO_CHECK_VARS) $$spefs || { status=1; failed="$$failed $$check"; }; \
 	done; \

@@ -16,7 +16,7 @@ CHECK_MAKE := make --no-print-directory
 
 include tools/checks_sim.mk
 
-.PHONY: clock-report area-report scan-shift scan-shift-prepare floorplan-final project-checks signoff
+.PHONY: clock-report area-report scan-shift scan-shift-prepare floorplan-final path-classes project-checks signoff
 
 # Clock insertion delay, skew and memory clock offsets at SS and FF
 clock-report:
@@ -49,6 +49,16 @@ scan-shift-sim: scan-shift-prepare
 scan-shift: scan-shift-sim
 	@$(PYTHON) scripts/scan_shift_check.py judge --work $(SCAN_DIR)
 
+# Worst setup path of each path class of the 1.2 GHz grade, on a sign-off run's own timing
+# Release 1.0 has no counter write paths: give it PATH_CLASSES without counter_write.
+path-classes:
+	@mkdir -p $(CHECKS_DIR)
+	@SIGNOFF_RUN=$(SIGNOFF_OUT) openroad -no_init -no_splash -exit -threads 2 scripts/path_classes.tcl \
+	  > $(CHECKS_DIR)/path_classes.log 2>&1; status=$$?; \
+	  grep -h '^path classes' $(CHECKS_DIR)/path_classes.log | tee $(CHECKS_DIR)/path_classes.txt; \
+	  [ $$status -eq 0 ] || { tail -n 5 $(CHECKS_DIR)/path_classes.log; echo "path classes: FAIL: exit $$status"; }; \
+	  exit $$status
+
 # Floorplan and scan targets held on the final layout
 floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS) \
@@ -62,14 +72,17 @@ project-checks:
 	done; \
 	exit $$status
 
-# Rebuild release 1.0 to GDS and apply the release 1.1 ECO to it. For each release, run its sign-off
-# configuration, the project checks on its layout, the four-state power-up run, the bench at the
-# other lane count and the ING_SYMBOLS saturation run on its sources. The clock reports read the
-# parasitics that each sign-off run extracted, where it left them. Release 1.1 adds the equivalence
-# job of its RTL against release 1.0's.
+# Rebuild release 1.0 to GDS, apply the release 1.1 ECO to it, and lay out release 2.0, the 1.2 GHz
+# grade, from the release 1.1 sources. For each release, run its sign-off configuration and the
+# project checks on its layout. Releases 1.0 and 1.1 add the four-state power-up run, the bench at the
+# other lane count and the ING_SYMBOLS saturation run on their sources, and release 2.0 the power-up
+# and saturation runs at its clock. The clock reports read the parasitics that each sign-off run
+# extracted, where it left them. Release 1.1 adds the equivalence job of its RTL against release
+# 1.0's, and release 2.0 the equivalence of its netlist with the release 1.1 RTL and the check that
+# its pin file holds release 1.0's pins.
 SIGNOFF_OUT := build/signoff/pembina_csb
 
-signoff: final build/layout/final.def eco-final eco-synth
+signoff: final build/layout/final.def eco-final eco-synth grade-final
 	@status=0; failed=""; \
 	echo "signoff: release 1.0, running signoff/pembina_csb.toml"; \
 	signoff run signoff/pembina_csb.toml || { status=1; failed="$$failed sign-off"; }; \
@@ -81,12 +94,19 @@ signoff: final build/layout/final.def eco-final eco-synth
 	  $(CHECK_MAKE) $$check $$spefs || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	$(CHECK_MAKE) worst-paths || { status=1; failed="$$failed worst-paths"; }; \
+	$(CHECK_MAKE) path-classes PATH_CLASSES="descriptor_input funnel_shift index_to_address index_to_guard" \
+	  || { status=1; failed="$$failed path-classes"; }; \
 	for check in powerup-xcheck bench-lanes saturation; do \
 	  $(CHECK_MAKE) -f tools/sim.mk $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	echo "signoff: release 1.1, running signoff/pembina_csb_eco.toml"; \
 	signoff run signoff/pembina_csb_eco.toml || { status=1; failed="$$failed sign-off-1.1"; }; \
 	for check in eco-checks eco-sims eco-equiv; do \
+	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	echo "signoff: release 2.0, running signoff/pembina_csb_1200mhz.toml"; \
+	signoff run signoff/pembina_csb_1200mhz.toml || { status=1; failed="$$failed sign-off-2.0"; }; \
+	for check in grade-pins-check grade-checks grade-sims grade-equiv; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

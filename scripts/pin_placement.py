@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write the pin shapes of a routed layout as a pin file, or check a written copy.
-
-The 1.2 GHz grade drops into the place of release 1.0, so its pins are release 1.0's: this script
-reads them from release 1.0's final DEF and writes one line a pin, in the DEF's order: its name,
-layer, rectangle in um and placement status. flow/pins.tcl reads the file in place of the pin placer and draws each
-shape as it stands. With --check, it compares the lines it would write with a committed file and
-fails on any difference.
-"""
+"""Pin shapes of a layout, written to a pin file or checked against one"""
 import argparse
 import re
 import sys

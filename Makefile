@@ -215,3 +215,4 @@ include grade/rules.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+include tools/grade.mk

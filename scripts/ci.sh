@@ -50,7 +50,8 @@ function_lane() {
   verdict "$out/eco-function.log"
 }
 
-# Reference model, flow through placement, equivalence and the early sign-off on the placed design
+# Reference model, flow through placement, equivalence and the early sign-off on the placed design,
+# then the same three for the 1.2 GHz grade
 flow_lane() {
   step model make model-test
   step flow make ci-flow
@@ -58,6 +59,13 @@ flow_lane() {
   step signoff-early signoff run signoff/pembina_csb.toml --early build/layout/2_place.def \
     -j "$early_jobs" --out "$out/signoff_early"
   verdict "$out/signoff-early.log"
+  step grade-flow make grade-ci-flow
+
+  # Skip the router checks that grade-flow has just made
+  step grade-early make grade-early -o grade-ci-flow GRADE2_EARLY_JOBS="$early_jobs" \
+    GRADE2_EARLY_OUT="$out/signoff_grade_early"
+  verdict "$out/grade-early.log"
+  step grade-equivalence make grade-equiv-placed
 }
 
 function_lane &
@@ -71,7 +79,8 @@ passed=0
 failed=0
 failures=""
 echo "ci: step times (s)"
-for name in model signoff-function bench-lanes powerup-xcheck eco-function flow equivalence signoff-early; do
+for name in model signoff-function bench-lanes powerup-xcheck eco-function flow equivalence signoff-early \
+  grade-flow grade-early grade-equivalence; do
   result="missing 0"
   [ -f "$out/$name.status" ] && result=$(cat "$out/$name.status")
   printf 'ci:   %-18s %-8s %6s\n' "$name" ${result}

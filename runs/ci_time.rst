@@ -142,6 +142,64 @@ documents only), with an empty ``HOME``. It printed ``8 passed, 0 failed``
 after 505 s (the script's own wall time 499 s), with ``eco-function`` at
 245 s and ``signoff-function`` at 240 s.
 
+CI on release 2.0
+-----------------
+
+Release 2.0 adds three steps to the end of the flow lane, for the 1.2 GHz
+grade: ``grade-flow`` (``make grade-ci-flow``, the grade's synthesis and
+flow through detailed placement, held to the router's own checks),
+``grade-early`` (``make grade-early`` with ``-j 8`` and its output in
+``build/ci/signoff_grade_early``) and ``grade-equivalence``
+(``make grade-equiv-placed``, the placed and scan-stitched netlist against
+the release 1.1 RTL). ``grade-early`` is given ``-o grade-ci-flow``, so that
+it does not repeat the router checks that ``grade-flow`` has just made
+(18 s).
+
+``.ci/run`` was run in a fresh clone of commit 6974a23 beside the main
+working tree, with an empty ``HOME`` and no other environment than
+``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``. It printed ``11 passed, 0 failed``
+after 731 s (the script's own wall time 725 s):
+
+.. code-block:: text
+
+   ci: step times (s)
+   ci:   model              pass          3
+   ci:   signoff-function   pass        335
+   ci:   bench-lanes        pass         15
+   ci:   powerup-xcheck     pass          1
+   ci:   eco-function       pass        315
+   ci:   flow               pass         90
+   ci:   equivalence        pass         22
+   ci:   signoff-early      pass        266
+   ci:   grade-flow         pass         81
+   ci:   grade-early        pass        241
+   ci:   grade-equivalence  pass         22
+   ci: wall time 725 s
+   11 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Release 1.1 (d4f8f1c)
+     - Release 2.0 (6974a23)
+   * - Function lane
+     - 540 s
+     - 666 s
+   * - Flow lane
+     - 281 s
+     - 725 s (the grade's steps 344 s)
+   * - Wall time of ``.ci/run``
+     - 546 s
+     - 731 s
+
+The flow lane now sets the wall time, and CI stays inside the aim of 20
+minutes, so no third lane was added. A whole sign-off run of the grade
+(``signoff/pembina_csb_1200mhz.toml``) ran on the machine for the whole of
+this CI run, and the one-minute load stood between 18 and 27 on the 15
+cores. The steps that both releases share took 16% to 37% longer than in
+the run on d4f8f1c, so the figures above are upper bounds.
+
 Not checked
 -----------
 

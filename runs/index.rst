@@ -327,6 +327,14 @@ macros included. The record named in the first column gives the conditions.
      - n/a
      - n/a
      - n/a
+   * - ci_time, release 2.0
+     - CI in a fresh clone of 6974a23, 11 passed and 0 failed in 731 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - signoff_release_1_1, first run (12bbc10)
      - ``make signoff`` in a fresh clone, SIGNOFF PASS for 1.0 and 1.1 and
        every project check passed, but the 1.1 bench failed at 6 lanes;

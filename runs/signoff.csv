@@ -16,6 +16,23 @@ pembina_csb,setup_slack_ns,0.050118
 pembina_csb,synth_cells,28681
 pembina_csb,timed_endpoints,46520
 pembina_csb,wire_length_um,829434
+pembina_csb_1200mhz,bench_gather_latency_cycles,8
+pembina_csb_1200mhz,bench_ingest_stall_cycles,0
+pembina_csb_1200mhz,bench_replay_cycles,3829
+pembina_csb_1200mhz,bench_unpack_lanes,12
+pembina_csb_1200mhz,cell_area_um2,6072.03
+pembina_csb_1200mhz,core_area_um2,77436.7
+pembina_csb_1200mhz,die_area_um2,79875.2
+pembina_csb_1200mhz,excepted_endpoints,0
+pembina_csb_1200mhz,exceptions,2
+pembina_csb_1200mhz,hold_slack_ns,0.006533
+pembina_csb_1200mhz,period_ns,0.833
+pembina_csb_1200mhz,power_mw,179.377
+pembina_csb_1200mhz,replay_cycles_at_12_lanes,3829
+pembina_csb_1200mhz,setup_slack_ns,0.034643
+pembina_csb_1200mhz,synth_cells,28966
+pembina_csb_1200mhz,timed_endpoints,46596
+pembina_csb_1200mhz,wire_length_um,840365
 pembina_csb_eco,bench_gather_latency_cycles,8
 pembina_csb_eco,bench_ingest_stall_cycles,0
 pembina_csb_eco,bench_replay_cycles,3829

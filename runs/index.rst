@@ -354,3 +354,12 @@ macros included. The record named in the first column gives the conditions.
      - 2 after repair (1.0)
      - 0
      - 42,746 / 42,805
+   * - grade_1200mhz_timing, first layout of the 1.2 GHz grade
+     - ``make GRADE=1200mhz final`` and two sign-off runs, the second with
+       ``--record``: SIGNOFF PASS
+     - +15.7 (placed, ideal clocks), +34.6 (sign-off)
+     - 0
+     - +27.6 / +9.7
+     - 9 after repair
+     - 0
+     - 42,762

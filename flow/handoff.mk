@@ -143,7 +143,8 @@ $(HANDOFF_NAME)_pins.csv: $(HANDOFF_SOURCE) flow/pin_order.py
 $(HANDOFF_NAME)_clock.rst: $(HANDOFF_SOURCE) $(HANDOFF_NAME).spef scripts/clock_report.py scripts/clock_report.tcl
 	@mkdir -p $(HANDOFF_CLOCK_DIR)
 	@$(PYTHON) scripts/clock_report.py --def $(HANDOFF_DEF) --work $(HANDOFF_CLOCK_DIR) \
-	  --report $(HANDOFF_CLOCK_DIR)/clock_report.rst --spef-slow $(HANDOFF_NAME).spef --spef-fast $(HANDOFF_NAME).spef \
+	  --report $(HANDOFF_CLOCK_DIR)/clock_report.rst --sdc $(HANDOFF_SDC_func) \
+	  --spef-slow $(HANDOFF_NAME).spef --spef-fast $(HANDOFF_NAME).spef \
 	  --signoff $(HANDOFF_SIGNOFF_DIR) --jobs 1
 	@cp $(HANDOFF_CLOCK_DIR)/clock_report.rst $@
 

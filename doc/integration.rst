@@ -213,7 +213,7 @@ release 2.0 (1.2 / 1.125 times as much). The sign-off runs of releases 1.0
 and 1.1 loaded more: each memory got its typical view's internal power at
 the activity of the ``workload`` run with those 4 mW or 1 mW added, about
 7.2 mW per memory and 157.7 mW for the 22 memories. The sign-off of release
-2.0 adds 4.27 mW or 1.07 mW in the same way, |fig:grade_memory_load_mw| for
+2.0 adds 4.27 mW or 1.07 mW in the same way, about 7.6 mW per memory and 168.2 mW for
 the 22 memories. The drop in the table below rests on that load. The drop
 of the modem's grid up to the pins adds to it, so the modem-level budget
 must leave room for the block's share.
@@ -229,9 +229,10 @@ release 1.1 come from its release run, ``make signoff`` in a fresh clone of
 commit 12bbc10 (*Release run of release 1.1* in the run records), and from
 ``make -j3 handoff`` run after it in the same clone. The layout of that
 clone is byte for byte the one of the later release run on commit 4d2e534,
-which changed the testbench only. Release 2.0 has not been laid out yet,
-so its column holds marked placeholders until its release run and
-hand-off give the figures.
+which changed the testbench only. The figures of release 2.0 come from
+its sign-off run with ``--record`` and ``make -j3 handoff`` after it, in the
+working tree of commit 6f6a3f2, whose layout the release run of release 2.0
+rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -245,92 +246,92 @@ hand-off give the figures.
      - +50.1 ps
      - release
      - +49.4 ps
-     - |fig:grade_setup_slack_func_ss|
+     - +34.6 ps
    * - Worst hold slack, mode ``func``, SS / FF
      - +31.4 ps / +12.4 ps
      - release
      - +31.4 ps / +12.4 ps
-     - |fig:grade_hold_slack_func_ss_ff|
+     - +27.6 ps / +9.7 ps
    * - Mean register arrival, ``clk_core``, SS / TT / FF
      - 297.3 / 239.3 / 209.7 ps
      - release
      - 297.3 / 239.3 / 209.7 ps
-     - |fig:grade_core_mean_arrival_ss_tt_ff|
+     - 291.5 / 234.4 / 205.3 ps
    * - Mean register arrival, ``clk_reg``, SS / TT / FF
      - 286.2 / 231.5 / 203.6 ps
      - release
      - 288.7 / 233.6 / 205.4 ps
-     - |fig:grade_reg_mean_arrival_ss_tt_ff|
+     - 294.1 / 237.4 / 208.4 ps
    * - Register skew, ``clk_core``
      - 32.6 ps
      - release
      - 32.6 ps
-     - |fig:grade_core_register_skew|
+     - 49.6 ps
    * - Port registers from their mean, at most
      - 13.2 ps
      - release
      - 13.2 ps
-     - |fig:grade_port_register_spread|
+     - 24.8 ps
    * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
      - 312.2 / 222.6 ps
      - hand-off
      - 312.3 / 222.7 ps
-     - |fig:grade_latest_core_sink_ss_ff|
+     - 321.0 / 229.1 ps
    * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
      - 286.6 / 204.1 ps
      - hand-off
      - 289.2 / 206.0 ps
-     - |fig:grade_latest_reg_sink_ss_ff|
+     - 295.0 / 209.1 ps
    * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
      - 64.5 / 48.9 ps
      - hand-off
      - 64.5 / 48.9 ps
-     - |fig:grade_core_skew_ss_ff|
+     - 74.1 / 56.4 ps
    * - ``core_early`` / ``core_late``, mode ``func``, SS
      - 275.609 / 318.880 ps
      - hand-off
      - 274.938 / 319.638 ps
-     - |fig:grade_core_latency_func_ss|
+     - 269.328 / 313.709 ps
    * - ``core_early`` / ``core_late``, mode ``func``, TT
      - 221.139 / 257.412 ps
      - hand-off
      - 222.125 / 256.477 ps
-     - |fig:grade_core_latency_func_tt|
+     - 217.576 / 251.145 ps
    * - ``core_early`` / ``core_late``, mode ``func``, FF
      - 193.990 / 225.415 ps
      - hand-off
      - 193.955 / 225.497 ps
-     - |fig:grade_core_latency_func_ff|
+     - 190.377 / 220.194 ps
    * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
      - 18.890 / 22.625, 14.587 / 17.390, 12.352 / 14.551 ps
      - hand-off
      - 20.235 / 24.346, 15.612 / 18.674, 13.150 / 15.552 ps
-     - |fig:grade_reg_latency_func_ss_tt_ff|
+     - 19.985 / 24.236, 15.433 / 18.562, 13.113 / 15.488 ps
    * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
      - 275.043 / 319.330, 221.155 / 257.294, 194.020 / 225.305 ps
      - hand-off
      - 274.294 / 320.139, 221.740 / 256.763, 194.061 / 225.322 ps
-     - |fig:grade_core_latency_shift_ss_tt_ff|
+     - 269.052 / 314.028, 217.644 / 251.124, 190.814 / 219.810 ps
    * - Port slack of the hand-off constraints against the committed ones
      - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
      - hand-off
      - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
-     - |fig:grade_handoff_port_slack_difference|
+     - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
    * - Register arrivals of the clock report against the release run, SS and FF
      - means equal, every register within 0.001 ps
      - hand-off
      - means equal, every register within 0.001 ps
-     - |fig:grade_clock_report_against_signoff|
+     - means equal, every register within 0.001 ps
    * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - release
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
-     - |fig:grade_ir_drop_vdd_vss|
+     - 2.42% (16.9 mV) / 2.38% (16.6 mV)
    * - Power, ``workload`` run at TT, memories included
      - 168.6 mW
      - release
      - 168.6 mW
-     - |fig:grade_power_workload_tt|
+     - 179.4 mW at 833 ps
 
 Figures on the typical memory views
 -----------------------------------

@@ -651,8 +651,12 @@ register port and the resets take half the period of their clock in each
 grade.
 
 The port registers lie within 15 ps of the mean arrival by the plan. The
-spread was 13.2 ps in the release runs of releases 1.0 and 1.1, and
-|fig:grade_port_register_spread| in release 2.0. Each release's
+spread was 13.2 ps in the release runs of releases 1.0 and 1.1. In release
+2.0 it is 24.8 ps at SS, inside the sign-off's limit of 5% of the period
+(41.65 ps) but over the plan, because the read data registers of the odd
+banks (``u_align.odd_word``) are clocked up to 29.5 ps after the mean. The
+sign-off times every port against the arrivals as built, so the budgets in
+the table above hold. Each release's
 clock-to-output and setup and hold at the ports, timed on its views, are
 given in *Pembina-CSB hand-off views*, section "Figures".
 

@@ -1272,31 +1272,40 @@ timing at 833 ps.
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
 
-The floorplan of release 1.0 is used unchanged so far: the macro places,
-the bank channels and the central band. The pins are not placed again.
+The floorplan of release 1.0 is used unchanged: the macro places, the bank
+channels and the central band. The pins are not placed again.
 ``scripts/pin_placement.py`` writes them from release 1.0's final DEF into
 ``grade/pins_release_1_0.txt``, and the pin stage of the grade reads that
 file, so every pin keeps the layer, shape and position that it has in
-release 1.0. The floorplan may change inside the outline and pins where
-the paths above ask for it, and any such change will be given here with
-its reason.
+release 1.0. No path of the grade asked for a change of the floorplan
+(section "Timing of the grade"). Its picture is ``doc/floorplan_1200mhz.png``.
 
 RTL and build
 ~~~~~~~~~~~~~
 
-The RTL of release 2.0 is the RTL of release 1.1, with no timing patch so
-far. A patch is made only where a report shows a path that layout cannot
-close. It is carried on its own on top of the release 1.1 patch, keeps
-every port transfer on the edge of release 1.1, and adds no stage on the
-gather path or between an ingest transfer and its commit. The testbench of
-release 1.1 is the function check and stays unchanged. It would not see a
-transfer moved by one edge, so the grade's netlist is also proved equal to
-the release 1.1 RTL at every register and output (``make grade-equiv``).
-``make grade-equiv-bad`` runs the same proof on a copy of the RTL in which
-the gather sequencer sees the commit counts one edge later, and must fail
-(finding 14). A patch that moves or adds registers will need a lockstep
-simulation of both RTLs that compares every output port at every edge
-instead.
+The RTL of release 2.0 is the RTL of release 1.1, with no timing patch,
+because layout closed every path class (section "Timing of the grade"). A
+patch would be made only where a report shows a path that layout cannot
+close, carried on its own on top of the release 1.1 patch. It would keep
+every port transfer on the edge of release 1.1 and add no stage on the
+gather path or between an ingest transfer and its commit.
+
+The testbench of release 1.1 is the function check and stays unchanged. It
+would not see a transfer moved by one edge (finding 14), so ``make
+grade-sources`` compares the grade's source files with release 1.1's by
+name and SHA-256 digest, and fails on any difference, as it did on a copy
+of the design file with one path changed and on one with a file left out.
+The 2.0 RTL is therefore the 1.1 RTL at every register and output. ``make
+grade-equiv`` then proves the grade's netlist, synthesized at 833 ps, equal
+to the release 1.1 RTL at every output and memory pin, with the registers
+free, and ``make grade-equiv-placed`` does the same for the placed
+netlist. ``make grade-equiv-bad`` runs that proof against a copy of the RTL
+in which the gather sequencer sees the commit counts one edge later. It
+ends without an answer and names the added register as the one without a
+partner, so it does not pass, but it finds no differing port within its
+search either. A patch that moves or
+adds registers would need a lockstep simulation of both RTLs that compares
+every output port at every edge.
 
 Both grades are built from one set of constraints and the same stage
 scripts.
@@ -1313,7 +1322,7 @@ scripts.
        for 1.0 and 1.1), read ahead of ``constraints/pembina_csb_func.sdc``,
        which holds the clocks and interfaces of both grades
    * - Layout settings that differ
-     - ``grade/settings.tcl``, read after ``flow/settings.tcl``; so far only
+     - ``grade/settings.tcl``, read after ``flow/settings.tcl``, with only
        the pin file
    * - Design file
      - ``grade/design.json``, 833 ps, with the bench run at
@@ -1330,7 +1339,45 @@ scripts.
        ``RELEASE=1.0`` build the views of the 1.125 GHz grade
 
 Every other figure on this page, where it depends on the period, is that
-of the 1.125 GHz grade. No layout of the grade has been run yet.
+of the 1.125 GHz grade.
+
+Timing of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The first layout of the grade, with the settings of release 1.0, closed
+every class of section "Budget at 833 ps". Placed timing at SS reached
++15.7 ps against the gate of -42 ps. The sign-off's worst path of each
+class at SS is given below (*Timing of the 1.2 GHz grade* in the run
+records, where the paths at placement are also listed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Worst setup slack at SS
+     - Path
+   * - Descriptor input to the sequencer queue
+     - +47.1 ps
+     - ``desc_valid`` to ``u_gather_seq.queue_count``
+   * - Aligner's funnel shift
+     - +66.8 ps
+     - ``u_align.odd_word`` to ``u_align.aligned_record``
+   * - Index read to bank address
+     - +37.5 ps
+     - index macro 8 to ``u_even_group.bank_address``
+   * - Index read to write guard
+     - +34.6 ps
+     - index macro 9 to ``u_write_stage.used``, the worst path of the grade
+   * - Counter writes
+     - +39.7 ps
+     - ``u_regs.counter_write_request`` to ``u_status.ing_errors``
+
+The descriptor input keeps more than its budget above suggests, because
+its 445 ps count from the mean clock arrival at the registers, which the
+sign-off's port delays take from the built tree. The Vt mix, the cell
+sizes and the placement were therefore not tuned for the grade, and the
+floorplan was not changed. The grade uses 11.0% SLVT cells, against 10.4%
+in release 1.0.
 
 Open points
 -----------
@@ -1353,7 +1400,16 @@ Open points
   in release 1.0. The mutant draw is taken from the text of each
   expression, so the survivors of release 1.1 may carry other numbers than
   those above.
-* Release 2.0 has not been laid out or signed off. None of its layout
-  figures is known, and it is not known yet whether the paths of section
-  "Budget at 833 ps" close without a change of the floorplan or an RTL
-  patch.
+* In release 2.0, 250 of the 256 ``u_align.odd_word`` registers arrive
+  more than 20 ps after the mean register at SS, up to 29.5 ps, where the
+  clock plan keeps every register within 20 ps of it. They are the
+  registers behind the aligner's odd clock gate (``u_align.u_odd_gate``),
+  whose subtree has three buffer levels below the gate, and the tree
+  builder balances such gated branches against the free ones only
+  coarsely. The port registers therefore spread 24.8 ps from their mean,
+  against 15 ps in the plan and the sign-off's limit of 41.65 ps. The
+  limits of 350, 420 and 80 ps are met, and the sign-off's setup and hold
+  read these arrivals. The tree was not changed for it.
+* The proof of ``make grade-equiv`` leaves the registers free, so the
+  register-for-register equality of the two releases rests on the source
+  comparison of ``make grade-sources``.

@@ -200,6 +200,30 @@ this CI run, and the one-minute load stood between 18 and 27 on the 15
 cores. The steps that both releases share took 16% to 37% longer than in
 the run on d4f8f1c, so the figures above are upper bounds.
 
+Repeat on the documents of release 2.0
+--------------------------------------
+
+``.ci/run`` in a fresh clone of commit 86e9e89, with an empty HOME, ended
+with ``11 passed, 0 failed`` after 840 s (the script's own wall time) and
+848 s in all. The release run of release 2.0 (``make signoff``, in its
+sign-off of release 1.0) ran on the machine for the whole of it.
+
+.. code-block:: text
+
+   ci:   model              pass          3
+   ci:   signoff-function   pass        382
+   ci:   bench-lanes        pass         22
+   ci:   powerup-xcheck     pass          2
+   ci:   eco-function       pass        369
+   ci:   flow               pass        109
+   ci:   equivalence        pass         34
+   ci:   signoff-early      pass        286
+   ci:   grade-flow         pass        103
+   ci:   grade-early        pass        276
+   ci:   grade-equivalence  pass         29
+   ci: wall time 840 s
+   11 passed, 0 failed
+
 Not checked
 -----------
 

@@ -230,9 +230,9 @@ commit 12bbc10 (*Release run of release 1.1* in the run records), and from
 ``make -j3 handoff`` run after it in the same clone. The layout of that
 clone is byte for byte the one of the later release run on commit 4d2e534,
 which changed the testbench only. The figures of release 2.0 come from
-its sign-off run with ``--record`` and ``make -j3 handoff`` after it, in the
-working tree of commit 6f6a3f2, whose layout the release run of release 2.0
-rebuilt byte for byte.
+its release run, ``make signoff`` in a fresh clone of commit 6f6a3f2
+(*Release run of release 2.0* in the run records), and from ``make -j3
+handoff`` run after it in the same clone, on commit 4fd1344.
 
 .. list-table::
    :header-rows: 1

@@ -110,6 +110,7 @@ eco-sims: eco-src
 # The abstract of release 1.1 must equal release 1.0's in outline and pins
 # make handoff builds release 1.1's views by default and then runs this comparison. Release 1.0's
 # abstract is remade first wherever its layout has changed, since a stale copy differs in pins.
+# One make at a time remakes it, under a lock, since the hand-offs of 1.1 and 2.0 may run side by side.
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
 .PHONY: eco-abstract eco-abstract-bad
@@ -118,7 +119,7 @@ ifeq ($(RELEASE),1.1)
 handoff: eco-abstract
 
 eco-abstract: $(ECO_HANDOFF_DIR)/pembina_csb.lef
-	@$(CHECK_MAKE) RELEASE=1.0 build/handoff/pembina_csb.lef
+	@mkdir -p build/handoff && flock build/handoff.lock $(CHECK_MAKE) RELEASE=1.0 build/handoff/pembina_csb.lef
 	@$(PYTHON) scripts/compare_abstracts.py build/handoff/pembina_csb.lef $(ECO_HANDOFF_DIR)/pembina_csb.lef
 endif
 

@@ -35,10 +35,13 @@ HANDOFF_SDC_shift := constraints/pembina_csb_shift.sdc
 # another folder, or rebuilt, always remakes them.
 HANDOFF_SOURCE := $(HANDOFF_DIR)/source.sha256
 
+# Each make writes the digest into a temporary file of its own and moves it into place only where it
+# changed, so that two runs that read the same layout side by side never share a half-written file.
 $(HANDOFF_SOURCE): FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi \
+	  || { rm -f $$new; echo "handoff: FAIL: could not digest the layout in $(HANDOFF_FROM)"; exit 1; }
 
 handoff: $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v $(HANDOFF_NAME).spef $(HANDOFF_LIBS) \
   $(HANDOFF_NAME).gds $(HANDOFF_SDCS) $(HANDOFF_SDC_CHECKS) $(HANDOFF_NAME)_pins.csv \

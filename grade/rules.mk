@@ -51,8 +51,7 @@ grade-checks:
 	exit $$status
 
 # The four-state power-up run and the saturation run of the grade's sources
-# The saturation run takes the grade's clock. The locked power-up bench has a fixed 889 ps clock and
-# no period plusarg, which changes no outcome of a zero-delay run.
+# Both take the grade's clock period by +period_ns.
 GRADE2_SIM_VARS = SIM_DESIGN=grade/design.json SIM_TB_DIR=$(ECO_SRC)/tb SIM_DIR=$(GRADE2_DIR)/bench \
   SATURATION_DIR=$(GRADE2_DIR)/saturation SIM_PERIOD_NS=0.833
 
@@ -61,7 +60,7 @@ grade-sims: eco-src
 	for check in powerup-xcheck saturation; do \
 	  $(CHECK_MAKE) -f tools/sim.mk $$check $(GRADE2_SIM_VARS) || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "grade: every simulation passed, the saturation run at 0.833 ns and the power-up run on its own 0.889 ns clock"; \
+	if [ $$status -eq 0 ]; then echo "grade: every simulation passed, the power-up and saturation runs at 0.833 ns"; \
 	else echo "grade: FAILED:$$failed"; fi; \
 	exit $$status
 
@@ -80,10 +79,11 @@ grade-early: grade-ci-flow
 # The grade's abstract must equal release 1.0's in outline and pins
 # make handoff builds release 2.0's views by default and then runs this comparison. Release 1.0's
 # abstract is remade first wherever its layout has changed.
+# One make at a time remakes it, under a lock, since the hand-offs of 1.1 and 2.0 may run side by side.
 ifeq ($(RELEASE),2.0)
 handoff: grade-abstract
 
 grade-abstract: $(HANDOFF_DIR)/pembina_csb.lef
-	@$(CHECK_MAKE) RELEASE=1.0 build/handoff/pembina_csb.lef
+	@mkdir -p build/handoff && flock build/handoff.lock $(CHECK_MAKE) RELEASE=1.0 build/handoff/pembina_csb.lef
 	@$(PYTHON) scripts/compare_abstracts.py build/handoff/pembina_csb.lef $(HANDOFF_DIR)/pembina_csb.lef
 endif

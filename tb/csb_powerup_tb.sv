@@ -82,11 +82,17 @@ module csb_powerup_tb;
 
   int unknown_count;
 
-  // Clock at 889 ps
+  // Clock, at the period that +period_ns gives (889 ps by default)
+  real period_ns;
+
   initial begin
     clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.889;
+    end
+    $display("power-up bench: clk_core period %0.3f ns", period_ns);
     forever begin
-      #0.4445;
+      #(period_ns / 2.0);
       clk_core = ~clk_core;
     end
   end

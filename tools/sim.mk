@@ -96,13 +96,13 @@ bench-lanes: $(SIM_DIR)/poppy/files.f $(SIM_DIR)/poppy/lanes.sv
 # Four-state power-up check of the control outputs, and its failure on a bad sequence
 powerup-xcheck: $(SIM_DIR)/poppy/files.f
 	poppy sim -f $< $(SIM_TB_DIR)/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
-	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(SIM_DIR)/poppy/powerup.log 2>&1 \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy/powerup.log 2>&1 \
 	  || { tail -5 $(SIM_DIR)/poppy/powerup.log; exit 1; }
-	@$(call sim_passed,$(SIM_DIR)/poppy/powerup.log) && echo "powerup-xcheck: pass"
+	@$(call sim_passed,$(SIM_DIR)/poppy/powerup.log) && echo "powerup-xcheck: pass at $(SIM_PERIOD_NS) ns"
 
 powerup-xcheck-bad: $(SIM_DIR)/poppy/files.f
 	@if poppy sim -f $< $(SIM_TB_DIR)/csb_powerup_tb.sv --top csb_powerup_tb --seed 1 --timescale 1ns/1ps \
-	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +no_reg_reset \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +period_ns=$(SIM_PERIOD_NS) +no_reg_reset \
 	  > $(SIM_DIR)/poppy/powerup_bad.log 2>&1; then \
 	  echo "powerup-xcheck-bad: a sequence without the register reset passed"; exit 1; \
 	else echo "powerup-xcheck-bad: the sequence without the register reset fails, as it must"; fi

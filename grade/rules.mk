@@ -11,7 +11,7 @@ GRADE2_SIGNOFF_OUT := build/signoff/pembina_csb_$(GRADE2)
 GRADE2_PINS := grade/pins_release_1_0.txt
 
 .PHONY: grade-synth grade-place grade-final grade-picture grade-pins grade-pins-check grade-checks grade-sims \
-  grade-ci-flow grade-early grade-abstract grade-abstract-bad
+  grade-ci-flow grade-early grade-abstract grade-abstract-bad grade-pins-bad
 
 grade-synth:
 	@$(GRADE2_MAKE) synth
@@ -28,6 +28,18 @@ grade-pins: $(LAYOUT_DIR)/7_eco.odb
 
 grade-pins-check: $(LAYOUT_DIR)/7_eco.odb
 	$(PYTHON) scripts/pin_placement.py --def $(LAYOUT_DIR)/final.def --out $(GRADE2_PINS) --check
+
+# Bad input: the pin file with the lower left corner of gth_tvalid moved 0.1 um down must fail
+GRADE2_PINS_BAD := $(GRADE2_DIR)/bad_input/pins_gth_tvalid_moved.txt
+
+grade-pins-bad: $(LAYOUT_DIR)/7_eco.odb
+	@mkdir -p $(dir $(GRADE2_PINS_BAD))
+	@sed 's/^{gth_tvalid} M6 315.993 138.880 /{gth_tvalid} M6 315.993 138.780 /' $(GRADE2_PINS) > $(GRADE2_PINS_BAD)
+	@test "$$(diff $(GRADE2_PINS) $(GRADE2_PINS_BAD) | grep -c '^>')" -eq 1 \
+	  || { echo "grade-pins-bad: FAIL: the moved pin did not apply"; exit 1; }
+	@if $(PYTHON) scripts/pin_placement.py --def $(LAYOUT_DIR)/final.def --out $(GRADE2_PINS_BAD) --check; then \
+	  echo "grade-pins-bad: the pin file with gth_tvalid moved passed"; exit 1; \
+	else echo "grade-pins-bad: the pin file with gth_tvalid moved fails, as it must"; fi
 
 # Project checks on the grade's layout, as on release 1.0's, with the grade's constraints
 # The clock report reads the parasitics of the grade's sign-off run, where it left them.

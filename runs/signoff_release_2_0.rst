@@ -171,11 +171,16 @@ Checks seen to fail
 -------------------
 
 The pin file check failed on a copy of ``grade/pins_release_1_0.txt`` with
-the lower left corner of ``gth_tvalid`` moved:
+the lower left corner of ``gth_tvalid`` moved. That copy was first made by
+hand in a temporary folder. It is now made by ``make grade-pins-bad``, into
+``build/grade_1200mhz/bad_input/pins_gth_tvalid_moved.txt``, on release
+1.0's layout of this run (final DEF 8eacae81...). Its output, run from the
+working tree of the commit that adds the target, with that layout:
 
 .. code-block:: text
 
-   pin placement: FAIL: /tmp/pins_bad.txt differs from the pins of build/layout/final.def at 1 lines, first at line 536
+   pin placement: FAIL: build/grade_1200mhz/bad_input/pins_gth_tvalid_moved.txt differs from the pins of build/layout/final.def at 1 lines, first at line 536
+   grade-pins-bad: the pin file with gth_tvalid moved fails, as it must
 
 The path class report failed on release 1.0's sign-off run with every
 class asked for (``no path in class counter_write``). The source

@@ -186,6 +186,11 @@ views only, their margins are given separately:
   effective constraints, finds +163.6 ps as the least. Its own paths into
   the memory inputs read about 8 ps more than the sign-off timing, so its
   figure is a guide only.
+  The +163.6 ps was read before the report was mended to read the
+  effective constraints' time unit (ns) and the SPEF's hierarchy divider.
+  The mended report, in the release run of release 2.0 (commit 6f6a3f2),
+  finds +155.6 ps on this same layout (final DEF 8eacae81...), to
+  ``u_align.odd_word[218]``.
 
 Clock trunk
 -----------

@@ -2317,6 +2317,9 @@ module csb_tb;
     resync_lost_marker();
     resync_early_marker();
     resync_fault_per_symbol();
+    resync_word_end_hammer();
+    resync_enable_inside_skip();
+    resync_early_abandon();
     finish_status();
   endtask
 
@@ -2477,6 +2480,119 @@ module csb_tb;
     wait_gather_idle(600);
     if (desc_cut_rb[lost] >= 0) begin
       fail("symbol 6 still faulted after it was taken again");
+    end
+  endtask
+
+  // Hammer a record that ends exactly at the end of its word while symbol 5 is staged
+  // Such a record needs only its own word, so the bank of the next word must stay free for the staged writes.
+  task automatic resync_word_end_hammer();
+    int source;
+    int version;
+    int hammer_rb;
+    int word;
+    int next_word;
+    int bank;
+    int allowed;
+    int bubbles;
+    bit spills;
+    bit next_spills;
+    source = new_version(4, 3);
+    queue_symbol(source);
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+
+    // Find a record that ends its word
+    hammer_rb = -1;
+    for (int r = 0; r < RBS - 1 && hammer_rb < 0; r++) begin
+      record_place(source, r, word, spills);
+      record_place(source, r + 1, next_word, next_spills);
+      if (!spills && next_word == word + 1) begin
+        hammer_rb = r;
+      end
+    end
+    if (hammer_rb < 0) begin
+      fail("test fault: no record of symbol 4 ends at a word boundary");
+      return;
+    end
+    record_place(source, hammer_rb, word, spills);
+    bank = (word / 2) % 6;
+    $display("bench: resync, symbol 4 RB %0d ends word %0d and is hammered in bank %0d of group %0d while symbol 5 is staged",
+             hammer_rb, word, bank, word % 2);
+    version = new_version(5, 3);
+    queue_symbol(version);
+    hammer_while_staged(4, hammer_rb, bubbles);
+
+    // Allow one empty slot per staged word in that bank
+    allowed = words_in_bank(version, word % 2, bank);
+    $display("bench: resync, %0d empty issue slots, %0d words of symbol 5 in bank %0d of group %0d",
+             bubbles, allowed, bank, word % 2);
+    if (bubbles > allowed) begin
+      fail($sformatf("%0d empty issue slots while hammering symbol 4 RB %0d, which ends word %0d, at most %0d staged words needed its bank",
+                     bubbles, hammer_rb, word, allowed));
+    end
+  endtask
+
+  // Raise ING_EN after the first subcarrier of a discarded symbol 10, then send the rest of its RB 0
+  task automatic resync_enable_inside_skip();
+    int version;
+    int asked;
+    $display("bench: resync, ING_EN raised inside symbol 10 discarded with ING_EN low");
+    queue_symbol(new_version(10, -1));
+    wait_ingest_idle();
+    step(COMMIT_SETTLE);
+
+    // Take the first subcarrier with ING_EN low
+    axil_write(ADDR_CTRL, 32'h0000_0002);
+    step(8);
+    version = new_version(10, -1);
+    queue_beats(version, 0, SUBCARRIERS);
+    ingest_queue[ingest_queue.size() - SUBCARRIERS].pause = 1'b1;
+    while (ingest_enable) begin
+      step();
+    end
+
+    // Send the rest of RB 0 with ING_EN high
+    axil_write(ADDR_CTRL, 32'h0000_0003);
+    step(8);
+    ingest_enable = 1'b1;
+    wait_ingest_idle();
+    asked = desc_next_id;
+    gather(10, 0, 12);
+    wait_gather_idle(200);
+    if (desc_cut_rb[asked] >= 0) begin
+      fail($sformatf("symbol 10 was faulted by its RB 0 sent after ING_EN rose inside the discarded symbol (error beat at RB %0d)",
+                     desc_cut_rb[asked]));
+    end
+  endtask
+
+  // Abandon every symbol inside RB 0, then inside RB 1, by the next first subcarrier, and gather each RB 0
+  // The last symbol is closed by a first subcarrier with symbol field 15, which starts nothing.
+  task automatic resync_early_abandon();
+    int version;
+    int asked;
+    ingest_beat_t closing;
+    for (int sent = SUBCARRIERS / 2; sent < 2 * SUBCARRIERS; sent += SUBCARRIERS) begin
+      $display("bench: resync, every symbol abandoned after %0d transfers by the next first subcarrier", sent);
+      for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+        version = new_version(symbol, -1);
+        queue_beats(version, 0, sent);
+      end
+      closing = make_beat(version, 0);
+      closing.user[3:0] = 4'hF;
+      ingest_queue.push_back(closing);
+      wait_ingest_idle();
+
+      // Gather RB 0 of each symbol
+      asked = desc_next_id;
+      for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+        gather(symbol, 0, 1);
+      end
+      wait_gather_idle(200);
+      for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+        if (desc_cut_rb[(asked + symbol) % DESC_IDS] != 0) begin
+          fail($sformatf("RB 0 of symbol %0d abandoned after %0d transfers did not end in an error beat", symbol, sent));
+        end
+      end
     end
   endtask
 

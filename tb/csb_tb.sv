@@ -2159,6 +2159,7 @@ module csb_tb;
       wait_ingest_idle();
       wait_gather_idle();
     end
+    abandon_past_word_end();
     finish_status();
   endtask
 
@@ -2529,6 +2530,40 @@ module csb_tb;
         gather(symbol, rb, 1);
       end
       step();
+    end
+  endtask
+
+  // Attempts of symbol 12 abandoned just past a word end whose commit count has bit 3 set
+  // Even RBs carry 196-bit and odd RBs 124-bit records, so RB 7 ends exactly at the end of word 4
+  // (count 8) and RB 9 runs over the end of word 5 (count 9). A wrong RB field on the next transfer
+  // abandons the attempt.
+  task automatic abandon_past_word_end();
+    int version;
+    int asked;
+    ingest_beat_t wrong;
+    axil_write(ADDR_WIDTH, WIDTH_RESET);
+    step(8);
+    for (int last = 8; last <= 9; last++) begin
+      $display("bench: frontier, symbol 12 abandoned after RB %0d", last);
+      version = new_version(12, 0);
+      for (int r = 0; r < RBS; r += 2) begin
+        plan_mod[version][r] = 3;
+      end
+      queue_beats(version, 0, (last + 1) * SUBCARRIERS);
+      wrong = make_beat(version, (last + 1) * SUBCARRIERS);
+      wrong.user[12:4] = 9'(last + 3);
+      ingest_queue.push_back(wrong);
+      wait_ingest_idle();
+      step(ABANDON_SETTLE);
+
+      // Gather up to the abandon
+      asked = desc_next_id;
+      gather(12, 0, last + 1);
+      wait_gather_idle(200);
+      if (version_final[version] < 0 || desc_cut_rb[asked] != version_final[version]) begin
+        fail($sformatf("gather of symbol 12 abandoned after RB %0d ended at RB %0d, expected an error beat at RB %0d",
+                       last, desc_cut_rb[asked], version_final[version]));
+      end
     end
   endtask
 

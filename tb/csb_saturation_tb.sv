@@ -14,6 +14,13 @@ module csb_saturation_tb;
   localparam int REGISTER_TIMEOUT = 400;
   localparam int GATHER_TIMEOUT = 20000;
 
+  // register_write offers a write after a clk_reg edge. The write is taken two clk_reg edges later,
+  // applies to its counter at the next clk_core edge and is answered at the clk_reg edge after that,
+  // and the next write is offered one clk_reg edge later. Writes in a loop therefore apply every 8
+  // clk_core edges.
+  localparam int WRITE_PERIOD = 8;
+  localparam int HALF_COUNT = 16'h8000;
+
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_WIDTH = 8'h04;
   localparam logic [7:0] ADDR_STATUS = 8'h08;
@@ -478,6 +485,8 @@ module csb_saturation_tb;
   int checks_below;
   int checks_at;
   int checks_above;
+  int saturated_races;
+  int crossing_races;
 
   // Read every register at a quiet point, with ING_SYMBOLS saturating at the value under test
   task automatic check_registers();
@@ -521,6 +530,79 @@ module csb_saturation_tb;
       gather(older, 100, 12, 4);
     end
     wait_gathers();
+  endtask
+
+  // Ingest one whole symbol while zeros are written to ING_SYMBOLS back to back
+  // The writes keep to the clk_reg edges and the ingest starts phase edges after one, so phases 0
+  // to WRITE_PERIOD - 1 on successive symbols put one write on the edge of a symbol event. A write
+  // of 0 leaves the count alone in both releases, so the count must follow the symbols alone.
+  bit race_ingest_done;
+
+  task automatic ingest_under_writes(int phase);
+    longint last_write;
+    wait_reg_edge();
+    race_ingest_done = 1'b0;
+    fork
+      begin
+        step(phase);
+        ingest(STREAM_WHOLE, 1);
+        step(COMMIT_SETTLE + 16);
+        race_ingest_done = 1'b1;
+      end
+      begin
+        last_write = -1;
+        while (!race_ingest_done) begin
+          register_write(ADDR_ING_SYMBOLS, 32'h0);
+          if (last_write >= 0 && edge_count - last_write != WRITE_PERIOD) begin
+            fail($sformatf("test fault: writes to ING_SYMBOLS %0d edges apart, %0d expected",
+                           edge_count - last_write, WRITE_PERIOD));
+          end
+          last_write = edge_count;
+        end
+      end
+    join
+  endtask
+
+  task automatic expect_ing_symbols(int expected, string after);
+    logic [31:0] symbols;
+    logic [1:0] response;
+    register_read(ADDR_ING_SYMBOLS, symbols, response);
+    if (symbols !== 32'(expected) || response !== OKAY) begin
+      fail($sformatf("ING_SYMBOLS reads 0x%08h response %0d %s, expected 0x%08h", symbols, response, after, expected));
+    end
+  endtask
+
+  // Cross 0x7FFF to 0x8000 under writes of 0, where a counter write subtracts
+  // Each crossing starts from 0x7FFF, which a write of 0x8000 and then a write of 1 after each
+  // symbol bring back. Release 1.0 ignores counter writes and keeps the saturated count, so the
+  // crossings are not run there.
+  task automatic cross_half_count();
+    int held;
+    int subtracted;
+    logic [31:0] symbols;
+    logic [1:0] response;
+    held = counted_symbols > saturation_value ? saturation_value : counted_symbols;
+    subtracted = held > HALF_COUNT ? held - HALF_COUNT : 0;
+    register_write(ADDR_ING_SYMBOLS, 32'(HALF_COUNT));
+    register_read(ADDR_ING_SYMBOLS, symbols, response);
+    if (symbols === 32'(subtracted) && response === OKAY && subtracted == HALF_COUNT - 1) begin
+      $display("saturation: ING_SYMBOLS 0x%04h after a write of 0x%04h, %0d crossings under writes of 0 follow",
+               symbols[15:0], HALF_COUNT, WRITE_PERIOD);
+      for (int phase = 0; phase < WRITE_PERIOD; phase++) begin
+        ingest_under_writes(phase);
+        crossing_races++;
+        expect_ing_symbols(HALF_COUNT, $sformatf("after the crossing at phase %0d", phase));
+        register_write(ADDR_ING_SYMBOLS, 32'h1);
+        expect_ing_symbols(HALF_COUNT - 1, $sformatf("after a write of 1 at phase %0d", phase));
+      end
+      $display("saturation: %0d crossings of 0x%04h run under writes of 0", crossing_races, HALF_COUNT - 1);
+    end else if (symbols === 32'(held) && response === OKAY) begin
+      $display("saturation: ING_SYMBOLS ignores a write of 0x%04h, so the crossing of 0x%04h under writes is not run",
+               HALF_COUNT, HALF_COUNT - 1);
+    end else begin
+      fail($sformatf("ING_SYMBOLS reads 0x%08h response %0d after a write of 0x%04h at 0x%04h",
+                     symbols, response, HALF_COUNT, held));
+    end
   endtask
 
   task automatic core_reset();
@@ -614,6 +696,8 @@ module csb_saturation_tb;
     checks_below = 0;
     checks_at = 0;
     checks_above = 0;
+    saturated_races = 0;
+    crossing_races = 0;
     for (int s = 0; s < SYMBOLS; s++) begin
       last_pass[s] = -1;
     end
@@ -679,6 +763,16 @@ module csb_saturation_tb;
         check_some_rbs();
       end
       check_registers();
+
+      // Land a write of 0 on a symbol event of the saturated count
+      if (whole_symbols == COUNTER_MAX + 1 && whole_symbols + WRITE_PERIOD <= total_symbols) begin
+        $display("saturation: %0d whole symbols under back-to-back writes of 0, one start phase each", WRITE_PERIOD);
+        for (int phase = 0; phase < WRITE_PERIOD; phase++) begin
+          ingest_under_writes(phase);
+          check_registers();
+          saturated_races++;
+        end
+      end
     end
 
     // Gather every RB of the last slot
@@ -692,6 +786,8 @@ module csb_saturation_tb;
     $display("saturation: last slot gathered, %0d beats checked against the reference model's results",
              beats_checked - beats_before);
     check_registers();
+
+    cross_half_count();
     check_register("address 0x18", ADDR_UNUSED, 0, SLVERR);
 
     // Check that a core reset clears the held count and the width table stays
@@ -706,8 +802,12 @@ module csb_saturation_tb;
     check_registers();
 
     // Every check the run is for must have been made
-    if (whole_symbols != total_symbols + 1) begin
-      fail($sformatf("%0d whole symbols sent, %0d asked for and 1 after the core reset", whole_symbols, total_symbols));
+    if (whole_symbols != total_symbols + crossing_races + 1) begin
+      fail($sformatf("%0d whole symbols sent, %0d asked for, %0d crossings and 1 after the core reset",
+                     whole_symbols, total_symbols, crossing_races));
+    end
+    if (saturated_races != WRITE_PERIOD) begin
+      fail($sformatf("%0d symbols ran under writes at the saturated count, %0d needed", saturated_races, WRITE_PERIOD));
     end
     if (checks_below == 0 || checks_at == 0 || checks_above < 2) begin
       fail($sformatf("ING_SYMBOLS judged %0d times below, %0d times at and %0d times above saturation (at least 1, 1 and 2 needed)",
@@ -720,8 +820,9 @@ module csb_saturation_tb;
     if (ingest_stalls != 0) begin
       fail($sformatf("ing_tready was low for %0d cycles with a transfer offered", ingest_stalls));
     end
-    $display("saturation: %0d edges, %0d ingest transfers, %0d whole symbols, %0d register checks, %0d beats checked",
-             edge_count, ingest_transfers, whole_symbols, register_checks, beats_checked);
+    $display("saturation: %0d edges, %0d ingest transfers, %0d whole symbols, %0d of them under writes, %0d register checks, %0d beats checked",
+             edge_count, ingest_transfers, whole_symbols, saturated_races + crossing_races, register_checks,
+             beats_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;

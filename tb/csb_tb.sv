@@ -2728,7 +2728,38 @@ module csb_tb;
     wait_gather_idle();
     step(COMMIT_SETTLE);
     ordering_directed();
+    late_ready_gathers();
     finish_status();
+  endtask
+
+  // Late gth_tready
+  // gth_tready may arrive up to 480 ps after the rising edge (Pembina-CSB interface, section "Port
+  // timing"), which is past the falling edge in both grades. With late_refusal set, a beat is offered
+  // ready from DRIVE_DELAY, refused at LATE_DELAY in its first cycle and taken in its second. The beat
+  // behind it then meets a buffer that was empty and free at the falling edge, and must still be pushed.
+  localparam real LATE_DELAY = 0.46;
+  localparam int LATE_GATHERS = 16;
+
+  bit late_refusal = 1'b0;
+
+  always @(posedge clk_core) begin
+    #(LATE_DELAY);
+    if (late_refusal && gth_tvalid && !hold_valid) begin
+      gth_tready = 1'b0;
+    end
+  end
+
+  task automatic late_ready_gathers();
+    $display("bench: ordering, late gth_tready, %0d gathers of 2 RBs with each beat refused %0.2f ns after its first edge",
+             LATE_GATHERS, LATE_DELAY);
+    gth_ready_percent = 100;
+    step(COMMIT_SETTLE);
+    late_refusal = 1'b1;
+    for (int i = 0; i < LATE_GATHERS; i++) begin
+      gather(0, 17 * i, 2);
+      wait_gather_idle();
+    end
+    late_refusal = 1'b0;
   endtask
 
   // Directed tests from the counterexamples and scenarios of the memory ordering models

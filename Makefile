@@ -216,3 +216,4 @@ include grade/rules.mk
 ci:
 	scripts/ci.sh
 include tools/grade.mk
+include tools/proofs.mk

@@ -79,8 +79,11 @@ project-checks:
 # and saturation runs at its clock. The clock reports read the parasitics that each sign-off run
 # extracted, where it left them. Release 1.1 adds the equivalence job of its RTL against release
 # 1.0's, and release 2.0 the equivalence of its netlist with the release 1.1 RTL and the check that
-# its pin file holds release 1.0's pins.
+# its pin file holds release 1.0's pins, and the mutant draws of seeds 2 and 3 on its sources.
 SIGNOFF_OUT := build/signoff/pembina_csb
+# Release 2.0 adds two more mutant draws on its sources, each into its own folder
+MUTANT_SEEDS := 2 3
+MUTANT_JOBS ?= 8
 
 signoff: final build/layout/final.def eco-final eco-synth grade-final
 	@status=0; failed=""; \
@@ -106,6 +109,11 @@ signoff: final build/layout/final.def eco-final eco-synth grade-final
 	done; \
 	echo "signoff: release 2.0, running signoff/pembina_csb_1200mhz.toml"; \
 	signoff run signoff/pembina_csb_1200mhz.toml || { status=1; failed="$$failed sign-off-2.0"; }; \
+	for seed in $(MUTANT_SEEDS); do \
+	  echo "signoff: release 2.0, mutant draw of seed $$seed into $(GRADE2_SIGNOFF_OUT).seed$$seed"; \
+	  signoff run signoff/pembina_csb_1200mhz.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
+	    --out $(GRADE2_SIGNOFF_OUT).seed$$seed || { status=1; failed="$$failed mutants-seed-$$seed"; }; \
+	done; \
 	for check in grade-pins-check grade-checks grade-sims grade-equiv; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \

@@ -152,3 +152,25 @@ eco-function: eco-src
 	signoff run signoff/pembina_csb_eco.toml --only lock,design,bench,coverage,mutants \
 	  -j $(ECO_FUNCTION_JOBS) --out $(ECO_FUNCTION_OUT)
 	$(CHECK_MAKE) -f tools/sim.mk powerup-xcheck $(ECO_SIM_VARS)
+
+# Mutant 13 of the seed 3 draw, on the release 1.1 sources: a counter write that leaves ING_SYMBOLS at
+# 0xFFFF on the edge of a symbol event wraps the count to 0. Only a saturated count shows it, which
+# the sign-off bench never reaches, so the saturation run on a changed copy must fail.
+ECO_MUT13_DIR := $(ECO_DIR)/mutant_seed3_13
+
+.PHONY: eco-saturation-mutant
+eco-saturation-mutant: eco-src
+	@rm -rf $(ECO_MUT13_DIR) && mkdir -p $(ECO_MUT13_DIR)/rtl && cp $(ECO_SRC)/rtl/*.sv $(ECO_MUT13_DIR)/rtl/
+	@sed -i "s/ev_ing_symbol \&\& remaining != 16'hFFFF/ev_ing_symbol \&\& remaining != 16'h7FFF/" \
+	    $(ECO_MUT13_DIR)/rtl/csb_status.sv
+	@! cmp -s $(ECO_SRC)/rtl/csb_status.sv $(ECO_MUT13_DIR)/rtl/csb_status.sv \
+	  || { echo "eco-saturation-mutant: the change did not apply"; exit 1; }
+	@python3 -c 'import json; d = json.load(open("eco/design.json")); \
+	  d["files"] = [f.replace("$(ECO_SRC)/rtl/", "$(ECO_MUT13_DIR)/rtl/") for f in d["files"]]; \
+	  json.dump(d, open("$(ECO_MUT13_DIR)/design.json", "w"), indent=2)'
+	@if $(CHECK_MAKE) -f tools/sim.mk saturation SIM_DESIGN=$(ECO_MUT13_DIR)/design.json SIM_TB_DIR=$(ECO_SRC)/tb \
+	    SATURATION_DIR=$(ECO_MUT13_DIR)/saturation; then \
+	  echo "eco-saturation-mutant: the saturation run passed on mutant 13"; exit 1; fi
+	@grep -m 3 "BENCH FAIL" $(ECO_MUT13_DIR)/saturation/saturation.log \
+	  || { echo "eco-saturation-mutant: the run failed with no BENCH FAIL line"; exit 1; }
+	@echo "eco-saturation-mutant: the saturation run fails on mutant 13, as it must"

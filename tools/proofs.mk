@@ -3,12 +3,14 @@
 PROOF_BUDGET ?= 1800
 PROOF_UNSET ?= fixed
 PROOF_DESCRIPTIONS := $(wildcard formal/proofs/*.txt)
+# A run with another power-up of the unreset registers keeps a folder of its own
+PROOF_SUFFIX = $(if $(filter-out fixed,$(PROOF_UNSET)),.$(PROOF_UNSET))
 
 .PHONY: proofs
 proofs: $(patsubst formal/proofs/%.txt,proof-%,$(PROOF_DESCRIPTIONS))
 
 proof-%: formal/proofs/%.txt eco-src FORCE
-	$(PYTHON) tools/proof_job.py --description $< --work build/proofs/$* $(addprefix --lib ,$(SS_LIBS)) \
+	$(PYTHON) tools/proof_job.py --description $< --work build/proofs/$*$(PROOF_SUFFIX) $(addprefix --lib ,$(SS_LIBS)) \
 	    --threads $(TOOL_THREADS) --budget $(PROOF_BUDGET) --unset $(PROOF_UNSET)
 
 # Bad input: a change that a counter read shows must end NOT-EQUIVALENT, not as a proof or no answer

@@ -8,17 +8,22 @@ ECO_PATCHED := $(ECO_SRC)/patched.sha256
 .PHONY: eco-src
 
 # Copy the frozen sources and apply the patch
-# The copy is remade when the patch or a frozen source changes in content.
+# The copy is remade when the patch or a frozen source changes in content. Runs of make side by side
+# each write the digest of the inputs to a file of their own, and compare and remake under a lock, so
+# that none reads a digest half written or a copy half made by another.
 eco-src: $(ECO_PATCHED)
 
 $(ECO_PATCHED): $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py) FORCE
-	@mkdir -p $(ECO_DIR)
-	@sha256sum $(ECO_PATCH) rtl/*.sv tb/*.sv tb/models/*.sv model/*.py > $(ECO_DIR)/patch_inputs.sha256
-	@if ! cmp -s $(ECO_DIR)/patch_inputs.sha256 $@; then \
+	@mkdir -p $(ECO_DIR); exec 9> $(ECO_DIR)/src.lock; flock 9; \
+	new=$$(mktemp $(ECO_DIR)/patch_inputs.XXXXXX); \
+	sha256sum $(ECO_PATCH) rtl/*.sv tb/*.sv tb/models/*.sv model/*.py > $$new; \
+	status=0; \
+	if ! cmp -s $$new $@; then \
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ && \
 	  patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH) && \
-	  cp $(ECO_DIR)/patch_inputs.sha256 $@ && echo "eco: patched sources in $(ECO_SRC)"; \
-	fi
+	  cp $$new $@ && echo "eco: patched sources in $(ECO_SRC)" || status=1; \
+	fi; \
+	rm -f $$new; exit $$status
 
 # Synthesis and equivalence of the patched sources
 include tools/eco.mk

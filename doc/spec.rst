@@ -899,7 +899,9 @@ model. Its runs are these.
        cycle after it, and a write held valid across the edge that first
        samples ``rst_reg_n`` low
    * - ``frontier``
-     - gathers of the symbol being ingested at every width
+     - gathers of the symbol being ingested at every width; attempts of
+       symbol 12 abandoned just past a word end whose commit count has
+       bit 3 set (``abandon_past_word_end``)
    * - ``overwrite``
      - gathers across a slot boundary while ingest overwrites the symbol
    * - ``powerup``
@@ -908,9 +910,20 @@ model. Its runs are these.
      - core reset in mid-symbol, ingest waits for the next first
        subcarrier; a symbol without its first subcarrier, a symbol
        abandoned by an early one and restarts right after RB 0, each with
-       the error beats or waits that follow
+       the error beats or waits that follow; a record that ends exactly at
+       its word end, gathered on every cycle while another symbol is
+       staged, with at most one empty issue slot per staged word of its
+       bank (``resync_word_end_hammer``); ``ING_EN`` raised after the first
+       subcarrier of a discarded symbol, whose RB 0 must then commit
+       (``resync_enable_inside_skip``); every symbol abandoned inside RB 0
+       and then inside RB 1, each RB 0 gathered (``resync_early_abandon``)
    * - ``ordering``
-     - one case for each counterexample of the ordering models
+     - one case for each counterexample of the ordering models; 16
+       gathers of 2 RBs in which each beat is offered ready and then
+       refused 0.46 ns after its first edge, within the 480 ps that
+       ``gth_tready`` may take and past the falling edge, and taken in its
+       second cycle, so that the beat behind it must still be pushed
+       (``late_ready_gathers``)
 
 Beyond the testbench there are the two Murphi models, a four-state
 simulation of power-up in which no control output may be unknown after
@@ -922,17 +935,35 @@ A long run of its own (``tb/csb_saturation_tb.sv``, ``make saturation``)
 ingests 65,549 whole symbols, about 215 million edges, and checks through
 the register port that ``ING_SYMBOLS`` holds at 0xFFFF while the other
 counters keep their values, and that gathers of the last slot return the
-reference model's records. ``make signoff`` runs it, and CI does not.
+reference model's records. It then lands a counter write on a symbol
+event: eight more symbols under writes of 0 to ``ING_SYMBOLS`` back to
+back, one every 8 ``clk_core`` edges, with the ingest started one edge
+later in each symbol, so that one write falls on the edge of each symbol
+event, after which the count must still read 0xFFFF. On the release 1.1
+sources, eight crossings from 0x7FFF to 0x8000 follow under the same
+writes, each of which must read exactly 0x8000. Release 1.0 ignores
+counter writes, which the run finds with a write of 0x8000, and skips the
+crossings there. ``make signoff`` runs it, and CI does not.
 
 Mutants that no test can catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, from the text of each expression, so the RTL changes of the
-third design review renumbered them. In the mutant check of the release
-run (commit f524bc5), two of the 30 and two of the 20 survive,
-and no sequence at the ports can tell any of them from the design. The
-bars of the check allow for them.
+control logic, from the text of each expression; its seed gives another
+draw. Every release is judged on its own draw, and ``make signoff`` also
+judges the release 2.0 sources, which are the release 1.1 sources, on the
+draws of seeds 2 and 3. Each survivor of these draws was read, and either
+a testbench case that fails on it was added (listed with its failing line
+in the run records, *Release run of the strengthened testbench*) or it is
+listed below. The mutants below survive the testbench of that run.
+
+A proof in the last column is the equivalence checker's, of the changed
+RTL against the RTL from a reset of both reset ports held for 8 edges, with
+registers free (``make proof-NAME``, ``formal/proofs/NAME.txt``). It is run
+on the release 1.1 sources, and the data and index memories are compared
+at their pins, so their read data are free inputs of the proof: a proof
+that needs what the memories hold cannot be decided this way. Where the
+checker gives no answer the reason stands as argued, not proved.
 
 .. list-table::
    :header-rows: 1
@@ -940,7 +971,8 @@ bars of the check allow for them.
    * - Mutant
      - Change
      - Reason
-   * - 18 (17 before the third review)
+     - Proof
+   * - 18 of the own draw, all releases
      - bit 0 of ``hold_width`` in ``csb_compress`` inverted in every cycle
        in which no RB completes, so the held width code toggles
      - The held code is read in only two cycles after it is loaded: by the
@@ -950,18 +982,28 @@ bars of the check allow for them.
        the load, or a new load between the two reads. The stages between
        load and reads have no stall, and an RB completes at most once in
        12 cycles, since it takes 12 transfers, so neither can happen.
-   * - 29 (27 before)
+     - undecided: no answer within 1,800 s with the registers that no reset
+       sets taken as ``fixed``, nor within 1,200 s with the checker's
+       default, ``chosen_after_reset``; argued, not proved
+   * - 29 of the own draw, all releases
      - bit 1 of the index entry read stuck at 0
      - Every record is 4 + 24m bits long, a multiple of 4, so bits 1 and 0
-       of every offset are 0. Mutant 31 of the earlier draw, the aligner's
+       of every offset are 0. Mutant 31 of an earlier draw, the aligner's
        step by offset bit 1, was equivalent for the same reason and is no
        longer drawn.
-   * - 91 (90 before), control
+     - undecided: no answer within 1,800 s with the registers that no reset
+       sets taken as ``fixed``, nor within 1,200 s with the checker's
+       default, ``chosen_after_reset``; the proof cannot use what the index
+       memories hold; argued, not proved
+   * - 91 of the own draw (control), all releases
      - ``record_read_even`` of the gather sequencer stuck at 1, so the
        aligner's even word register loads for every record
      - The register then also loads for a record that needs only the odd
        word, and no RB ever uses a word loaded for an earlier RB.
-   * - 96, control
+     - undecided: no answer within 1,800 s with the registers that no reset
+       sets taken as ``fixed``, nor within 1,200 s with the checker's
+       default, ``chosen_after_reset``; argued, not proved
+   * - 96 of the own draw (control), all releases
      - a clear no longer drops an abandon queued for its symbol
      - The last word of an abandoned attempt enters the write queue at
        most 7 edges after the transfer that abandons it and is written
@@ -970,6 +1012,45 @@ bars of the check allow for them.
        after the last subcarrier of its RB 0, which comes at least 11
        transfers after its first subcarrier, so no earlier than 18 edges
        after the same transfer. The drop is kept as a guard.
+     - undecided: no answer within 1,800 s with the registers that no reset
+       sets taken as ``fixed``, nor within 1,200 s with the checker's
+       default, ``chosen_after_reset``; argued, not proved
+   * - 105 of the seed 2 draw (control), releases 1.1 and 2.0
+     - the packer's open word (``partial`` in ``csb_pack``) loads in every
+       cycle, not only in a cycle with a record
+     - In a cycle without a record the packer's record registers hold the
+       last record, so the load merges that record into the word a second
+       time. The OR of the same bits, the upper part of a record that
+       filled its word, or the first record's own bits give the value that
+       the word already holds. Before the first record after a reset the
+       word may load anything, but that record is RB 0, which starts from
+       an empty word and does not read it.
+     - undecided: no answer within 1,800 s with the registers that no reset
+       sets taken as ``fixed``, nor within 1,200 s with the checker's
+       default, ``chosen_after_reset``; argued, not proved
+   * - 27 of the seed 3 draw, releases 1.1 and 2.0
+     - bit 128 of the aligner's 8-bit step output stuck at 1 where the
+       2-bit step selects a shift of 2 (``select_2[1]``)
+     - ``select_2`` decodes offset bits 2 and 1, and offset bit 1 is 0 in
+       every entry written (the reason of mutant 29), so the shift of 2 is
+       never selected. Data beats use only committed entries, and an
+       error beat forces the record to zero, so an entry never written is
+       not shifted onto a port.
+     - undecided: no answer within 1,800 s with the registers that no reset
+       sets taken as ``fixed``, nor within 1,200 s with the checker's
+       default, ``chosen_after_reset``; the proof cannot use what the index
+       memories hold; argued, not proved
+   * - 13 of the seed 3 draw, releases 1.1 and 2.0
+     - the saturation test of a counter write on ``ING_SYMBOLS`` compares
+       with 0x7FFF in place of 0xFFFF, so a write that leaves 0xFFFF on the
+       edge of a symbol event wraps the count to 0
+     - The change shows only with ``ING_SYMBOLS`` at 0xFFFF, which needs
+       65,535 whole symbols, about 215 million edges, far beyond the
+       sign-off bench's time. The saturation run (section "Verification")
+       catches it: on a copy of the release 1.1 sources with this change it
+       read 0x0000 after 65,544 whole symbols, where 0xFFFF is expected.
+       No sign-off bench case catches it.
+     - not run; the saturation run shows that it differs
 
 Release 1.1: counters acknowledged by a write
 ---------------------------------------------
@@ -1039,6 +1120,20 @@ before the core enters reset, and a read at the following ``clk_reg`` edge
 would return the count from before the write. ``core_reset_early`` is set
 at exactly that next edge, so it admits that one apply. In the first
 cycles after the reset both are clear.
+
+The guard is redundant logic of the frozen release. A held request can
+reach the counters only at the first edge after the core reset, when each
+counter has just been reset to 0, and a subtraction from 0 is floored at 0
+with the event of that edge added after it, which is what the counter
+does without the request. The equivalence checker proves it: the
+counters and reset pipelines (``csb_clock_reset`` and ``csb_status``)
+without the guard are equal at every output, from a reset of both reset
+ports, to those with it, with events and the counter write request and
+value free at every edge (``make proof-counter_guard_status``,
+``formal/proofs/counter_guard_status.txt``; EQUIVALENT). Since the
+register file's requests are a subset of those free ones, release 1.1
+without the guard is equal at every port. The guard stays, because the
+release is frozen.
 
 The paths from the value and request registers to the counters are
 single-cycle paths from ``clk_reg`` to ``clk_core`` of 889 ps, the same as
@@ -1153,10 +1248,9 @@ catches.
 
 One part of the change cannot be seen at the ports. A request held across
 a stopped ``clk_reg`` would be applied in the first cycle after the reset,
-when every counter is 0 and no event can yet be counted, so the result is
-0 either way. The guard on ``reg_edge_seen`` is therefore shown by
-reasoning and by the equivalence of the layout netlist with the RTL, not by
-a testbench case.
+when every counter is 0, so the result is the same either way. The guard
+on ``reg_edge_seen`` is redundant logic, proved so by the equivalence
+checker (section "Path of a write"), and no testbench case can cover it.
 
 Release 2.0: the 1.2 GHz grade
 ------------------------------
@@ -1393,13 +1487,18 @@ Open points
   capacity on M6, at the pin edges of two banks, with free tracks at both.
   Synthesis pairs banks 0 and 5 in the read select, which brings the read
   bits of the outer banks to the middle of each row.
-* Four mutants of the sign-off draw survive, and no port sequence can tell
-  them from the design (section "Mutants that no test can catch").
+* Four mutants of the own draw survive in every release, one more of the
+  seed 2 draw and two more of the seed 3 draw in releases 1.1 and 2.0
+  (section "Mutants that no test can catch"). For six of them no port
+  sequence can tell them from the design; the seventh needs a saturated
+  ``ING_SYMBOLS``, which only the saturation run reaches. The reasons of
+  those that the equivalence checker does not decide stand as argued,
+  not proved.
 * Release 1.1 is signed off (*Release run of release 1.1* in the run
   records, commit 4d2e534), with 28 of 30 and 18 of 20 mutants caught, as
   in release 1.0. The mutant draw is taken from the text of each
-  expression, so the survivors of release 1.1 may carry other numbers than
-  those above.
+  expression, and the survivors of its own draw carry the numbers of
+  release 1.0's.
 * In release 2.0, 250 of the 256 ``u_align.odd_word`` registers arrive
   more than 20 ps after the mean register at SS, up to 29.5 ps, where the
   clock plan keeps every register within 20 ps of it. They are the

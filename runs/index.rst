@@ -372,3 +372,14 @@ macros included. The record named in the first column gives the conditions.
      - 2 (1.0) and 9 (2.0) after repair
      - 0
      - 42,746 / 42,805 / 42,762
+   * - signoff_testbench, release run of the strengthened testbench
+       (0ce7954)
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS for 1.0, 1.1 and 2.0,
+       the mutant draws of seeds 2 and 3 passing, every step passed,
+       3,834 s; final DEFs byte for byte those of signoff_release_2_0
+     - +50.1 / +49.4 / +34.6 (sign-off, 1.0 / 1.1 / 2.0)
+     - 0
+     - +31.4 / +12.4, +31.4 / +11.0 and +27.6 / +6.5
+     - 2 (1.0) and 9 (2.0) after repair
+     - 0
+     - 42,746 / 42,805 / 42,762

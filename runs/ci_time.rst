@@ -224,6 +224,31 @@ sign-off of release 1.0) ran on the machine for the whole of it.
    ci: wall time 840 s
    11 passed, 0 failed
 
+Repeat on the strengthened testbench
+------------------------------------
+
+``.ci/run`` in a fresh clone of commit 78cf764, with an empty HOME and no
+other environment than ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, ended with
+``11 passed, 0 failed`` after 351 s (the script's own wall time) and 355 s
+in all. Nothing else ran on the machine during it, where the runs above
+shared it with other jobs, so these times are not comparable with theirs.
+
+.. code-block:: text
+
+   ci:   model              pass          1
+   ci:   signoff-function   pass        158
+   ci:   bench-lanes        pass          6
+   ci:   powerup-xcheck     pass          1
+   ci:   eco-function       pass        186
+   ci:   flow               pass         29
+   ci:   equivalence        pass          7
+   ci:   signoff-early      pass         96
+   ci:   grade-flow         pass         32
+   ci:   grade-early        pass        102
+   ci:   grade-equivalence  pass         11
+   ci: wall time 351 s
+   11 passed, 0 failed
+
 Not checked
 -----------
 

@@ -3,8 +3,9 @@
 PROOF_BUDGET ?= 1800
 PROOF_UNSET ?= fixed
 PROOF_DESCRIPTIONS := $(wildcard formal/proofs/*.txt)
-# A run with another power-up of the unreset registers keeps a folder of its own
-PROOF_SUFFIX = $(if $(filter-out fixed,$(PROOF_UNSET)),.$(PROOF_UNSET))
+# A run with another power-up of the unreset registers, or with a tag, keeps a folder of its own
+PROOF_TAG ?=
+PROOF_SUFFIX = $(if $(filter-out fixed,$(PROOF_UNSET)),.$(PROOF_UNSET))$(if $(PROOF_TAG),.$(PROOF_TAG))
 
 .PHONY: proofs
 proofs: $(patsubst formal/proofs/%.txt,proof-%,$(PROOF_DESCRIPTIONS))

@@ -1015,7 +1015,7 @@ checker gives no answer the reason stands as argued, not proved.
      - undecided: no answer within 1,800 s with the registers that no reset
        sets taken as ``fixed``, nor within 1,200 s with the checker's
        default, ``chosen_after_reset``; argued, not proved
-   * - 105 of the seed 2 draw (control), releases 1.1 and 2.0
+   * - 105 of the seed 2 draw (control), all releases
      - the packer's open word (``partial`` in ``csb_pack``) loads in every
        cycle, not only in a cycle with a record
      - In a cycle without a record the packer's record registers hold the
@@ -1028,7 +1028,7 @@ checker gives no answer the reason stands as argued, not proved.
      - undecided: no answer within 1,800 s with the registers that no reset
        sets taken as ``fixed``, nor within 1,200 s with the checker's
        default, ``chosen_after_reset``; argued, not proved
-   * - 27 of the seed 3 draw, releases 1.1 and 2.0
+   * - 27 of the seed 3 draw, all releases
      - bit 128 of the aligner's 8-bit step output stuck at 1 where the
        2-bit step selects a shift of 2 (``select_2[1]``)
      - ``select_2`` decodes offset bits 2 and 1, and offset bit 1 is 0 in
@@ -1488,7 +1488,8 @@ Open points
   Synthesis pairs banks 0 and 5 in the read select, which brings the read
   bits of the outer banks to the middle of each row.
 * Four mutants of the own draw survive in every release, one more of the
-  seed 2 draw and two more of the seed 3 draw in releases 1.1 and 2.0
+  seed 2 draw and one of the seed 3 draw in every release, and a second of
+  the seed 3 draw in releases 1.1 and 2.0
   (section "Mutants that no test can catch"). For six of them no port
   sequence can tell them from the design; the seventh needs a saturated
   ``ING_SYMBOLS``, which only the saturation run reaches. The reasons of

@@ -152,6 +152,13 @@ mutants as on the release 1.1 sources, which they are.
    * - seed 3, release 1.1 sources
      - 26 of 30 and 20 of 20
      - 28 of 30 and 20 of 20
+   * - seed 2, release 1.0 sources
+     - not run
+     - 30 of 30 and 19 of 20 (in the same clone after the run)
+   * - seed 3, release 1.0 sources
+     - not run
+     - 29 of 30 and 20 of 20 (in the same clone after the run); mutant 13
+       is here a change of ``csb_regs`` that ``reg_reset`` catches
    * - seed 2, release 2.0 sources
      - not run
      - 30 of 30 and 19 of 20 (``make signoff``)
@@ -316,6 +323,7 @@ so each of those reasons stands as argued, not proved.
 What was not run
 ----------------
 
-* The draws of seeds 2 and 3 on the release 1.0 sources.
+* The draws of seeds 2 and 3 on the release 1.0 sources before the new
+  cases.
 * No sign-off bench case catches mutant 13 of the seed 3 draw; the
   saturation run does (``make eco-saturation-mutant``).

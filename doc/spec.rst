@@ -963,7 +963,10 @@ registers free (``make proof-NAME``, ``formal/proofs/NAME.txt``). It is run
 on the release 1.1 sources, and the data and index memories are compared
 at their pins, so their read data are free inputs of the proof: a proof
 that needs what the memories hold cannot be decided this way. Where the
-checker gives no answer the reason stands as argued, not proved.
+checker gives no answer the reason stands as argued, not proved. Each
+mutant's proof ran twice: with the proof's own power-up of the registers
+that no reset sets, and with the second setting that ``tools/README.rst``
+gives for them.
 
 .. list-table::
    :header-rows: 1
@@ -982,27 +985,23 @@ checker gives no answer the reason stands as argued, not proved.
        the load, or a new load between the two reads. The stages between
        load and reads have no stall, and an RB completes at most once in
        12 cycles, since it takes 12 transfers, so neither can happen.
-     - undecided: no answer within 1,800 s with the registers that no reset
-       sets taken as ``fixed``, nor within 1,200 s with the checker's
-       default, ``chosen_after_reset``; argued, not proved
+     - undecided: no answer in either run (1,800 s and 1,200 s);
+       argued, not proved
    * - 29 of the own draw, all releases
      - bit 1 of the index entry read stuck at 0
      - Every record is 4 + 24m bits long, a multiple of 4, so bits 1 and 0
        of every offset are 0. Mutant 31 of an earlier draw, the aligner's
        step by offset bit 1, was equivalent for the same reason and is no
        longer drawn.
-     - undecided: no answer within 1,800 s with the registers that no reset
-       sets taken as ``fixed``, nor within 1,200 s with the checker's
-       default, ``chosen_after_reset``; the proof cannot use what the index
-       memories hold; argued, not proved
+     - undecided: no answer in either run (1,800 s and 1,200 s); the
+       proof cannot use what the index memories hold; argued, not proved
    * - 91 of the own draw (control), all releases
      - ``record_read_even`` of the gather sequencer stuck at 1, so the
        aligner's even word register loads for every record
      - The register then also loads for a record that needs only the odd
        word, and no RB ever uses a word loaded for an earlier RB.
-     - undecided: no answer within 1,800 s with the registers that no reset
-       sets taken as ``fixed``, nor within 1,200 s with the checker's
-       default, ``chosen_after_reset``; argued, not proved
+     - undecided: no answer in either run (1,800 s and 1,200 s);
+       argued, not proved
    * - 96 of the own draw (control), all releases
      - a clear no longer drops an abandon queued for its symbol
      - The last word of an abandoned attempt enters the write queue at
@@ -1012,9 +1011,8 @@ checker gives no answer the reason stands as argued, not proved.
        after the last subcarrier of its RB 0, which comes at least 11
        transfers after its first subcarrier, so no earlier than 18 edges
        after the same transfer. The drop is kept as a guard.
-     - undecided: no answer within 1,800 s with the registers that no reset
-       sets taken as ``fixed``, nor within 1,200 s with the checker's
-       default, ``chosen_after_reset``; argued, not proved
+     - undecided: no answer in either run (1,800 s and 1,200 s);
+       argued, not proved
    * - 105 of the seed 2 draw (control), all releases
      - the packer's open word (``partial`` in ``csb_pack``) loads in every
        cycle, not only in a cycle with a record
@@ -1025,9 +1023,8 @@ checker gives no answer the reason stands as argued, not proved.
        the word already holds. Before the first record after a reset the
        word may load anything, but that record is RB 0, which starts from
        an empty word and does not read it.
-     - undecided: no answer within 1,800 s with the registers that no reset
-       sets taken as ``fixed``, nor within 1,200 s with the checker's
-       default, ``chosen_after_reset``; argued, not proved
+     - undecided: no answer in either run (1,800 s and 1,200 s);
+       argued, not proved
    * - 27 of the seed 3 draw, all releases
      - bit 128 of the aligner's 8-bit step output stuck at 1 where the
        2-bit step selects a shift of 2 (``select_2[1]``)
@@ -1036,10 +1033,8 @@ checker gives no answer the reason stands as argued, not proved.
        never selected. Data beats use only committed entries, and an
        error beat forces the record to zero, so an entry never written is
        not shifted onto a port.
-     - undecided: no answer within 1,800 s with the registers that no reset
-       sets taken as ``fixed``, nor within 1,200 s with the checker's
-       default, ``chosen_after_reset``; the proof cannot use what the index
-       memories hold; argued, not proved
+     - undecided: no answer in either run (1,800 s and 1,200 s); the
+       proof cannot use what the index memories hold; argued, not proved
    * - 13 of the seed 3 draw, releases 1.1 and 2.0
      - the saturation test of a counter write on ``ING_SYMBOLS`` compares
        with 0x7FFF in place of 0xFFFF, so a write that leaves 0xFFFF on the

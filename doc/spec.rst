@@ -966,7 +966,8 @@ that needs what the memories hold cannot be decided this way. Where the
 checker gives no answer the reason stands as argued, not proved. Each
 mutant's proof ran twice: with the proof's own power-up of the registers
 that no reset sets, and with the second setting that ``tools/README.rst``
-gives for them.
+gives for them; the four whose reasons need nothing that the memories
+hold ran a third time, with the first setting and 5,400 s.
 
 .. list-table::
    :header-rows: 1
@@ -985,8 +986,8 @@ gives for them.
        the load, or a new load between the two reads. The stages between
        load and reads have no stall, and an RB completes at most once in
        12 cycles, since it takes 12 transfers, so neither can happen.
-     - undecided: no answer in either run (1,800 s and 1,200 s);
-       argued, not proved
+     - undecided: no answer in any of three runs (1,800, 1,200 and up
+       to 5,400 s); argued, not proved
    * - 29 of the own draw, all releases
      - bit 1 of the index entry read stuck at 0
      - Every record is 4 + 24m bits long, a multiple of 4, so bits 1 and 0
@@ -1000,8 +1001,8 @@ gives for them.
        aligner's even word register loads for every record
      - The register then also loads for a record that needs only the odd
        word, and no RB ever uses a word loaded for an earlier RB.
-     - undecided: no answer in either run (1,800 s and 1,200 s);
-       argued, not proved
+     - undecided: no answer in any of three runs (1,800, 1,200 and up
+       to 5,400 s); argued, not proved
    * - 96 of the own draw (control), all releases
      - a clear no longer drops an abandon queued for its symbol
      - The last word of an abandoned attempt enters the write queue at
@@ -1011,8 +1012,8 @@ gives for them.
        after the last subcarrier of its RB 0, which comes at least 11
        transfers after its first subcarrier, so no earlier than 18 edges
        after the same transfer. The drop is kept as a guard.
-     - undecided: no answer in either run (1,800 s and 1,200 s);
-       argued, not proved
+     - undecided: no answer in any of three runs (1,800, 1,200 and up
+       to 5,400 s); argued, not proved
    * - 105 of the seed 2 draw (control), all releases
      - the packer's open word (``partial`` in ``csb_pack``) loads in every
        cycle, not only in a cycle with a record
@@ -1023,8 +1024,8 @@ gives for them.
        the word already holds. Before the first record after a reset the
        word may load anything, but that record is RB 0, which starts from
        an empty word and does not read it.
-     - undecided: no answer in either run (1,800 s and 1,200 s);
-       argued, not proved
+     - undecided: no answer in any of three runs (1,800, 1,200 and up
+       to 5,400 s); argued, not proved
    * - 27 of the seed 3 draw, all releases
      - bit 128 of the aligner's 8-bit step output stuck at 1 where the
        2-bit step selects a shift of 2 (``select_2[1]``)

@@ -270,55 +270,53 @@ Proofs
 ``make proof-NAME`` compares a changed copy of the release 1.1 RTL with the
 RTL itself from a reset of both reset ports held for 8 edges, with
 registers free and the memories compared at their pins, so that their read
-data are free inputs. Only the checker's exit 0 is a proof. ``make
-proof-bad``, whose change doubles the ``DESC_ERRORS`` step, ended
-NOT-EQUIVALENT in 1 s, as it must. The proofs ran in the working tree on
-the sources of commit 0ce7954 (bd49979 for the counter guard), beside the
-release run, with 2 to 4 threads each. No proof of a mutant was decided,
-so each of those reasons stands as argued, not proved.
+data are free inputs. Only the checker's exit 0 is a proof, and an exit of
+2 is no answer. ``make proof-bad``, whose change doubles the
+``DESC_ERRORS`` step, ended not equivalent (exit 1) in 1 s, as it must.
+The first run of each proof takes the proof's own power-up of the
+registers that no reset sets, the second the other setting that
+``tools/README.rst`` gives (``PROOF_UNSET``), and the third, for the four
+mutants whose reasons need nothing that the memories hold, the first
+setting again with 5,400 s and 3 threads (``PROOF_TAG=long``). The proofs
+ran in the working tree on the sources of commit 0ce7954 (bd49979 for the
+counter guard); the first two beside the release run, at 2 to 4 threads
+each and a lower priority, and the third after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Proof
      - Verdict
-     - Time
+     - Time of each run
    * - ``proof-counter_guard_status``
-     - EQUIVALENT (exit 0), registers that no reset sets taken as ``fixed``
+     - equivalent (exit 0)
      - 2 s
    * - ``proof-bad``
-     - NOT-EQUIVALENT (exit 1), as it must
+     - not equivalent (exit 1), as it must
      - 1 s
    * - ``proof-mutant_own_18``
-     - INCONCLUSIVE (exit 2), budget used up, registers that no reset sets
-       taken as ``fixed``; again INCONCLUSIVE (exit 2) with
-       ``PROOF_UNSET=chosen_after_reset``, the checker's default
-     - 1,687 s of 1,800; 1,125 s of 1,200
+     - no answer (exit 2) in each run; the third ended with no relation
+       found before its budget
+     - 1,687 s of 1,800; 1,125 s of 1,200; 2,773 s of 5,400
    * - ``proof-mutant_own_29``
-     - INCONCLUSIVE (exit 2), budget used up, registers that no reset sets
-       taken as ``fixed``; again INCONCLUSIVE (exit 2) with
-       ``PROOF_UNSET=chosen_after_reset``, the checker's default
+     - no answer (exit 2) in each run
      - 1,685 s of 1,800; 1,124 s of 1,200
    * - ``proof-mutant_own_91``
-     - INCONCLUSIVE (exit 2), budget used up, registers that no reset sets
-       taken as ``fixed``; again INCONCLUSIVE (exit 2) with
-       ``PROOF_UNSET=chosen_after_reset``, the checker's default
-     - 1,689 s of 1,800; 1,126 s of 1,200
+     - no answer (exit 2) in each run, the budget used up
+     - 1,689 s of 1,800; 1,126 s of 1,200; 4,035 s of 5,400
    * - ``proof-mutant_own_96``
-     - INCONCLUSIVE (exit 2), budget used up, registers that no reset sets
-       taken as ``fixed``; again INCONCLUSIVE (exit 2) with
-       ``PROOF_UNSET=chosen_after_reset``, the checker's default
-     - 1,683 s of 1,800; 1,125 s of 1,200
+     - no answer (exit 2) in each run; the third ended with no relation
+       found before its budget
+     - 1,683 s of 1,800; 1,125 s of 1,200; 3,226 s of 5,400
    * - ``proof-mutant_seed2_105``
-     - INCONCLUSIVE (exit 2), budget used up, registers that no reset sets
-       taken as ``fixed``; again INCONCLUSIVE (exit 2) with
-       ``PROOF_UNSET=chosen_after_reset``, the checker's default
-     - 1,685 s of 1,800; 1,126 s of 1,200
+     - no answer (exit 2) in each run, the budget used up
+     - 1,685 s of 1,800; 1,126 s of 1,200; 3,807 s of 5,400
    * - ``proof-mutant_seed3_27``
-     - INCONCLUSIVE (exit 2), budget used up, registers that no reset sets
-       taken as ``fixed``; again INCONCLUSIVE (exit 2) with
-       ``PROOF_UNSET=chosen_after_reset``, the checker's default
+     - no answer (exit 2) in each run
      - 1,683 s of 1,800; 1,125 s of 1,200
+
+No proof of a mutant was decided, so each of their reasons stands as
+argued, not proved.
 
 What was not run
 ----------------

@@ -210,6 +210,7 @@ include tools/sim.mk
 include formal/model.mk
 include eco/eco.mk
 include grade/rules.mk
+include lp/lp.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci

@@ -50,6 +50,32 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock: [llength $sram_pins] memory clock pins set aside"
 
+# Take the memory clock gates off the port's net as well
+# A gate whose output clocks one memory pin alone stands in for that pin's buffer. It is hung on its
+# tap beside the pin together with the buffered pins, and is left out of the sizing by load count.
+set memory_gates [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set loads {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    set load [lindex $loads 0]
+    lappend sram_pins [list [$load getInst] [[$load getMTerm] getName] $inst]
+    dict set memory_gates [$inst getName] 1
+    $iterm disconnect
+  }
+}
+if {[dict size $memory_gates] > 0} {
+  puts "clock: [dict size $memory_gates] memory clock gates set aside"
+}
+
 # Make a trunk buffer at a place, driven by a net, and return its output net
 set trunk_master [$db findMaster $CLOCK_TRUNK_CELL]
 set trunk_nets {}
@@ -89,14 +115,46 @@ set tap_nets $level_nets
 set tap_count [llength $tap_nets]
 set tap_pitch [expr {$band_width / $tap_count}]
 
-# Move each sink to the tap of its stretch of the band
-set moved 0
+# Find the tap of each sink's stretch of the band
+set sink_taps {}
+set tap_loads [lrepeat $tap_count 0]
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set k [expr {min($tap_count - 1, max(0, int(($x - $core_lx) / $tap_pitch)))}]
+  lappend sink_taps $k
+  lset tap_loads $k [expr {[lindex $tap_loads $k] + 1}]
+}
+
+# Give the sinks of a sparse stretch to the nearest tap with enough of its own, where a least count is
+# set. The tree builder can leave a net of a few sinks unbuffered, so that they hang on the trunk itself
+# and come far ahead of every other register.
+set tap_of [list]
+for {set k 0} {$k < $tap_count} {incr k} {
+  set best $k
+  if {[info exists CLOCK_TAP_MIN_SINKS] && [lindex $tap_loads $k] < $CLOCK_TAP_MIN_SINKS} {
+    for {set step 1} {$step < $tap_count} {incr step} {
+      if {$k - $step >= 0 && [lindex $tap_loads [expr {$k - $step}]] >= $CLOCK_TAP_MIN_SINKS} {
+        set best [expr {$k - $step}]
+        break
+      }
+      if {$k + $step < $tap_count && [lindex $tap_loads [expr {$k + $step}]] >= $CLOCK_TAP_MIN_SINKS} {
+        set best [expr {$k + $step}]
+        break
+      }
+    }
+    if {[lindex $tap_loads $k] > 0} {
+      puts "clock: [lindex $tap_loads $k] sinks of tap $k moved to tap $best"
+    }
+  }
+  lappend tap_of $best
+}
+
+# Move each sink to its tap
+set moved 0
+foreach iterm $sinks k $sink_taps {
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $k]
+  $iterm connect [lindex $tap_nets [lindex $tap_of $k]]
   incr moved
 }
 puts "clock: $moved sinks on $tap_count taps, [llength $trunk_nets] trunk buffers"
@@ -123,7 +181,7 @@ if {[info exists ::env(CLOCK_TRUNK_HOOK)]} {
 # Size each clock gate by its load, so that the branch behind it needs fewer levels
 set sized 0
 foreach inst [$block getInsts] {
-  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+  if {![string match ICGx1_* [[$inst getMaster] getName]] || [dict exists $memory_gates [$inst getName]]} {
     continue
   }
   set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
@@ -185,6 +243,15 @@ proc mean_arrival {arrivals} {
 # The tree builder leaves the shallow branches up to 55 ps ahead of the mean, which the window of the
 # registers does not allow. The window stays on the first mean, because each round moves the mean.
 set window_start [expr {[mean_arrival [register_arrivals]] - $CLOCK_FLOP_WINDOW}]
+
+# Close the window up to the latest registers where a spread is set
+# The tree builder balances a gated branch against the free ones only coarsely, so the registers
+# behind a gate can come well after the mean. The early registers are then brought towards them.
+if {[info exists CLOCK_FLOP_SPREAD]} {
+  set latest [tcl::mathfunc::max {*}[lmap item [register_arrivals] {lindex $item 1}]]
+  set window_start [expr {max($window_start, $latest - $CLOCK_FLOP_SPREAD)}]
+  puts [format "clock: latest register at %.1f ps, window from %.1f ps" $latest $window_start]
+}
 for {set round 0} {$round < 6} {incr round} {
   set arrivals [register_arrivals]
   set mean [mean_arrival $arrivals]
@@ -235,12 +302,21 @@ set sram_master [$db findMaster $CLOCK_SRAM_CELL]
 set sram_index 0
 set hung {}
 foreach item $sram_pins {
-  lassign $item inst pin_name
+  lassign $item inst pin_name gate
   set iterm [$inst findITerm $pin_name]
   set box [$iterm getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set k [expr {min($tap_count - 1, max(0, int(($x - $core_lx) / $tap_pitch)))}]
+  if {$gate ne ""} {
+    $gate swapMaster [$db findMaster $CLOCK_SRAM_GATE_CELL]
+    $gate setLocation [dbu [expr {$x - 2.0}]] [dbu $y]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [lindex $tap_nets $k]
+    lappend hung [list [$inst getName]/$pin_name $sram_index [$gate getName]]
+    incr sram_index
+    continue
+  }
   set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_index]
   $buffer setLocation [dbu [expr {$x - 2.0}]] [dbu $y]
   $buffer setPlacementStatus PLACED
@@ -255,14 +331,32 @@ foreach item $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# Give a stronger gate to the gated memory pins that are behind their window
+# A gate is sized before any pin is delayed, so that a delayed pin keeps its gate.
+set late 0
+foreach item $hung {
+  lassign $item pin_name index gate_name
+  if {$gate_name ne "" && [get_property [get_pins $pin_name] arrival_max_rise] > $target + $SRAM_CLOCK_TOLERANCE} {
+    [$block findInst $gate_name] swapMaster [$db findMaster $CLOCK_SRAM_GATE_FAST_CELL]
+    incr late
+  }
+}
+if {$late > 0} {
+  puts "clock: $late memory pins given a stronger gate"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Delay the memory pins that are ahead of their window, one buffer a round
 for {set round 0} {$round < 8} {incr round} {
   set early 0
   foreach item $hung {
-    lassign $item pin_name index
+    lassign $item pin_name index gate_name
     set pin [get_pins $pin_name]
     if {[get_property $pin arrival_max_rise] < $target - $SRAM_CLOCK_TOLERANCE} {
-      insert_buffer -buffer_cell $CLOCK_SRAM_CELL -load_pins $pin \
+      # Delay a gated pin ahead of its gate, which keeps driving the pin alone
+      set load_pin [expr {$gate_name eq "" ? $pin : [get_pins $gate_name/CLK]}]
+      insert_buffer -buffer_cell $CLOCK_SRAM_CELL -load_pins $load_pin \
         -buffer_name clock_sram_${index}_delay_$round -net_name clock_sram_${index}_delay_$round
       incr early
     }
@@ -277,9 +371,13 @@ for {set round 0} {$round < 8} {incr round} {
 # Give a stronger buffer to the memory pins that are behind their window
 set late 0
 foreach item $hung {
-  lassign $item pin_name index
+  lassign $item pin_name index gate_name
   if {[get_property [get_pins $pin_name] arrival_max_rise] > $target + $SRAM_CLOCK_TOLERANCE} {
-    [$block findInst clock_sram_$index] swapMaster [$db findMaster $CLOCK_SRAM_FAST_CELL]
+    if {$gate_name eq ""} {
+      [$block findInst clock_sram_$index] swapMaster [$db findMaster $CLOCK_SRAM_FAST_CELL]
+    } else {
+      [$block findInst $gate_name] swapMaster [$db findMaster $CLOCK_SRAM_GATE_FAST_CELL]
+    }
     incr late
   }
 }
@@ -288,9 +386,13 @@ detailed_placement
 estimate_parasitics -placement
 
 foreach item $hung {
-  lassign $item pin_name index
+  lassign $item pin_name index gate_name
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
   puts [format "clock: %s at %.1f ps, %.1f ps ahead of the mean" $pin_name $arrival [expr {$mean - $arrival}]]
+  if {$gate_name ne ""} {
+    puts [format "clock:   gate %s (%s), input at %.1f ps" $gate_name \
+      [[[$block findInst $gate_name] getMaster] getName] [get_property [get_pins $gate_name/CLK] arrival_max_rise]]
+  }
 }
 
 # Follow a net through repair buffers and inverter pairs to the scan inputs that it reaches

@@ -1,4 +1,4 @@
-# Release 2.0 build variables
+# Release 2.0 build variables, and release 2.1's where RELEASE=2.1
 
 # Folders
 GRADE_DIR := build/grade_$(GRADE)
@@ -24,3 +24,15 @@ GRADE_PIN_PLACEMENT := grade/pins_release_1_0.txt
 
 # Path classes of the placement report, the four of release 1.0 and the counter writes of 1.1
 PATH_CLASSES := descriptor_input funnel_shift index_to_address index_to_guard counter_write
+
+# Release 2.1: release 2.0's sources with the memory clock gates, its own folder and settings
+ifeq ($(RELEASE),2.1)
+GRADE_DIR := build/release_2_1
+LAYOUT_DIR := $(GRADE_DIR)/layout
+SYNTH_DIR := $(GRADE_DIR)/synth
+SYNTH_DESIGN := lp/design.json
+SYNTH_PREREQS := build/lp/src/patched.sha256
+GRADE_SETTINGS := lp/settings.tcl
+DOC_LAYOUT_PICTURE := doc/layout_2_1.png
+DOC_FLOORPLAN_PICTURE := $(LAYOUT_DIR)/floorplan.png
+endif

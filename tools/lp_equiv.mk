@@ -68,3 +68,19 @@ lp-equiv-rtl-bad: lp-src
 	  echo "lp-equiv-rtl-bad: FAIL: the bad input passed"; exit 1; fi
 	@$(PYTHON) tools/lp_equiv_report.py --name lp-equiv-rtl-bad --work $(LP_EQUIV_BAD_DIR)/equiv --unequal-at wen_in \
 	    --records $(LP_EQUIV_BAD_DIR)/equiv/synth_2.0/registers.tsv $(LP_EQUIV_BAD_DIR)/equiv/synth_2.1/registers.tsv
+
+# Equivalence of release 2.1's own netlists with its RTL
+# Each rule runs make again with GRADE=1200mhz RELEASE=2.1, which gives the release's netlists and
+# sources to the eqcheck and equiv-placed rules of tools.mk.
+LP_EQ_DIR := $(LP_BUILD)/synth/eq
+LP_EQ_PLACED_DIR := $(LP_LAYOUT)/eq
+
+.PHONY: lp-equiv lp-equiv-placed
+
+lp-equiv: lp-src
+	@$(LP_MAKE) eqcheck
+	@$(PYTHON) tools/eqcheck_report.py --name lp-equiv --report $(LP_EQ_DIR)/report.json
+
+lp-equiv-placed: lp-src
+	@$(LP_MAKE) equiv-placed
+	@$(PYTHON) tools/eqcheck_report.py --name lp-equiv-placed --report $(LP_EQ_PLACED_DIR)/report.json

@@ -186,9 +186,9 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 include scripts/checks.mk
-# Hand-off views of the current release, 2.0 (the 1.2 GHz grade), from its layout and sign-off run.
-# Release 1.1's stay buildable with RELEASE=1.1, into build/eco/handoff, and release 1.0's with
-# RELEASE=1.0, into build/handoff.
+# Hand-off views of release 2.0 (the 1.2 GHz grade), from its layout and sign-off run. Release 2.1's
+# are built with RELEASE=2.1, into build/release_2_1/handoff, release 1.1's with RELEASE=1.1, into
+# build/eco/handoff, and release 1.0's with RELEASE=1.0, into build/handoff.
 RELEASE ?= 2.0
 ifeq ($(RELEASE),1.1)
 HANDOFF_FROM ?= build/eco/layout
@@ -198,6 +198,12 @@ HANDOFF_GRADE_SDC := constraints/grade_1125mhz.sdc
 endif
 ifeq ($(RELEASE),1.0)
 HANDOFF_GRADE_SDC := constraints/grade_1125mhz.sdc
+endif
+ifeq ($(RELEASE),2.1)
+HANDOFF_FROM ?= build/release_2_1/layout
+HANDOFF_DIR ?= build/release_2_1/handoff
+HANDOFF_SPEF_DIR ?= build/signoff/pembina_csb_1200mhz_lp/parasitics
+HANDOFF_GRADE_SDC := constraints/grade_1200mhz.sdc
 endif
 ifeq ($(RELEASE),2.0)
 HANDOFF_FROM ?= build/grade_1200mhz/layout

@@ -35,4 +35,5 @@ SYNTH_PREREQS := build/lp/src/patched.sha256
 GRADE_SETTINGS := lp/settings.tcl
 DOC_LAYOUT_PICTURE := doc/layout_2_1.png
 DOC_FLOORPLAN_PICTURE := $(LAYOUT_DIR)/floorplan.png
+PATH_CLASSES += bank_gate_enable index_read_enable index_write_enable
 endif

@@ -15,4 +15,5 @@ set CLOCK_TAP_MIN_SINKS 10
 
 # The registers that come more than this ahead of the latest one are delayed towards it, since the
 # registers behind the aligner's gates come up to 30 ps after the mean of the others
-set CLOCK_FLOP_SPREAD 32
+set CLOCK_FLOP_SPREAD 26
+

@@ -51,7 +51,7 @@ function_lane() {
 }
 
 # Reference model, flow through placement, equivalence and the early sign-off on the placed design,
-# then the same three for the 1.2 GHz grade
+# then the same three for the 1.2 GHz grade and for release 2.1
 flow_lane() {
   step model make model-test
   step flow make ci-flow
@@ -66,6 +66,10 @@ flow_lane() {
     GRADE2_EARLY_OUT="$out/signoff_grade_early"
   verdict "$out/grade-early.log"
   step grade-equivalence make grade-equiv-placed
+  step lp-flow make lp-ci-flow
+  step lp-early make lp-early -o lp-ci-flow LP_EARLY_JOBS="$early_jobs" LP_EARLY_OUT="$out/signoff_lp_early"
+  verdict "$out/lp-early.log"
+  step lp-equivalence make lp-equiv-placed
 }
 
 function_lane &
@@ -80,7 +84,7 @@ failed=0
 failures=""
 echo "ci: step times (s)"
 for name in model signoff-function bench-lanes powerup-xcheck eco-function flow equivalence signoff-early \
-  grade-flow grade-early grade-equivalence; do
+  grade-flow grade-early grade-equivalence lp-flow lp-early lp-equivalence; do
   result="missing 0"
   [ -f "$out/$name.status" ] && result=$(cat "$out/$name.status")
   printf 'ci:   %-18s %-8s %6s\n' "$name" ${result}

@@ -1,12 +1,16 @@
 # Worst setup path of each path class
 
-# The five classes that limit the 833 ps grade, as endpoint and startpoint patterns
+# The five classes that limit the 833 ps grade, and the enables of release 2.1's memory clock gates,
+# as startpoint and endpoint patterns
 set path_classes {
   descriptor_input    {ports desc_*}                  {pins u_gather_seq.queue_*/D}
   funnel_shift        {}                              {pins u_align.aligned_record*/D}
   index_to_address    {pins u_index.g_macro*/rclk}    {pins {u_even_group.bank_address*/D u_odd_group.bank_address*/D}}
   index_to_guard      {pins u_index.g_macro*/rclk}    {pins u_write_stage.used*/D}
   counter_write       {pins u_regs.counter_write_*/CLK} {pins {u_status.desc_errors*/D u_status.ing_errors*/D u_status.ing_symbols*/D}}
+  bank_gate_enable    {}                              {pins {u_even_group.g_bank*.u_sram.u_clock_gate.u_icg/ENA u_odd_group.g_bank*.u_sram.u_clock_gate.u_icg/ENA}}
+  index_read_enable   {}                              {pins u_index.g_macro*.u_sram.u_read_gate.u_icg/ENA}
+  index_write_enable  {}                              {pins u_index.g_macro*.u_sram.u_write_gate.u_icg/ENA}
 }
 
 proc class_objects {spec} {
@@ -21,11 +25,14 @@ proc class_objects {spec} {
 }
 
 # Report each class's worst path, and fail on a class that matches no path
+# The gate enable classes are reported only where PATH_CLASSES names them.
 proc report_path_classes {label} {
   set missing {}
   set wanted {}
   foreach {name from_spec to_spec} $::path_classes {
-    lappend wanted $name
+    if {![string match *_enable $name]} {
+      lappend wanted $name
+    }
   }
   if {[info exists ::env(PATH_CLASSES)]} {
     set wanted $::env(PATH_CLASSES)

@@ -33,6 +33,23 @@ pembina_csb_1200mhz,setup_slack_ns,0.034643
 pembina_csb_1200mhz,synth_cells,28966
 pembina_csb_1200mhz,timed_endpoints,46596
 pembina_csb_1200mhz,wire_length_um,840365
+pembina_csb_1200mhz_lp,bench_gather_latency_cycles,8
+pembina_csb_1200mhz_lp,bench_ingest_stall_cycles,0
+pembina_csb_1200mhz_lp,bench_replay_cycles,3829
+pembina_csb_1200mhz_lp,bench_unpack_lanes,12
+pembina_csb_1200mhz_lp,cell_area_um2,6233.11
+pembina_csb_1200mhz_lp,core_area_um2,77436.7
+pembina_csb_1200mhz_lp,die_area_um2,79875.2
+pembina_csb_1200mhz_lp,excepted_endpoints,0
+pembina_csb_1200mhz_lp,exceptions,2
+pembina_csb_1200mhz_lp,hold_slack_ns,0.010834
+pembina_csb_1200mhz_lp,period_ns,0.833
+pembina_csb_1200mhz_lp,power_mw,82.3859
+pembina_csb_1200mhz_lp,replay_cycles_at_12_lanes,3829
+pembina_csb_1200mhz_lp,setup_slack_ns,0.016502
+pembina_csb_1200mhz_lp,synth_cells,29177
+pembina_csb_1200mhz_lp,timed_endpoints,46660
+pembina_csb_1200mhz_lp,wire_length_um,839501
 pembina_csb_eco,bench_gather_latency_cycles,8
 pembina_csb_eco,bench_ingest_stall_cycles,0
 pembina_csb_eco,bench_replay_cycles,3829

@@ -26,6 +26,43 @@ clock-report:
 	  $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST)) \
 	  $(if $(CHECK_SIGNOFF),--signoff $(CHECK_SIGNOFF))
 
+# Clock report on a bad input: a copy of release 2.1's layout in which one memory clock gate also
+# clocks a register, taken off its own clock net. The target passes only when the report fails on
+# that gate. Parasitics are estimated, because the copy no longer matches the extracted nets.
+CLOCK_BAD_GATE_FROM ?= build/release_2_1/layout/final.def
+CLOCK_BAD_GATE_DIR ?= build/lp/clock_trial/bad_gate
+CLOCK_BAD_GATE := u_even_group.g_bank[0].u_sram.u_clock_gate.u_icg
+CLOCK_BAD_GATE_SDC := constraints/grade_1200mhz.sdc constraints/pembina_csb_func.sdc
+
+.PHONY: clock-report-bad-gate
+clock-report-bad-gate:
+	@mkdir -p $(CLOCK_BAD_GATE_DIR)
+	@GATE='$(subst [,\[,$(subst ],\],$(CLOCK_BAD_GATE)))' awk ' \
+	  /^COMPONENTS / { section = "components" } \
+	  /^NETS / { section = "nets" } \
+	  /^END / { section = "" } \
+	  section == "components" && register == "" && $$3 ~ /^SDFH/ { \
+	    register = $$2; print "clock-report-bad-gate: wiring " register " CLK to " ENVIRON["GATE"] " GCLK" > "/dev/stderr" } \
+	  section == "nets" && register != "" { \
+	    load = "( " register " CLK )"; driver = "( " ENVIRON["GATE"] " GCLK )"; line = $$0; \
+	    while ((i = index(line, load)) > 0) line = substr(line, 1, i - 1) substr(line, i + length(load)); \
+	    if ((i = index(line, driver)) > 0) { line = substr(line, 1, i + length(driver)) load substr(line, i + length(driver)); wired++ } \
+	    $$0 = line } \
+	  { print } \
+	  END { if (wired != 1) { print "clock-report-bad-gate: the gate net was found " wired + 0 " times" > "/dev/stderr"; exit 1 } }' \
+	  $(CLOCK_BAD_GATE_FROM) > $(CLOCK_BAD_GATE_DIR)/bad_gate.def
+	@echo "clock-report-bad-gate: running the clock report on $(CLOCK_BAD_GATE_DIR)/bad_gate.def"
+	@$(PYTHON) scripts/clock_report.py --def $(CLOCK_BAD_GATE_DIR)/bad_gate.def --work $(CLOCK_BAD_GATE_DIR)/clock \
+	  --report $(CLOCK_BAD_GATE_DIR)/clock_report.rst --sdc $(CLOCK_BAD_GATE_SDC) \
+	  > $(CLOCK_BAD_GATE_DIR)/clock_report.log 2>&1; status=$$?; \
+	  grep "^clock_report: FAIL" $(CLOCK_BAD_GATE_DIR)/clock_report.log; \
+	  if [ $$status -eq 0 ]; then echo "clock-report-bad-gate: FAIL: the report passed the bad input"; exit 1; fi; \
+	  if grep -qF "clock_report: FAIL: memory clock gate $(CLOCK_BAD_GATE) " $(CLOCK_BAD_GATE_DIR)/clock_report.log; then \
+	    echo "clock-report-bad-gate: pass: the report failed on $(CLOCK_BAD_GATE) with exit $$status"; \
+	  else \
+	    echo "clock-report-bad-gate: FAIL: the report failed for another reason, see $(CLOCK_BAD_GATE_DIR)/clock_report.log"; exit 1; \
+	  fi
+
 # Utilization, hold-buffer area and threshold mix
 area-report:
 	@mkdir -p $(CHECKS_DIR)
@@ -73,19 +110,21 @@ project-checks:
 	exit $$status
 
 # Rebuild release 1.0 to GDS, apply the release 1.1 ECO to it, and lay out release 2.0, the 1.2 GHz
-# grade, from the release 1.1 sources. For each release, run its sign-off configuration and the
-# project checks on its layout. Releases 1.0 and 1.1 add the four-state power-up run, the bench at the
+# grade, from the release 1.1 sources, and release 2.1, the grade with memory clock gating. For each
+# release, run its sign-off configuration and the project checks on its layout. Releases 1.0 and 1.1 add the four-state power-up run, the bench at the
 # other lane count and the ING_SYMBOLS saturation run on their sources, and release 2.0 the power-up
 # and saturation runs at its clock. The clock reports read the parasitics that each sign-off run
 # extracted, where it left them. Release 1.1 adds the equivalence job of its RTL against release
 # 1.0's, and release 2.0 the equivalence of its netlist with the release 1.1 RTL and the check that
 # its pin file holds release 1.0's pins, and the mutant draws of seeds 2 and 3 on its sources.
+# Release 2.1 adds the check of its pins, its power-up and saturation runs, the equivalence of its
+# netlist with its RTL and of its RTL with release 2.0's, and the memory clock edge count.
 SIGNOFF_OUT := build/signoff/pembina_csb
 # Release 2.0 adds two more mutant draws on its sources, each into its own folder
 MUTANT_SEEDS := 2 3
 MUTANT_JOBS ?= 8
 
-signoff: final build/layout/final.def eco-final eco-synth grade-final
+signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final
 	@status=0; failed=""; \
 	echo "signoff: release 1.0, running signoff/pembina_csb.toml"; \
 	signoff run signoff/pembina_csb.toml || { status=1; failed="$$failed sign-off"; }; \
@@ -115,6 +154,11 @@ signoff: final build/layout/final.def eco-final eco-synth grade-final
 	    --out $(GRADE2_SIGNOFF_OUT).seed$$seed || { status=1; failed="$$failed mutants-seed-$$seed"; }; \
 	done; \
 	for check in grade-pins-check grade-checks grade-sims grade-equiv; do \
+	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	echo "signoff: release 2.1, running signoff/pembina_csb_1200mhz_lp.toml"; \
+	signoff run signoff/pembina_csb_1200mhz_lp.toml || { status=1; failed="$$failed sign-off-2.1"; }; \
+	for check in lp-pins-check lp-checks lp-sims lp-equiv lp-equiv-rtl lp-edges; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import statistics
 import subprocess
@@ -12,6 +13,7 @@ CLASSES = [
     ("core_register", "Registers on clk_core"),
     ("data_bank", "Data bank clock pins (clk)"),
     ("index_macro", "Index macro clock pins (rclk, wclk)"),
+    ("gate_input", "Memory clock gate inputs (CLK)"),
     ("reg_register", "Registers on clk_reg"),
 ]
 CORE_CLASSES = ("core_register", "data_bank", "index_macro")
@@ -22,8 +24,10 @@ REG_LATENCY_PS = 420.0
 CORE_SKEW_PS = 80.0
 PLAN_OFFSET_PS = (15.0, 50.0)
 PLAN_REGISTER_SPREAD_PS = 20.0
+PLAN_PORT_SPREAD_PS = 15.0
 SIGNOFF_TOLERANCE_PS = 1.0
 SIGNOFF_CLOCKS = {"clk_core": "core_register", "clk_reg": "reg_register"}
+GATE_NAMES = {"clk": "u_clock_gate", "rclk": "u_read_gate", "wclk": "u_write_gate"}
 
 
 def run_corner(args, corner, work):
@@ -40,6 +44,7 @@ def run_corner(args, corner, work):
 
 def read_sinks(path):
     header, sinks = {}, {name: [] for name, _ in CLASSES}
+    drivers, gates, port_registers = {}, {}, set()
     for line in open(path):
         words = line.split()
         if not words:
@@ -47,9 +52,73 @@ def read_sinks(path):
         if words[0] == "sink":
             early, late = float(words[3]), float(words[4])
             sinks[words[1]].append((words[2], (early + late) / 2.0))
+        elif words[0] == "driver":
+            drivers[words[1]] = (words[2], words[3], int(words[4]))
+        elif words[0] == "gate":
+            gates[words[1]] = (words[2], words[3:])
+        elif words[0] == "port_register":
+            port_registers.add(words[1])
         else:
             header[words[0]] = " ".join(words[1:])
-    return header, sinks
+    return header, sinks, drivers, gates, port_registers
+
+
+def judge_gates(drivers, gates):
+    """Each memory pin's gate, and the faults of the memory clock gates"""
+    faults, pin_gates = [], {}
+    for gate, (master, loads) in sorted(gates.items()):
+        if len(loads) != 1 or loads[0] not in drivers:
+            faults.append(f"memory clock gate {gate} ({master}) drives {len(loads)} pins "
+                          f"({', '.join(loads) or 'none'}), not one memory clock pin")
+    for pin, (driver, master, count) in sorted(drivers.items()):
+        instance, pin_name = pin.rsplit("/", 1)
+        expected = f"{instance.rsplit('.', 1)[0]}.{GATE_NAMES.get(pin_name, 'unknown_gate')}.u_icg"
+        if count != 1:
+            faults.append(f"memory clock pin {pin} has {count} drivers, not one clock gate")
+        elif driver not in gates and master.startswith("ICG"):
+            faults.append(f"memory clock pin {pin} is driven by {driver} ({master}), which the run does not list "
+                          "among the memory clock gates")
+        elif driver not in gates:
+            faults.append(f"memory clock pin {pin} is driven by {driver} ({master}), not by a clock gate")
+        elif driver != expected:
+            faults.append(f"memory clock pin {pin} is driven by the gate {driver}, not by {expected}")
+        else:
+            pin_gates[pin] = driver
+    return pin_gates, faults
+
+
+def gate_rows(sinks, pin_gates, gates, register_mean):
+    """Rows of the gate table of one corner, and the delays through the gates"""
+    inputs = dict(sinks["gate_input"])
+    pins = dict(sinks["data_bank"] + sinks["index_macro"])
+    rows, delays = [], []
+    for pin, gate in sorted(pin_gates.items()):
+        start, end = inputs.get(f"{gate}/CLK"), pins.get(pin)
+        if start is None or end is None or not math.isfinite(start) or not math.isfinite(end):
+            raise ValueError(f"no arrival at {gate}/CLK or at {pin}")
+        delays.append(end - start)
+        rows.append([pin, gate, gates[gate][0], f"{start:.1f}", f"{end:.1f}", f"{end - start:.1f}",
+                     f"{register_mean - end:.1f}"])
+    return rows, delays
+
+
+def port_register_gap(sinks, port_registers):
+    """Largest distance of a port register from the mean of the registers on its clock"""
+    counts, gap = {}, 0.0
+    found = set()
+    for name in SIGNOFF_CLOCKS.values():
+        times = {pin.rsplit("/", 1)[0]: t for pin, t in sinks[name]}
+        mean = statistics.fmean(times.values())
+        ports = [times[cell] for cell in port_registers if cell in times]
+        if not ports:
+            raise ValueError(f"no port register among the {name} sinks")
+        counts[name] = len(ports)
+        found |= port_registers & set(times)
+        gap = max(gap, max(abs(t - mean) for t in ports))
+    lost = sorted(port_registers - found)
+    if lost:
+        raise ValueError(f"{len(lost)} port registers are not register sinks, the first {lost[0]}")
+    return gap, counts
 
 
 def class_figures(pins):
@@ -173,17 +242,48 @@ def main():
         print(f"clock_report: wrote {args.report}")
         return 1
 
+    # Tell gated memory clock pins from buffered ones
+    # Any memory clock gate, found by name or as a driver, makes the layout a gated one, in which
+    # every memory pin must hang on its own gate. The structure is the same at both corners.
+    header, sinks, drivers, gates, port_registers = results["slow"]
+    memory_count = len(sinks["data_bank"]) + len(sinks["index_macro"])
+    for corner in ("slow", "fast"):
+        listed = len(results[corner][2])
+        if listed != memory_count:
+            print(f"clock_report: FAIL: the {corner} corner run lists the driver of {listed} of the "
+                  f"{memory_count} memory clock pins")
+            return 1
+    if results["fast"][2:] != results["slow"][2:]:
+        print("clock_report: FAIL: the corner runs differ in the memory clock drivers, gates or port registers")
+        return 1
+    gated = bool(gates) or any(master.startswith("ICG") for _, master, _ in drivers.values())
+    classes = CLASSES if gated else [c for c in CLASSES if c[0] != "gate_input"]
+    if gated:
+        pin_gates, gate_faults = judge_gates(drivers, gates)
+        for fault in gate_faults:
+            print(f"clock_report: FAIL: {fault}")
+        if gate_faults:
+            print(f"clock_report: FAIL: {len(gate_faults)} memory clock gate faults, no report written")
+            return 1
+        print(f"clock_report: each of the {memory_count} memory clock pins has its own clock gate")
+    else:
+        print("clock_report: no gate drives a memory clock pin, they are driven by buffers")
+
     lines += ["Every arrival is the mean of the early and late arrival of the rising edge at the pin, "
               "counted from the clk_core port, so the 5% derates cancel. "
               "The memories have a typical view only, so every figure that includes them is an estimate.", ""]
+    if gated:
+        lines += ["Each memory clock pin is driven by its own clock gate, placed next to the pin. The gates' "
+                  "CLK inputs form a sink class of their own, which the limits leave out, so the insertion "
+                  "and skew limits judge the registers and the memory clock pins only.", ""]
     figures = {}
     for corner in ("slow", "fast"):
         sinks = results[corner][1]
-        empty = [name for name, _ in CLASSES if not sinks[name]]
+        empty = [name for name, _ in classes if not sinks[name]]
         if empty:
             print(f"clock_report: FAIL: {corner} corner found no sinks of class {', '.join(empty)}")
             return 1
-        per_class = {name: class_figures(sinks[name]) for name, _ in CLASSES}
+        per_class = {name: class_figures(sinks[name]) for name, _ in classes}
         core_pins = [p for name in CORE_CLASSES for p in sinks[name]]
         core = class_figures(core_pins)
         register_mean = per_class["core_register"]["mean"]
@@ -195,7 +295,7 @@ def main():
         label = "SS" if corner == "slow" else "FF"
         lines += [f"{label} corner", "-" * (len(label) + 7), ""]
         rows = []
-        for name, title in CLASSES:
+        for name, title in classes:
             f = per_class[name]
             rows.append([title, f["count"], f"{f['min']:.1f}", f"{f['mean']:.1f}", f"{f['max']:.1f}",
                          f"{f['spread']:.1f}"])
@@ -210,10 +310,25 @@ def main():
         lines += table(rows, ["Sink class", "Least offset (ps)", "Greatest offset (ps)"]) + [""]
 
         rows = []
-        for name, title in CLASSES:
+        for name, title in classes:
             f = per_class[name]
             rows.append([title, f["earliest"][0], f"{f['earliest'][1]:.1f}", f["latest"][0], f"{f['latest'][1]:.1f}"])
         lines += table(rows, ["Sink class", "Earliest pin", "Arrival (ps)", "Latest pin", "Arrival (ps)"]) + [""]
+
+        # Tabulate each memory pin with its gate
+        if gated:
+            try:
+                rows, delays = gate_rows(sinks, pin_gates, gates, register_mean)
+            except ValueError as error:
+                print(f"clock_report: FAIL: {corner} corner gate table: {error}")
+                return 1
+            lines += [f"Memory clock gates at {label}. The gate delay runs from the gate's CLK input to its memory "
+                      "pin, wire included, and the offset is the pin's lead on the mean register arrival.", ""]
+            lines += table(rows, ["Memory clock pin", "Gate", "Cell", "Gate CLK (ps)", "Memory pin (ps)",
+                                  "Gate delay (ps)", "Offset (ps)"]) + [""]
+            inputs = per_class["gate_input"]
+            print(f"clock_report: {label}: {len(rows)} memory clock gates, CLK inputs at {inputs['min']:.1f} to "
+                  f"{inputs['max']:.1f} ps, gate delays {min(delays):.1f} to {max(delays):.1f} ps", flush=True)
 
     # Judge the specification's limits at both corners
     rows = []
@@ -242,6 +357,24 @@ def main():
         ["registers from their mean, SS", f"{register_gap:.1f}", f"at most {PLAN_REGISTER_SPREAD_PS:.0f}",
          "met" if register_gap <= PLAN_REGISTER_SPREAD_PS else "missed"],
     ]
+
+    # Add the port registers where the memory pins are gated
+    # The reports of the buffered releases belong to their sign-off records and keep their rows.
+    plan_text = ""
+    if gated:
+        try:
+            port_gap, port_counts = port_register_gap(results["slow"][1], port_registers)
+        except ValueError as error:
+            print(f"clock_report: FAIL: port registers: {error}")
+            return 1
+        plan_rows.append(["port registers from their mean, SS", f"{port_gap:.1f}",
+                          f"at most {PLAN_PORT_SPREAD_PS:.0f}", "met" if port_gap <= PLAN_PORT_SPREAD_PS else "missed"])
+        plan_text = (" A port register is one whose data input (D, or SI of a scan register) is reached from an "
+                     "input port, or whose output reaches an output port, through logic only. The trace follows "
+                     "the timing arcs of the functional constraints and stops at the test controls that they hold. "
+                     f"This layout has {port_counts['core_register']} port registers on clk_core and "
+                     f"{port_counts['reg_register']} on clk_reg, and each is measured from the mean of the "
+                     "registers on its clock, from which the port delays count.")
     for row in plan_rows:
         print(f"clock_report: plan: {row[0]} {row[1]} ps, plan {row[2]} ps, {row[3]}")
 
@@ -286,7 +419,7 @@ def main():
     lines += ["Plan", "----", "",
               "The plan sets the memory clock pins early, for the memories' read paths and input hold, and "
               "keeps the registers close to their mean, for the skew limit. These figures are reported only "
-              "and do not decide the check.", ""]
+              "and do not decide the check." + plan_text, ""]
     lines += table(plan_rows, ["Figure", "Value (ps)", "Plan (ps)", "Result"]) + [""]
     open(args.report, "w").write("\n".join(lines))
     print(f"clock_report: wrote {args.report}")

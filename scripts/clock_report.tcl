@@ -102,11 +102,76 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     write_sink $out core_register $pin
   }
 }
+set memory_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $DATA_BANK_MASTER" *] -filter "name == clk"] {
   write_sink $out data_bank $pin
+  lappend memory_pins $pin
 }
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $INDEX_MASTER" *] -filter "name =~ *clk"] {
   write_sink $out index_macro $pin
+  lappend memory_pins $pin
 }
+
+# Record the driver of each memory clock pin
+# Releases up to 2.0 drive these pins with buffers and release 2.1 with clock gates. The script
+# judges which from these lines, so they are written for every layout.
+set gates {}
+foreach pin $memory_pins {
+  set drivers {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  }
+  if {[llength $drivers] != 1} {
+    puts $out "driver [get_full_name $pin] - - [llength $drivers]"
+    continue
+  }
+  set cell [get_cells -of_objects $drivers]
+  set master [get_property $cell ref_name]
+  puts $out "driver [get_full_name $pin] [get_full_name $cell] $master 1"
+  if {[string match ICG* $master]} {
+    dict set gates [get_full_name $cell] $cell
+  }
+}
+
+# Record every memory clock gate, by name or by the pin it drives
+foreach cell [get_cells -quiet {*.u_sram.u_clock_gate.u_icg *.u_sram.u_read_gate.u_icg *.u_sram.u_write_gate.u_icg}] {
+  dict set gates [get_full_name $cell] $cell
+}
+dict for {name cell} $gates {
+  set loads {}
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if {$net ne ""} {
+    foreach pin [get_pins -of_objects $net -filter "direction != output"] {
+      lappend loads [get_full_name $pin]
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend loads [get_full_name $port]
+    }
+  }
+  puts $out "gate $name [get_property $cell ref_name] [join $loads]"
+  write_sink $out gate_input [get_pins -of_objects $cell -filter "name == CLK"]
+}
+puts "clock report: [llength $memory_pins] memory clock pins, [dict size $gates] memory clock gates"
+
+# Find the port registers
+# A register counts when its data input (D, or SI of a scan register) is reached from an input
+# port, or its output reaches an output port, through logic only. The trace stops at constant
+# pins, so scan_en and scan_mode, held by the functional constraints, reach no register.
+set port_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  if {![get_property $pin is_port] && [get_property $pin lib_pin_name] in {D SI} && [is_register $pin]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![get_property $pin is_port] && [is_register $pin]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach name [dict keys $port_registers] {
+  puts $out "port_register $name"
+}
+puts "clock report: [dict size $port_registers] port registers"
 close $out
 puts "clock report: wrote $out_file"

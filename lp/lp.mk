@@ -87,6 +87,26 @@ lp-sims: lp-src
 	else echo "lp: FAILED:$$failed"; fi; \
 	exit $$status
 
+# Split of the power of releases 2.0 and 2.1 in their sign-off runs
+# The split must add up to each run's power_mw. Its bad input is a copy of release 2.1's run with one
+# memory's row taken out of the instance table, which must fail.
+LP_POWER_BAD := $(LP_BUILD)/power_bad
+
+.PHONY: lp-power lp-power-bad
+lp-power:
+	@mkdir -p $(LP_BUILD)/checks
+	@for run in $(GRADE2_SIGNOFF_OUT) $(LP_SIGNOFF_OUT); do \
+	  $(PYTHON) scripts/power_split.py --run $$run || exit 1; \
+	done | tee $(LP_BUILD)/checks/power_split.txt
+
+lp-power-bad:
+	@rm -rf $(LP_POWER_BAD) && mkdir -p $(LP_POWER_BAD)/power
+	@cp $(LP_SIGNOFF_OUT)/report.json $(LP_POWER_BAD)/
+	@grep -v '^u_index.g_macro\[3\].u_sram.u_macro' $(LP_SIGNOFF_OUT)/power/instances.tsv > $(LP_POWER_BAD)/power/instances.tsv
+	@if $(PYTHON) scripts/power_split.py --run $(LP_POWER_BAD); then \
+	  echo "lp-power-bad: the table without index macro 3 passed"; exit 1; \
+	else echo "lp-power-bad: the table without index macro 3 fails, as it must"; fi
+
 # Picture of the memory clock gates in the routed layout
 .PHONY: lp-picture
 lp-picture: doc/memory_gates_2_1.png

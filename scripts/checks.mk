@@ -158,7 +158,7 @@ signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final
 	done; \
 	echo "signoff: release 2.1, running signoff/pembina_csb_1200mhz_lp.toml"; \
 	signoff run signoff/pembina_csb_1200mhz_lp.toml || { status=1; failed="$$failed sign-off-2.1"; }; \
-	for check in lp-pins-check lp-checks lp-sims lp-equiv lp-equiv-rtl lp-edges; do \
+	for check in lp-pins-check lp-checks lp-sims lp-equiv lp-equiv-rtl lp-edges lp-power; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

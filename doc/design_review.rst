@@ -455,6 +455,107 @@ in the run records).
      - SIGNOFF PASS with ``grade/design.json`` at the RTL's default of 12
        lanes; replay 3,829 edges, latency 8, no ingest stall
 
+Review of the release 2.1 change
+--------------------------------
+
+These findings concern release 2.1, a clock gate on each of the 32 memory
+clock pins of the 1.2 GHz grade, enabled by that port's access, with a
+power goal of 90 mW. They were shown by reading the plan against the
+requirements, the landed wrappers, bank group, index, clock tree script,
+constraints and the Liberty views of the memories and the clock gate, and
+nothing was run. The power split (103.3 mW on the clock pins, 61.9 mW added
+for IR, 2.8 mW leakage, 11.1 mW of cells), the bound of 3.2 gated edges a
+cycle (10.2 mW), the estimate of at most 86 mW, the skew and insertion
+budgets, the enable's setup and hold at the gate, the enables against the
+macros' own pins, the use of read data only in the cycle after a read,
+resets in mid-traffic and power-up, and the latency of 8 edges were
+recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 18
+     - The plan took each gate's enable with ``scan_mode`` low and tied its
+       test enable low. In ``shift`` no clock then reaches the 32 memory
+       clock pins, and the 3,168 address and data pins of the banks and the
+       1,430 address, data, mask and read enable pins of the index macros
+       keep timing checks against a clock that never arrives, about 4,600
+       unconstrained endpoints where release 2.0 had none. The scan stitch
+       also moves every tied-low test enable to ``scan_en``, so the layout
+       would not be the design described.
+     - serious
+     - The gate's enable is the port's select alone and its test enable is
+       ``scan_en``, as on every other gate. In ``shift`` the memories are
+       clocked and ``scan_mode`` blocks every access at their pins, as in
+       release 2.0.
+     - sign-off ``constrained`` and timing of mode ``shift`` on the 2.1
+       layout
+   * - 19
+     - Each memory pin hangs on its trunk tap through one buffer 2 um from
+       the pin, so no branch above can give back the gate's delay. A
+       one-load gate sized by load count is an ``ICGx2`` SLVT, 70.4 ps at
+       SS against the buffer's 41.2 ps. The latest pin would fall behind
+       the register mean, the index read paths, the two tightest classes of
+       release 2.0, would lose about 30 ps, and hold at the memory inputs
+       about 12 ps at FF.
+     - serious
+     - Each gate takes the place of that buffer and is sized by its load to
+       the buffer's delay (``ICGx5`` SLVT), outside the sizing by load
+       count, so each memory pin keeps its 15 to 50 ps lead.
+     - clock report of the 2.1 layout (each gate's input and memory pin),
+       worst paths of the index read classes, memory input hold at FF
+   * - 20
+     - The plan asked for a bench run that counts edges at each memory
+       clock pin. The sign-off takes at most twelve bench runs, which the
+       bench already has, so a thirteenth fails the ``design`` check, and
+       the testbench is frozen for this change.
+     - minor
+     - The edge count is a project script outside the testbench that binds
+       a counter to each memory wrapper, runs the bench's ``workload`` and
+       ``random`` runs, fails on an access without an edge or an edge in
+       ``func`` without an access, runs in ``make signoff``, and keeps the
+       patch that it was seen to fail on.
+     - ``make lp-edges``, ``make lp-edges-bad``
+
+These results come from the runs of release 2.1 in the working tree of
+commit cb2b465 and after it (*Power of release 2.1* and *Clock tree of
+release 2.1* in the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Covering test
+     - Result
+   * - sign-off of release 2.1, checks ``constrained`` and ``slack``
+     - pass. No endpoint is unconstrained in ``shift``, and the run times
+       46,660 endpoints over both modes (release 2.0: 46,596), the 64 more
+       being the gates' enables. Mode ``shift`` has setup +5,470.5 ps at SS
+       and hold +10.8 ps at FF
+   * - clock report of the 2.1 layout, SS
+     - the 32 gates' inputs arrive at 235.6 to 259.3 ps. 22 gates are
+       ``ICGx5`` (42.5 to 43.2 ps, the buffer's 41.2 ps within 2 ps) and 10
+       are ``ICGx8DC`` (28.3 to 29.2 ps). The memory pins lead the register
+       mean by 31.5 to 45.4 ps
+   * - index read classes of the 2.1 sign-off timing, SS
+     - index read to bank address +45.5 ps, index read to write guard
+       +47.9 ps (release 2.0: +37.5 and +34.6 ps)
+   * - memory input hold at FF
+     - +18.0 ps (release 2.0: +19.0 ps)
+   * - ``make lp-edges``
+     - passes: 66,406 pin edges and 66,406 accesses in the ``workload``
+       run, 12,589 and 11,015 in the two ``random`` runs, no access without
+       an edge and no edge without an access
+   * - ``make lp-edges-bad``
+     - fails as it must: with the bank gates' enable one edge late, 533
+       accesses without an edge and 533 edges without an access in the
+       ``workload`` run
+
 Results
 -------
 

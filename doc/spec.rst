@@ -19,9 +19,11 @@ integration notes*. Release 1.1 adds writes to the event counters as a
 functional ECO on the routed layout of release 1.0 (section "Release 1.1:
 counters acknowledged by a write"). Release 2.0 has the function of release
 1.1 at a core clock of 833 ps (1.2 GHz), laid out anew in the same outline
-and pins (section "Release 2.0: the 1.2 GHz grade"). Everything else on
-this page holds for every release, and its figures are those of the
-1.125 GHz grade.
+and pins (section "Release 2.0: the 1.2 GHz grade"). Release 2.1 has the
+function of release 2.0 at the same clock, with a clock gate on each
+memory clock pin (section "Release 2.1: memory clock gating in the 1.2 GHz
+grade"). Everything else on this page holds for every release, and its
+figures are those of the 1.125 GHz grade.
 
 Names
 -----
@@ -1469,6 +1471,328 @@ sizes and the placement were therefore not tuned for the grade, and the
 floorplan was not changed. The grade uses 11.0% SLVT cells, against 10.4%
 in release 1.0.
 
+Release 2.1: memory clock gating in the 1.2 GHz grade
+-----------------------------------------------------
+
+Reason
+~~~~~~
+
+Release 2.0 draws 179.4 mW in the ``workload`` run at 833 ps, and 103 mW
+of that is the memories' clock pins, which the memories' typical views
+charge on every edge whatever ``ce_in``, ``ren_in`` or ``wen_in`` say.
+Release 2.1 is a power revision of the 1.2 GHz grade. It has the function
+of release 2.0, cycle for cycle, in the outline, ports, pin shapes and pin
+order of release 1.0, so it drops into the place of release 2.0. Its own
+goal is ``power_mw`` at most 90 mW in the ``workload`` run at 833 ps, half
+of release 2.0's figure. Releases 1.0, 1.1 and 2.0 stay in production and
+keep building, layout for layout.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make lp-power`` splits ``power_mw`` of a sign-off run with
+``scripts/power_split.py``, from the run's ``power/instances.tsv``, and
+fails where the parts do not add up to the run's figure. The release 2.0
+column is the split of its sign-off run in the release run of the
+strengthened testbench (commit 0ce7954), and the release 2.1 column that of
+its whole sign-off run on commit cb2b465 (*Power of release 2.1* in the run
+records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``power_mw``
+     - Plan, release 2.0
+     - Release 2.0
+     - Plan, release 2.1
+     - Release 2.1
+   * - Full-load memory power that the sign-off adds for IR (4.27 mW a
+       bank, 1.07 mW an index macro)
+     - 61.9 mW
+     - 61.94 mW
+     - 61.9 mW
+     - 61.94 mW
+   * - Memory clock pins, 2 x 1.345 pJ an edge
+     - 103.3 mW (32 pins, every edge)
+     - 103.23 mW (31.97 edges a cycle)
+     - about 10 mW at most (3.2 edges a cycle)
+     - 3.58 mW (1.11 edges a cycle)
+   * - Memory leakage, 22 x 0.129 mW
+     - 2.8 mW
+     - 2.84 mW
+     - 2.8 mW
+     - 2.84 mW
+   * - Memory data and address pins
+     - about 0.2 mW
+     - 0.18 mW
+     - about 0.2 mW
+     - 0.17 mW
+   * - Standard cells (clock tree, registers, logic)
+     - 11.2 mW
+     - 11.19 mW
+     - 11.5 mW
+     - 13.85 mW
+   * - ``power_mw``
+     - 179.4 mW
+     - 179.38 mW
+     - about 80 mW, at most 86 mW
+     - 82.39 mW
+
+The split of release 2.0 confirms the plan's table to 0.1 mW. In release
+2.1 the memory clock pins take 1.11 edges a cycle over all 32 pins, a
+third of the plan's bound, because the workload gathers far less than one
+RB an edge. The standard cells take 2.7 mW more than in release 2.0. Of
+that, 2.55 mW is the clock tree (``clock_power_mw`` 5.55 against
+8.10 mW), which holds 1,840 more delay buffers at its leaves (2,020
+against 180), the cost of the register window of section "Clock tree of
+release 2.1". The 32 gates
+themselves take 0.05 mW.
+
+Change
+~~~~~~
+
+Each memory clock pin gets its own clock gate, behind ``csb_clock_gate``,
+in its wrapper. The patch ``lp/release_2_1.patch``, which make applies on
+top of the release 1.1 patch to a copy of the sources (``make lp-src``,
+into ``build/lp/src``), changes the two memory wrappers and passes
+``scan_en`` down to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory pin
+     - Gate
+     - Enable
+   * - ``clk`` of each data bank
+     - ``u_sram.u_clock_gate``
+     - the bank's registered select (``bank_select``), which also gives
+       ``ce_in``
+   * - ``rclk`` of each index macro
+     - ``u_sram.u_read_gate``
+     - the macro's read select, decoded from the index address in the
+       cycle of the read, which also gives ``ren_in``
+   * - ``wclk`` of each index macro
+     - ``u_sram.u_write_gate``
+     - the macro's registered write select, which also gives ``wen_in``
+
+The test enable of every gate is ``scan_en``, as on every other clock
+gate. In mode ``shift`` the memories are therefore clocked on every edge,
+and ``scan_mode`` blocks every access at their pins as in release 2.0, so
+every memory input keeps its timing check in ``shift`` (*Pembina-CSB design
+review*, finding 18). ``ce_in``, ``we_in``, ``ren_in`` and ``wen_in`` keep
+their release 2.0 logic, so at every edge that reaches a macro it sees
+exactly the pins of release 2.0. An edge that is removed came in a cycle
+without an access, which changes neither the array nor the read data.
+Read data are used only in the cycle after their read, and they hold while
+a memory is idle, so every port transfer stays on its edge. The wrapper
+and macro instance names stay, and ``csb_index`` gains the input
+``scan_en``. The frozen RTL and the release 1.1 patch are unchanged.
+
+Clock tree of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory pin hangs on its trunk tap through one buffer next to the pin
+in release 2.0, so there is no branch above that could give back a gate's
+delay. The clock tree script therefore finds each gate whose output clocks
+one memory pin alone, takes it off the port's net before the tree is
+built, leaves it out of the sizing of clock gates by load count, and then
+places it where that pin's buffer would stand, 2 um from the pin, with its
+clock input on the tap of its stretch of the band (finding 19). Each gate
+starts as ``ICGx5`` SLVT, which with its one load is within 2 ps of the
+buffer's 41 ps at SS (42.5 to 43.2 ps in the sign-off parasitics). A gated
+pin behind its window gets ``ICGx8DC`` (28 to 29 ps) before any pin is
+delayed, and a pin ahead of its window gets a buffer ahead of its gate, so
+that the gate keeps driving its pin alone. In the layout 22 gates are
+``ICGx5`` and 10 are ``ICGx8DC``.
+
+Release 2.1 also balances the subtree behind the aligner's odd clock gate
+(``u_align.u_odd_gate``), whose 256 registers came 19.4 to 29.5 ps after
+the register mean in release 2.0. Its own settings (``lp/settings.tcl``)
+add two steps to the same script:
+
+* A tap whose stretch of the band holds fewer than 10 sinks gives them to
+  its nearest neighbour. The tree builder left the one register of tap 6
+  on the trunk itself, 120 ps ahead of the mean.
+* The window of the rounds that delay the early leaf drivers closes to
+  26 ps below the latest register, in place of 12 ps below the mean. The
+  registers behind the aligner's gates and behind the small gates that the
+  builder takes for leaf registers come late by the gate's own delay, and
+  the other registers are brought towards them.
+
+Two steps that shortened the late branches themselves made the spread
+wider, and were not kept. Taking out the root buffer behind a late gate
+left the gate driving the next level over long wires, as slow as before.
+Moving a late gate's clock pin, or a late leaf driver, one level up the
+tree loaded the upper nets, and each round made more gates late (*Clock
+tree of release 2.1* in the run records).
+
+The sign-off parasitics give these figures at SS (``make lp-checks``, the
+clock report, on commit cb2b465).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Release 2.0
+     - Release 2.1
+   * - Memory clock pins ahead of the register mean
+     - 15 to 50 ps
+     - 25.4 to 44.6 ps
+     - 31.5 to 45.4 ps
+   * - Registers from their mean
+     - at most 20 ps
+     - 29.5 ps (the odd gate's registers)
+     - 18.5 ps
+   * - Registers behind ``u_align.u_odd_gate`` from the mean
+     - within 20 ps
+     - +19.4 to +29.5 ps, 250 of 256 over 20 ps
+     - -0.3 to +12.5 ps
+   * - Port registers from their mean (sign-off's port skew)
+     - at most 15 ps
+     - 24.8 ps
+     - 13.2 ps
+   * - Latest ``clk_core`` sink (limit 350 ps)
+     -
+     - 321.0 ps
+     - 333.6 ps
+   * - Skew over all ``clk_core`` sinks (limit 80 ps)
+     -
+     - 74.1 ps
+     - 58.9 ps
+   * - Mean register arrival
+     -
+     - 291.5 ps
+     - 320.2 ps
+
+The memory gates' inputs arrive at 235.6 to 259.3 ps. The clock report
+gives each gate's input and each memory pin at SS and FF.
+
+Timing of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gate's enable is checked for setup and hold at the gate's clock pin,
+one gate delay ahead of the memory pin. The data banks' and the index write
+enables come straight from registers. The index read select is decoded
+from the index address in the cycle of the read, and with the gate's
+input at most about 85 ps ahead of the register mean the decode keeps
+270 ps, so no stage was added on the gather path (latency 8 edges).
+Placed timing at SS reached +17.7 ps against the gate of -42 ps. The
+sign-off's worst path of each class at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Release 2.0
+     - Release 2.1
+   * - Descriptor input to the sequencer queue
+     - +47.1 ps
+     - +16.5 ps, ``desc_valid`` to ``u_gather_seq.queue_count``, the worst
+       path of the release
+   * - Aligner's funnel shift
+     - +66.8 ps
+     - +55.4 ps
+   * - Index read to bank address
+     - +37.5 ps
+     - +45.5 ps
+   * - Index read to write guard
+     - +34.6 ps
+     - +47.9 ps
+   * - Counter writes
+     - +39.7 ps
+     - +63.7 ps
+   * - Data bank gate enable
+     -
+     - +238.3 ps, ``bank_select`` to the gate's ``ENA``
+   * - Index read gate enable
+     -
+     - +270.3 ps, ``u_gather_seq.index_address`` to the gate's ``ENA``
+   * - Index write gate enable
+     -
+     - +450.8 ps, ``write_select`` to the gate's ``ENA``
+
+The descriptor input lost 31 ps because the register window raised the
+mean register arrival by 29 ps, from which its port delay counts, while
+the input's 445 ps stay fixed outside the block. Hold is +30.1 ps at SS and
++10.8 ps at FF in both modes, and the worst hold into a memory input at
+FF is +18.0 ps (release 2.0: +19.0 ps).
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - The locked testbench, in the sign-off of release 2.1
+     - the function at every port, with 100% of lines and branches
+       covered
+   * - ``make lp-equiv-rtl``
+     - the 2.1 RTL equals the 2.0 RTL with the memories as black boxes, at
+       every register (8,856 flip-flops and the 14 gates of release 2.0,
+       paired by name), every output bit and every memory pin but the 32
+       clock pins, which both copies leave open: 22,842 points. The 32 new
+       gates have no partner. ``make lp-equiv-rtl-bad`` drops the
+       ``scan_mode`` term of ``wen_in`` from a copy and must fail at the 10
+       ``wen_in`` pins and nowhere else, which it does
+   * - ``make lp-edges``
+     - a counter bound to each memory wrapper (``lp/edge_count.sv``) over
+       the bench's ``workload`` run and its two ``random`` runs: at each of
+       the 32 memory clock pins every access has its edge and every edge in
+       ``func`` has an access (finding 20). ``make lp-edges-bad`` applies
+       ``lp/bad_input/gate_enable_late.patch``, whose bank gates take their
+       select one edge late, and must fail on accesses without an edge and
+       edges without an access, which it does
+   * - ``make lp-equiv``, ``make lp-equiv-placed``
+     - the release's synthesized and placed netlists equal its RTL at every
+       output and memory pin, with the registers free
+   * - sign-off ``constrained`` and timing of mode ``shift``
+     - every memory input keeps its check in ``shift`` (finding 18)
+
+The proof of ``make lp-equiv-rtl`` leaves the gates' own function to the
+edge count: with the memories as black boxes, that an edge without an
+access changes nothing is the memories' behaviour, and the logic that
+feeds the new gates only drives the open clock pins. The edge count
+shows it for the bench's runs.
+
+Build of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - Build
+     - ``make GRADE=1200mhz RELEASE=2.1``, into ``build/release_2_1``;
+       ``make lp-final`` does the same
+   * - Sources
+     - ``make lp-src``: the release 1.1 sources with
+       ``lp/release_2_1.patch``, into ``build/lp/src``
+   * - Period and constraints
+     - those of release 2.0
+   * - Layout settings that differ
+     - ``lp/settings.tcl``, read after ``flow/settings.tcl``: the pin file,
+       the memory gate cells, the least count of sinks at a tap and the
+       register window
+   * - Design file
+     - ``lp/design.json``, 833 ps, with the bench of release 2.0
+   * - Sign-off
+     - ``signoff/pembina_csb_1200mhz_lp.toml`` with the limits of the
+       1.2 GHz grade, a ``[frozen]`` table that keeps the ports, pins, pin
+       order and outline of release 1.0's final DEF, and the goal of
+       ``power_mw`` at most 90 mW
+   * - Hand-off views
+     - ``make -j3 handoff RELEASE=2.1``, into ``build/release_2_1/handoff``
+
+The stage scripts are those of every release. Their new steps run only
+where a release's settings ask for them or where a memory pin is driven by
+a gate, so releases 1.0, 1.1 and 2.0 rebuild with their final DEFs byte
+for byte. The layout is drawn with its memory gates marked in
+``doc/memory_gates_2_1.png``.
+
 Open points
 -----------
 
@@ -1505,7 +1829,15 @@ Open points
   coarsely. The port registers therefore spread 24.8 ps from their mean,
   against 15 ps in the plan and the sign-off's limit of 41.65 ps. The
   limits of 350, 420 and 80 ps are met, and the sign-off's setup and hold
-  read these arrivals. The tree was not changed for it.
+  read these arrivals. The tree of release 2.0 was not changed for it.
+  Release 2.1 brings them to -0.3 to +12.5 ps, with the register window of
+  its own settings (section "Clock tree of release 2.1").
+* In release 2.1 the register window costs 2.55 mW of clock tree power
+  and 31 ps of the descriptor input's setup slack (+16.5 ps left).
+* The RTL equivalence of releases 2.1 and 2.0 leaves the 32 memory clock
+  pins open and the memories as black boxes. That the removed edges change
+  nothing rests on the memories' behaviour, which the edge count shows for
+  the bench's ``workload`` and ``random`` runs only.
 * The proof of ``make grade-equiv`` leaves the registers free, so the
   register-for-register equality of the two releases rests on the source
   comparison of ``make grade-sources``.

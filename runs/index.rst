@@ -383,3 +383,23 @@ macros included. The record named in the first column gives the conditions.
      - 2 (1.0) and 9 (2.0) after repair
      - 0
      - 42,746 / 42,805 / 42,762
+   * - clock_release_2_1, run 7, first signed-off layout of release 2.1
+     - ``make GRADE=1200mhz RELEASE=2.1 final`` with a register window of
+       32 ps and a sign-off run: every check passed but the missing record
+       row, 81.97 mW
+     - +17.7 (placed), +45.5 (sign-off)
+     - 0
+     - not read / +8.2
+     - not read
+     - 0
+     - not read
+   * - clock_release_2_1, run 9, and power_release_2_1 (cb2b465)
+     - ``make GRADE=1200mhz RELEASE=2.1 final`` with a register window of
+       26 ps and a whole sign-off run with ``--record``: SIGNOFF PASS,
+       82.39 mW
+     - +17.7 (placed), +16.5 (sign-off)
+     - 0
+     - +30.1 / +10.8
+     - 10 after repair
+     - 0
+     - 42,923

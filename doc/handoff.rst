@@ -10,8 +10,10 @@ release run, whose sign-off passed. The views of release 1.1 are built in
 the same way from the routed layout of its ECO, and they differ from those
 of release 1.0 in the logic behind the register port only. The views of
 release 2.0, the 1.2 GHz grade, are built from its own layout and
-sign-off run in the same way. The ports and their timing budgets are
-specified in *Pembina-CSB interface* and *Pembina-CSB integration notes*.
+sign-off run in the same way, and so are those of release 2.1, which gates
+the memory clocks of release 2.0 and keeps its ports. The ports and their
+timing budgets are specified in *Pembina-CSB interface* and *Pembina-CSB
+integration notes*.
 
 Building the views
 ------------------
@@ -20,55 +22,71 @@ Build the layouts and sign them off with ``make signoff``, then run::
 
    make -j3 handoff
 
-The target builds the views of release 2.0, the current release, from the
-grade's layout into ``build/grade_1200mhz/handoff/``. The views of the
-1.125 GHz grade stay buildable with::
+The target builds the views of release 2.0 from the grade's layout into
+``build/grade_1200mhz/handoff/``. ``RELEASE`` stays 2.0 by default. The
+views of release 2.1 and of the 1.125 GHz grade are built with::
 
+   make -j3 handoff RELEASE=2.1
    make -j3 handoff RELEASE=1.1
    make -j3 handoff RELEASE=1.0
 
-The first writes the views of release 1.1 from the ECO's layout to
-``build/eco/handoff/`` and then compares their abstract with that of
-release 1.0 (``make eco-abstract``), which must be equal in outline and in
-every pin. The second writes those of release 1.0 to ``build/handoff/``.
-Each folder can also be given on the command line:
+The first writes the views of release 2.1 from its own layout in
+``build/release_2_1/layout`` to ``build/release_2_1/handoff/``, and then
+compares their abstract with that of release 1.0 (``make lp-abstract``),
+which must be equal in outline and in every pin. Release 1.0's abstract is
+remade first in ``build/handoff`` wherever its layout has changed, under a
+lock, so that the hand-offs of several releases can run side by side. The
+second writes the views of release 1.1 from the ECO's layout to
+``build/eco/handoff/`` and compares their abstract with that of release 1.0
+in the same way (``make eco-abstract``). The third writes those of release
+1.0 to ``build/handoff/``. Each folder can also be given on the command
+line:
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Release 2.0 (default)
+     - Release 2.1
      - Release 1.1
      - Release 1.0
      - Contents
    * - ``HANDOFF_FROM``
      - ``build/grade_1200mhz/layout``
+     - ``build/release_2_1/layout``
      - ``build/eco/layout``
      - ``build/layout``
      - the routed layout to read
    * - ``HANDOFF_DIR``
      - ``build/grade_1200mhz/handoff``
+     - ``build/release_2_1/handoff``
      - ``build/eco/handoff``
      - ``build/handoff``
      - the views, with the working folders below unless they are moved
    * - ``HANDOFF_SPEF_DIR``
      - ``build/signoff/pembina_csb_1200mhz/parasitics``
+     - ``build/signoff/pembina_csb_1200mhz_lp/parasitics``
      - ``build/signoff/pembina_csb_eco/parasitics``
      - ``build/signoff/pembina_csb/parasitics``
      - the sign-off parasitics of the same layout
 
 The constraints of mode ``func`` start with the period file of the
-release's grade, ``constraints/grade_1200mhz.sdc`` for release 2.0 and
-``constraints/grade_1125mhz.sdc`` for the others. The target checks that
-the sign-off run read the DEF of the layout given, so the views cannot
+release's grade, ``constraints/grade_1200mhz.sdc`` for releases 2.0 and
+2.1 and ``constraints/grade_1125mhz.sdc`` for the others. The target checks
+that the sign-off run read the DEF of the layout given, so the views cannot
 pair one layout with the parasitics of another.
 
 The views of release 1.1 were built after the release run on commit
 12bbc10, in its clone, in 747 s, and their abstract equalled that of
 release 1.0 in outline and every pin. The views of release 1.0 were built
-after its own release run, in 814 s. Their manifest names commit f524bc5 "with local
-changes", because ``make final`` had redrawn the two pictures in ``doc/``
-of that checkout. The pictures it drew are the ones committed later.
+after its own release run, in 814 s. Their manifest names commit f524bc5
+"with local changes", because ``make final`` had redrawn the two pictures
+in ``doc/`` of that checkout. The pictures it drew are the ones committed
+later. The views of release 2.1 were built by ``make -j3 handoff
+RELEASE=2.1`` after the sign-off run of release 2.1 on commit cb2b465.
+Every check of the views passed, and ``make lp-abstract`` found the outline
+(316.062 x 252.720 um) and all 605 pins equal to those of release 1.0. The
+release run of release 2.1 has not been made yet.
 
 Timing views
 ------------
@@ -223,35 +241,54 @@ arrive after the edge at that pin.
 
 The views of release 2.0, timed in the same way, were built by ``make -j3
 handoff`` after its sign-off run. The abstract compare found its outline
-and every pin equal to release 1.0's.
+and every pin equal to release 1.0's. The views of release 2.1 were timed
+in the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.0
+     - Release 2.1
    * - Die, abstract and GDS outline
+     - 316.062 x 252.720 um, the outline of release 1.0
      - 316.062 x 252.720 um, the outline of release 1.0
    * - Signal pins (south, east, north, west)
      - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
+     - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
    * - Supply pins
+     - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
      - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
    * - ``ing_tready`` clock to output, early / late, SS / TT / FF
      - 435.6 / 464.7, 336.9 / 354.9, 282.8 / 296.6
+     - 498.9 / 525.3, 384.3 / 400.0, 318.9 / 333.5
    * - ``desc_ready`` clock to output, SS / TT / FF
      - 529.0 / 551.8, 397.3 / 411.8, 323.8 / 336.6
+     - 486.2 / 509.9, 374.7 / 389.1, 310.4 / 323.9
    * - ``gth_tdata[0]`` clock to output, SS / TT / FF
      - 446.5 / 478.9, 340.8 / 360.2, 282.3 / 296.0
+     - 452.7 / 485.0, 348.7 / 368.3, 291.4 / 305.9
    * - ``axil_rdata[0]`` clock to output, SS / TT / FF
      - 426.2 / 454.1, 325.4 / 342.6, 270.8 / 282.9
+     - 449.5 / 479.8, 342.3 / 361.0, 284.3 / 297.7
    * - ``ing_tvalid`` hold / setup, SS / TT / FF
      - 210.2 / -109.6, 182.2 / -106.9, 165.2 / -107.2
+     - 173.8 / -78.5, 164.9 / -88.8, 158.1 / -97.1
    * - ``desc_valid`` hold / setup, SS / TT / FF
      - 193.4 / 1.3, 161.2 / -19.1, 144.8 / -31.3
+     - 222.0 / 1.1, 182.5 / -23.6, 160.0 / -36.5
    * - ``gth_tready`` hold / setup, SS / TT / FF
      - 207.1 / -34.7, 177.3 / -45.4, 166.4 / -51.5
+     - 213.4 / -34.3, 183.7 / -45.5, 169.5 / -51.2
    * - ``axil_wdata[0]`` hold / setup, SS / TT / FF
      - 201.9 / -44.7, 182.1 / -72.8, 171.2 / -89.7
+     - 206.9 / -88.2, 187.4 / -103.0, 176.9 / -112.3
+
+The figures of release 2.1 are those of ``pembina_csb_figures.txt`` in
+``build/release_2_1/handoff``. The clock tree of release 2.1 is new, with
+a mean register arrival of 320.2 ps at SS against 291.5 ps in release 2.0,
+so every arc moves. Each port still meets its budget in the sign-off of
+release 2.1.
 
 The hold figures are large because each arc includes the block's clock tree
 (a mean register arrival of 297.3 ps at SS in the release run). A modem tree that is
@@ -297,7 +334,10 @@ The runs are recorded in *Hand-off view check on bad inputs*.
 The view check compares the views of release 1.1 with the ECO's layout,
 not with release 1.0. That the ECO kept the ports, the pin shapes and
 order and the outline of release 1.0 is judged by the ECO's sign-off
-against the final DEF of release 1.0.
+against the final DEF of release 1.0. The same holds for releases 2.0 and
+2.1, whose sign-offs compare the ports, pins, pin order and outline with
+that DEF, and for release 2.1 ``make lp-abstract`` also compares its
+abstract with release 1.0's.
 
 The SPEF was not read with the netlist by the target. Whether a router at
 the modem level can reach the pins through the abstract's full-layer

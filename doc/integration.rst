@@ -10,14 +10,15 @@ AXI4-Lite on its south edge. The ports and registers are specified in
 *Pembina-CSB interface*, and the design behind them in *Pembina-CSB design
 specification*.
 
-These notes describe releases 1.1 and 2.0. For you, release 1.1 differs
-from release 1.0 in the register map only. The three event counters,
-read-only in 1.0, take a write that subtracts the value written (see
-"Register access"). The ports, the outline and pins, the clock entry, the
+These notes describe releases 1.1, 2.0 and 2.1. For you, release 1.1
+differs from release 1.0 in the register map only. The three event
+counters, read-only in 1.0, take a write that subtracts the value written
+(see "Register access"). The ports, the outline and pins, the clock entry, the
 resets and power-up, the port budgets, scan and the power pins are those
 of release 1.0, because the change is made as an ECO on the routed layout
 of release 1.0 whose rules keep them. Release 2.0 has the function of
-release 1.1 at a faster clock, as described below.
+release 1.1 at a faster clock, and release 2.1 has the function of release
+2.0 with its memory clocks gated, as described below.
 
 Release 2.0, the 1.2 GHz grade
 ------------------------------
@@ -48,6 +49,37 @@ platform. These are the changes for you:
   as the 1.125 GHz grade. The sign-off of release 2.0 compares them with
   release 1.0's final layout.
 
+Release 2.1, memory clock gating in the 1.2 GHz grade
+------------------------------------------------------
+
+Release 2.1 is a power revision of the 1.2 GHz grade. It has the function
+of release 2.0, cycle for cycle, at 833 ps, and it goes into the place of
+release 2.0. These are the changes for you:
+
+* Nothing changes at the ports. The ports, the pins, the outline, the pin
+  shapes and pin order, the constraints and the port budgets are those of
+  release 2.0, and so are the clock entry, the resets, scan and the supply
+  pins. The sign-off of release 2.1 compares the ports, pins, pin order and
+  outline with release 1.0's final layout.
+* Time and place an instance of release 2.1 with its own views, which
+  ``make -j3 handoff RELEASE=2.1`` builds into
+  ``build/release_2_1/handoff``. The layout and its clock tree are new, so
+  the arcs, the clock latency and the constraints' latency numbers differ
+  from those of release 2.0 (section "Figures").
+* The block draws far less power, 82.4 mW against 179.4 mW in the
+  ``workload`` run at 833 ps, and the IR drop falls with it. Both figures
+  rest on the typical memory views and are estimates (section "Power").
+* Each of the 32 memory clock pins has a clock gate of its own, which is
+  enabled only in the cycles in which its memory port is accessed. The
+  memories are therefore clocked only when they are accessed. In mode
+  ``shift`` ``scan_en`` opens these gates as it opens every other clock
+  gate, so the memories are clocked on every edge, and ``scan_mode`` still
+  blocks every access.
+
+The gates, their enables and the clock tree around them are described in
+*Pembina-CSB design specification*, section "Release 2.1: memory clock
+gating in the 1.2 GHz grade".
+
 Placement and clock entry
 -------------------------
 
@@ -57,11 +89,10 @@ root. ``clk_core``, ``rst_core_n`` and ``rst_reg_n`` have their pins within
 pin. Drive ``clk_core`` from the root with no further branching, because
 the block's skew budget assumes one entry point.
 
-The block generates ``clk_reg`` (562.5 MHz, or 600 MHz in release 2.0)
-inside, from ``clk_core``
-through a clock gate. You do not supply it and you must not build a second
-divided clock for the register master. The master runs on ``clk_core`` and
-uses ``axil_phase`` as described below.
+The block generates ``clk_reg`` (562.5 MHz, or 600 MHz in releases 2.0
+and 2.1) inside, from ``clk_core`` through a clock gate. You do not supply
+it and you must not build a second divided clock for the register master.
+The master runs on ``clk_core`` and uses ``axil_phase`` as described below.
 
 The block's tree is built and routed. Its insertion delay, per sink class and
 corner, is given in the clock report of the hand-off and in the table under
@@ -142,8 +173,8 @@ loads that the block's constraints assume, are given in *Pembina-CSB
 interface*, section "Port timing". Your side of each port has the delay of
 its row there. The delays of the ingest, descriptor and gather edges are
 the same in both grades, so the FFT, the descriptor source and the
-equalizer keep their budgets in release 2.0. The register master and the
-resets have half the period of their clock in each grade.
+equalizer keep their budgets in releases 2.0 and 2.1. The register master
+and the resets have half the period of their clock in each grade.
 
 Clock latency in the constraints
 --------------------------------
@@ -194,9 +225,10 @@ Scan
 
 The block has 8 scan chains, stitched in layout. In mode ``shift`` hold
 ``scan_en`` and ``scan_mode`` high and run ``clk_core`` at 10 ns (100 MHz).
-``scan_en`` opens every clock gate inside, and ``scan_mode`` keeps the
-memories from being accessed or written. In mode ``func`` tie both low. The
-chain order is in the hand-off netlist.
+``scan_en`` opens every clock gate inside, the memory clock gates of
+release 2.1 included, and ``scan_mode`` keeps the memories from being
+accessed or written. In mode ``func`` tie both low. The chain order is in
+the hand-off netlist.
 
 Power
 -----
@@ -209,14 +241,72 @@ The specification keeps static IR drop inside the block within 3% of each
 rail, measured from the block's M9 pins. It counts the full-load power of
 each memory, which scales with the clock: 4 mW for each data bank and 1 mW
 for each index macro in the 1.125 GHz grade, and 4.27 mW and 1.07 mW in
-release 2.0 (1.2 / 1.125 times as much). The sign-off runs of releases 1.0
-and 1.1 loaded more: each memory got its typical view's internal power at
-the activity of the ``workload`` run with those 4 mW or 1 mW added, about
-7.2 mW per memory and 157.7 mW for the 22 memories. The sign-off of release
-2.0 adds 4.27 mW or 1.07 mW in the same way, about 7.6 mW per memory and 168.2 mW for
-the 22 memories. The drop in the table below rests on that load. The drop
-of the modem's grid up to the pins adds to it, so the modem-level budget
-must leave room for the block's share.
+releases 2.0 and 2.1 (1.2 / 1.125 times as much). The sign-off runs of
+releases 1.0 and 1.1 loaded more: each memory got its typical view's
+internal power at the activity of the ``workload`` run with those 4 mW or
+1 mW added, about 7.2 mW per memory and 157.7 mW for the 22 memories. The
+sign-off of release 2.0 adds 4.27 mW or 1.07 mW in the same way, about
+7.6 mW per memory and 168.2 mW for the 22 memories. The sign-off of
+release 2.1 adds the same full-load power, but its memories are clocked far
+less often, and they load about 3.1 mW per memory and 68.5 mW for the 22
+memories. The drop in the tables below rests on that load. The drop of the
+modem's grid up to the pins adds to it, so the modem-level budget must
+leave room for the block's share.
+
+Clock gating of the memories in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories' typical views charge the internal power of a clock edge at
+every edge of a clock pin, whatever the memory's enables say. In release
+2.0 every memory clock pin takes every edge, and in release 2.1 each pin
+takes an edge only in the cycles in which its memory port is accessed.
+``make lp-power`` splits ``power_mw`` of the sign-off run of release 2.0
+(the release run of the strengthened testbench, commit 0ce7954) and of the
+sign-off run of release 2.1 on commit cb2b465, both in the ``workload`` run
+at 833 ps and TT. The IR drop comes from the same two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - ``power_mw``, memories included
+     - 179.38 mW
+     - 82.39 mW
+   * - Memory clock pins
+     - 103.23 mW, 31.97 edges a cycle over the 32 pins
+     - 3.58 mW, 1.11 edges a cycle over the 32 pins
+   * - Full-load memory power added for IR
+     - 61.94 mW
+     - 61.94 mW
+   * - Memory leakage
+     - 2.84 mW
+     - 2.84 mW
+   * - Memory data and address pins
+     - 0.18 mW
+     - 0.17 mW
+   * - Standard cells
+     - 11.19 mW
+     - 13.85 mW, of which the 32 memory clock gates take 0.05 mW
+   * - Memories in the IR load
+     - 168.18 mW
+     - 68.53 mW
+   * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
+     - 2.42% (16.9 mV) / 2.38% (16.6 mV)
+     - 0.67% (4.7 mV) / 0.64% (4.5 mV)
+
+Every figure of the table but the standard cells rests on the typical
+memory views and is an estimate. That covers the power of the memory clock
+pins, every power figure that includes the memories and the IR drop. The
+standard cells take 2.7 mW more in release 2.1, mostly in the clock tree
+(``clock_power_mw`` 8.10 mW against 5.55 mW), which holds more delay
+buffers at its leaves.
+
+The power of the memory clock pins follows the traffic. The ``workload``
+run clocks them 1.11 times a cycle in all, and a heavier gather load clocks
+them more often. In mode ``shift`` ``scan_en`` opens every memory gate, so
+the memories take every edge of the 10 ns shift clock, as in release 2.0.
 
 Figures
 -------
@@ -232,7 +322,11 @@ clone is byte for byte the one of the later release run on commit 4d2e534,
 which changed the testbench only. The figures of release 2.0 come from
 its release run, ``make signoff`` in a fresh clone of commit 6f6a3f2
 (*Release run of release 2.0* in the run records), and from ``make -j3
-handoff`` run after it in the same clone, on commit 4fd1344.
+handoff`` run after it in the same clone, on commit 4fd1344. The figures
+of release 2.1 come from the sign-off run of release 2.1 on commit cb2b465
+and ``make -j3 handoff RELEASE=2.1`` after it, with the parasitics that
+this sign-off extracted. In the column of release 2.1, "release" stands for
+that sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -242,79 +336,95 @@ handoff`` run after it in the same clone, on commit 4fd1344.
      - Run
      - Release 1.1
      - Release 2.0
+     - Release 2.1
    * - Worst setup slack, mode ``func``, SS
      - +50.1 ps
      - release
      - +49.4 ps
      - +34.6 ps
+     - +16.5 ps
    * - Worst hold slack, mode ``func``, SS / FF
      - +31.4 ps / +12.4 ps
      - release
      - +31.4 ps / +12.4 ps
      - +27.6 ps / +9.7 ps
+     - +30.1 ps / +10.8 ps
    * - Mean register arrival, ``clk_core``, SS / TT / FF
      - 297.3 / 239.3 / 209.7 ps
      - release
      - 297.3 / 239.3 / 209.7 ps
      - 291.5 / 234.4 / 205.3 ps
+     - 320.2 / 256.6 / 223.8 ps
    * - Mean register arrival, ``clk_reg``, SS / TT / FF
      - 286.2 / 231.5 / 203.6 ps
      - release
      - 288.7 / 233.6 / 205.4 ps
      - 294.1 / 237.4 / 208.4 ps
+     - 315.6 / 253.4 / 221.5 ps
    * - Register skew, ``clk_core``
      - 32.6 ps
      - release
      - 32.6 ps
      - 49.6 ps
+     - 31.9 ps
    * - Port registers from their mean, at most
      - 13.2 ps
      - release
      - 13.2 ps
      - 24.8 ps
+     - 13.2 ps at SS, 15.4 ps at FF
    * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
      - 312.2 / 222.6 ps
      - hand-off
      - 312.3 / 222.7 ps
      - 321.0 / 229.1 ps
+     - 333.6 / 239.2 ps
    * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
      - 286.6 / 204.1 ps
      - hand-off
      - 289.2 / 206.0 ps
      - 295.0 / 209.1 ps
+     - 316.0 / 221.8 ps
    * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
      - 64.5 / 48.9 ps
      - hand-off
      - 64.5 / 48.9 ps
      - 74.1 / 56.4 ps
+     - 58.9 / 49.0 ps
    * - ``core_early`` / ``core_late``, mode ``func``, SS
      - 275.609 / 318.880 ps
      - hand-off
      - 274.938 / 319.638 ps
      - 269.328 / 313.709 ps
+     - 296.006 / 344.307 ps
    * - ``core_early`` / ``core_late``, mode ``func``, TT
      - 221.139 / 257.412 ps
      - hand-off
      - 222.125 / 256.477 ps
      - 217.576 / 251.145 ps
+     - 237.931 / 275.369 ps
    * - ``core_early`` / ``core_late``, mode ``func``, FF
      - 193.990 / 225.415 ps
      - hand-off
      - 193.955 / 225.497 ps
      - 190.377 / 220.194 ps
+     - 207.739 / 239.916 ps
    * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
      - 18.890 / 22.625, 14.587 / 17.390, 12.352 / 14.551 ps
      - hand-off
      - 20.235 / 24.346, 15.612 / 18.674, 13.150 / 15.552 ps
      - 19.985 / 24.236, 15.433 / 18.562, 13.113 / 15.488 ps
+     - 50.861 / 60.271, 38.583 / 45.112, 31.845 / 36.997 ps
    * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
      - 275.043 / 319.330, 221.155 / 257.294, 194.020 / 225.305 ps
      - hand-off
      - 274.294 / 320.139, 221.740 / 256.763, 194.061 / 225.322 ps
      - 269.052 / 314.028, 217.644 / 251.124, 190.814 / 219.810 ps
+     - 295.790 / 344.449, 237.941 / 275.304, 207.739 / 239.916 ps
    * - Port slack of the hand-off constraints against the committed ones
      - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
      - hand-off
+     - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
      - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
      - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
    * - Register arrivals of the clock report against the release run, SS and FF
@@ -322,16 +432,19 @@ handoff`` run after it in the same clone, on commit 4fd1344.
      - hand-off
      - means equal, every register within 0.001 ps
      - means equal, every register within 0.001 ps
+     - means equal, every register within 0.001 ps
    * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - release
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - 2.42% (16.9 mV) / 2.38% (16.6 mV)
+     - 0.67% (4.7 mV) / 0.64% (4.5 mV)
    * - Power, ``workload`` run at TT, memories included
      - 168.6 mW
      - release
      - 168.6 mW
      - 179.4 mW at 833 ps
+     - 82.4 mW at 833 ps
 
 Figures on the typical memory views
 -----------------------------------
@@ -343,11 +456,16 @@ corner with a doubled derate. These figures rest on it and are estimates:
   the worst setup path (``desc_valid`` into the sequencer's queue) and the
   worst hold path (a scan link between two registers of the sequencer)
   touch no memory. The worst hold into a memory input is +17.1 ps at FF,
-  and from a memory output +182.0 ps,
+  and from a memory output +182.0 ps. In the sign-off run of release 2.1
+  the worst setup and hold paths touch no memory either, and the worst
+  hold into a memory input is +18.0 ps at FF, and from a memory output
+  +150.3 ps (``make lp-checks`` on the parasitics of that run),
 * the arcs of the Liberty views that pass through a memory,
 * the clock arrival at the memory clock pins, and to a small degree every
   arrival of the tree, since the memory clock pins' load comes from the
-  typical view,
+  typical view. In release 2.1 each memory clock pin is reached through
+  its own clock gate, whose delay into that load (28.3 to 43.2 ps at SS in
+  the clock report of release 2.1) is part of the arrival,
 * the power of the memories and therefore the IR drop.
 
 The port budgets, the register arrivals and the latencies in the
@@ -360,8 +478,13 @@ Hand-off views
 By default it builds those of release 2.0 from the grade's layout into
 ``build/grade_1200mhz/handoff``. The views of release 1.1 are built with
 ``RELEASE=1.1`` from the ECO's routed layout, and those of release 1.0 with
-``RELEASE=1.0`` from the layout that ``make final`` rebuilds. *Pembina-CSB hand-off views* describes each
-file, how each release's views are built and how they are checked.
+``RELEASE=1.0`` from the layout that ``make final`` rebuilds. The views of
+release 2.1 are built with ``make -j3 handoff RELEASE=2.1`` from its own
+routed layout in ``build/release_2_1/layout`` and the parasitics of its
+sign-off run into ``build/release_2_1/handoff``, and their abstract is then
+compared with release 1.0's in outline and every pin. *Pembina-CSB
+hand-off views* describes each file, how each release's views are built
+and how they are checked.
 
 .. list-table::
    :header-rows: 1
@@ -392,4 +515,6 @@ file, how each release's views are built and how they are checked.
    * - Clock report
      - insertion delay and skew per sink class (registers on ``clk_core``,
        data banks, index macros, registers on ``clk_reg``) at SS and FF,
-       compared with the sign-off run
+       compared with the sign-off run. In release 2.1 it also gives the
+       memory clock gates' inputs as a class, and each gate with its memory
+       pin.

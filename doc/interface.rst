@@ -2,9 +2,9 @@ Pembina-CSB interface
 =====================
 
 This page gives everything that is seen at the ports and registers of
-``pembina_csb`` in releases 1.1 and 2.0. You can verify the block from it
-alone. Where two requests can meet on one address or resource, the outcome
-is stated, or it is stated that the order is free.
+``pembina_csb`` in releases 1.1, 2.0 and 2.1. You can verify the block
+from it alone. Where two requests can meet on one address or resource, the
+outcome is stated, or it is stated that the order is free.
 
 Release 1.1 differs from release 1.0 in the register port only. The three
 event counters (``DESC_ERRORS``, ``ING_ERRORS`` and ``ING_SYMBOLS``) were
@@ -19,6 +19,11 @@ cycle for cycle, at a ``clk_core`` period of 833 ps. Every rule on this
 page is given in clock edges and holds for both releases. Only the clock
 periods and the port budgets differ, as given under "Port timing".
 
+Release 2.1 has the function of release 2.0, cycle for cycle, at the same
+period. Nothing changed at the ports. The ports, pins, registers and port
+timing are those of release 2.0, and only the memories' clocks are gated
+inside the block.
+
 Clocks and resets
 -----------------
 
@@ -32,7 +37,7 @@ Clocks and resets
    * - ``clk_core``
      - in
      - 1
-     - Core clock, 889 ps (1.125 GHz) in releases 1.0 and 1.1, 833 ps (1.2 GHz) in release 2.0. Every port but ``axil_*`` is sampled on its rising edge.
+     - Core clock, 889 ps (1.125 GHz) in releases 1.0 and 1.1, 833 ps (1.2 GHz) in releases 2.0 and 2.1. Every port but ``axil_*`` is sampled on its rising edge.
    * - ``rst_core_n``
      - in
      - 1
@@ -547,14 +552,14 @@ Port timing
 
 The block comes in two speed grades with the same ports and the same
 function, edge for edge. Releases 1.0 and 1.1 are the 1.125 GHz grade and
-release 2.0 is the 1.2 GHz grade.
+releases 2.0 and 2.1 are the 1.2 GHz grade.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - 1.125 GHz grade (1.0, 1.1)
-     - 1.2 GHz grade (2.0)
+     - 1.2 GHz grade (2.0, 2.1)
    * - ``clk_core``, mode ``func``
      - 889 ps
      - 833 ps
@@ -654,11 +659,12 @@ The port registers lie within 15 ps of the mean arrival by the plan. The
 spread was 13.2 ps in the release runs of releases 1.0 and 1.1. In release
 2.0 it is 24.8 ps at SS, inside the sign-off's limit of 5% of the period
 (41.65 ps) but over the plan, because the read data registers of the odd
-banks (``u_align.odd_word``) are clocked up to 29.5 ps after the mean. The
-sign-off times every port against the arrivals as built, so the budgets in
-the table above hold. Each release's
-clock-to-output and setup and hold at the ports, timed on its views, are
-given in *Pembina-CSB hand-off views*, section "Figures".
+banks (``u_align.odd_word``) are clocked up to 29.5 ps after the mean. In
+the sign-off run of release 2.1 on commit cb2b465 it is 13.2 ps at SS and
+15.4 ps at FF. The sign-off times every port against the arrivals as built,
+so the budgets in the table above hold. Each release's clock-to-output and
+setup and hold at the ports, timed on its views, are given in *Pembina-CSB
+hand-off views*, section "Figures".
 
 Requests that meet
 ------------------

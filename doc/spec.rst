@@ -1542,8 +1542,8 @@ The split of release 2.0 confirms the plan's table to 0.1 mW. In release
 2.1 the memory clock pins take 1.11 edges a cycle over all 32 pins, a
 third of the plan's bound, because the workload gathers far less than one
 RB an edge. The standard cells take 2.7 mW more than in release 2.0. Of
-that, 2.55 mW is the clock tree (``clock_power_mw`` 5.55 against
-8.10 mW), which holds 1,840 more delay buffers at its leaves (2,020
+that, 2.55 mW is the clock tree (``clock_power_mw`` 8.10 mW against
+5.55 mW in release 2.0), which holds 1,840 more delay buffers at its leaves (2,020
 against 180), the cost of the register window of section "Clock tree of
 release 2.1". The 32 gates
 themselves take 0.05 mW.

@@ -249,6 +249,33 @@ shared it with other jobs, so these times are not comparable with theirs.
    ci: wall time 351 s
    11 passed, 0 failed
 
+With release 2.1
+----------------
+
+CI gained release 2.1's flow through placement, its early sign-off and
+the equivalence of its placed netlist with its RTL. ``.ci/run`` in a fresh
+clone of commit 4d76506, with an empty ``HOME``, ended with ``14 passed, 0
+failed`` after 237 s. No other job ran on the machine during it.
+
+.. code-block:: text
+
+   ci:   model              pass          1
+   ci:   signoff-function   pass        116
+   ci:   bench-lanes        pass          3
+   ci:   powerup-xcheck     pass          1
+   ci:   eco-function       pass        116
+   ci:   flow               pass         18
+   ci:   equivalence        pass          5
+   ci:   signoff-early      pass         57
+   ci:   grade-flow         pass         18
+   ci:   grade-early        pass         53
+   ci:   grade-equivalence  pass          6
+   ci:   lp-flow            pass         19
+   ci:   lp-early           pass         54
+   ci:   lp-equivalence     pass          6
+   ci: wall time 237 s
+   14 passed, 0 failed
+
 Not checked
 -----------
 

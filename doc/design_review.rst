@@ -525,7 +525,8 @@ recomputed and found sound.
 
 These results come from the runs of release 2.1 in the working tree of
 commit cb2b465 and after it (*Power of release 2.1* and *Clock tree of
-release 2.1* in the run records).
+release 2.1* in the run records), and were repeated by its release run on
+commit a80336c (*Release run of release 2.1*).
 
 .. list-table::
    :header-rows: 1

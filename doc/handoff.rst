@@ -83,10 +83,11 @@ after its own release run, in 814 s. Their manifest names commit f524bc5
 "with local changes", because ``make final`` had redrawn the two pictures
 in ``doc/`` of that checkout. The pictures it drew are the ones committed
 later. The views of release 2.1 were built by ``make -j3 handoff
-RELEASE=2.1`` after the sign-off run of release 2.1 on commit cb2b465.
+RELEASE=2.1`` after the sign-off run of release 2.1 on commit cb2b465,
+and again in the clone of commit a80336c right after its release run, in
+264 s, with the same figures, abstract, netlist, views and constraints.
 Every check of the views passed, and ``make lp-abstract`` found the outline
-(316.062 x 252.720 um) and all 605 pins equal to those of release 1.0. The
-release run of release 2.1 has not been made yet.
+(316.062 x 252.720 um) and all 605 pins equal to those of release 1.0.
 
 Timing views
 ------------

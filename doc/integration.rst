@@ -325,8 +325,11 @@ its release run, ``make signoff`` in a fresh clone of commit 6f6a3f2
 handoff`` run after it in the same clone, on commit 4fd1344. The figures
 of release 2.1 come from the sign-off run of release 2.1 on commit cb2b465
 and ``make -j3 handoff RELEASE=2.1`` after it, with the parasitics that
-this sign-off extracted. In the column of release 2.1, "release" stands for
-that sign-off run.
+this sign-off extracted. Its release run, ``make signoff`` in a fresh clone
+of commit a80336c (*Release run of release 2.1* in the run records), and
+``make -j3 handoff RELEASE=2.1`` after it in the same clone, built the same
+layout byte for byte and gave the same figures. In the column of release
+2.1, "release" stands for that release run.
 
 .. list-table::
    :header-rows: 1

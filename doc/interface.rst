@@ -660,7 +660,7 @@ spread was 13.2 ps in the release runs of releases 1.0 and 1.1. In release
 2.0 it is 24.8 ps at SS, inside the sign-off's limit of 5% of the period
 (41.65 ps) but over the plan, because the read data registers of the odd
 banks (``u_align.odd_word``) are clocked up to 29.5 ps after the mean. In
-the sign-off run of release 2.1 on commit cb2b465 it is 13.2 ps at SS and
+the release run of release 2.1 (commit a80336c) it is 13.2 ps at SS and
 15.4 ps at FF. The sign-off times every port against the arrivals as built,
 so the budgets in the table above hold. Each release's clock-to-output and
 setup and hold at the ports, timed on its views, are given in *Pembina-CSB

@@ -1496,7 +1496,8 @@ fails where the parts do not add up to the run's figure. The release 2.0
 column is the split of its sign-off run in the release run of the
 strengthened testbench (commit 0ce7954), and the release 2.1 column that of
 its whole sign-off run on commit cb2b465 (*Power of release 2.1* in the run
-records).
+records), which the release run of release 2.1 (commit a80336c) repeated
+to the last digit.
 
 .. list-table::
    :header-rows: 1

@@ -403,3 +403,13 @@ macros included. The record named in the first column gives the conditions.
      - 10 after repair
      - 0
      - 42,923
+   * - signoff_release_2_1, release run (a80336c)
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS for 1.0, 1.1, 2.0 and
+       2.1 and every step passed, 3,524 s; DEFs of 1.0, 1.1 and 2.0 byte for
+       byte those of signoff_testbench; release 2.1 82.39 mW
+     - +50.1 / +49.4 / +34.6 / +16.5 (sign-off, 1.0 / 1.1 / 2.0 / 2.1)
+     - 0
+     - +31.4 / +12.4, +31.4 / +11.0, +27.6 / +6.5 and +30.1 / +10.8
+     - 2 (1.0), 9 (2.0) and 10 (2.1) after repair
+     - 0
+     - 42,746 / 42,805 / 42,762 / 42,923

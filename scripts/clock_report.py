@@ -15,6 +15,7 @@ CLASSES = [
     ("index_macro", "Index macro clock pins (rclk, wclk)"),
     ("gate_input", "Memory clock gate inputs (CLK)"),
     ("reg_register", "Registers on clk_reg"),
+    ("spare_flop", "Spare flops, on either clock"),
 ]
 CORE_CLASSES = ("core_register", "data_bank", "index_macro")
 SRAM_CLASSES = ("data_bank", "index_macro")
@@ -162,6 +163,13 @@ def compare_signoff(folder, results):
     for corner in ("slow", "fast"):
         label = "SS" if corner == "slow" else "FF"
         figures, means, signoff_sinks = read_signoff(folder, corner)
+        # Sign-off counts the spare flops among the registers, so its means are taken again without them
+        for clock, pins in signoff_sinks.items():
+            spares = [pin for pin in pins if pin.startswith("spare_")]
+            if spares:
+                for pin in spares:
+                    del pins[pin]
+                means[clock] = statistics.fmean(pins.values())
         sinks = results[corner][1]
         for clock, name in SIGNOFF_CLOCKS.items():
             ours = dict(sinks[name])
@@ -258,6 +266,9 @@ def main():
         return 1
     gated = bool(gates) or any(master.startswith("ICG") for _, master, _ in drivers.values())
     classes = CLASSES if gated else [c for c in CLASSES if c[0] != "gate_input"]
+    spared = bool(results["slow"][1]["spare_flop"])
+    if not spared:
+        classes = [c for c in classes if c[0] != "spare_flop"]
     if gated:
         pin_gates, gate_faults = judge_gates(drivers, gates)
         for fault in gate_faults:
@@ -276,6 +287,10 @@ def main():
         lines += ["Each memory clock pin is driven by its own clock gate, placed next to the pin. The gates' "
                   "CLK inputs form a sink class of their own, which the limits leave out, so the insertion "
                   "and skew limits judge the registers and the memory clock pins only.", ""]
+    if spared:
+        lines += ["The spare flops have their data pins tied and their outputs open, so no path starts or ends at "
+                  "them. They form a class of their own, which the limits and the comparison with sign-off leave "
+                  "out. A spare flop on a clock gate's input leaf is clocked a gate delay ahead of the registers.", ""]
     figures = {}
     for corner in ("slow", "fast"):
         sinks = results[corner][1]

@@ -90,16 +90,17 @@ proc is_register {pin} {
 
 # Sort the registers by clock
 # clk_core also reaches the clk_reg registers through the gate, so those are taken out of its class.
+# Spare flops, which no path reaches, form a class of their own.
 set reg_pins {}
 foreach pin [all_registers -clock clk_reg -edge_triggered -clock_pins] {
   if {[is_register $pin]} {
     dict set reg_pins [get_full_name $pin] 1
-    write_sink $out reg_register $pin
+    write_sink $out [expr {[string match spare_* [get_full_name $pin]] ? "spare_flop" : "reg_register"}] $pin
   }
 }
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
   if {[is_register $pin] && ![dict exists $reg_pins [get_full_name $pin]]} {
-    write_sink $out core_register $pin
+    write_sink $out [expr {[string match spare_* [get_full_name $pin]] ? "spare_flop" : "core_register"}] $pin
   }
 }
 set memory_pins {}

@@ -303,7 +303,11 @@ def main():
                     pending.append(net_of.get((inst, "Y")))
         return found, ports
 
+    # Leave the spare flops out of the chain and scan enable rules, since their scan pins are tied
     scan_flops = {n for n, c in components.items() if "SI" in lef_pins.get(c[0], {})}
+    spare_flops = {n for n in scan_flops if n.startswith("spare_")}
+    scan_flops -= spare_flops
+    print(f"check_floorplan: {len(spare_flops)} spare flops left out of the scan rules")
     count = int(settings["SCAN_CHAINS"])
     lengths, seen, tails = [], set(), []
     for c in range(count):
@@ -327,7 +331,7 @@ def main():
         tails.append(tail)
     checker.check(len(lengths) == count and max(lengths) - min(lengths) <= 1,
                   f"{count} chains balanced within one register ({min(lengths)} to {max(lengths)})")
-    checker.check(seen == scan_flops, f"every scan flop is on a chain ({len(scan_flops - seen)} are not)")
+    checker.check(seen - spare_flops == scan_flops, f"every scan flop is on a chain ({len(scan_flops - seen)} are not)")
     excluded = [t for t in tails if t and any(fnmatch.fnmatchcase(t.replace("\\", ""), p)
                                                for p in settings["SCAN_TAIL_EXCLUDE"])]
     checker.check(not excluded, f"no chain ends on a synchroniser {excluded}")

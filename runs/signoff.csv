@@ -50,6 +50,23 @@ pembina_csb_1200mhz_lp,setup_slack_ns,0.016502
 pembina_csb_1200mhz_lp,synth_cells,29177
 pembina_csb_1200mhz_lp,timed_endpoints,46660
 pembina_csb_1200mhz_lp,wire_length_um,839501
+pembina_csb_1200mhz_spare,bench_gather_latency_cycles,8
+pembina_csb_1200mhz_spare,bench_ingest_stall_cycles,0
+pembina_csb_1200mhz_spare,bench_replay_cycles,3829
+pembina_csb_1200mhz_spare,bench_unpack_lanes,12
+pembina_csb_1200mhz_spare,cell_area_um2,6411.25
+pembina_csb_1200mhz_spare,core_area_um2,77436.7
+pembina_csb_1200mhz_spare,die_area_um2,79875.2
+pembina_csb_1200mhz_spare,excepted_endpoints,0
+pembina_csb_1200mhz_spare,exceptions,2
+pembina_csb_1200mhz_spare,hold_slack_ns,0.006945
+pembina_csb_1200mhz_spare,period_ns,0.833
+pembina_csb_1200mhz_spare,power_mw,82.7358
+pembina_csb_1200mhz_spare,replay_cycles_at_12_lanes,3829
+pembina_csb_1200mhz_spare,setup_slack_ns,0.018567
+pembina_csb_1200mhz_spare,synth_cells,29177
+pembina_csb_1200mhz_spare,timed_endpoints,46660
+pembina_csb_1200mhz_spare,wire_length_um,841486
 pembina_csb_eco,bench_gather_latency_cycles,8
 pembina_csb_eco,bench_ingest_stall_cycles,0
 pembina_csb_eco,bench_replay_cycles,3829

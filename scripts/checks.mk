@@ -118,13 +118,15 @@ project-checks:
 # 1.0's, and release 2.0 the equivalence of its netlist with the release 1.1 RTL and the check that
 # its pin file holds release 1.0's pins, and the mutant draws of seeds 2 and 3 on its sources.
 # Release 2.1 adds the check of its pins, its power-up and saturation runs, the equivalence of its
-# netlist with its RTL and of its RTL with release 2.0's, and the memory clock edge count.
+# netlist with its RTL and of its RTL with release 2.0's, and the memory clock edge count. Release 2.2,
+# release 2.1 with spare cells, adds the check of its pins, the spare report and its bad inputs, and
+# the power-up, saturation and edge count runs of its RTL, which is release 2.1's.
 SIGNOFF_OUT := build/signoff/pembina_csb
 # Release 2.0 adds two more mutant draws on its sources, each into its own folder
 MUTANT_SEEDS := 2 3
 MUTANT_JOBS ?= 8
 
-signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final
+signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final spare-final
 	@status=0; failed=""; \
 	echo "signoff: release 1.0, running signoff/pembina_csb.toml"; \
 	signoff run signoff/pembina_csb.toml || { status=1; failed="$$failed sign-off"; }; \
@@ -159,6 +161,11 @@ signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final
 	echo "signoff: release 2.1, running signoff/pembina_csb_1200mhz_lp.toml"; \
 	signoff run signoff/pembina_csb_1200mhz_lp.toml || { status=1; failed="$$failed sign-off-2.1"; }; \
 	for check in lp-pins-check lp-checks lp-sims lp-equiv lp-equiv-rtl lp-edges lp-power; do \
+	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	echo "signoff: release 2.2, running signoff/pembina_csb_1200mhz_spare.toml"; \
+	signoff run signoff/pembina_csb_1200mhz_spare.toml || { status=1; failed="$$failed sign-off-2.2"; }; \
+	for check in spare-pins-check spare-checks spare-sims spare-edges; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

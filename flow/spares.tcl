@@ -257,11 +257,12 @@ foreach inst $spare_insts {
 
 # Clock each spare flop from a leaf of its nearest registers' clock
 # A flop in reach of every register of the register slave takes clk_reg, every other one the nearest
-# ungated clk_core leaf. Most of those end a chain of delay buffers ahead of a clock gate, where a
-# long wire delays every register behind the gate, so each leaf takes spare wire up to a budget, a
-# small one on a delay buffer. The budgets grow only where no leaf is left within them, as for the
-# three clk_reg leaves of the register slave.
+# ungated clk_core leaf with room. Most ungated leaves end a chain of delay buffers ahead of a clock
+# gate, where a long wire delays every register behind the gate, so such a leaf takes at most two
+# spare flops and their wire up to the budget. A leaf of a clock tree buffer takes the budget too, and
+# more only where no leaf is left within it, as for the far clusters and the three clk_reg leaves.
 set leaf_wire [dict create]
+set leaf_flops [dict create]
 set touched_nets [dict create]
 foreach inst $flops {
   set point [inst_center $inst]
@@ -277,9 +278,13 @@ foreach inst $flops {
     foreach item [dict get $leaf_sinks $clock] {
       lassign $item sink net gate_input
       set reach [distance $point $sink]
-      set budget [dbu [expr {$scale * $SPARE_LEAF_WIRE}]]
       set used [expr {[dict exists $leaf_wire [$net getName]] ? [dict get $leaf_wire [$net getName]] : 0}]
-      if {$used + $reach > $budget} {
+      set count [expr {[dict exists $leaf_flops [$net getName]] ? [dict get $leaf_flops [$net getName]] : 0}]
+      set strong [expr {[[[[$net getFirstOutput] getInst] getMaster] getName] in $CLOCK_TREE_CELLS}]
+      if {!$strong && ($count >= $SPARE_WEAK_LEAF_FLOPS || $used + $reach > [dbu $SPARE_LEAF_WIRE])} {
+        continue
+      }
+      if {$used + $reach > [dbu [expr {$scale * $SPARE_LEAF_WIRE}]]} {
         continue
       }
       if {![llength $best] || $reach < [lindex $best 0]} {
@@ -290,6 +295,7 @@ foreach inst $flops {
   lassign $best reach leaf gate_input
   [$inst findITerm CLK] connect $leaf
   dict incr leaf_wire [$leaf getName] [expr {max($reach, [dbu 1])}]
+  dict incr leaf_flops [$leaf getName]
   dict set touched_nets [$leaf getName] 1
   puts [format "spares: %s on %s leaf %s (%s), %.1f um from its nearest %s" [$inst getName] $clock [$leaf getName] \
     [[[[$leaf getFirstOutput] getInst] getMaster] getName] [microns $reach] [expr {$gate_input ? "clock gate" : "register"}]]

@@ -40,6 +40,7 @@ set SPARE_ZONES {
 set SPARE_ZONE_CLUSTERS {slave 8 gather 4 write 4}
 set SPARE_CLOCK_ZONE slave
 
-# Clocks of the spare flops
+# Clocks of the spare flops, and the spare clock wire that a leaf takes, in um
 set SPARE_REG_CLOCK_GATE u_clock_reset.u_reg_clock_gate.u_icg
 set SPARE_LEAF_WIRE 15
+set SPARE_WEAK_LEAF_FLOPS 2

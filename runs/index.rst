@@ -413,3 +413,34 @@ macros included. The record named in the first column gives the conditions.
      - 2 (1.0), 9 (2.0) and 10 (2.1) after repair
      - 0
      - 42,746 / 42,805 / 42,762 / 42,923
+   * - spare_release_2_2, run 2 (2fa5e1d)
+     - ``make spare-final`` on the routed layout of release 2.1, 82 spare
+       clusters, and a whole sign-off run with ``--record``: SIGNOFF PASS,
+       82.74 mW; latest register 347.7 ps at SS against the limit of 350
+     - +18.6 (sign-off)
+     - 0
+     - +22.9 / +6.9
+     - none new (incremental route)
+     - 0
+     - 43,101
+   * - spare_release_2_2, run 4 (a6078b8)
+     - ``make spare-final`` with the delay-buffer leaves held to 15 um of
+       spare wire, and the sign-off's parasitics, slack and clocks checks:
+       all passed; latest register 339.8 ps at SS
+     - +16.2 (sign-off)
+     - 0
+     - +29.2 / +8.5
+     - none new (incremental route)
+     - 0
+     - 43,101
+   * - signoff_release_2_2, release run (a6078b8)
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS for 1.0, 1.1, 2.0, 2.1
+       and 2.2 and every step passed, 4,539 s; DEFs of 1.0 to 2.1 byte for
+       byte those of signoff_release_2_1; release 2.2 82.78 mW
+     - +50.1 / +49.4 / +34.6 / +16.5 / +16.2 (sign-off, 1.0 / 1.1 / 2.0 /
+       2.1 / 2.2)
+     - 0
+     - as signoff_release_2_1, and +29.2 / +8.5 for 2.2
+     - as signoff_release_2_1, none new for 2.2
+     - 0
+     - 42,746 / 42,805 / 42,762 / 42,923 / 43,101

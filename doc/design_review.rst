@@ -557,6 +557,92 @@ commit a80336c (*Release run of release 2.1*).
        accesses without an edge and 533 edges without an access in the
        ``workload`` run
 
+Review of release 2.2
+---------------------
+
+These findings concern release 2.2, release 2.1 with 82 clusters of spare
+cells added to its routed layout so that a later function change of the
+1.2 GHz grade can be made in the metal layers only. They concern the
+floorplan and scan check, the cells of a cluster, the clock trace of the
+spare report and the spares that each control zone gets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - The floorplan and scan check counts every cell with an SI pin as a
+       scan flop, which must be on a chain and reached by ``scan_en``. The
+       spare flops are tied off outside the chains, so ``make signoff``
+       would fail on release 2.2 with ``every scan flop is on a chain (164
+       are not)`` and ``scan enable reaches 8856 of 9020``.
+     - serious
+     - The check leaves the ``spare_`` flops out of those two rules and
+       counts them. The spare report holds their SI and SE to the tie nets
+       of their cluster. The check must still fail on an ordinary flop left
+       out of a chain.
+     - the floorplan and scan check on the 2.2 layout, ``make
+       floorplan-bad-chain``
+   * - 22
+     - Every delay cell of the kit (``HB1xp67`` to ``HB4xp67``) matches
+       ``*xp*`` on the don't-use list, so none of them can be the hold
+       spare of a cluster.
+     - minor
+     - The hold spare is ``BUFx2``, the delay buffer of the flow's own hold
+       repair.
+     - the spare report's role list of each cluster
+   * - 23
+     - ``clk_reg`` is the output of ``u_clock_reset.u_reg_clock_gate``. A
+       clock trace that rejects every clock gate would reject every spare
+       flop of the register slave.
+     - minor
+     - The trace stops at that gate's output, and it fails a flop whose
+       clock passes any other gate.
+     - the spare report on the 2.2 layout (16 flops end at ``clk_reg``)
+   * - 24
+     - Release 1.1 added 387 logic cells and 19 ``clk_reg`` registers.
+       The 48 gates and 8 flops planned near each zone are about a tenth of
+       that.
+     - minor
+     - The register slave zone gets 96 gates and 16 flops on ``clk_reg``.
+       The specification states the size of change served and that a change
+       of release 1.1's size needs new base layers (*Pembina-CSB design
+       specification*, section "Size of change served").
+     - the spare report's zone figures
+
+These results come from the release run of release 2.2 on commit a6078b8
+(final DEF MD5 ``e2f0d94b...``, *Release run of release 2.2* in the run
+records), its sign-off of release 2.2 and the ``make spare-checks`` that
+it ran after that sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Covering test
+     - Result
+   * - floorplan and scan check on the 2.2 layout
+     - passes: 164 spare flops left out of the scan rules, every scan flop
+       on one of the 8 chains of 1,107, ``scan_en`` reaching 8,856 of
+       8,856 flops
+   * - ``make floorplan-bad-chain``
+     - fails as it must: with ``u_regs.axil_rresp[0]`` taken off its chain,
+       ``every scan flop is on a chain (1 are not)``
+   * - role list of each cluster in the spare report
+     - all 82 clusters have their 17 roles with the allowed masters and no
+       don't-use cell, the hold spare a ``BUFx2_ASAP7_75t_R``
+   * - clock trace of the spare report
+     - the 16 flops of clusters c00 to c07 end at ``clk_reg``, the other
+       148 at ``clk_core``, and no spare flop passes another gate
+   * - zone figures of the spare report
+     - register slave at least 106 gates and 16 flops on ``clk_reg`` at
+       each of its 120 registers, gather sequencer and write stage at least
+       52 gates and 8 flops at each register
+
 Results
 -------
 

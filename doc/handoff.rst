@@ -11,7 +11,9 @@ the same way from the routed layout of its ECO, and they differ from those
 of release 1.0 in the logic behind the register port only. The views of
 release 2.0, the 1.2 GHz grade, are built from its own layout and
 sign-off run in the same way, and so are those of release 2.1, which gates
-the memory clocks of release 2.0 and keeps its ports. The ports and their
+the memory clocks of release 2.0 and keeps its ports, and those of release
+2.2, which adds spare cells to the layout of release 2.1 and keeps its
+ports. The views of release 2.2 come with a spare map. The ports and their
 timing budgets are specified in *Pembina-CSB interface* and *Pembina-CSB
 integration notes*.
 
@@ -24,57 +26,66 @@ Build the layouts and sign them off with ``make signoff``, then run::
 
 The target builds the views of release 2.0 from the grade's layout into
 ``build/grade_1200mhz/handoff/``. ``RELEASE`` stays 2.0 by default. The
-views of release 2.1 and of the 1.125 GHz grade are built with::
+views of releases 2.2 and 2.1 and of the 1.125 GHz grade are built with::
 
+   make -j3 handoff RELEASE=2.2
    make -j3 handoff RELEASE=2.1
    make -j3 handoff RELEASE=1.1
    make -j3 handoff RELEASE=1.0
 
-The first writes the views of release 2.1 from its own layout in
+The first writes the views of release 2.2 from its own layout in
+``build/release_2_2/layout`` to ``build/release_2_2/handoff/``, compares
+their abstract with that of release 1.0 (``make spare-abstract``), and adds
+the spare map ``pembina_csb_spares.txt`` (see "Spare map"). The second
+writes the views of release 2.1 from its own layout in
 ``build/release_2_1/layout`` to ``build/release_2_1/handoff/``, and then
-compares their abstract with that of release 1.0 (``make lp-abstract``),
-which must be equal in outline and in every pin. Release 1.0's abstract is
-remade first in ``build/handoff`` wherever its layout has changed, under a
-lock, so that the hand-offs of several releases can run side by side. The
-second writes the views of release 1.1 from the ECO's layout to
-``build/eco/handoff/`` and compares their abstract with that of release 1.0
-in the same way (``make eco-abstract``). The third writes those of release
-1.0 to ``build/handoff/``. Each folder can also be given on the command
-line:
+compares their abstract with that of release 1.0 (``make lp-abstract``).
+Each abstract must be equal to release 1.0's in outline and in every pin.
+Release 1.0's abstract is remade first in ``build/handoff`` wherever its
+layout has changed, under a lock, so that the hand-offs of several
+releases can run side by side. The third writes the views of release 1.1
+from the ECO's layout to ``build/eco/handoff/`` and compares their abstract
+with that of release 1.0 in the same way (``make eco-abstract``). The
+fourth writes those of release 1.0 to ``build/handoff/``. Each folder can
+also be given on the command line:
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Release 2.0 (default)
+     - Release 2.2
      - Release 2.1
      - Release 1.1
      - Release 1.0
      - Contents
    * - ``HANDOFF_FROM``
      - ``build/grade_1200mhz/layout``
+     - ``build/release_2_2/layout``
      - ``build/release_2_1/layout``
      - ``build/eco/layout``
      - ``build/layout``
      - the routed layout to read
    * - ``HANDOFF_DIR``
      - ``build/grade_1200mhz/handoff``
+     - ``build/release_2_2/handoff``
      - ``build/release_2_1/handoff``
      - ``build/eco/handoff``
      - ``build/handoff``
      - the views, with the working folders below unless they are moved
    * - ``HANDOFF_SPEF_DIR``
      - ``build/signoff/pembina_csb_1200mhz/parasitics``
+     - ``build/signoff/pembina_csb_1200mhz_spare/parasitics``
      - ``build/signoff/pembina_csb_1200mhz_lp/parasitics``
      - ``build/signoff/pembina_csb_eco/parasitics``
      - ``build/signoff/pembina_csb/parasitics``
      - the sign-off parasitics of the same layout
 
 The constraints of mode ``func`` start with the period file of the
-release's grade, ``constraints/grade_1200mhz.sdc`` for releases 2.0 and
-2.1 and ``constraints/grade_1125mhz.sdc`` for the others. The target checks
-that the sign-off run read the DEF of the layout given, so the views cannot
-pair one layout with the parasitics of another.
+release's grade, ``constraints/grade_1200mhz.sdc`` for releases 2.0, 2.1
+and 2.2 and ``constraints/grade_1125mhz.sdc`` for the others. The target
+checks that the sign-off run read the DEF of the layout given, so the views
+cannot pair one layout with the parasitics of another.
 
 The views of release 1.1 were built after the release run on commit
 12bbc10, in its clone, in 747 s, and their abstract equalled that of
@@ -88,6 +99,57 @@ and again in the clone of commit a80336c right after its release run, in
 264 s, with the same figures, abstract, netlist, views and constraints.
 Every check of the views passed, and ``make lp-abstract`` found the outline
 (316.062 x 252.720 um) and all 605 pins equal to those of release 1.0.
+The views of release 2.2 were built by ``make -j3 handoff RELEASE=2.2``
+in the clone of commit a6078b8 right after its release run, in 333 s.
+Every check of the views passed, each of the six constraint files gave
+the committed constraints' 1,156 port slacks within 0.001 ps, and ``make
+spare-abstract`` found the outline (316.062 x 252.720 um) and all 605
+pins equal to those of release 1.0. Its spare map is byte for byte the map
+that the spare report of the release run wrote from the same DEF.
+
+Spare map
+---------
+
+The views of release 2.2 add ``pembina_csb_spares.txt``, the map of the
+1,394 spare cells that a later metal-only change can use. It is made by
+``scripts/spare_report.py --map`` from the same DEF as the other views.
+Its header lines begin with ``#``, and each other line gives one spare
+cell in these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``cluster``
+     - the cluster, ``c00`` to ``c81``
+   * - ``instance``
+     - the cell's instance name, ``spare_cKK_ROLE``
+   * - ``master``
+     - the cell, for example ``SDFHx1_ASAP7_75t_R``
+   * - ``x_um``, ``y_um``
+     - the place of the cell as the DEF gives it, the lower left corner of
+       the placed cell, in um from the die's origin
+   * - ``orientation``
+     - the DEF orientation (``N``, ``FS`` and so on)
+   * - ``clock_net``
+     - for a flop, the leaf net of the clock tree that its CLK pin is on,
+       and ``-`` for every other cell
+   * - ``clock``
+     - for a flop, the clock that the leaf carries, ``clk_core`` or
+       ``clk_reg``, and ``-`` for every other cell
+   * - ``leaf``
+     - for a flop, ``registers`` if the leaf also clocks registers and
+       ``gates`` if it clocks only the inputs of clock gates, and ``-`` for
+       every other cell
+
+A flop whose leaf is ``gates`` is clocked about a gate delay ahead of the
+registers around it. In release 2.2, 88 of the 164 spare flops have such a
+leaf, 60 a ``clk_core`` leaf of registers and 16 a ``clk_reg`` leaf. Every spare input is tied low to a tie net of its
+cluster, ``spare_cKK_low0`` or ``spare_cKK_low1``, and every spare output
+is open. The clusters and the clocks of the spare flops are described in
+*Pembina-CSB design specification*, section "Release 2.2: spare cells in
+the 1.2 GHz grade".
 
 Timing views
 ------------
@@ -251,45 +313,66 @@ in the same way.
    * - Figure
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Die, abstract and GDS outline
+     - 316.062 x 252.720 um, the outline of release 1.0
      - 316.062 x 252.720 um, the outline of release 1.0
      - 316.062 x 252.720 um, the outline of release 1.0
    * - Signal pins (south, east, north, west)
      - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
      - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
+     - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
    * - Supply pins
+     - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
      - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
      - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
    * - ``ing_tready`` clock to output, early / late, SS / TT / FF
      - 435.6 / 464.7, 336.9 / 354.9, 282.8 / 296.6
      - 498.9 / 525.3, 384.3 / 400.0, 318.9 / 333.5
+     - 498.9 / 525.4, 384.3 / 400.1, 318.9 / 333.5
    * - ``desc_ready`` clock to output, SS / TT / FF
      - 529.0 / 551.8, 397.3 / 411.8, 323.8 / 336.6
      - 486.2 / 509.9, 374.7 / 389.1, 310.4 / 323.9
+     - 494.6 / 518.4, 380.3 / 394.8, 314.3 / 327.9
    * - ``gth_tdata[0]`` clock to output, SS / TT / FF
      - 446.5 / 478.9, 340.8 / 360.2, 282.3 / 296.0
      - 452.7 / 485.0, 348.7 / 368.3, 291.4 / 305.9
+     - 452.8 / 485.0, 348.7 / 368.3, 291.4 / 306.0
    * - ``axil_rdata[0]`` clock to output, SS / TT / FF
      - 426.2 / 454.1, 325.4 / 342.6, 270.8 / 282.9
      - 449.5 / 479.8, 342.3 / 361.0, 284.3 / 297.7
+     - 451.5 / 482.2, 343.8 / 362.6, 285.3 / 298.9
    * - ``ing_tvalid`` hold / setup, SS / TT / FF
      - 210.2 / -109.6, 182.2 / -106.9, 165.2 / -107.2
      - 173.8 / -78.5, 164.9 / -88.8, 158.1 / -97.1
+     - 174.4 / -79.0, 165.4 / -89.3, 158.7 / -97.5
    * - ``desc_valid`` hold / setup, SS / TT / FF
      - 193.4 / 1.3, 161.2 / -19.1, 144.8 / -31.3
      - 222.0 / 1.1, 182.5 / -23.6, 160.0 / -36.5
+     - 226.2 / 1.0, 185.4 / -23.7, 162.2 / -36.5
    * - ``gth_tready`` hold / setup, SS / TT / FF
      - 207.1 / -34.7, 177.3 / -45.4, 166.4 / -51.5
      - 213.4 / -34.3, 183.7 / -45.5, 169.5 / -51.2
+     - 222.8 / -36.6, 189.7 / -45.5, 173.8 / -51.2
    * - ``axil_wdata[0]`` hold / setup, SS / TT / FF
      - 201.9 / -44.7, 182.1 / -72.8, 171.2 / -89.7
      - 206.9 / -88.2, 187.4 / -103.0, 176.9 / -112.3
+     - 209.8 / -90.9, 189.6 / -105.7, 179.4 / -113.5
 
 The figures of release 2.1 are those of ``pembina_csb_figures.txt`` in
 ``build/release_2_1/handoff``. The clock tree of release 2.1 is new, with
 a mean register arrival of 320.2 ps at SS against 291.5 ps in release 2.0,
 so every arc moves. Each port still meets its budget in the sign-off of
 release 2.1.
+
+The figures of release 2.2 are those of the same file in
+``build/release_2_2/handoff``, from the views built after its release run.
+Most of its arcs in the table lie within 3 ps of release 2.1's, but for
+three. ``desc_ready`` leaves up to 8.5 ps later (at SS), because its
+register hangs on a leaf that took two spare flops from 29.2 and 56.6 um
+away, and ``desc_valid`` and ``gth_tready`` ask for up to 4.2 and 9.4 ps
+more hold. Each port still meets its budget in the sign-off of release 2.2
+(36 of 36 slack items).
 
 The hold figures are large because each arc includes the block's clock tree
 (a mean register arrival of 297.3 ps at SS in the release run). A modem tree that is
@@ -338,7 +421,9 @@ order and the outline of release 1.0 is judged by the ECO's sign-off
 against the final DEF of release 1.0. The same holds for releases 2.0 and
 2.1, whose sign-offs compare the ports, pins, pin order and outline with
 that DEF, and for release 2.1 ``make lp-abstract`` also compares its
-abstract with release 1.0's.
+abstract with release 1.0's. The sign-off of release 2.2 compares them with
+release 2.1's final DEF, and ``make spare-abstract`` compares its abstract
+with release 1.0's.
 
 The SPEF was not read with the netlist by the target. Whether a router at
 the modem level can reach the pins through the abstract's full-layer

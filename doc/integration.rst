@@ -10,7 +10,7 @@ AXI4-Lite on its south edge. The ports and registers are specified in
 *Pembina-CSB interface*, and the design behind them in *Pembina-CSB design
 specification*.
 
-These notes describe releases 1.1, 2.0 and 2.1. For you, release 1.1
+These notes describe releases 1.1, 2.0, 2.1 and 2.2. For you, release 1.1
 differs from release 1.0 in the register map only. The three event
 counters, read-only in 1.0, take a write that subtracts the value written
 (see "Register access"). The ports, the outline and pins, the clock entry, the
@@ -18,7 +18,8 @@ resets and power-up, the port budgets, scan and the power pins are those
 of release 1.0, because the change is made as an ECO on the routed layout
 of release 1.0 whose rules keep them. Release 2.0 has the function of
 release 1.1 at a faster clock, and release 2.1 has the function of release
-2.0 with its memory clocks gated, as described below.
+2.0 with its memory clocks gated. Release 2.2 is release 2.1 with unused
+spare cells inside the block, as described below.
 
 Release 2.0, the 1.2 GHz grade
 ------------------------------
@@ -80,6 +81,69 @@ The gates, their enables and the clock tree around them are described in
 *Pembina-CSB design specification*, section "Release 2.1: memory clock
 gating in the 1.2 GHz grade".
 
+Release 2.2, spare cells in the 1.2 GHz grade
+---------------------------------------------
+
+Release 2.2 is release 2.1 with 1,394 spare cells, in 82 clusters, added
+to its routed layout, so that a later function change of the 1.2 GHz grade
+can be made in the metal layers only. It has the RTL and the function of
+release 2.1, cycle for cycle, at 833 ps, and it replaces release 2.1 in its
+place. These are the changes for you:
+
+* Nothing changes at the ports. The ports, the pins, the outline, the pin
+  shapes and pin order, the constraints and the port budgets are those of
+  release 2.1, and so are the clock entry, the resets, scan and the supply
+  pins. The sign-off of release 2.2 compares the ports, pins, pin order,
+  outline, placement, netlist and clock tree with release 2.1's final
+  layout and finds no change but the spare cells and their connections.
+* Time and place an instance of release 2.2 with its own views, which
+  ``make -j3 handoff RELEASE=2.2`` builds into
+  ``build/release_2_2/handoff``. They are the views of release 2.1 in the
+  same form, with the spare map ``pembina_csb_spares.txt`` added
+  (*Pembina-CSB hand-off views*). The spare flops hang on leaves of the
+  clock tree, so the clock arrivals, the arcs and the constraints' latency
+  numbers differ from those of release 2.1 (section "Figures").
+* The netlist holds the spare cells, named ``spare_cKK_ROLE``, and their
+  tie nets, ``spare_cKK_low0`` and ``spare_cKK_low1``. Every spare input is
+  tied low and every spare output is open, so no path of flat timing starts
+  or ends at a spare. The spare flops are not on the scan chains, which
+  keep 1,107 registers each.
+* Power and IR drop rise a little, and they stay estimates that rest on
+  the typical memory views.
+
+The figures below come from the sign-offs of releases 2.1 and 2.2 in the
+release run of release 2.2 on commit a6078b8 (*Release run of release 2.2*
+in the run records), in the ``workload`` run at 833 ps and TT. Release
+2.1's are those of its own release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - ``power_mw``, memories included
+     - 82.39 mW
+     - 82.78 mW
+   * - Clock tree (``clock_power_mw``)
+     - 8.10 mW
+     - 8.26 mW
+   * - Sequential cells
+     - 2.74 mW
+     - 2.97 mW
+   * - Memories in the IR load
+     - 68.53 mW
+     - 68.53 mW
+   * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
+     - 0.67% (4.7 mV) / 0.64% (4.5 mV)
+     - 0.71% (4.9 mV) / 0.64% (4.5 mV)
+
+The rise of 0.39 mW lies in the clock tree (0.17 mW) and the sequential
+cells (0.23 mW), where the 164 spare flops are clocked on every edge of
+their leaves. The spares
+and the change that will use them are described in *Pembina-CSB design
+specification*, section "Release 2.2: spare cells in the 1.2 GHz grade".
+
 Placement and clock entry
 -------------------------
 
@@ -89,9 +153,10 @@ root. ``clk_core``, ``rst_core_n`` and ``rst_reg_n`` have their pins within
 pin. Drive ``clk_core`` from the root with no further branching, because
 the block's skew budget assumes one entry point.
 
-The block generates ``clk_reg`` (562.5 MHz, or 600 MHz in releases 2.0
-and 2.1) inside, from ``clk_core`` through a clock gate. You do not supply
-it and you must not build a second divided clock for the register master.
+The block generates ``clk_reg`` (562.5 MHz, or 600 MHz in releases 2.0,
+2.1 and 2.2) inside, from ``clk_core`` through a clock gate. You do not
+supply it and you must not build a second divided clock for the register
+master.
 The master runs on ``clk_core`` and uses ``axil_phase`` as described below.
 
 The block's tree is built and routed. Its insertion delay, per sink class and
@@ -173,8 +238,8 @@ loads that the block's constraints assume, are given in *Pembina-CSB
 interface*, section "Port timing". Your side of each port has the delay of
 its row there. The delays of the ingest, descriptor and gather edges are
 the same in both grades, so the FFT, the descriptor source and the
-equalizer keep their budgets in releases 2.0 and 2.1. The register master
-and the resets have half the period of their clock in each grade.
+equalizer keep their budgets in releases 2.0, 2.1 and 2.2. The register
+master and the resets have half the period of their clock in each grade.
 
 Clock latency in the constraints
 --------------------------------
@@ -226,9 +291,9 @@ Scan
 The block has 8 scan chains, stitched in layout. In mode ``shift`` hold
 ``scan_en`` and ``scan_mode`` high and run ``clk_core`` at 10 ns (100 MHz).
 ``scan_en`` opens every clock gate inside, the memory clock gates of
-release 2.1 included, and ``scan_mode`` keeps the memories from being
-accessed or written. In mode ``func`` tie both low. The chain order is in
-the hand-off netlist.
+releases 2.1 and 2.2 included, and ``scan_mode`` keeps the memories from
+being accessed or written. In mode ``func`` tie both low. The chain order
+is in the hand-off netlist.
 
 Power
 -----
@@ -241,7 +306,7 @@ The specification keeps static IR drop inside the block within 3% of each
 rail, measured from the block's M9 pins. It counts the full-load power of
 each memory, which scales with the clock: 4 mW for each data bank and 1 mW
 for each index macro in the 1.125 GHz grade, and 4.27 mW and 1.07 mW in
-releases 2.0 and 2.1 (1.2 / 1.125 times as much). The sign-off runs of
+releases 2.0, 2.1 and 2.2 (1.2 / 1.125 times as much). The sign-off runs of
 releases 1.0 and 1.1 loaded more: each memory got its typical view's
 internal power at the activity of the ``workload`` run with those 4 mW or
 1 mW added, about 7.2 mW per memory and 157.7 mW for the 22 memories. The
@@ -249,7 +314,8 @@ sign-off of release 2.0 adds 4.27 mW or 1.07 mW in the same way, about
 7.6 mW per memory and 168.2 mW for the 22 memories. The sign-off of
 release 2.1 adds the same full-load power, but its memories are clocked far
 less often, and they load about 3.1 mW per memory and 68.5 mW for the 22
-memories. The drop in the tables below rests on that load. The drop of the
+memories. The sign-off of release 2.2 loads them with the same 68.5 mW. The
+drop in the tables below rests on that load. The drop of the
 modem's grid up to the pins adds to it, so the modem-level budget must
 leave room for the block's share.
 
@@ -331,6 +397,15 @@ of commit a80336c (*Release run of release 2.1* in the run records), and
 layout byte for byte and gave the same figures. In the column of release
 2.1, "release" stands for that release run.
 
+The figures of release 2.2 come from its release run, ``make signoff`` in
+a fresh clone of commit a6078b8 (*Release run of release 2.2* in the run
+records), with the clock report of ``make spare-checks`` that it ran on the
+parasitics of its sign-off, and from ``make -j3 handoff RELEASE=2.2`` run
+after it in the same clone. The sign-off counts the spare flops among the
+registers, and the clock report leaves them out. The latency numbers of
+the hand-off constraints come from the register nearest the sign-off's
+register mean, which counts the spare flops.
+
 .. list-table::
    :header-rows: 1
 
@@ -340,93 +415,115 @@ layout byte for byte and gave the same figures. In the column of release
      - Release 1.1
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Worst setup slack, mode ``func``, SS
      - +50.1 ps
      - release
      - +49.4 ps
      - +34.6 ps
      - +16.5 ps
+     - +16.2 ps
    * - Worst hold slack, mode ``func``, SS / FF
      - +31.4 ps / +12.4 ps
      - release
      - +31.4 ps / +12.4 ps
      - +27.6 ps / +9.7 ps
      - +30.1 ps / +10.8 ps
+     - +29.2 ps / +8.5 ps
    * - Mean register arrival, ``clk_core``, SS / TT / FF
      - 297.3 / 239.3 / 209.7 ps
      - release
      - 297.3 / 239.3 / 209.7 ps
      - 291.5 / 234.4 / 205.3 ps
      - 320.2 / 256.6 / 223.8 ps
+     - 320.3 / 256.7 / 223.9 ps, spare flops
+       counted (320.4 ps at SS and 224.0 ps at FF without them)
    * - Mean register arrival, ``clk_reg``, SS / TT / FF
      - 286.2 / 231.5 / 203.6 ps
      - release
      - 288.7 / 233.6 / 205.4 ps
      - 294.1 / 237.4 / 208.4 ps
      - 315.6 / 253.4 / 221.5 ps
+     - 317.2 / 254.6 / 222.6 ps, spare flops
+       counted (317.1 ps at SS and 222.4 ps at FF without them)
    * - Register skew, ``clk_core``
      - 32.6 ps
      - release
      - 32.6 ps
      - 49.6 ps
      - 31.9 ps
+     - 55.7 ps, spare flops counted (38.1 ps
+       without them)
    * - Port registers from their mean, at most
      - 13.2 ps
      - release
      - 13.2 ps
      - 24.8 ps
      - 13.2 ps at SS, 15.4 ps at FF
+     - 19.5 ps at SS, 15.4 ps at FF
    * - Latest ``clk_core`` sink, SS / FF (limit 350 ps)
      - 312.2 / 222.6 ps
      - hand-off
      - 312.3 / 222.7 ps
      - 321.0 / 229.1 ps
      - 333.6 / 239.2 ps
+     - 339.8 / 239.2 ps (clock report of ``make
+       spare-checks``)
    * - Latest ``clk_reg`` sink, SS / FF (limit 420 ps)
      - 286.6 / 204.1 ps
      - hand-off
      - 289.2 / 206.0 ps
      - 295.0 / 209.1 ps
      - 316.0 / 221.8 ps
+     - 317.8 / 223.2 ps (clock report of ``make
+       spare-checks``)
    * - Skew over all ``clk_core`` sinks, SS / FF (limit 80 ps)
      - 64.5 / 48.9 ps
      - hand-off
      - 64.5 / 48.9 ps
      - 74.1 / 56.4 ps
      - 58.9 / 49.0 ps
+     - 65.1 / 49.1 ps (clock report of ``make
+       spare-checks``)
    * - ``core_early`` / ``core_late``, mode ``func``, SS
      - 275.609 / 318.880 ps
      - hand-off
      - 274.938 / 319.638 ps
      - 269.328 / 313.709 ps
      - 296.006 / 344.307 ps
+     - 295.902 / 344.680 ps
    * - ``core_early`` / ``core_late``, mode ``func``, TT
      - 221.139 / 257.412 ps
      - hand-off
      - 222.125 / 256.477 ps
      - 217.576 / 251.145 ps
      - 237.931 / 275.369 ps
+     - 237.480 / 275.984 ps
    * - ``core_early`` / ``core_late``, mode ``func``, FF
      - 193.990 / 225.415 ps
      - hand-off
      - 193.955 / 225.497 ps
      - 190.377 / 220.194 ps
      - 207.739 / 239.916 ps
+     - 207.926 / 239.856 ps
    * - ``reg_early`` / ``reg_late`` after the gate, SS / TT / FF
      - 18.890 / 22.625, 14.587 / 17.390, 12.352 / 14.551 ps
      - hand-off
      - 20.235 / 24.346, 15.612 / 18.674, 13.150 / 15.552 ps
      - 19.985 / 24.236, 15.433 / 18.562, 13.113 / 15.488 ps
      - 50.861 / 60.271, 38.583 / 45.112, 31.845 / 36.997 ps
+     - 52.318 / 62.049, 39.644 / 46.503, 32.766 / 38.160 ps
    * - ``core_early`` / ``core_late``, mode ``shift``, SS / TT / FF
      - 275.043 / 319.330, 221.155 / 257.294, 194.020 / 225.305 ps
      - hand-off
      - 274.294 / 320.139, 221.740 / 256.763, 194.061 / 225.322 ps
      - 269.052 / 314.028, 217.644 / 251.124, 190.814 / 219.810 ps
      - 295.790 / 344.449, 237.941 / 275.304, 207.739 / 239.916 ps
+     - 296.057 / 344.462, 237.462 / 275.955, 207.771 / 239.957 ps
    * - Port slack of the hand-off constraints against the committed ones
      - at most 0.001 ps apart, 1,138 port slacks in each mode and corner
      - hand-off
+     - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
      - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
      - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
      - at most 0.001 ps apart, 1,156 port slacks in each mode and corner
@@ -436,18 +533,22 @@ layout byte for byte and gave the same figures. In the column of release
      - means equal, every register within 0.001 ps
      - means equal, every register within 0.001 ps
      - means equal, every register within 0.001 ps
+     - means equal, every register within
+       0.001 ps, spare flops left out
    * - Static IR drop, ``VDD`` / ``VSS`` (limit 3%)
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - release
      - 2.27% (15.9 mV) / 2.23% (15.6 mV)
      - 2.42% (16.9 mV) / 2.38% (16.6 mV)
      - 0.67% (4.7 mV) / 0.64% (4.5 mV)
+     - 0.71% (4.9 mV) / 0.64% (4.5 mV)
    * - Power, ``workload`` run at TT, memories included
      - 168.6 mW
      - release
      - 168.6 mW
      - 179.4 mW at 833 ps
      - 82.4 mW at 833 ps
+     - 82.8 mW at 833 ps
 
 Figures on the typical memory views
 -----------------------------------
@@ -462,7 +563,11 @@ corner with a doubled derate. These figures rest on it and are estimates:
   and from a memory output +182.0 ps. In the sign-off run of release 2.1
   the worst setup and hold paths touch no memory either, and the worst
   hold into a memory input is +18.0 ps at FF, and from a memory output
-  +150.3 ps (``make lp-checks`` on the parasitics of that run),
+  +150.3 ps (``make lp-checks`` on the parasitics of that run). In the
+  release run of release 2.2 the worst setup and hold paths touch no
+  memory either, and the worst hold into a memory input is +18.1 ps at FF,
+  and from a memory output +150.3 ps (``make spare-checks`` on the
+  parasitics of its sign-off),
 * the arcs of the Liberty views that pass through a memory,
 * the clock arrival at the memory clock pins, and to a small degree every
   arrival of the tree, since the memory clock pins' load comes from the
@@ -485,7 +590,9 @@ By default it builds those of release 2.0 from the grade's layout into
 release 2.1 are built with ``make -j3 handoff RELEASE=2.1`` from its own
 routed layout in ``build/release_2_1/layout`` and the parasitics of its
 sign-off run into ``build/release_2_1/handoff``, and their abstract is then
-compared with release 1.0's in outline and every pin. *Pembina-CSB
+compared with release 1.0's in outline and every pin. Those of release 2.2
+are built in the same way with ``RELEASE=2.2`` into
+``build/release_2_2/handoff``, with the spare map added. *Pembina-CSB
 hand-off views* describes each file, how each release's views are built
 and how they are checked.
 

@@ -2,7 +2,7 @@ Pembina-CSB interface
 =====================
 
 This page gives everything that is seen at the ports and registers of
-``pembina_csb`` in releases 1.1, 2.0 and 2.1. You can verify the block
+``pembina_csb`` in releases 1.1, 2.0, 2.1 and 2.2. You can verify the block
 from it alone. Where two requests can meet on one address or resource, the
 outcome is stated, or it is stated that the order is free.
 
@@ -23,6 +23,10 @@ Release 2.1 has the function of release 2.0, cycle for cycle, at the same
 period. Nothing changed at the ports. The ports, pins, registers and port
 timing are those of release 2.0, and only the memories' clocks are gated
 inside the block.
+
+Release 2.2 has the interface of release 2.1, unchanged, and every rule on
+this page for release 2.1 holds for it, because its only change is a set
+of unused spare cells inside the block.
 
 Clocks and resets
 -----------------

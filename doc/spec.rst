@@ -22,6 +22,9 @@ counters acknowledged by a write"). Release 2.0 has the function of release
 and pins (section "Release 2.0: the 1.2 GHz grade"). Release 2.1 has the
 function of release 2.0 at the same clock, with a clock gate on each
 memory clock pin (section "Release 2.1: memory clock gating in the 1.2 GHz
+grade"). Release 2.2 is release 2.1 with spare cells added to its routed
+layout, so that later function changes of the 1.2 GHz grade can be made in
+the metal layers only (section "Release 2.2: spare cells in the 1.2 GHz
 grade"). Everything else on this page holds for every release, and its
 figures are those of the 1.125 GHz grade.
 
@@ -1793,6 +1796,518 @@ where a release's settings ask for them or where a memory pin is driven by
 a gate, so releases 1.0, 1.1 and 2.0 rebuild with their final DEFs byte
 for byte. The layout is drawn with its memory gates marked in
 ``doc/memory_gates_2_1.png``.
+
+Release 2.2: spare cells in the 1.2 GHz grade
+---------------------------------------------
+
+Reason
+~~~~~~
+
+Every gate and flop in the layout of release 2.1 serves its function, so
+its base layers cannot take a later change of function. Such a change
+would need new cells, and with them new masks of every layer. Release 2.2
+is release 2.1 with spare cells placed among its logic, so that later
+function changes of the 1.2 GHz grade can be made in the metal layers
+only. It has the RTL of release 2.1 and its function, cycle for cycle, at
+833 ps. It keeps the outline, ports, pin shapes and pin order of release
+2.1, which are those of release 1.0, and the place of every release 2.1
+cell, so it drops into the place of release 2.1. The spares are unused in
+release 2.2. The metal-only change that uses them will be a later release
+with its own plan. Releases 1.0, 1.1, 2.0 and 2.1 stay and keep building,
+layout for layout.
+
+Every figure of this section comes from the release run of release 2.2 on
+commit a6078b8 (final DEF MD5 ``e2f0d94b...``, *Release run of release 2.2*
+in the run records), from its sign-off of release 2.2 and from the project
+checks that it ran on the same layout, unless it names another run.
+
+Clusters
+~~~~~~~~
+
+The spares stand in clusters of 17 cells, each with the cells that a small
+change needs next to the logic that it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+   * - Scan flip-flop, of the kind that the scan stitch uses
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - Two-input NAND and NOR
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+   * - Two-input XOR and XNOR
+     - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1 each
+   * - AND-OR-invert and OR-AND-invert, two pairs of inputs
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+   * - Buffer that can drive a 25 um wire
+     - ``BUFx4_ASAP7_75t_R``
+     - 2
+   * - Hold delay, the delay buffer of the flow's own hold repair
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - Tie-low cell of the cluster
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+   * - Cluster
+     - 17 cells, 2.17 um2
+     -
+
+Every spare is RVT. The hold spare is a ``BUFx2``, because every delay
+cell of the kit (``HB1xp67`` to ``HB4xp67``) matches ``*xp*`` on the
+don't-use list (*Pembina-CSB design review*, finding 22). The 13 cells of a
+cluster other than its flops and tie cells count as gates in the rules
+below.
+
+Every spare input is tied low and every spare output is left open. The
+flops' D, SI and SE and the NAND and NOR inputs are on ``spare_cKK_low0``,
+and the other inputs on ``spare_cKK_low1``, each net driven by one tie cell
+of cluster KK. Spare cells are named ``spare_cKK_ROLE`` (``spare_c00_dff0``,
+``spare_c00_nand1`` and so on), and every net that only spares use starts
+with ``spare_`` too. The tie nets are named after their level and not after
+their tie cells, because the sign-off's netlist reader refuses a net and a
+cell of one name. The spares are marked dont_touch in the database, so no
+later repair of the flow sizes, moves or removes them.
+
+Rules
+~~~~~
+
+A register is within reach of a cluster when every cell of the cluster lies
+within 25 um of it, Manhattan, centre to centre. A spare gate or flop is
+within reach of a register at the same distance. The figures met are those
+of the spare report (``make spare-report``,
+``build/release_2_2/checks/spare_report.rst``), and the SLVT share that of
+the area report of ``make spare-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Requirement
+     - Release run
+   * - Reach
+     - every register within 25 um of a complete cluster
+     - 8,856 of 8,856 registers, the farthest
+       (``u_out.g_entry[5].stored[224]``) 24.87 um from cluster c09
+   * - Gather sequencer (``u_gather_seq.*``, 244 registers)
+     - at least 48 spare gates and 8 spare flops within 25 um of each
+       register
+     - at least 52 gates and 8 flops
+   * - Write stage (``u_write_stage.*``, 1,314 registers)
+     - at least 48 spare gates and 8 spare flops within 25 um of each
+       register
+     - at least 52 gates and 8 flops
+   * - Register slave with the status counters (``u_regs.*``,
+       ``u_status.*``, 120 registers)
+     - at least 96 spare gates and 16 spare flops on ``clk_reg`` within
+       25 um of each register
+     - at least 106 gates and 16 flops on ``clk_reg``
+   * - Count
+     - about 2 to 4% of the logic cells, at most 5%
+     - 1,394 cells in 82 clusters, 3.77% of 36,935 logic cells
+   * - Area
+     - at most 5% of the logic cells' area
+     - 2.86% of 6,233.1 um2
+   * - Vt
+     - the spares keep the SLVT share under its limit of 35% of the cells
+     - every spare RVT, SLVT 16.6% of 38,329 cells (release 2.1: 17.2%)
+
+Eight of the 82 clusters serve the register slave, and each of them lies
+within reach of all 120 of its registers, so that their flops can take
+``clk_reg``.
+
+Size of change served
+~~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized for a metal-only change of about 40 gates and 4 flops.
+Each register of the gather sequencer and of the write stage has at least
+48 spare gates and 8 spare flops within reach, so such a change finds its
+cells beside the logic that it changes. Register map changes land in the
+register slave and the status counters, which have twice that, with their
+spare flops on ``clk_reg``.
+
+Release 1.1 added 387 logic cells and 19 ``clk_reg`` registers, and the
+48 gates and 8 flops of a control zone are about a tenth of that (finding
+24). A change of release 1.1's size cannot be made in the metal layers. It
+needs new base layers, as release 1.1 did.
+
+Spare flops and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop has its CLK pin on a leaf net of the built tree, and D, SI
+and SE tied low. A spare flop within 25 um of every register of the register
+slave takes a ``clk_reg`` leaf, and every other one a ``clk_core`` leaf. No
+clock cell is added or moved. No spare flop is behind a clock gate other
+than ``u_clock_reset.u_reg_clock_gate.u_icg``, which makes ``clk_reg``, so
+the spare report traces each flop's clock up to the ``clk_core`` port or
+to the output of that gate, where it stops (finding 23).
+
+Most registers sit behind the 705 clock gates (``ICGx2``) that synthesis
+inserted. In the final DEF of release 2.2, 8,458 registers are behind a
+gate, 326 hang on ungated ``clk_core`` leaves and 72 on ``clk_reg``. Since
+few ungated leaves lie near a cluster, the stage also takes as leaves the
+input nets of those register clock gates. It never
+takes a net that feeds a memory clock gate, because the memory pins'
+offset ahead of the registers was set on those nets (section "Clock tree
+of release 2.1").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf of the spare flop
+     - Spare flops
+   * - ``clk_reg`` leaf of the register slave
+     - 16
+   * - ``clk_core`` leaf of registers, driven by a clock tree buffer
+     - 60
+   * - ``clk_core`` input leaf of register clock gates
+     - 88 (84 of them on ``BUFx2`` delay buffers)
+   * - All
+     - 164, on 88 leaves
+
+A spare flop on a clock gate's input leaf is clocked about a gate delay
+ahead of the registers around it. The spare map gives each flop's leaf kind
+in its last column (``registers`` or ``gates``), and the clock report gives
+the spare flops as a sink class of their own, which the limits leave out.
+At SS the 164 spare flops arrive at 289.6 to 345.3 ps, mean 314.6 ps,
+against a register mean of 320.4 ps (the clock report of ``make
+spare-checks``, read with the parasitics of the sign-off). By the
+sign-off's arrivals, the 88 flops on gate input leaves arrive at 289.7 to
+316.5 ps, mean 302.9 ps, and the 60 on ``clk_core`` leaves of registers at
+312.0 to 345.3 ps, mean 330.9 ps.
+
+For a later change this means that a spare flop on a gate's input leaf
+launches and captures up to about 30 ps ahead of the registers beside it.
+Paths that end at it lose that much setup, and paths that start at it lose
+that much hold, against a register of the same place. A far flop on a leaf
+of registers is clocked up to about 25 ps after the register mean, with
+the opposite effect. The change must be timed with these arrivals, and
+where they do not suit it can take another flop from the spare map.
+
+Most ungated leaves end a chain of ``BUFx2`` delay buffers ahead of a clock
+gate, where a long wire delays every register behind that gate. Such a
+delay-buffer leaf therefore takes at most two spare flops and at most
+15 um of spare wire, counted from each of its new flops to the nearest
+sink of the leaf. A leaf driven by a clock tree buffer (``BUFx12f`` or
+``BUFx16f``) takes 15 um of spare wire as well, and more only where no
+leaf is left within that budget. The budget of the tree-buffer leaves is
+then doubled, as often as needed, for that flop alone. The far clusters
+and the three ``clk_reg`` leaves take their flops that way. The stage log
+(``build/release_2_2/layout/logs/1_spares.log``) gives each flop's leaf,
+the leaf's driver and the distance. Half the flops are within 2.9 um, and
+28 of the 164 are beyond 15 um, every one of them on a tree-buffer leaf.
+The farthest, the two of cluster c66, are 128.2 and 128.8 um away.
+
+The spare wire still moved some registers, as the table shows (clock
+reports of ``make spare-checks`` and ``make lp-checks`` in the release
+run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Plan or limit
+     - Release 2.1
+     - Release 2.2
+   * - Latest ``clk_core`` sink
+     - 350 ps
+     - 333.6 ps
+     - 339.8 ps (``u_gather_seq.queue_valid[1]``)
+   * - Skew over all ``clk_core`` sinks
+     - 80 ps
+     - 58.9 ps
+     - 65.1 ps
+   * - Registers from their mean
+     - at most 20 ps
+     - 18.5 ps
+     - 19.4 ps
+   * - Port registers from their mean
+     - at most 15 ps
+     - 13.2 ps
+     - 19.4 ps, missed
+   * - Memory clock pins ahead of the register mean
+     - 15 to 50 ps
+     - 31.5 to 45.4 ps
+     - 31.6 to 45.7 ps
+   * - Mean register arrival
+     -
+     - 320.2 ps
+     - 320.4 ps
+   * - Latest ``clk_reg`` sink
+     - 420 ps
+     - 316.0 ps
+     - 317.8 ps
+
+The latest register, ``u_gather_seq.queue_valid[1]``, is also the port
+register farthest from the mean. It hangs on the tree-buffer leaf
+``clknet_leaf_10_clock_tap_3_out``, which took four spare flops, three of
+them within 6.5 um and ``spare_c69_dff1`` from 85.8 um away. The DEF shows
+that leaf, and no layout without that flop was made to measure its share.
+The limits hold and the register window of 20 ps is met, but the port
+registers miss the plan's 15 ps (section "Open points of release 2.2").
+
+The sign-off counts the spare flops among the registers. Its register skew
+of 55.7 ps runs from ``spare_c16_dff0`` (289.6 ps) to ``spare_c69_dff1``
+(345.3 ps), against 38.1 ps over the registers alone (release 2.1:
+31.9 ps). Its worst clock slew, 58.1 ps at TT against its limit of 60 ps,
+is at ``spare_c66_dff0``, against 30.3 ps at the worst register and
+26.6 ps in release 2.1. The clock report leaves the spare flops out of its
+comparison with the sign-off and finds every register within 0.001 ps of
+it.
+
+Scan
+~~~~
+
+The spare flops are not in the scan chains. The eight chains keep 1,107
+registers each, and the chain file of release 2.1 is used unchanged. An
+unused spare is therefore outside full scan and is not tested, and the
+spare gates have no test either. The floorplan and scan check leaves the
+``spare_`` flops out of its two scan rules, that every scan flop is on a
+chain and that ``scan_en`` reaches it, and counts them (finding 21). It
+still fails on an ordinary flop left out of a chain, which ``make
+floorplan-bad-chain`` shows on a copy of the layout. A later change that
+puts a spare flop to use leaves it off the chains unless that change
+stitches it in.
+
+Stage
+~~~~~
+
+Release 2.2 is made from release 2.1 as release 1.1 was made from release
+1.0. A scripted stage (``flow/spares.tcl``) works on the routed database of
+release 2.1, and the finishing stage writes the result out. The stage runs
+these steps:
+
+#. It reads the routed database of release 2.1 and its parasitics.
+#. It finds the registers, the zones and the fill, and lets
+   ``scripts/spare_plan.py`` place the clusters.
+#. It takes the fill out only where a spare goes, with every release 2.1
+   cell fixed in its place.
+#. It adds the cells, ties their inputs, hangs each spare flop on its leaf
+   and marks the spares dont_touch.
+#. It fills the rows again and routes only the new and changed nets, the
+   tie nets and the leaves that gained a flop.
+
+The places are found by query from the placed registers, not from a list
+of coordinates, so the stage follows the database that it reads. The
+planner first lays the eight clusters of the register slave at the grid
+points nearest all of its registers. It then picks anchors greedily on a
+2.5 um grid, each time the one that reaches the most registers still short
+of their clusters, and lays that cluster's cells, biggest first, into the
+free sites of the fill nearest the anchor. Anchors are planned 21 um from
+the registers that they serve, so that every cell of a cluster, which
+spreads up to 2.72 um from its centre, stays within 25 um.
+
+In the release run the stage took out 1,483 fill cells and added 1,394
+cells in 82 clusters, with the 164 flops on 88 leaves, and detailed routing
+ended with no violation. The sign-off's ``[frozen]`` table, taken from
+release 2.1's final DEF, found no change of the ports, pins, pin order,
+outline, placement, netlist or clock tree outside the names ``spare*``.
+The sign-off counted 1,394 cells added, none moved, removed or resized, and
+343 nets rerouted.
+
+Verification of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Release run
+   * - Sign-off, ``signoff/pembina_csb_1200mhz_spare.toml``
+     - the locked limits of the grade, ``power_mw`` at most 90 mW, and the
+       ``[frozen]`` table of release 2.1's final DEF except ``spare*``
+     - SIGNOFF PASS, 30 checks passed, ``power_mw`` 82.78 mW
+   * - Sign-off ``equiv`` and ``rtl``
+     - the routed netlist against the synthesized netlist and the RTL of
+       release 2.1
+     - 8,888 register next states, 8,856 register clocks, 448 outputs and
+       4,664 macro inputs, as for release 2.1. The spare flops drive
+       nothing, so they lie outside the comparison
+   * - Sign-off ``bench``, ``coverage``, ``gatesim`` and ``mutants``
+     - the function at every port
+     - 12 runs passed, 684 of 684 lines and 285 of 285 branches covered,
+       24 of 24 gate-level runs passed, 28 of 30 and 18 of 20 mutants
+       caught
+   * - ``make spare-report``
+     - every cluster complete, with allowed masters, tied inputs, open
+       outputs and flops on leaves of the right clock, the reach, the zones
+       and the share
+     - every check passed, 82 clusters
+   * - ``make spare-report-bad``
+     - the spare report on a copy of the layout with one spare input taken
+       off its tie net
+     - fails as it must, on ``spare_c00_nand0`` pin A moved to the
+       register output net ``_00001_``
+   * - Floorplan and scan check, in ``make spare-checks``
+     - the eight chains and ``scan_en``, with the spare flops left out
+     - every check passed, 8 chains of 1,107, ``scan_en`` reaches 8,856
+       of 8,856 flops, 164 spare flops left out of the scan rules
+   * - ``make floorplan-bad-chain``
+     - the same check on a copy of the layout with one register taken off
+       its chain
+     - fails as it must, with ``every scan flop is on a chain (1 are not)``
+   * - Scan shift simulation, in ``make spare-checks``
+     - each chain shifts through the routed netlist
+     - 300 bits through each of the 8 chains, none wrong
+   * - Clock report, in ``make spare-checks``
+     - the insertion and skew limits, with the spare flops as a sink class
+       of their own
+     - limits met, 339.8 ps, 317.8 ps and 65.1 ps at SS
+   * - Pin check of ``make spare-pins-check``
+     - the pins against ``grade/pins_release_1_0.txt``, release 1.0's
+     - the file holds the 603 pins of the layout
+   * - ``make spare-sims``
+     - the four-state power-up run and the saturation run of the release
+       2.1 sources at 833 ps, into ``build/release_2_2``
+     - both pass
+   * - ``make spare-edges``
+     - the memory clock edge count of the release 2.1 sources, into
+       ``build/release_2_2/edges``
+     - passes, 66,406 pin edges and 66,406 accesses in the ``workload``
+       run, none missing or extra in the three runs
+
+``make signoff`` ran the pin check of ``make spare-pins-check``, the
+project checks, the simulations and the edge count (``make spare-checks``,
+``make spare-sims`` and ``make spare-edges``) after the sign-off of release
+2.2, the clock report with that sign-off's parasitics.
+
+Timing of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The spares have tied inputs and open outputs, so no path starts or ends at
+them, and the paths of release 2.1 change only through the spare wire on
+the clock leaves and the rerouted nets. The worst path of each class at SS
+(path classes of ``make spare-checks`` and ``make lp-checks`` in the
+release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Release 2.1
+     - Release 2.2
+   * - Descriptor input to the sequencer queue
+     - +16.5 ps
+     - +16.2 ps
+   * - Aligner's funnel shift
+     - +55.4 ps
+     - +55.5 ps
+   * - Index read to bank address
+     - +45.5 ps
+     - +45.4 ps
+   * - Index read to write guard
+     - +47.9 ps
+     - +49.4 ps
+   * - Counter writes
+     - +63.7 ps
+     - +60.1 ps
+   * - Data bank gate enable
+     - +238.3 ps
+     - +230.6 ps
+   * - Index read gate enable
+     - +270.3 ps
+     - +270.2 ps
+   * - Index write gate enable
+     - +450.8 ps
+     - +449.4 ps
+
+The worst setup path of release 2.2 is +16.2 ps at SS, from the port
+``desc_valid`` to ``u_gather_seq.queue_count[0][5]``, the path of release
+2.1's worst (+16.5 ps). Hold is +29.2 ps at SS, on a scan link from
+``u_index.entry_select[27]`` to ``u_even_group.bank_select[3]``, and
++8.5 ps at FF in mode ``func`` (+8.3 ps in ``shift``), from the input
+``ing_tuser[8]`` to ``u_ingest.beat_user[8]`` (release 2.1: +30.1 and
++10.8 ps). That register hangs on ``clknet_leaf_26_clock_tap_0_out``, the
+leaf that took ``spare_c66_dff0`` from 128.2 um away, and the same path
+had +17.5 ps at FF in release 2.1 (the sign-off timing tables of both
+releases). The worst hold into a memory input is +18.1 ps at FF, and from
+a memory output +150.3 ps.
+
+Build of release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2
+   * - Build
+     - ``make spare-final``, into ``build/release_2_2/layout``, after ``make
+       lp-final``. ``make spare-layout`` stops after the spare stage
+   * - Start
+     - the routed database of release 2.1,
+       ``build/release_2_1/layout/7_eco.odb``, and its parasitics
+   * - Sources, period and constraints
+     - those of release 2.1
+   * - Layout settings that differ
+     - ``spare/settings.tcl``, read after ``lp/settings.tcl``: the cells of
+       a cluster and their ties, the reach, the planning reach and grid,
+       the zones and their clusters, the ``clk_reg`` gate, the leaf budget
+       and the two flops that a delay-buffer leaf can take
+   * - Sign-off
+     - ``signoff/pembina_csb_1200mhz_spare.toml`` with the limits of the
+       1.2 GHz grade, ``power_mw`` at most 90 mW, and a ``[frozen]`` table
+       of release 2.1's final DEF that keeps its ports, pins, pin order,
+       outline, placement, netlist and clock tree, except ``spare*``
+   * - Checks
+     - ``make spare-report`` and ``make spare-report-bad``, and ``make
+       spare-checks``, ``make spare-sims``, ``make spare-edges`` and ``make
+       spare-pins-check``, which run the project checks of release 2.1 on
+       the layout of release 2.2. ``make signoff`` runs them
+   * - Pictures
+     - ``make spare-picture``, ``doc/spares_2_2.png`` and
+       ``doc/layout_2_2.png``
+   * - Hand-off views
+     - ``make -j3 handoff RELEASE=2.2``, into
+       ``build/release_2_2/handoff``, with the spare map
+
+Open points of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 88 of the 164 spare flops hang on the input leaves of synthesis clock
+  gates and are clocked about a gate delay ahead of the registers around
+  them. A later change that uses one must be timed with that clock (section
+  "Spare flops and their clocks").
+* The far spare flops moved the registers of their leaves. The latest
+  register, ``u_gather_seq.queue_valid[1]``, arrives at 339.8 ps at SS,
+  6.2 ps later than the latest of release 2.1 (333.6 ps), on the leaf that
+  took ``spare_c69_dff1`` from 85.8 um away. The same register puts the
+  port registers 19.4 ps from their mean, where the clock plan asks for
+  15 ps (release 2.1: 13.2 ps). The plan figure is reported only, and the
+  sign-off's port skew, 19.5 ps in ``func`` at SS, is inside its limit of
+  41.65 ps. This was not mended. A rule that chose each far flop's leaf by
+  the timing margin of the registers that it would move, or a planner that
+  put the clusters of the far regions nearer an ungated leaf, was not
+  tried.
+* The two spare flops of cluster c66 hang 128.2 and 128.8 um from the
+  nearest sinks of their leaves. ``spare_c66_dff0`` has the worst clock
+  slew of the sign-off, 58.1 ps at TT against its limit of 60 ps, and
+  62.6 ps at SS, a corner at which the sign-off does not judge clock slew.
+* Hold at FF is +8.5 ps in ``func`` and +8.3 ps in ``shift``, from the
+  input ``ing_tuser[8]`` to a register on the leaf of ``spare_c66_dff0``,
+  where release 2.1 had +17.5 ps on the same path.
+* The sign-off counts the spare flops among the registers, so its register
+  skew of release 2.2 (55.7 ps) is not comparable with release 2.1's
+  (31.9 ps). Over the registers alone the clock report gives 38.1 ps.
+* An unused spare is outside full scan and has no test, and a spare flop
+  that a later change uses stays off the chains unless that change stitches
+  it in.
+* A tie net that bore the name of its tie cell (``spare_c00_tie0``) stopped
+  the sign-off's netlist reader in the early run ``spare_early1``, which
+  failed its ``equiv``, ``rtl``, ``structure`` and ``frozen`` checks on it.
+  The tie nets are now named ``spare_cKK_low0`` and ``spare_cKK_low1``. A
+  later change must not give a new net the name of a cell either.
+* CI runs no step of release 2.2. Its layout and checks are built by
+  ``make signoff`` only.
 
 Open points
 -----------

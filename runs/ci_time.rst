@@ -276,6 +276,36 @@ failed`` after 237 s. No other job ran on the machine during it.
    ci: wall time 237 s
    14 passed, 0 failed
 
+With release 2.2
+----------------
+
+Release 2.2 adds no CI step: its spare stage starts from the routed layout
+of release 2.1, and CI builds the flow through placement only. The
+floorplan and scan check that CI runs on every placed release gained the
+spare rule. ``.ci/run`` in a fresh clone of commit 827d8a7, the first
+commit after the release run of release 2.2, with an empty ``HOME`` and only
+the default ``PATH``, ended with ``14 passed, 0 failed`` after 360 s. No
+other job ran on the machine during it.
+
+.. code-block:: text
+
+   ci:   model              pass          1
+   ci:   signoff-function   pass        123
+   ci:   bench-lanes        pass         14
+   ci:   powerup-xcheck     pass          0
+   ci:   eco-function       pass        148
+   ci:   flow               pass         41
+   ci:   equivalence        pass          6
+   ci:   signoff-early      pass         59
+   ci:   grade-flow         pass         41
+   ci:   grade-early        pass         77
+   ci:   grade-equivalence  pass         13
+   ci:   lp-flow            pass         39
+   ci:   lp-early           pass         73
+   ci:   lp-equivalence     pass          8
+   ci: wall time 358 s
+   14 passed, 0 failed
+
 Not checked
 -----------
 

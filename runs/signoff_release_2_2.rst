@@ -82,9 +82,9 @@ the clock reports of ``make spare-checks`` and ``make lp-checks``.
    * - Setup, ``func`` at SS
      - +16.5 ps
      - +16.2 ps
-   * - Hold, SS and FF
-     - +30.1 and +10.8 ps
-     - +29.2 and +8.5 ps
+   * - Hold, SS and FF (``shift`` at FF)
+     - +30.1 and +10.8 ps (+10.8 ps)
+     - +29.2 and +8.5 ps (+8.3 ps)
    * - Latest ``clk_core`` register, SS
      - 333.6 ps
      - 339.8 ps
@@ -94,9 +94,10 @@ the clock reports of ``make spare-checks`` and ``make lp-checks``.
    * - Registers and port registers from their mean, SS
      - 18.5 and 13.2 ps
      - 19.4 and 19.4 ps
-   * - Sign-off port skew and worst clock pin slew
-     - 15.4 ps and 26.6 ps
-     - 19.6 ps and 58.1 ps
+   * - Sign-off port skew, ``func`` at SS (bar 41.65 ps), and worst clock
+       pin slew at TT (limit 60 ps)
+     - 13.2 ps and 26.6 ps
+     - 19.5 ps and 58.1 ps
    * - Static IR drop, worst rail
      - 0.67%
      - 0.71%
@@ -108,7 +109,7 @@ the clock reports of ``make spare-checks`` and ``make lp-checks``.
      - 1,394 cells added, none moved, removed or resized, 343 nets rerouted
 
 The worst clock pin slew of release 2.2, 58.1 ps at TT against the limit
-of 60 ps, is that of ``spare_c66_dff0``, which hangs 128.8 um from a sink
+of 60 ps, is that of ``spare_c66_dff0``, which hangs 128.2 um from a sink
 of its leaf (sign-off ``clocks``: "58.068 ps (at most 60),
 spare_c66_dff0/CLK; 0 of 9020 pins over"). The port register spread misses the plan's 15 ps (reported only).
 Both are listed in the README among the open points.

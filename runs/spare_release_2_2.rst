@@ -154,26 +154,27 @@ setup at +5.4 ps.
 
 The flow's setup figure misled in run 4. It read +5.6 ps, because its port
 delays counted from ``spare_c66_dff0``, the register nearest the mean
-arrival, at the end of a 129 um spare wire. Sign-off, with extracted
+arrival, at the end of a 128.2 um spare wire. Sign-off, with extracted
 parasitics, gives +16.2 ps. Spare flops are registers to the timer, so they
 take part in the mean arrival from which the port delays count.
 
 What remains
 ------------
 
-In the released layout 106 spare flops hang on input leaves of register
-clock gates, 42 on leaves of registers and 16 on the three ``clk_reg``
-leaves. Half the flops are within 2.8 um of a sink of their leaf, 28 are
-beyond 15 um, and the farthest, in cluster c66, are 128.8 um away. Those far
-flops moved the registers of their leaves. The latest register,
-``u_gather_seq.queue_valid[1]``, is 6.2 ps later than the latest of release
-2.1, behind the leaf ``clknet_leaf_10_clock_tap_3_out``, which took
-``spare_c69_dff1`` from about 87 um away. The port registers are 19.4 ps
-from their mean at SS, where the plan asks for 15 ps. The spare flop at the
-end of the longest wire, ``spare_c66_dff0``, has the worst clock pin slew of
-the layout, 58.1 ps at TT against the limit of 60 ps (release 2.1: 26.6 ps).
-Sign-off's port skew, 19.6 ps against its 30 ps bar, and every limit of the
-grade hold. A rule
-that chose each far flop's leaf by the timing margin of the registers that
-it would move, or a planner that put the clusters of the far regions nearer
-an ungated leaf, was not tried.
+In the released layout 88 spare flops hang on input leaves of register
+clock gates, 60 on ``clk_core`` leaves of registers and 16 on the three
+``clk_reg`` leaves, on 88 leaves in all (the spare map of the release run).
+Half the flops are within 2.9 um of a sink of their leaf, 28 are beyond
+15 um, and the farthest, the two of cluster c66, are 128.2 and 128.8 um
+away. Those far flops moved the registers of their leaves. The latest
+register, ``u_gather_seq.queue_valid[1]``, is 6.2 ps later than the latest
+of release 2.1, behind the leaf ``clknet_leaf_10_clock_tap_3_out``, which
+took ``spare_c69_dff1`` from 85.8 um away. It is a port register, and the
+port registers are 19.4 ps from their mean at SS, where the plan asks for
+15 ps. Sign-off's port skew in ``func`` at SS is 19.5 ps against its bar of
+41.65 ps (release 2.1: 13.2 ps). The spare flop at the end of a 128 um wire,
+``spare_c66_dff0``, has the worst clock pin slew of the layout, 58.1 ps at
+TT against the limit of 60 ps (release 2.1: 26.6 ps). Every limit of the
+grade holds. A rule that chose each far flop's leaf by the timing margin of
+the registers that it would move, or a planner that put the clusters of the
+far regions nearer an ungated leaf, was not tried.

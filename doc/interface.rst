@@ -2,7 +2,7 @@ Pembina-CSB interface
 =====================
 
 This page gives everything that is seen at the ports and registers of
-``pembina_csb`` in releases 1.1, 2.0, 2.1 and 2.2. You can verify the block
+``pembina_csb`` in releases 1.1, 2.0, 2.1, 2.2 and 2.3. You can verify the block
 from it alone. Where two requests can meet on one address or resource, the
 outcome is stated, or it is stated that the order is free.
 
@@ -27,6 +27,14 @@ inside the block.
 Release 2.2 has the interface of release 2.1, unchanged, and every rule on
 this page for release 2.1 holds for it, because its only change is a set
 of unused spare cells inside the block.
+
+Release 2.3 differs from release 2.2 in the register port only.
+``STATUS[4:3]`` holds ING_CAUSE, the cause of the latest transfer that
+ingest flagged as an error, and a read-only ``REVISION`` register at 0x18
+gives the release. Addresses from 0x1C up are answered with SLVERR, where
+releases 2.2 and earlier answer SLVERR from 0x18 up. The ports, pins, port
+timing and every other outcome are those of release 2.2, cycle for cycle
+(see "Ingest error cause" and "Revision").
 
 Clocks and resets
 -----------------
@@ -438,7 +446,7 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
      - ``STATUS``
      - RO
      - 0x0000_0001 after power-up
-     - ``[0]`` CFG_READY, the configuration-ready flag. ``[1]`` ING_SYNC, ingest is inside a symbol it took. ``[2]`` GTH_BUSY, a descriptor is queued or an RB is in flight.
+     - ``[0]`` CFG_READY, the configuration-ready flag. ``[1]`` ING_SYNC, ingest is inside a symbol it took. ``[2]`` GTH_BUSY, a descriptor is queued or an RB is in flight. ``[4:3]`` ING_CAUSE, release 2.3 only: cause of the latest ingest error (see "Ingest error cause"); 0 in earlier releases.
    * - 0x0C
      - ``DESC_ERRORS``
      - RW, a write subtracts
@@ -454,10 +462,18 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
      - RW, a write subtracts
      - 0
      - ``[15:0]`` symbols whose 273 RBs were all committed, saturating
+   * - 0x18
+     - ``REVISION``
+     - RO, release 2.3 only
+     - 0x0000_0203
+     - ``[15:8]`` major release, 2. ``[7:0]`` minor release, 3. Releases 2.2 and earlier answer this address with SLVERR.
 
-Unused bits read as 0. A write to ``STATUS`` is ignored and answered with
-OKAY. An address of 0x18 or above is answered with SLVERR, reads return 0
-and writes are ignored.
+Unused bits read as 0. A write to ``STATUS`` or ``REVISION`` is ignored
+and answered with OKAY. In release 2.3 an address of 0x1C or above is
+answered with SLVERR, reads return 0 and writes are ignored. In releases
+2.2 and earlier the same holds from 0x18 up. The address is decoded from
+bits 7:2 in full, so 0x38, 0x58, 0x98 and 0xD8, which share bits 4:2 with
+0x18, are answered with SLVERR like any other address from 0x1C up.
 
 ``STATUS.ING_SYNC`` rises with the first subcarrier of a taken symbol and
 falls after its 3,276th transfer or when it is abandoned. A read returns
@@ -468,6 +484,65 @@ not be seen.
 ``STATUS``, the counters and the configuration-ready flag are registers on
 ``clk_core``, cleared by the core reset only. A register reset leaves them
 as they are.
+
+Ingest error cause
+~~~~~~~~~~~~~~~~~~
+
+Release 2.3 only. ``STATUS.ING_CAUSE`` (bits 4:3) gives the cause of the
+latest transfer that ingest flagged as an error since the last core reset
+(see "Ingest" for the rules). Every transfer that ``ING_ERRORS`` counts is
+flagged; the field takes the cause of every flagged transfer, whether or
+not ``ING_ERRORS`` counts it, so a cause still changes once the counter has
+saturated at 0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ING_CAUSE
+     - Cause of the latest flagged transfer
+   * - 0
+     - none since the core reset
+   * - 1
+     - bad fields at a first subcarrier: the symbol field above 13, or the
+       RB field not 0, at a transfer with ``ing_tuser[15]`` set while
+       ``CTRL.ING_EN`` is high
+   * - 2
+     - a field that differs inside a symbol: the symbol field differs from
+       the one at the first subcarrier, or the RB field differs from the RB
+       that the count of transfers gives
+   * - 3
+     - a length error: a transfer with ``ing_tuser[15]`` set before the
+       symbol's 3,276th transfer, or a transfer after the 3,276th and
+       before the next first subcarrier
+
+A transfer that has two causes is counted once, as before, and gives the
+higher code: a first subcarrier that abandons a symbol before its 3,276th
+transfer and carries bad fields itself gives 3.
+
+The field takes the cause at the ``clk_core`` edge at which ingest
+registers the error, one edge before ``ING_ERRORS`` adds it. A read
+returns the field and the counter as they stood after the ``clk_core`` edge
+before the ``clk_reg`` edge that takes the address, as for the counters.
+A read within 4 edges of a flagged transfer may therefore return the
+new cause with the old count, and never returns a new count with the
+cause of an earlier transfer, unless a later transfer has changed the
+cause again. Two flagged transfers on consecutive edges leave the cause of
+the second.
+
+The field is a register on ``clk_core``. A core reset clears it to 0; a
+register reset leaves it. A transfer that ingest does not flag (a discarded
+transfer of RB 0 without ``ing_tuser[15]``, or the transfers of a symbol
+discarded with ``CTRL.ING_EN`` low) leaves it.
+
+Revision
+~~~~~~~~
+
+Release 2.3 only. ``REVISION`` at 0x18 reads 0x0000_0203, with the major
+release in bits 15:8 and the minor release in bits 7:0. It is read-only:
+a write is ignored and answered with OKAY. It is a constant, so neither
+reset changes it. Software reads ``REVISION`` before it reads
+``ING_CAUSE``. A block that answers the read with SLVERR is release 2.2 or
+earlier, has no ``ING_CAUSE``, and reads 0 in ``STATUS[4:3]``.
 
 Event counters
 ~~~~~~~~~~~~~~

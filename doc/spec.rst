@@ -25,8 +25,11 @@ memory clock pin (section "Release 2.1: memory clock gating in the 1.2 GHz
 grade"). Release 2.2 is release 2.1 with spare cells added to its routed
 layout, so that later function changes of the 1.2 GHz grade can be made in
 the metal layers only (section "Release 2.2: spare cells in the 1.2 GHz
-grade"). Everything else on this page holds for every release, and its
-figures are those of the 1.125 GHz grade.
+grade"). Release 2.3 adds the cause of the latest ingest error to
+``STATUS`` and a ``REVISION`` register, made by rewiring spares of release
+2.2 with every base layer kept (section "Release 2.3: ingest error cause
+and revision register, in metal only"). Everything else on this page holds
+for every release, and its figures are those of the 1.125 GHz grade.
 
 Names
 -----
@@ -2308,6 +2311,197 @@ Open points of release 2.2
   later change must not give a new net the name of a cell either.
 * CI runs no step of release 2.2. Its layout and checks are built by
   ``make signoff`` only.
+
+Release 2.3: ingest error cause and revision register, in metal only
+--------------------------------------------------------------------
+
+Reason
+~~~~~~
+
+A rise of ``ING_ERRORS`` says that ingest flagged transfers, not why, so
+software cannot tell the FFT's framing from its fields without a logic
+analyser. Release 2.3 adds the cause of the latest flagged transfer to
+``STATUS[4:3]`` (ING_CAUSE) and a read-only ``REVISION`` register at 0x18,
+so that software can tell the releases apart and knows whether the cause
+field exists. It is the first change of the 1.2 GHz grade made in the metal
+layers only: every base layer of release 2.2 is kept, the same cells in
+the same places, fill included, with the ports, pin shapes, pin order and
+outline of release 1.0. Everything else behaves as in release 2.2, cycle
+for cycle, at 833 ps. Releases 1.0 to 2.2 stay and keep building, layout
+for layout.
+
+Function
+~~~~~~~~
+
+The rules seen at the ports are given in *Pembina-CSB interface*, sections
+"Registers", "Ingest error cause" and "Revision". In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``STATUS[4:3]`` ING_CAUSE
+     - cause of the latest transfer that ingest flags as an error since the
+       core reset, counted in ``ING_ERRORS`` or not: 0 none, 1 bad fields
+       at a first subcarrier (symbol above 13 or RB not 0), 2 a field that
+       differs inside a symbol (symbol or RB), 3 a length error (a first
+       subcarrier before the symbol's 3,276th transfer, or a transfer after
+       the 3,276th and before the next first subcarrier)
+   * - Two causes at once
+     - a first subcarrier that abandons a symbol and carries bad fields
+       itself gives 3
+   * - When
+     - the field takes the cause at the edge at which ingest registers the
+       flagged transfer, one ``clk_core`` edge before ``ING_ERRORS`` adds
+       it, so a read within 4 edges of an error may see the new cause with
+       the old count
+   * - Resets
+     - cleared by the core reset only, like the other ``STATUS`` bits; a
+       register reset leaves it
+   * - ``REVISION``, 0x18
+     - read-only, 0x0000_0203 (``[15:8]`` major 2, ``[7:0]`` minor 3); a
+       write is ignored and answered with OKAY
+   * - Other addresses
+     - 0x1C and above answer SLVERR, reads return 0 and writes are
+       ignored (releases 2.2 and earlier: 0x18 and above); bits 7:2 are
+       decoded in full, so 0x38, 0x58, 0x98 and 0xD8 answer SLVERR
+   * - Software
+     - reads ``REVISION`` first; a release that answers it with SLVERR has
+       no ING_CAUSE
+
+The field holds the cause of every flagged transfer, counted or not, so
+that a saturated ``ING_ERRORS`` at 0xFFFF does not freeze it: after errors
+of cause 1 have saturated the count, a field fault still loads 2.
+
+Logic
+~~~~~
+
+Ingest classifies each beat into the bad start, the field fault, the
+overrun and a first subcarrier that arrives while a symbol is being taken,
+and registers their OR, with the transfer, as its error event. The cause is
+``{fault or length, bad start or length}``, with length the overrun or a
+first subcarrier while taking, so a length error wins. Two registers on
+``clk_core`` (``u_ingest.ing_cause``) beside the error event register load
+the cause at the same edge as the event and hold it otherwise; the core
+reset clears them. In the slave, word 6 is decoded from address bits 7:2 on
+the read and the write side, the revision bits (0, 1 and 9, all 1) and the
+two cause bits (in the ``STATUS`` word) are ORed into the read data, and the
+SLVERR compare becomes "word above 6". The cause crosses from ``clk_core``
+to ``clk_reg`` in the single-cycle read path of the other ``STATUS`` bits.
+
+Under the event the cause needs only two of ingest's registers: a beat
+with the event and the first-subcarrier flag set is a bad start alone
+(cause 1) unless a symbol was being taken (cause 3), and one without the
+flag is a field fault (cause 2) while a symbol is being taken and an
+overrun (cause 3) otherwise. So the high bit is "not first, or taking" and
+the low bit "first, or not taking". The change uses this form, which equals
+the RTL's wherever the registers load.
+
+The change is about 25 to 35 gates of two inputs and 2 flops, inside the
+size that the spares of release 2.2 serve (section "Release 2.2: spare
+cells in the 1.2 GHz grade").
+
+Method
+~~~~~~
+
+The change is a metal-only ECO on release 2.2's routed database
+(``make GRADE=1200mhz RELEASE=2.3``, into ``build/release_2_3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - Sources
+     - release 2.1's sources with the patch ``eco/release_2_3.patch`` (RTL,
+       model and bench), applied by make to a copy; the sources of every
+       earlier release stay as they are
+   * - Terms
+     - each term that the change needs is found as a net of the release 2.2
+       netlist and proved equal to its RTL signal, and the free spares of
+       each kind within reach are counted, before any binding
+   * - Patch netlist
+     - the changed logic as a netlist of the spare kinds alone (NAND2,
+       NOR2, XOR2, XNOR2, AOI22, OAI22, INV, BUF, the delay buffer and the
+       scan flop), written out, and proved by the sign-off's ``equiv``
+       against the 2.3 RTL
+   * - Binding
+     - a script binds each gate and flop of the patch to a free spare of
+       its kind, by query from the places of the pins that it joins,
+       shortest wire first, and writes the binding table; a used spare's
+       inputs leave their tie net, its unused inputs stay tied; a flop is
+       bound only to a spare whose release 2.2 leaf carries its RTL
+       register's clock, for ING_CAUSE an ungated ``clk_core`` leaf, never
+       a ``clk_reg`` leaf, which stops in a core reset and samples every
+       second edge only
+   * - No base change
+     - no cell is added, moved, resized or removed, and no fill cell is
+       touched; timing repair uses spare buffers and spare delay buffers
+       only, antenna repair only layer changes, since a diode is a cell
+   * - Routing
+     - only the nets that gained or lost a pin, by incremental global and
+       detailed routing on release 2.2's wires; every other wire stays
+   * - Scan
+     - each used spare flop is stitched in metal into the nearest link of a
+       chain that has gained no flop in this release, with scan enable from
+       a nearby ``scan_en`` net, so the 8,858 registers stand in two chains
+       of 1,108 and six of 1,107
+   * - Clocks
+     - each used spare flop keeps its release 2.2 leaf; a flop on a
+       ``clk_core`` leaf of registers is taken before one on a clock gate's
+       input leaf; the clock report judges every ``clk_core`` sink against
+       the insertion and skew limits, the spare flops included
+
+A term that is no net is rebuilt from nets that are, and the ingest half
+may take spares of clusters up to 50 um away, with a spare buffer where
+the wire needs one. A change that still needs a cell that no spare
+provides cannot be made in metal only, and is reported as a miss, never
+mended by adding a cell. A gate that the change no longer needs stays in
+place with its inputs connected and its output on no net.
+
+Checks of release 2.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off: ``signoff/pembina_csb_1200mhz_metal.toml`` includes the
+  locked limits of the grade, judges the patched sources, holds
+  ``power_mw`` at most 90 mW and goals of 0 for ``cells_added``,
+  ``cells_removed``, ``cells_moved`` and ``cells_resized``, and has a
+  ``[frozen]`` table from release 2.2's final DEF keeping its base layers,
+  ports, pins, pin order, outline and clock tree.
+* An own proof shows the 2.3 RTL equal to the 2.1 RTL at every register and
+  output but the two cause registers and, each only where its address is
+  read or written, read data bits 3 and 4 for ``STATUS`` and read data bits
+  0, 1 and 9 and both response codes for word 6. Every other address is
+  compared in full; a decode of word 6 from too few address bits is its bad
+  input and must fail.
+* A layer-by-layer XOR of the 2.3 GDS against 2.2's lists every layer that
+  differs, with its area. Every layer below the first routing metal must be
+  equal; the layers that differ are the masks of the change. A copy with
+  one cell shifted is its bad input.
+* The spare report names each used spare with its binding and nets, checks
+  that a used flop's leaf carries its register's clock (a copy whose cause
+  flop hangs on a ``clk_reg`` leaf is a bad input), holds the unused spares
+  to release 2.2's ties, open outputs and clock leaves, and reports their
+  reach and the count of each kind left, per register and per zone, as
+  figures for the next change. Release 2.2's reach and zone minimums were
+  set for unused spares and do not bind release 2.3.
+* The floorplan and scan check holds a used spare flop (data pin not tied)
+  to the scan rules, and fails on a copy with a used spare off its chain.
+* The clock report judges every ``clk_core`` sink, spare flops included,
+  against 350 ps and 80 ps.
+* The project checks of release 2.2 (clock report per sink class, area
+  report, scan shift through all 8 chains, floorplan and scan check, trunk
+  rule, worst paths, path classes, power-up and saturation runs at 833 ps
+  on the 2.3 sources, pin file check, edge count) run on the 2.3 layout.
+* The bench of the patched sources has cases for each cause and each of its
+  sub-cases, the two-cause case, an error on each ``clk_core`` phase
+  relative to ``clk_reg``, the cause and the count read together and within
+  4 edges, a cause after ``ING_ERRORS`` has saturated, each reset alone in
+  mid-traffic and the first access after it, ``REVISION`` read and written,
+  SLVERR at 0x1C on both paths, and reads and writes of 0x38, 0x58, 0x98
+  and 0xD8. CI runs the sign-off's lock, design, bench, coverage and mutant
+  checks on the patched sources.
 
 Open points
 -----------

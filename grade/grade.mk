@@ -37,3 +37,15 @@ DOC_LAYOUT_PICTURE := doc/layout_2_1.png
 DOC_FLOORPLAN_PICTURE := $(LAYOUT_DIR)/floorplan.png
 PATH_CLASSES += bank_gate_enable index_read_enable index_write_enable
 endif
+
+# Release 2.3: release 2.1's sources with the register map change, synthesized as usual for the
+# sign-off's equivalence; its layout is the metal-only change of metal/metal.mk
+ifeq ($(RELEASE),2.3)
+GRADE_DIR := build/release_2_3
+LAYOUT_DIR := $(GRADE_DIR)/layout
+SYNTH_DIR := $(GRADE_DIR)/synth
+SYNTH_DESIGN := metal/design.json
+SYNTH_PREREQS := build/release_2_3/src/patched.sha256
+GRADE_SETTINGS := lp/settings.tcl
+PATH_CLASSES += bank_gate_enable index_read_enable index_write_enable
+endif

@@ -303,11 +303,17 @@ def main():
                     pending.append(net_of.get((inst, "Y")))
         return found, ports
 
-    # Leave the spare flops out of the chain and scan enable rules, since their scan pins are tied
+    # Leave the unused spare flops out of the chain and scan enable rules, since their scan pins are tied
+    # A spare flop whose data pin is off the tie nets is in use and held to the rules like a register.
+    tie_nets = {net for net, members in nets.items()
+                if any(inst in components and components[inst][0].startswith(("TIELO", "TIEHI")) for inst, _ in members)}
     scan_flops = {n for n, c in components.items() if "SI" in lef_pins.get(c[0], {})}
-    spare_flops = {n for n in scan_flops if n.startswith("spare_")}
+    used_spare_flops = {n for n in scan_flops if n.startswith("spare_") and net_of.get((n, "D")) not in tie_nets}
+    spare_flops = {n for n in scan_flops if n.startswith("spare_")} - used_spare_flops
     scan_flops -= spare_flops
     print(f"check_floorplan: {len(spare_flops)} spare flops left out of the scan rules")
+    print(f"check_floorplan: {len(used_spare_flops)} used spare flops held to the scan rules"
+          + "".join(f" {n}" for n in sorted(used_spare_flops)))
     count = int(settings["SCAN_CHAINS"])
     lengths, seen, tails = [], set(), []
     for c in range(count):
@@ -331,14 +337,18 @@ def main():
         tails.append(tail)
     checker.check(len(lengths) == count and max(lengths) - min(lengths) <= 1,
                   f"{count} chains balanced within one register ({min(lengths)} to {max(lengths)})")
-    checker.check(seen - spare_flops == scan_flops, f"every scan flop is on a chain ({len(scan_flops - seen)} are not)")
+    off_chain = sorted(scan_flops - seen)
+    checker.check(seen - spare_flops == scan_flops, f"every scan flop is on a chain ({len(off_chain)} are not)"
+                  + (": " + " ".join(off_chain[:5]) if off_chain else ""))
     excluded = [t for t in tails if t and any(fnmatch.fnmatchcase(t.replace("\\", ""), p)
                                                for p in settings["SCAN_TAIL_EXCLUDE"])]
     checker.check(not excluded, f"no chain ends on a synchroniser {excluded}")
     recorded = [int(line.split()[1]) for line in open(args.chains) if line.strip() and not line.startswith("#")]
     checker.check(recorded == lengths, f"chain lengths agree with {args.chains}")
     enabled, _ = reached(pins.get(settings["SCAN_ENABLE_PORT"], (0, 0, "", None))[3], "SE")
-    checker.check(set(enabled) >= scan_flops, f"scan enable reaches {len(set(enabled) & scan_flops)} of {len(scan_flops)} flops")
+    not_enabled = sorted(scan_flops - set(enabled))
+    checker.check(not not_enabled, f"scan enable reaches {len(set(enabled) & scan_flops)} of {len(scan_flops)} flops"
+                  + (", not " + " ".join(not_enabled[:5]) if not_enabled else ""))
     fanout = len(nets.get(pins.get(settings["SCAN_ENABLE_PORT"], (0, 0, "", None))[3], []))
     checker.check(fanout <= 16, f"scan enable port drives a buffer tree ({fanout - 1} loads on the port)")
     unswapped = [n for n, c in components.items()

@@ -5,6 +5,7 @@ import argparse
 import json
 import math
 import os
+import re
 import statistics
 import subprocess
 import sys
@@ -15,10 +16,12 @@ CLASSES = [
     ("index_macro", "Index macro clock pins (rclk, wclk)"),
     ("gate_input", "Memory clock gate inputs (CLK)"),
     ("reg_register", "Registers on clk_reg"),
-    ("spare_flop", "Spare flops, on either clock"),
+    ("core_spare", "Spare flops on clk_core"),
+    ("reg_spare", "Spare flops on clk_reg"),
 ]
-CORE_CLASSES = ("core_register", "data_bank", "index_macro")
+CORE_CLASSES = ("core_register", "data_bank", "index_macro", "core_spare")
 SRAM_CLASSES = ("data_bank", "index_macro")
+SPARE_CLASSES = ("core_spare", "reg_spare")
 
 CORE_LATENCY_PS = 350.0
 REG_LATENCY_PS = 420.0
@@ -28,6 +31,8 @@ PLAN_REGISTER_SPREAD_PS = 20.0
 PLAN_PORT_SPREAD_PS = 15.0
 SIGNOFF_TOLERANCE_PS = 1.0
 SIGNOFF_CLOCKS = {"clk_core": "core_register", "clk_reg": "reg_register"}
+SIGNOFF_SPARES = {"clk_core": "core_spare", "clk_reg": "reg_spare"}
+REG_CLOCK_GATE = "u_clock_reset.u_reg_clock_gate.u_icg"
 GATE_NAMES = {"clk": "u_clock_gate", "rclk": "u_read_gate", "wclk": "u_write_gate"}
 
 
@@ -45,6 +50,7 @@ def run_corner(args, corner, work):
 
 def read_sinks(path):
     header, sinks = {}, {name: [] for name, _ in CLASSES}
+    sinks["spare_flop"] = []
     drivers, gates, port_registers = {}, {}, set()
     for line in open(path):
         words = line.split()
@@ -62,6 +68,57 @@ def read_sinks(path):
         else:
             header[words[0]] = " ".join(words[1:])
     return header, sinks, drivers, gates, port_registers
+
+
+def def_clock_nets(path):
+    """Masters and pin nets of a DEF, enough to trace a clock net to its root"""
+    text = open(path).read()
+    masters, pin_net, members = {}, {}, {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section or not nets:
+        raise ValueError(f"no COMPONENTS or NETS section in {path}")
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if len(words) >= 3 and words[0] == "-":
+            masters[words[1]] = words[2]
+    for entry in nets.group(1).split(";"):
+        head = re.split(r"\s\+\s", entry, maxsplit=1)[0].split(None, 2)
+        if len(head) < 2 or head[0] != "-":
+            continue
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[2] if len(head) > 2 else "")
+        members[head[1]] = pins
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = head[1]
+    return masters, pin_net, members
+
+
+def spare_clocks(nets, names):
+    """The clock of each spare flop, traced from its CLK net through clock buffers and gates"""
+    masters, pin_net, members = nets
+    clocks, faults = {}, []
+    for name in names:
+        instance = name.rsplit("/", 1)[0]
+        net, seen, root = pin_net.get((instance, "CLK")), set(), None
+        while net is not None and net not in seen and root is None:
+            seen.add(net)
+            drivers = [(i, p) for i, p in members.get(net, [])
+                       if (i == "PIN" and p == "clk_core")
+                       or (p == "GCLK" and masters.get(i, "").startswith("ICG"))
+                       or (p == "Y" and masters.get(i, "").startswith(("BUF", "INV", "CKINV")))]
+            if len(drivers) != 1:
+                break
+            driver, pin = drivers[0]
+            if driver == "PIN":
+                root = "clk_core"
+            elif driver == REG_CLOCK_GATE:
+                root = "clk_reg"
+            else:
+                net = pin_net.get((driver, "CLK" if pin == "GCLK" else "A"))
+        if root is None:
+            faults.append(f"the clock of {name} can't be traced, it stops at net {net}")
+        clocks[name] = root
+    return clocks, faults
 
 
 def judge_gates(drivers, gates):
@@ -163,23 +220,18 @@ def compare_signoff(folder, results):
     for corner in ("slow", "fast"):
         label = "SS" if corner == "slow" else "FF"
         figures, means, signoff_sinks = read_signoff(folder, corner)
-        # Sign-off counts the spare flops among the registers, so its means are taken again without them
-        for clock, pins in signoff_sinks.items():
-            spares = [pin for pin in pins if pin.startswith("spare_")]
-            if spares:
-                for pin in spares:
-                    del pins[pin]
-                means[clock] = statistics.fmean(pins.values())
         sinks = results[corner][1]
+        spared = any(sinks[name] for name in SPARE_CLASSES)
         for clock, name in SIGNOFF_CLOCKS.items():
-            ours = dict(sinks[name])
+            ours = dict(sinks[name] + sinks[SIGNOFF_SPARES[clock]])
             theirs = signoff_sinks[clock]
             common = sorted(set(ours) & set(theirs))
             only_ours, only_theirs = len(set(ours) - set(theirs)), len(set(theirs) - set(ours))
             mean = statistics.fmean(ours.values())
             worst = max((abs(ours[pin] - theirs[pin]) for pin in common), default=float("inf"))
             gap = abs(mean - means[clock])
-            rows.append([f"{clock} registers, {label}", f"{len(common)} ({only_ours}, {only_theirs})",
+            kind = "registers and spare flops" if spared else "registers"
+            rows.append([f"{clock} {kind}, {label}", f"{len(common)} ({only_ours}, {only_theirs})",
                          f"{mean:.3f}", f"{means[clock]:.3f}", f"{gap:.3f}", f"{worst:.3f}"])
             if only_ours or only_theirs:
                 faults.append(f"{clock} at {label}: {only_ours} registers only here, {only_theirs} only in sign-off")
@@ -187,7 +239,7 @@ def compare_signoff(folder, results):
                 faults.append(f"{clock} at {label}: mean {gap:.3f} ps and a register {worst:.3f} ps from sign-off")
     spreads = []
     for corner in ("slow", "fast"):
-        times = [t for _, t in results[corner][1]["core_register"]]
+        times = [t for name in ("core_register", "core_spare") for _, t in results[corner][1][name]]
         spreads.append(max(times) - min(times))
     return rows, faults, figures, max(spreads)
 
@@ -266,9 +318,45 @@ def main():
         return 1
     gated = bool(gates) or any(master.startswith("ICG") for _, master, _ in drivers.values())
     classes = CLASSES if gated else [c for c in CLASSES if c[0] != "gate_input"]
-    spared = bool(results["slow"][1]["spare_flop"])
-    if not spared:
-        classes = [c for c in classes if c[0] != "spare_flop"]
+
+    # Sort the spare flops by the clock that reaches them
+    # Every spare flop of the layout must be a sink, since the timing run leaves out a flop whose
+    # clock pin no clock reaches.
+    spare_names = {pin for pin, _ in results["slow"][1]["spare_flop"]}
+    spared = bool(spare_names)
+    if spare_names != {pin for pin, _ in results["fast"][1]["spare_flop"]}:
+        print("clock_report: FAIL: the corner runs differ in the spare flops")
+        return 1
+    try:
+        nets = def_clock_nets(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"clock_report: FAIL: can't read the nets of {args.def_file}: {error}")
+        return 1
+    masters, pin_net, _ = nets
+    in_layout = {f"{cell}/CLK" for cell, pin in pin_net if pin == "CLK" and cell.startswith("spare_")}
+    in_layout |= {f"{cell}/CLK" for cell, master in masters.items()
+                  if cell.startswith("spare_") and master.startswith(("SDF", "DFF", "ASYNC_DFF"))}
+    unclocked = sorted(in_layout - spare_names)
+    for name in unclocked:
+        print(f"clock_report: FAIL: the spare flop {name.rsplit('/', 1)[0]} is a sink of neither clock")
+    if unclocked:
+        print(f"clock_report: FAIL: {len(unclocked)} spare flops without a clock, no report written")
+        return 1
+    if spared:
+        spare_clock, trace_faults = spare_clocks(nets, sorted(spare_names))
+        for fault in trace_faults:
+            print(f"clock_report: FAIL: {fault}")
+        if trace_faults:
+            print(f"clock_report: FAIL: {len(trace_faults)} spare flops without a traced clock, no report written")
+            return 1
+        for corner in ("slow", "fast"):
+            sinks = results[corner][1]
+            for pin, arrival in sinks["spare_flop"]:
+                sinks["core_spare" if spare_clock[pin] == "clk_core" else "reg_spare"].append((pin, arrival))
+        counts = {clock: sum(1 for c in spare_clock.values() if c == clock) for clock in SIGNOFF_CLOCKS}
+        print(f"clock_report: {len(spare_names)} spare flops, {counts['clk_core']} on clk_core and "
+              f"{counts['clk_reg']} on clk_reg", flush=True)
+    classes = [c for c in classes if c[0] not in SPARE_CLASSES or results["slow"][1][c[0]]]
     if gated:
         pin_gates, gate_faults = judge_gates(drivers, gates)
         for fault in gate_faults:
@@ -284,13 +372,18 @@ def main():
               "counted from the clk_core port, so the 5% derates cancel. "
               "The memories have a typical view only, so every figure that includes them is an estimate.", ""]
     if gated:
+        judged = "the registers, the spare flops and the memory clock pins" if spared else \
+            "the registers and the memory clock pins only"
         lines += ["Each memory clock pin is driven by its own clock gate, placed next to the pin. The gates' "
                   "CLK inputs form a sink class of their own, which the limits leave out, so the insertion "
-                  "and skew limits judge the registers and the memory clock pins only.", ""]
+                  f"and skew limits judge {judged}.", ""]
     if spared:
-        lines += ["The spare flops have their data pins tied and their outputs open, so no path starts or ends at "
-                  "them. They form a class of their own, which the limits and the comparison with sign-off leave "
-                  "out. A spare flop on a clock gate's input leaf is clocked a gate delay ahead of the registers.", ""]
+        lines += ["The spare flops (cells named spare_*) are sinks of their clocks like the registers. Each is "
+                  "counted on the clock that its CLK net leads back to in the layout, so the insertion and skew "
+                  "figures of all clk_core sinks, the clk_reg insertion figure and the comparison with sign-off "
+                  "include them. They are listed on lines of their own. The mean register arrival, the memory "
+                  "clock offsets and the plan figures are taken over the registers alone. A spare flop on a "
+                  "clock gate's input leaf is clocked about a gate delay ahead of the registers around it.", ""]
     figures = {}
     for corner in ("slow", "fast"):
         sinks = results[corner][1]
@@ -352,7 +445,9 @@ def main():
         label = "SS" if corner == "slow" else "FF"
         checks = [
             (f"insertion delay, clk_core sinks, {label}", core["max"], CORE_LATENCY_PS),
-            (f"insertion delay, clk_reg sinks, {label}", per_class["reg_register"]["max"], REG_LATENCY_PS),
+            (f"insertion delay, clk_reg sinks, {label}",
+             max(per_class[name]["max"] for name in ("reg_register", "reg_spare") if name in per_class),
+             REG_LATENCY_PS),
             (f"skew, all clk_core sinks, {label}", core["spread"], CORE_SKEW_PS),
         ]
         for text, value, limit in checks:
@@ -416,9 +511,17 @@ def main():
         if skew is None or latency is None:
             print(f"clock_report: FAIL: the sign-off run {args.signoff} gives no clock_skew_ns or clock_latency_ns")
             return 1
-        lines += [f"Sign-off gives a clock latency of {latency * 1000:.1f} ps and a register skew of "
-                  f"{skew * 1000:.1f} ps, against a mean of {figures['slow'][0]['core_register']['mean']:.1f} ps "
-                  f"and a largest clk_core register spread of {spread:.1f} ps here.", ""]
+        if spared:
+            core_sinks = results["slow"][1]["core_register"] + results["slow"][1]["core_spare"]
+            lines += [f"Sign-off counts the spare flops among its registers, so they are compared with the "
+                      f"registers of their clock. It gives a clock latency of {latency * 1000:.1f} ps and a "
+                      f"register skew of {skew * 1000:.1f} ps, against a mean of "
+                      f"{statistics.fmean(t for _, t in core_sinks):.1f} ps and a largest spread of "
+                      f"{spread:.1f} ps over the clk_core registers and spare flops here.", ""]
+        else:
+            lines += [f"Sign-off gives a clock latency of {latency * 1000:.1f} ps and a register skew of "
+                      f"{skew * 1000:.1f} ps, against a mean of {figures['slow'][0]['core_register']['mean']:.1f} ps "
+                      f"and a largest clk_core register spread of {spread:.1f} ps here.", ""]
         for fault in compare_faults:
             print(f"clock_report: FAIL: sign-off differs: {fault}")
         for row in compare_rows:

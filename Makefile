@@ -186,8 +186,9 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 include scripts/checks.mk
-# Hand-off views of release 2.0 (the 1.2 GHz grade), from its layout and sign-off run. Release 2.2's
-# are built with RELEASE=2.2, into build/release_2_2/handoff, release 2.1's with RELEASE=2.1, into
+# Hand-off views of release 2.0 (the 1.2 GHz grade), from its layout and sign-off run. Release 2.3's
+# are built with RELEASE=2.3, into build/release_2_3/handoff, release 2.2's with RELEASE=2.2, into
+# build/release_2_2/handoff, release 2.1's with RELEASE=2.1, into
 # build/release_2_1/handoff, release 1.1's with RELEASE=1.1, into build/eco/handoff, and release 1.0's
 # with RELEASE=1.0, into build/handoff.
 RELEASE ?= 2.0
@@ -212,6 +213,12 @@ HANDOFF_DIR ?= build/release_2_2/handoff
 HANDOFF_SPEF_DIR ?= build/signoff/pembina_csb_1200mhz_spare/parasitics
 HANDOFF_GRADE_SDC := constraints/grade_1200mhz.sdc
 endif
+ifeq ($(RELEASE),2.3)
+HANDOFF_FROM ?= build/release_2_3/layout
+HANDOFF_DIR ?= build/release_2_3/handoff
+HANDOFF_SPEF_DIR ?= build/signoff/pembina_csb_1200mhz_metal/parasitics
+HANDOFF_GRADE_SDC := constraints/grade_1200mhz.sdc
+endif
 ifeq ($(RELEASE),2.0)
 HANDOFF_FROM ?= build/grade_1200mhz/layout
 HANDOFF_DIR ?= build/grade_1200mhz/handoff
@@ -225,6 +232,7 @@ include eco/eco.mk
 include grade/rules.mk
 include lp/lp.mk
 include spare/spare.mk
+include metal/metal.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci

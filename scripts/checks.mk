@@ -120,13 +120,17 @@ project-checks:
 # Release 2.1 adds the check of its pins, its power-up and saturation runs, the equivalence of its
 # netlist with its RTL and of its RTL with release 2.0's, and the memory clock edge count. Release 2.2,
 # release 2.1 with spare cells, adds the check of its pins, the spare report and its bad inputs, and
-# the power-up, saturation and edge count runs of its RTL, which is release 2.1's.
+# the power-up, saturation and edge count runs of its RTL, which is release 2.1's. Release 2.3, the
+# metal-only change of release 2.2, adds the check of its pins, its project checks (among them the
+# spare report, the scan check, the layer comparison with release 2.2 and the proof of its terms, each
+# with its bad input), the power-up, saturation and edge count runs of its sources, and the proof of
+# its RTL against release 2.1's with its bad input.
 SIGNOFF_OUT := build/signoff/pembina_csb
 # Release 2.0 adds two more mutant draws on its sources, each into its own folder
 MUTANT_SEEDS := 2 3
 MUTANT_JOBS ?= 8
 
-signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final spare-final
+signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final spare-final metal-final metal-synth
 	@status=0; failed=""; \
 	echo "signoff: release 1.0, running signoff/pembina_csb.toml"; \
 	signoff run signoff/pembina_csb.toml || { status=1; failed="$$failed sign-off"; }; \
@@ -166,6 +170,11 @@ signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final s
 	echo "signoff: release 2.2, running signoff/pembina_csb_1200mhz_spare.toml"; \
 	signoff run signoff/pembina_csb_1200mhz_spare.toml || { status=1; failed="$$failed sign-off-2.2"; }; \
 	for check in spare-pins-check spare-checks spare-sims spare-edges; do \
+	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	echo "signoff: release 2.3, running signoff/pembina_csb_1200mhz_metal.toml"; \
+	signoff run signoff/pembina_csb_1200mhz_metal.toml || { status=1; failed="$$failed sign-off-2.3"; }; \
+	for check in metal-pins-check metal-checks metal-sims metal-edges metal-equiv metal-equiv-bad; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

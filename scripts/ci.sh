@@ -39,7 +39,7 @@ verdict() {
 }
 
 # Sign-off function checks, then the bench at 6 lanes and the four-state power-up run, then the
-# function checks and the power-up run of release 1.1 on the patched sources
+# function checks and the power-up run of releases 1.1 and 2.3 on their patched sources
 function_lane() {
   step signoff-function signoff run signoff/pembina_csb.toml --only lock,design,bench,coverage,mutants \
     -j "$function_jobs" --out "$out/signoff_function"
@@ -48,6 +48,9 @@ function_lane() {
   step powerup-xcheck make powerup-xcheck
   step eco-function make eco-function ECO_FUNCTION_JOBS="$function_jobs" ECO_FUNCTION_OUT="$out/signoff_eco_function"
   verdict "$out/eco-function.log"
+  step metal-function make metal-function METAL_FUNCTION_JOBS="$function_jobs" \
+    METAL_FUNCTION_OUT="$out/signoff_metal_function"
+  verdict "$out/metal-function.log"
 }
 
 # Reference model, flow through placement, equivalence and the early sign-off on the placed design,

@@ -13,8 +13,8 @@ MASK = (1 << WIDTH) - 1
 
 
 def read_terms(path):
-    """define NAME = EXPR, term NAME = EXPR, search NAME NET..., prefer NAME NET, place NAME INSTANCE"""
-    defines, terms, search, prefer = {}, collections.OrderedDict(), {}, {}
+    """define NAME = EXPR, term NAME = EXPR, search NAME NET..., prefer NAME NET, anchor NAME INSTANCE"""
+    defines, terms, search, prefer, anchors = {}, collections.OrderedDict(), {}, {}, collections.OrderedDict()
     for number, raw in enumerate(open(path), 1):
         line = raw.split("#", 1)[0].strip()
         if not line:
@@ -29,12 +29,15 @@ def read_terms(path):
         elif kind == "prefer":
             name, net = rest.split()
             prefer[name] = net
+        elif kind == "anchor":
+            name, inst = rest.split()
+            anchors[name] = inst
         else:
             sys.exit(f"metal_terms: {path}:{number}: unknown line '{line}'")
     for name in terms:
         if name not in search:
             sys.exit(f"metal_terms: term {name} has no search roots")
-    return defines, terms, search, prefer
+    return defines, terms, search, prefer, anchors
 
 
 def expand(expr, defines, depth=0):
@@ -88,7 +91,7 @@ def main():
     netlist = Netlist(args.netlist, liberty)
     print(f"metal terms: {len(netlist.insts)} instances in {args.netlist}")
     places = read_def_places(args.def_file)
-    defines, terms, search, prefer = read_terms(args.terms)
+    defines, terms, search, prefer, anchors = read_terms(args.terms)
 
     # Random values on every register output and port
     registers = {}
@@ -231,6 +234,27 @@ def main():
         out += [f"   * - {term}", f"     - ``{net}``", f"     - {polarity}", f"     - ``{driver}``", f"     - {where}",
                 f"     - {count}", f"     - {size}"]
         out += [f"     - {c}" for c in counts]
+    # Spares of each kind about the places where the change lands
+    if anchors:
+        out += ["", "Spares of each kind within reach of the places where the change lands:", "",
+                ".. list-table::", "   :header-rows: 1", "", "   * - Place", "     - Instance", "     - Reach",
+                "     - Clusters", "     - Spares"]
+        for name, inst in anchors.items():
+            if inst not in places:
+                sys.exit(f"metal_terms: no instance {inst} for anchor {name}")
+            ax, ay, _ = places[inst]
+            for reach in args.reach:
+                near = collections.Counter()
+                clusters = set()
+                for kind, items in spares.items():
+                    for spare, x, y in items:
+                        if abs(x - ax) + abs(y - ay) <= reach:
+                            near[kind] += 1
+                            clusters.add(spare.split("_")[1])
+                out += [f"   * - {name}", f"     - ``{inst}``", f"     - {reach:g} um", f"     - {len(clusters)}",
+                        "     - " + " ".join(f"{k}:{near[k]}" for k in sorted(spares))]
+                print(f"metal terms: {name}: {len(clusters)} clusters within {reach:g} um, "
+                      + " ".join(f"{k}:{near[k]}" for k in sorted(spares)))
     open(args.report, "w").write("\n".join(out) + "\n")
     print(f"metal terms: {len(found)} of {len(terms)} terms found as nets; wrote {args.report}, "
           f"{args.proof_net} and {args.proof_ref}")

@@ -151,3 +151,29 @@ saturation-verilator: $(SATURATION_DIR)/verilator/csb_saturation_tb
 	$< +verilator+seed+1 +period_ns=$(SIM_PERIOD_NS) $(SATURATION_ARGS) 2>&1 | tee $$log; \
 	if $(call sim_passed,$$log); then echo "saturation-verilator: pass"; \
 	else echo "saturation-verilator: FAIL, see $$log"; exit 1; fi
+
+# One bench run on a copy of the sources with a bad-input patch, which must fail
+# BAD_SRC holds rtl/ as the design file names it; the copy's list names the patched files instead.
+BAD_SRC ?=
+BAD_PATCH ?=
+BAD_RUN ?= test=errors
+BAD_DIR ?= $(SIM_DIR)/bad/$(basename $(notdir $(BAD_PATCH)))
+
+.PHONY: bench-bad
+bench-bad:
+	@test -n "$(BAD_SRC)" && test -f "$(BAD_PATCH)" || { echo "bench-bad: FAIL: no sources or no patch"; exit 1; }
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/src && cp -r $(BAD_SRC)/rtl $(BAD_DIR)/src/
+	@patch -d $(BAD_DIR)/src -p1 --quiet --no-backup-if-mismatch < $(BAD_PATCH) \
+	  || { echo "bench-bad: FAIL: $(BAD_PATCH) did not apply"; exit 1; }
+	@if diff -r -q $(BAD_SRC)/rtl $(BAD_DIR)/src/rtl > /dev/null; then \
+	  echo "bench-bad: FAIL: $(BAD_PATCH) changed nothing"; exit 1; fi
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) | sed 's|^$(BAD_SRC)/rtl/|$(BAD_DIR)/src/rtl/|' > $(BAD_DIR)/files.f
+	@grep -q '^$(BAD_DIR)/src/rtl/' $(BAD_DIR)/files.f || { echo "bench-bad: FAIL: the file list names no copied source"; exit 1; }
+	@log=$(BAD_DIR)/run.log; \
+	poppy sim -f $(BAD_DIR)/files.f $(SIM_BENCH) --top csb_tb --seed 1 --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  $$(echo +$(BAD_RUN) | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	if ! grep -q '^bench: test ' $$log; then echo "bench-bad: FAIL: the run did not start, see $$log"; exit 1; fi; \
+	if $(call sim_passed,$$log); then echo "bench-bad: FAIL: run $(BAD_RUN) passed with $(notdir $(BAD_PATCH))"; exit 1; fi; \
+	grep -m 1 -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log | cut -c 1-300 | sed 's/^/bench-bad:   /'; \
+	echo "bench-bad: run $(BAD_RUN) fails with $(notdir $(BAD_PATCH)), as it must"

@@ -189,6 +189,18 @@ metal-sims: metal-src
 	else echo "metal: FAILED:$$failed"; fi; \
 	exit $$status
 
+# The bench of release 2.3 on two bad copies of its RTL: word 6 decoded from address bits 4:2 alone
+# (the aliases of REVISION, run config) and a cause that lets bad fields win over a length error
+# (the two-cause case, run errors). Each run must fail.
+METAL_BENCH_BAD := revision_decode:test=config cause_priority:test=errors
+
+.PHONY: metal-bench-bad
+metal-bench-bad: metal-src
+	@status=0; for item in $(METAL_BENCH_BAD); do \
+	  $(CHECK_MAKE) -f tools/sim.mk bench-bad $(METAL_SIM_VARS) BAD_SRC=$(METAL_SRC) \
+	    BAD_PATCH=metal/bad_input/$${item%%:*}.patch BAD_RUN=$${item#*:} || status=1; \
+	done; exit $$status
+
 # The memory clock edge count of release 2.1, run on the release 2.3 sources and bench
 metal-edges: metal-src
 	@$(CHECK_MAKE) lp-edges EDGES_SRC=$(METAL_SRC) EDGES_DIR=$(METAL_BUILD)/edges EDGES_BENCH=$(METAL_SRC)/tb/csb_tb.sv

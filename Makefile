@@ -57,7 +57,10 @@ $(eval $(call stage,1_floorplan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_3_power_grid.
 
 # Global placement, scan stitching, repair and detailed placement
 $(eval $(call stage,2_1_global_place,flow/global_place.tcl,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FUNC)))
+# Release 2.3 is no placement of its own: its chain list and GDS come from its metal-only stage
+ifneq ($(RELEASE),2.3)
 $(eval $(call stage,2_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/2_1_global_place.odb,$(LAYOUT_DIR)/scan_chains.txt))
+endif
 $(eval $(call stage,2_place,flow/detail_place.tcl,$(LAYOUT_DIR)/2_2_scan_stitch.odb $(SDC_FUNC),$(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v))
 
 # Clock tree, and timing repair behind it at SS and FF
@@ -131,11 +134,13 @@ eco: $(LAYOUT_DIR)/7_eco.odb
 final: eco $(LAYOUT_DIR)/final.gds final-picture
 
 # Stream the final DEF out with the cells' layouts
+ifneq ($(RELEASE),2.3)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_eco.odb flow/stream_gds.py flow/settings.tcl
 	@echo "layout: streaming $@"
 	@$(PYTHON) flow/stream_gds.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl --out $@ \
 	  > $(LAYOUT_DIR)/logs/stream_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/stream_gds.log; exit 1; }
 	@grep -h '^gds:' $(LAYOUT_DIR)/logs/stream_gds.log | sed 's/^/layout:   /'
+endif
 
 # Pictures of the routed design, full size and small for the README, and its floorplan
 DOC_LAYOUT_PICTURE ?= doc/layout.png

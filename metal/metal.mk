@@ -189,10 +189,11 @@ metal-sims: metal-src
 	else echo "metal: FAILED:$$failed"; fi; \
 	exit $$status
 
-# The bench of release 2.3 on two bad copies of its RTL: word 6 decoded from address bits 4:2 alone
-# (the aliases of REVISION, run config) and a cause that lets bad fields win over a length error
-# (the two-cause case, run errors). Each run must fail.
-METAL_BENCH_BAD := revision_decode:test=config cause_priority:test=errors
+# The bench of release 2.3 on bad copies of its RTL: word 6 decoded from address bits 4:2 alone
+# (the aliases of REVISION, run config), a cause that lets bad fields win over a length error (the
+# two-cause case, run errors), and mutant 94 of the seed 3 draw, which replays the packer's last record
+# after a core reset (run core_reset). Each run must fail.
+METAL_BENCH_BAD := revision_decode:test=config cause_priority:test=errors coarse_valid_reset:test=core_reset
 
 .PHONY: metal-bench-bad
 metal-bench-bad: metal-src
@@ -204,6 +205,23 @@ metal-bench-bad: metal-src
 # The memory clock edge count of release 2.1, run on the release 2.3 sources and bench
 metal-edges: metal-src
 	@$(CHECK_MAKE) lp-edges EDGES_SRC=$(METAL_SRC) EDGES_DIR=$(METAL_BUILD)/edges EDGES_BENCH=$(METAL_SRC)/tb/csb_tb.sv
+
+# Mutant 15 of the seed 3 draw holds the read clock gate of index macro 0 open. No port sees it, and
+# the edge count must fail on it.
+METAL_EDGES_MUTANT := $(METAL_BUILD)/edges_mutant
+
+.PHONY: metal-edges-mutant
+metal-edges-mutant: metal-src
+	@rm -rf $(METAL_EDGES_MUTANT) && mkdir -p $(METAL_EDGES_MUTANT)/src && cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_EDGES_MUTANT)/src/
+	@patch -d $(METAL_EDGES_MUTANT)/src -p1 --quiet --no-backup-if-mismatch < metal/bad_input/read_gate_open.patch \
+	  || { echo "metal-edges-mutant: the patch did not apply"; exit 1; }
+	@if $(CHECK_MAKE) lp-edges EDGES_SRC=$(METAL_EDGES_MUTANT)/src EDGES_DIR=$(METAL_EDGES_MUTANT)/edges \
+	  EDGES_BENCH=$(METAL_EDGES_MUTANT)/src/tb/csb_tb.sv > $(METAL_EDGES_MUTANT)/edge_count.out 2>&1; then \
+	  cat $(METAL_EDGES_MUTANT)/edge_count.out; echo "metal-edges-mutant: the open read gate passed the edge count"; exit 1; fi
+	@grep -q 'FAIL u_index.g_macro\[0\] rclk: [0-9]* pin edges without an access' $(METAL_EDGES_MUTANT)/edge_count.out \
+	  || { cat $(METAL_EDGES_MUTANT)/edge_count.out; echo "metal-edges-mutant: the edge count failed, but not on the open gate"; exit 1; }
+	@grep -e ': FAIL ' -e '^edge count: FAIL' $(METAL_EDGES_MUTANT)/edge_count.out | sed 's/^/metal-edges-mutant:   /'
+	@echo "metal-edges-mutant: the edge count fails on the open read gate of index macro 0, as it must"
 
 # Function checks of release 2.3 for continuous integration: the sign-off's lock, design, bench,
 # coverage and mutant checks on the patched sources, then the four-state power-up run

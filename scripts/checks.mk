@@ -174,7 +174,7 @@ signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final s
 	done; \
 	echo "signoff: release 2.3, running signoff/pembina_csb_1200mhz_metal.toml"; \
 	signoff run signoff/pembina_csb_1200mhz_metal.toml || { status=1; failed="$$failed sign-off-2.3"; }; \
-	for check in metal-pins-check metal-checks metal-sims metal-bench-bad metal-edges metal-equiv metal-equiv-bad; do \
+	for check in metal-pins-check metal-checks metal-sims metal-bench-bad metal-edges metal-edges-mutant metal-equiv metal-equiv-bad; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED:$$failed"; fi; \

@@ -86,7 +86,7 @@ passed=0
 failed=0
 failures=""
 echo "ci: step times (s)"
-for name in model signoff-function bench-lanes powerup-xcheck eco-function flow equivalence signoff-early \
+for name in model signoff-function bench-lanes powerup-xcheck eco-function metal-function flow equivalence signoff-early \
   grade-flow grade-early grade-equivalence lp-flow lp-early lp-equivalence; do
   result="missing 0"
   [ -f "$out/$name.status" ] && result=$(cat "$out/$name.status")

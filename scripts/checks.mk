@@ -123,10 +123,11 @@ project-checks:
 # the power-up, saturation and edge count runs of its RTL, which is release 2.1's. Release 2.3, the
 # metal-only change of release 2.2, adds the check of its pins, its project checks (among them the
 # spare report, the scan check, the layer comparison with release 2.2 and the proof of its terms, each
-# with its bad input), the power-up, saturation and edge count runs of its sources, and the proof of
-# its RTL against release 2.1's with its bad input.
+# with its bad input), the power-up, saturation and edge count runs of its sources, its bench on bad
+# copies of its RTL, the edge count on the copy of a surviving mutant, the mutant draws of seeds 2 and
+# 3 on its sources, and the proof of its RTL against release 2.1's with its bad input.
 SIGNOFF_OUT := build/signoff/pembina_csb
-# Release 2.0 adds two more mutant draws on its sources, each into its own folder
+# Releases 2.0 and 2.3 add two more mutant draws on their sources, each into its own folder
 MUTANT_SEEDS := 2 3
 MUTANT_JOBS ?= 8
 
@@ -174,6 +175,11 @@ signoff: final build/layout/final.def eco-final eco-synth grade-final lp-final s
 	done; \
 	echo "signoff: release 2.3, running signoff/pembina_csb_1200mhz_metal.toml"; \
 	signoff run signoff/pembina_csb_1200mhz_metal.toml || { status=1; failed="$$failed sign-off-2.3"; }; \
+	for seed in $(MUTANT_SEEDS); do \
+	  echo "signoff: release 2.3, mutant draw of seed $$seed into $(METAL_SIGNOFF_OUT).seed$$seed"; \
+	  signoff run signoff/pembina_csb_1200mhz_metal.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
+	    --out $(METAL_SIGNOFF_OUT).seed$$seed || { status=1; failed="$$failed metal-mutants-seed-$$seed"; }; \
+	done; \
 	for check in metal-pins-check metal-checks metal-sims metal-bench-bad metal-edges metal-edges-mutant metal-equiv metal-equiv-bad; do \
 	  $(CHECK_MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \

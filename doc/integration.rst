@@ -10,7 +10,7 @@ AXI4-Lite on its south edge. The ports and registers are specified in
 *Pembina-CSB interface*, and the design behind them in *Pembina-CSB design
 specification*.
 
-These notes describe releases 1.1, 2.0, 2.1 and 2.2. For you, release 1.1
+These notes describe releases 1.1, 2.0, 2.1, 2.2 and 2.3. For you, release 1.1
 differs from release 1.0 in the register map only. The three event
 counters, read-only in 1.0, take a write that subtracts the value written
 (see "Register access"). The ports, the outline and pins, the clock entry, the
@@ -19,7 +19,9 @@ of release 1.0, because the change is made as an ECO on the routed layout
 of release 1.0 whose rules keep them. Release 2.0 has the function of
 release 1.1 at a faster clock, and release 2.1 has the function of release
 2.0 with its memory clocks gated. Release 2.2 is release 2.1 with unused
-spare cells inside the block, as described below.
+spare cells inside the block, and release 2.3 adds the cause of the latest
+ingest error and a revision register to release 2.2, made in its metal
+layers only, as described below.
 
 Release 2.0, the 1.2 GHz grade
 ------------------------------
@@ -143,6 +145,37 @@ cells (0.23 mW), where the 164 spare flops are clocked on every edge of
 their leaves. The spares
 and the change that will use them are described in *Pembina-CSB design
 specification*, section "Release 2.2: spare cells in the 1.2 GHz grade".
+
+Release 2.3, ingest error cause and revision register
+-----------------------------------------------------
+
+Release 2.3 is release 2.2 with two additions to the register map, made by
+rewiring spare cells of release 2.2 in the metal layers only. Every base
+layer of release 2.2 is kept, so release 2.3 shares its base masks and
+replaces it in its place. These are the changes for you:
+
+* ``STATUS[4:3]`` holds ING_CAUSE, the cause of the latest transfer that
+  ingest flagged as an error, and ``REVISION`` at 0x18 reads 0x0000_0203.
+  Addresses from 0x1C up answer SLVERR, where release 2.2 answers SLVERR
+  from 0x18 up (*Pembina-CSB interface*, sections "Registers", "Ingest error
+  cause" and "Revision"). Software reads ``REVISION`` first: a block that
+  answers it with SLVERR is release 2.2 or earlier and has no ING_CAUSE.
+* Nothing changes at the ports. The ports, the pins, the outline, the pin
+  shapes and pin order, the constraints and the port budgets are those of
+  release 2.2, and so are the clock entry, the resets and the supply pins.
+  The sign-off of release 2.3 compares the base layers, ports, pins, pin
+  order, outline and clock tree with release 2.2's final layout and finds
+  no change.
+* Two spare flops now hold the cause and stand on scan chains 0 and 1,
+  which grow to 1,108 registers each; the other six keep 1,107. Use the
+  chain lengths of the release 2.3 views for your scan patterns.
+* Time and place an instance of release 2.3 with its own views, which
+  ``make -j3 handoff RELEASE=2.3`` builds into
+  ``build/release_2_3/handoff``. The spare map in them marks the spares
+  that release 2.3 uses (*Pembina-CSB hand-off views*).
+* Power and IR drop are those of release 2.2 to within the rounding of
+  the sign-off, and they stay estimates that rest on the typical memory
+  views.
 
 Placement and clock entry
 -------------------------

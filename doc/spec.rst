@@ -960,10 +960,14 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, from the text of each expression; its seed gives another
 draw. Every release is judged on its own draw, and ``make signoff`` also
 judges the release 2.0 sources, which are the release 1.1 sources, on the
-draws of seeds 2 and 3. Each survivor of these draws was read, and either
-a testbench case that fails on it was added (listed with its failing line
-in the run records, *Release run of the strengthened testbench*) or it is
-listed below. The mutants below survive the testbench of that run.
+draws of seeds 2 and 3, and the release 2.3 sources on the same two draws.
+Each survivor of these draws was read, and either a testbench case that
+fails on it was added (listed with its failing line in the run records,
+*Release run of the strengthened testbench* and, for release 2.3, *Release
+2.3: the metal-only change*) or it is listed below. The mutants below
+survive the testbench of that run. The draws of the release 2.3 sources
+number the survivors of the earlier sources by their own places, so 27 of
+the seed 3 draw below is 28 there.
 
 A proof in the last column is the equivalence checker's, of the changed
 RTL against the RTL from a reset of both reset ports held for 8 edges, with
@@ -1044,7 +1048,19 @@ hold ran a third time, with the first setting and 5,400 s.
        not shifted onto a port.
      - undecided: no answer in either run (1,800 s and 1,200 s); the
        proof cannot use what the index memories hold; argued, not proved
-   * - 13 of the seed 3 draw, releases 1.1 and 2.0
+   * - 15 of the seed 3 draw, release 2.3 sources
+     - the enable of the read clock gate of index macro 0 stuck at 1, so
+       the macro's read clock passes every edge
+     - An edge in a cycle without a read changes neither the macro's
+       array nor the read data that the index takes, so no port sees the
+       extra edges, and the bench's runs pass on it. They cost power only. The memory clock edge
+       count (section "Release 2.1: memory clock gating in the 1.2 GHz
+       grade") catches it: on a copy of the release 2.3 sources with this
+       change it found 56,571 pin edges without an access at that macro's
+       read clock in the ``workload`` run (``make metal-edges-mutant``).
+       No sign-off bench case catches it.
+     - not run; the edge count shows that it differs
+   * - 13 of the seed 3 draw, releases 1.1, 2.0 and 2.3
      - the saturation test of a counter write on ``ING_SYMBOLS`` compares
        with 0x7FFF in place of 0xFFFF, so a write that leaves 0xFFFF on the
        edge of a symbol event wraps the count to 0
@@ -2390,17 +2406,21 @@ two cause bits (in the ``STATUS`` word) are ORed into the read data, and the
 SLVERR compare becomes "word above 6". The cause crosses from ``clk_core``
 to ``clk_reg`` in the single-cycle read path of the other ``STATUS`` bits.
 
-Under the event the cause needs only two of ingest's registers: a beat
+Under the event the cause needs only three of ingest's registers: a beat
 with the event and the first-subcarrier flag set is a bad start alone
 (cause 1) unless a symbol was being taken (cause 3), and one without the
-flag is a field fault (cause 2) while a symbol is being taken and an
-overrun (cause 3) otherwise. So the high bit is "not first, or taking" and
-the low bit "first, or not taking". The change uses this form, which equals
-the RTL's wherever the registers load.
+flag is a field fault (cause 2) unless the symbol had finished, when it is
+an overrun (cause 3). So the high bit is "not first, or taking" and the low
+bit "first, or finished". The change uses this form, which equals the RTL's
+code wherever the event loads it, for every state of the registers.
 
-The change is about 25 to 35 gates of two inputs and 2 flops, inside the
-size that the spares of release 2.2 serve (section "Release 2.2: spare
-cells in the 1.2 GHz grade").
+In the slave, each register that changes loads 0 (read data) or SLVERR
+(responses) at the address that changes it in release 2.2, so the XOR of
+its release 2.2 data input with the new term gives its release 2.3 next
+state. The change is 38 gates and 2 flops: 11 gates for the cause, 10 for
+the read of word 6, 8 for the read of ``STATUS`` and 9 for the write of
+word 6. That is inside the size that the spares of release 2.2 serve
+(section "Release 2.2: spare cells in the 1.2 GHz grade").
 
 Method
 ~~~~~~
@@ -2518,10 +2538,12 @@ Open points
   Synthesis pairs banks 0 and 5 in the read select, which brings the read
   bits of the outer banks to the middle of each row.
 * Four mutants of the own draw survive in every release, one more of the
-  seed 2 draw and one of the seed 3 draw in every release, and a second of
-  the seed 3 draw in releases 1.1 and 2.0
-  (section "Mutants that no test can catch"). For six of them no port
-  sequence can tell them from the design; the seventh needs a saturated
+  seed 2 draw and one of the seed 3 draw in every release, a second of
+  the seed 3 draw in releases 1.1, 2.0 and 2.3, and a third of the seed 3
+  draw on the release 2.3 sources
+  (section "Mutants that no test can catch"). For seven of them no port
+  sequence can tell them from the design, and one of these adds memory
+  clock edges, which the edge count sees. The eighth needs a saturated
   ``ING_SYMBOLS``, which only the saturation run reaches. The reasons of
   those that the equivalence checker does not decide stand as argued,
   not proved.

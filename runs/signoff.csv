@@ -50,6 +50,23 @@ pembina_csb_1200mhz_lp,setup_slack_ns,0.016502
 pembina_csb_1200mhz_lp,synth_cells,29177
 pembina_csb_1200mhz_lp,timed_endpoints,46660
 pembina_csb_1200mhz_lp,wire_length_um,839501
+pembina_csb_1200mhz_metal,bench_gather_latency_cycles,8
+pembina_csb_1200mhz_metal,bench_ingest_stall_cycles,0
+pembina_csb_1200mhz_metal,bench_replay_cycles,3829
+pembina_csb_1200mhz_metal,bench_unpack_lanes,12
+pembina_csb_1200mhz_metal,cell_area_um2,6411.25
+pembina_csb_1200mhz_metal,core_area_um2,77436.7
+pembina_csb_1200mhz_metal,die_area_um2,79875.2
+pembina_csb_1200mhz_metal,excepted_endpoints,0
+pembina_csb_1200mhz_metal,exceptions,2
+pembina_csb_1200mhz_metal,hold_slack_ns,0.00835
+pembina_csb_1200mhz_metal,period_ns,0.833
+pembina_csb_1200mhz_metal,power_mw,82.7794
+pembina_csb_1200mhz_metal,replay_cycles_at_12_lanes,3829
+pembina_csb_1200mhz_metal,setup_slack_ns,0.016141
+pembina_csb_1200mhz_metal,synth_cells,29079
+pembina_csb_1200mhz_metal,timed_endpoints,46668
+pembina_csb_1200mhz_metal,wire_length_um,843009
 pembina_csb_1200mhz_spare,bench_gather_latency_cycles,8
 pembina_csb_1200mhz_spare,bench_ingest_stall_cycles,0
 pembina_csb_1200mhz_spare,bench_replay_cycles,3829

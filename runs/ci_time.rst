@@ -306,6 +306,44 @@ other job ran on the machine during it.
    ci: wall time 358 s
    14 passed, 0 failed
 
+CI on release 2.3
+-----------------
+
+Release 2.3 adds ``metal-function`` to the end of the function lane: ``make
+metal-function`` applies the release 2.3 patch and runs the sign-off's lock,
+design, bench, coverage and mutant checks on
+``signoff/pembina_csb_1200mhz_metal.toml`` with ``-j 7``, then the
+four-state power-up run on the patched sources. The step is counted among
+the results, so the script now reports 15 steps. ``.ci/run`` was run in a
+fresh clone of commit 76f6c42 with an empty ``HOME`` and no other
+environment than ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, while the release
+run of release 2.3 ran on the same machine (one-minute load 15.2 at the
+start). It ended with ``15 passed, 0 failed`` after 610 s (the script's own
+wall time 604 s):
+
+.. code-block:: text
+
+   ci:   model              pass          2
+   ci:   signoff-function   pass        221
+   ci:   bench-lanes        pass         10
+   ci:   powerup-xcheck     pass          2
+   ci:   eco-function       pass        194
+   ci:   metal-function     pass        177
+   ci:   flow               pass         47
+   ci:   equivalence        pass         14
+   ci:   signoff-early      pass        143
+   ci:   grade-flow         pass         46
+   ci:   grade-early        pass        134
+   ci:   grade-equivalence  pass         12
+   ci:   lp-flow            pass         26
+   ci:   lp-early           pass         76
+   ci:   lp-equivalence     pass          8
+   ci: wall time 604 s
+   15 passed, 0 failed
+
+The function lane sets the wall time (604 s of its steps against 508 s
+for the flow lane), inside the aim of 20 minutes.
+
 Not checked
 -----------
 

@@ -444,3 +444,36 @@ macros included. The record named in the first column gives the conditions.
      - as signoff_release_2_1, none new for 2.2
      - 0
      - 42,746 / 42,805 / 42,762 / 42,923 / 43,101
+   * - metal_release_2_3, first binding (metal_early1)
+     - ``make metal-final`` on the routed layout of release 2.2 and the
+       sign-off's frozen, equiv, rtl, structure and constrained checks: all
+       passed; finishing stage setup -27.3 ps at the cause flop, from the
+       event's overloaded inverters
+     - -27.3 (finishing stage)
+     - not read
+     - not read
+     - none new (incremental route of the changed nets)
+     - 0
+     - 43,101
+   * - metal_release_2_3, second binding (metal_layout2)
+     - the event taken once through a spare buffer, every other wire held
+       fixed while the 85 changed nets route; every check but the function
+       ones run, 22 passed, and goals failed only for want of the bench's
+       figures, which that run did not measure
+     - +16.1 (sign-off)
+     - 0
+     - +29.2 / +8.3
+     - none new (incremental route of the 85 changed nets)
+     - 0
+     - 43,101
+   * - signoff_release_2_3, release run (76f6c42)
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS for 1.0 to 2.3 and
+       every step passed, 7,430 s; DEFs of 1.0 to 2.2 byte for byte
+       those of signoff_release_2_2; release 2.3 82.78 mW, 0 cells added,
+       removed, moved or resized
+     - +50.1 / +49.4 / +34.6 / +16.5 / +16.2 / +16.1 (sign-off, 1.0 to 2.3)
+     - 0
+     - as signoff_release_2_2, and +29.2 / +8.5 for 2.3
+     - as signoff_release_2_2, none new for 2.3
+     - 0
+     - 42,746 / 42,805 / 42,762 / 42,923 / 43,101 / 43,101

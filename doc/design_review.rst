@@ -8,7 +8,8 @@ failing case. A second review then worked resets, power-up and register
 access through the port contract. A third review read the RTL changes
 made after the first review, and showed each of its findings by reading
 alone. The counter change of release 1.1 was reviewed before its ECO, and
-the 1.2 GHz grade of release 2.0 before its layout. The plan, *Pembina-CSB
+the 1.2 GHz grade of release 2.0 before its layout, and each of releases
+2.1, 2.2 and 2.3 before its change. The plan, *Pembina-CSB
 interface* and, for releases 1.1 and 2.0, *Pembina-CSB design
 specification* were changed as each fix says. A covering test names a run of the testbench, a model or a physical check.
 The results of the covering tests are given after the tables.
@@ -642,6 +643,144 @@ it ran after that sign-off.
      - register slave at least 106 gates and 16 flops on ``clk_reg`` at
        each of its 120 registers, gather sequencer and write stage at least
        52 gates and 8 flops at each register
+
+Review of release 2.3
+---------------------
+
+These findings concern release 2.3, which adds ING_CAUSE in ``STATUS[4:3]``
+and ``REVISION`` at 0x18 by rewiring spares of release 2.2 with every base
+layer kept. They were shown by reading the plan of the change, before its
+RTL and layout, and concern the scan chains, the spare report, the clock
+of the cause flops, the RTL proof, the terms of the change and the meaning
+of the field at a saturated count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 25
+     - Binding by shortest wire gives both cause bits the two flops of the
+       cluster beside the error event register. Stitching each into the
+       nearest link puts both on one chain, which then holds 1,109
+       registers against 1,107 on the others, and the floorplan and scan
+       check fails on the balance.
+     - serious
+     - Each used spare flop goes into the nearest link of a chain that has
+       gained no flop in this release, so two chains hold 1,108.
+     - floorplan and scan check and scan shift on the 2.3 layout
+   * - 26
+     - The cluster beside the error event register is the one complete
+       cluster that release 2.2 placed within 25 um of it. Once the change
+       uses its flops, that register fails release 2.2's reach rule, and the
+       register slave keeps fewer gates than release 2.2's minimum of 96.
+       A spare report that holds the unused spares to release 2.2's
+       minimums cannot pass.
+     - serious
+     - The report checks the used spares' bindings and nets, and the
+       unused spares' ties, open outputs and clock leaves as in release
+       2.2. Reach and the spares of each kind left, per register and per
+       zone, are figures for the next change and are not held to release
+       2.2's minimums.
+     - spare report on the 2.3 layout
+   * - 27
+     - Neither the binding nor the clock rule kept a cause flop off a
+       ``clk_reg`` leaf, and the slave's 16 ``clk_reg`` spare flops lie
+       near the read logic that the cause feeds. On a ``clk_reg`` flop the
+       field misses an error flagged between two ``clk_reg`` edges and
+       keeps its old cause through a core reset. Timing and a next-state
+       equivalence need not see it.
+     - serious
+     - A flop is bound only to a spare whose leaf carries its RTL
+       register's clock, for the cause an ungated ``clk_core`` leaf of
+       registers. The spare report checks it.
+     - spare report and its bad input with a cause flop on a ``clk_reg``
+       leaf; bench cases of an error on a ``clk_reg`` edge and between
+       edges, and of a core reset alone
+   * - 28
+     - An RTL proof that leaves read data bits 0, 1 and 9 and both
+       response codes open at every address passes a decode of word 6 from
+       address bits 4:2 alone, which answers a read of 0x38 with OKAY and
+       0x0000_0203. So do the sign-off's equivalence and a bench that
+       tests SLVERR only at 0x1C.
+     - minor
+     - Each open point is open only where its own address is read or
+       written, and every other address is compared in full. The bench
+       reads and writes the aliases 0x38, 0x58, 0x98 and 0xD8.
+     - own RTL proof and its bad input; bench run ``config``
+   * - 29
+     - Near the error event register only one complete cluster is sure to
+       lie in reach, and a term that synthesis merged into a wider cone
+       needs far more gates than the ingest half's 10.
+     - minor
+     - The first step finds each term as a net of the 2.2 netlist, proves
+       it against its RTL signal and counts the free spares of each kind
+       in reach. A term that is no net is rebuilt from nets, spares up to
+       50 um away may be used with a spare buffer, and a change that still
+       needs a new cell is reported as a miss.
+     - the terms and binding of the change's run record
+   * - 30
+     - With ``ING_ERRORS`` saturated after errors of cause 1, a field fault
+       is flagged but not counted. The registers load cause 2, while a
+       field defined as the cause of the latest counted transfer keeps 1,
+       so a model written from that wording fails against the RTL.
+     - minor
+     - The field holds the cause of the latest transfer that ingest flags
+       as an error since the core reset, counted or not.
+     - bench run ``errors``, flagged transfers of each cause with
+       ``ING_ERRORS`` at 0xFFFF
+
+These results come from the release run of release 2.3 (*Release run of
+release 2.3* in the run records), its sign-off of release 2.3 and the
+project checks, simulations and proofs that it ran on the same layout and
+sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Covering test
+     - Result
+   * - floorplan and scan check and scan shift on the 2.3 layout
+     - pass: chains 0 and 1 hold 1,108 registers and the other six 1,107,
+       the two used spare flops are held to the scan rules, and 300 bits
+       of each chain shift through without a mismatch. With
+       ``spare_c79_dff0`` taken off its chain the check fails, as it must
+       (``make metal-floorplan-bad-chain``)
+   * - spare report on the 2.3 layout
+     - passes with 40 used spares checked against the binding and the
+       unused ones against release 2.2's ties, outputs and leaves. Its
+       figures: 8,853 of 8,856 registers within 25 um of a whole unused
+       cluster, the register slave at least 75 gates and 16 ``clk_reg``
+       flops, the gather sequencer and write stage 52 gates and 8 flops
+   * - clock of the cause flops and the report's bad input
+     - both cause flops on ``clknet_leaf_19_clock_tap_0_out``, an ungated
+       ``clk_core`` leaf of registers. With ``spare_c79_dff0`` moved to the
+       ``clk_reg`` leaf ``clknet_leaf_0__12569_`` the report fails, as it
+       must (``make metal-spare-report-bad``)
+   * - bench cases of a flagged transfer on a ``clk_reg`` edge and between
+       edges, and of each reset alone (runs ``errors``, ``core_reset`` and
+       ``reg_reset``)
+     - pass
+   * - own RTL proof and its bad input
+     - equal at 22,970 points (``make metal-equiv``); the decode of word 6
+       from address bits 4:2 fails at 4 points of 0x18, requested at 0x38,
+       and nowhere else (``make metal-equiv-bad``)
+   * - bench reads and writes of 0x38, 0x58, 0x98 and 0xD8 (run ``config``)
+     - pass; on the same bad decode the run fails with ``register 0x38
+       reads 0x00000203, expected 0x00000000`` (``make metal-bench-bad``)
+   * - terms and spare counts of the change
+     - 30 of 39 terms found as nets and proved equal to their RTL signals;
+       the four classifications of the error event are no nets, and the
+       cause is rebuilt from three register outputs. 9 clusters lie
+       within 50 um of the error event register, and only c79's two flops
+       are on ``clk_core`` (``runs/metal_release_2_3.rst``)
+   * - flagged transfers of each cause with ``ING_ERRORS`` at 0xFFFF (run
+       ``errors``)
+     - pass: causes 1, 2 and 3 each load with the count held at 0xFFFF
 
 Results
 -------

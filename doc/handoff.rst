@@ -13,7 +13,9 @@ release 2.0, the 1.2 GHz grade, are built from its own layout and
 sign-off run in the same way, and so are those of release 2.1, which gates
 the memory clocks of release 2.0 and keeps its ports, and those of release
 2.2, which adds spare cells to the layout of release 2.1 and keeps its
-ports. The views of release 2.2 come with a spare map. The ports and their
+ports, and those of release 2.3, which rewires spares of release 2.2 in
+its metal layers. The views of releases 2.2 and 2.3 come with a spare map,
+and release 2.3's marks the spares that it uses. The ports and their
 timing budgets are specified in *Pembina-CSB interface* and *Pembina-CSB
 integration notes*.
 
@@ -26,27 +28,33 @@ Build the layouts and sign them off with ``make signoff``, then run::
 
 The target builds the views of release 2.0 from the grade's layout into
 ``build/grade_1200mhz/handoff/``. ``RELEASE`` stays 2.0 by default. The
-views of releases 2.2 and 2.1 and of the 1.125 GHz grade are built with::
+views of releases 2.3, 2.2 and 2.1 and of the 1.125 GHz grade are built
+with::
 
+   make -j3 handoff RELEASE=2.3
    make -j3 handoff RELEASE=2.2
    make -j3 handoff RELEASE=2.1
    make -j3 handoff RELEASE=1.1
    make -j3 handoff RELEASE=1.0
 
-The first writes the views of release 2.2 from its own layout in
+The first writes the views of release 2.3 from its own layout in
+``build/release_2_3/layout`` to ``build/release_2_3/handoff/``, compares
+their abstract with that of release 1.0 (``make metal-abstract``), and adds
+the spare map with the binding of release 2.3 (see "Spare map"). The
+second writes the views of release 2.2 from its own layout in
 ``build/release_2_2/layout`` to ``build/release_2_2/handoff/``, compares
 their abstract with that of release 1.0 (``make spare-abstract``), and adds
-the spare map ``pembina_csb_spares.txt`` (see "Spare map"). The second
+the spare map ``pembina_csb_spares.txt`` (see "Spare map"). The third
 writes the views of release 2.1 from its own layout in
 ``build/release_2_1/layout`` to ``build/release_2_1/handoff/``, and then
 compares their abstract with that of release 1.0 (``make lp-abstract``).
 Each abstract must be equal to release 1.0's in outline and in every pin.
 Release 1.0's abstract is remade first in ``build/handoff`` wherever its
 layout has changed, under a lock, so that the hand-offs of several
-releases can run side by side. The third writes the views of release 1.1
+releases can run side by side. The fourth writes the views of release 1.1
 from the ECO's layout to ``build/eco/handoff/`` and compares their abstract
 with that of release 1.0 in the same way (``make eco-abstract``). The
-fourth writes those of release 1.0 to ``build/handoff/``. Each folder can
+fifth writes those of release 1.0 to ``build/handoff/``. Each folder can
 also be given on the command line:
 
 .. list-table::
@@ -54,6 +62,7 @@ also be given on the command line:
 
    * - Variable
      - Release 2.0 (default)
+     - Release 2.3
      - Release 2.2
      - Release 2.1
      - Release 1.1
@@ -61,6 +70,7 @@ also be given on the command line:
      - Contents
    * - ``HANDOFF_FROM``
      - ``build/grade_1200mhz/layout``
+     - ``build/release_2_3/layout``
      - ``build/release_2_2/layout``
      - ``build/release_2_1/layout``
      - ``build/eco/layout``
@@ -68,6 +78,7 @@ also be given on the command line:
      - the routed layout to read
    * - ``HANDOFF_DIR``
      - ``build/grade_1200mhz/handoff``
+     - ``build/release_2_3/handoff``
      - ``build/release_2_2/handoff``
      - ``build/release_2_1/handoff``
      - ``build/eco/handoff``
@@ -75,6 +86,7 @@ also be given on the command line:
      - the views, with the working folders below unless they are moved
    * - ``HANDOFF_SPEF_DIR``
      - ``build/signoff/pembina_csb_1200mhz/parasitics``
+     - ``build/signoff/pembina_csb_1200mhz_metal/parasitics``
      - ``build/signoff/pembina_csb_1200mhz_spare/parasitics``
      - ``build/signoff/pembina_csb_1200mhz_lp/parasitics``
      - ``build/signoff/pembina_csb_eco/parasitics``
@@ -82,8 +94,8 @@ also be given on the command line:
      - the sign-off parasitics of the same layout
 
 The constraints of mode ``func`` start with the period file of the
-release's grade, ``constraints/grade_1200mhz.sdc`` for releases 2.0, 2.1
-and 2.2 and ``constraints/grade_1125mhz.sdc`` for the others. The target
+release's grade, ``constraints/grade_1200mhz.sdc`` for releases 2.0 to
+2.3 and ``constraints/grade_1125mhz.sdc`` for the others. The target
 checks that the sign-off run read the DEF of the layout given, so the views
 cannot pair one layout with the parasitics of another.
 
@@ -106,6 +118,13 @@ the committed constraints' 1,156 port slacks within 0.001 ps, and ``make
 spare-abstract`` found the outline (316.062 x 252.720 um) and all 605
 pins equal to those of release 1.0. Its spare map is byte for byte the map
 that the spare report of the release run wrote from the same DEF.
+The views of release 2.3 were built by ``make -j3 handoff RELEASE=2.3``
+in the clone of commit 76f6c42 right after its release run, in 435 s.
+Every check of the views passed, each of the six constraint files gave the
+committed constraints' 1,156 port slacks within 0.001 ps, and ``make
+metal-abstract`` found the outline (316.062 x 252.720 um) and all 605 pins
+equal to those of release 1.0. Its spare map names the patch cell of each
+of the 40 spares in use and ``-`` for the other 1,354.
 
 Spare map
 ---------
@@ -142,12 +161,19 @@ cell in these columns:
      - for a flop, ``registers`` if the leaf also clocks registers and
        ``gates`` if it clocks only the inputs of clock gates, and ``-`` for
        every other cell
+   * - ``use``
+     - release 2.3 only: the cell of the patch netlist that the spare is
+       bound to (for example ``cause1_reg``), or ``-`` for a spare still
+       unused
 
 A flop whose leaf is ``gates`` is clocked about a gate delay ahead of the
 registers around it. In release 2.2, 88 of the 164 spare flops have such a
-leaf, 60 a ``clk_core`` leaf of registers and 16 a ``clk_reg`` leaf. Every spare input is tied low to a tie net of its
-cluster, ``spare_cKK_low0`` or ``spare_cKK_low1``, and every spare output
-is open. The clusters and the clocks of the spare flops are described in
+leaf, 60 a ``clk_core`` leaf of registers and 16 a ``clk_reg`` leaf. Every unused spare input is tied low to a tie net of its
+cluster, ``spare_cKK_low0`` or ``spare_cKK_low1``, and every unused spare
+output is open. In release 2.3, 40 spares are in use, among them both
+flops of c79 (``spare_c79_dff0`` and ``spare_c79_dff1``, the cause), and
+their unused inputs stay tied. A spare whose ``use`` is not ``-`` is no
+longer free for a later change. The clusters and the clocks of the spare flops are described in
 *Pembina-CSB design specification*, section "Release 2.2: spare cells in
 the 1.2 GHz grade".
 
@@ -314,7 +340,9 @@ in the same way.
      - Release 2.0
      - Release 2.1
      - Release 2.2
+     - Release 2.3
    * - Die, abstract and GDS outline
+     - 316.062 x 252.720 um, the outline of release 1.0
      - 316.062 x 252.720 um, the outline of release 1.0
      - 316.062 x 252.720 um, the outline of release 1.0
      - 316.062 x 252.720 um, the outline of release 1.0
@@ -322,7 +350,9 @@ in the same way.
      - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
      - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
      - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
+     - 603 (120, 405, 28, 50), equal to release 1.0's in every shape
    * - Supply pins
+     - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
      - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
      - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
      - ``VDD`` and ``VSS`` on M9, equal to release 1.0's
@@ -330,34 +360,42 @@ in the same way.
      - 435.6 / 464.7, 336.9 / 354.9, 282.8 / 296.6
      - 498.9 / 525.3, 384.3 / 400.0, 318.9 / 333.5
      - 498.9 / 525.4, 384.3 / 400.1, 318.9 / 333.5
+     - 498.9 / 525.4, 384.3 / 400.0, 318.9 / 333.5
    * - ``desc_ready`` clock to output, SS / TT / FF
      - 529.0 / 551.8, 397.3 / 411.8, 323.8 / 336.6
      - 486.2 / 509.9, 374.7 / 389.1, 310.4 / 323.9
+     - 494.6 / 518.4, 380.3 / 394.8, 314.3 / 327.9
      - 494.6 / 518.4, 380.3 / 394.8, 314.3 / 327.9
    * - ``gth_tdata[0]`` clock to output, SS / TT / FF
      - 446.5 / 478.9, 340.8 / 360.2, 282.3 / 296.0
      - 452.7 / 485.0, 348.7 / 368.3, 291.4 / 305.9
      - 452.8 / 485.0, 348.7 / 368.3, 291.4 / 306.0
+     - 452.8 / 485.0, 348.7 / 368.3, 291.4 / 306.0
    * - ``axil_rdata[0]`` clock to output, SS / TT / FF
      - 426.2 / 454.1, 325.4 / 342.6, 270.8 / 282.9
      - 449.5 / 479.8, 342.3 / 361.0, 284.3 / 297.7
      - 451.5 / 482.2, 343.8 / 362.6, 285.3 / 298.9
+     - 452.3 / 483.0, 344.2 / 363.1, 285.7 / 299.2
    * - ``ing_tvalid`` hold / setup, SS / TT / FF
      - 210.2 / -109.6, 182.2 / -106.9, 165.2 / -107.2
      - 173.8 / -78.5, 164.9 / -88.8, 158.1 / -97.1
      - 174.4 / -79.0, 165.4 / -89.3, 158.7 / -97.5
+     - 174.4 / -78.9, 165.4 / -89.3, 158.7 / -97.5
    * - ``desc_valid`` hold / setup, SS / TT / FF
      - 193.4 / 1.3, 161.2 / -19.1, 144.8 / -31.3
      - 222.0 / 1.1, 182.5 / -23.6, 160.0 / -36.5
+     - 226.2 / 1.0, 185.4 / -23.7, 162.2 / -36.5
      - 226.2 / 1.0, 185.4 / -23.7, 162.2 / -36.5
    * - ``gth_tready`` hold / setup, SS / TT / FF
      - 207.1 / -34.7, 177.3 / -45.4, 166.4 / -51.5
      - 213.4 / -34.3, 183.7 / -45.5, 169.5 / -51.2
      - 222.8 / -36.6, 189.7 / -45.5, 173.8 / -51.2
+     - 222.8 / -36.6, 189.7 / -45.5, 173.8 / -51.2
    * - ``axil_wdata[0]`` hold / setup, SS / TT / FF
      - 201.9 / -44.7, 182.1 / -72.8, 171.2 / -89.7
      - 206.9 / -88.2, 187.4 / -103.0, 176.9 / -112.3
      - 209.8 / -90.9, 189.6 / -105.7, 179.4 / -113.5
+     - 209.8 / -90.9, 189.6 / -105.8, 179.5 / -113.5
 
 The figures of release 2.1 are those of ``pembina_csb_figures.txt`` in
 ``build/release_2_1/handoff``. The clock tree of release 2.1 is new, with
@@ -373,6 +411,13 @@ register hangs on a leaf that took two spare flops from 29.2 and 56.6 um
 away, and ``desc_valid`` and ``gth_tready`` ask for up to 4.2 and 9.4 ps
 more hold. Each port still meets its budget in the sign-off of release 2.2
 (36 of 36 slack items).
+
+The figures of release 2.3 are those of ``pembina_csb_figures.txt`` in
+``build/release_2_3/handoff``, from the views built after its release run.
+The change keeps release 2.2's clock tree and every cell, and every arc
+lies within 0.8 ps of release 2.2's, ``axil_rdata[0]`` moving most. Each
+port still meets its budget in the sign-off of release 2.3 (36 of 36 slack
+items).
 
 The hold figures are large because each arc includes the block's clock tree
 (a mean register arrival of 297.3 ps at SS in the release run). A modem tree that is

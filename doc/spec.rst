@@ -2523,6 +2523,38 @@ Checks of release 2.3
   and 0xD8. CI runs the sign-off's lock, design, bench, coverage and mutant
   checks on the patched sources.
 
+Results of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change needed 38 gates and 2 flops of the spares, and no new cell.
+Synthesis had merged the four classifications of the error event into one
+cone, so they are no nets of release 2.2. The cause is rebuilt instead from
+the first-subcarrier flag and the taking and finished registers of ingest
+(section "Logic" above), and 30 other terms were found as nets and proved.
+The two cause flops took both flops of cluster c79, the one cluster within
+50 um of the error event register whose flops hang on an ungated
+``clk_core`` leaf of registers. Release 2.3 keeps release 2.2's timing,
+clock tree, power and IR drop to within the rounding of the sign-off
+(setup +16.1 ps, hold +8.3 ps at FF, 82.78 mW), rewires 85 nets and
+changes the masks of M2 to M6 and V1 to V5 only. The figures, the binding
+table and the masks are in *Release 2.3: the metal-only change* in the run
+records, and the sign-off in *Release run of release 2.3*.
+
+Open points of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The cause takes the three ingest register outputs 90 um away, and the
+  branches slow those registers' other paths, the worst from
+  ``u_ingest.beat_user[15]`` from +248.9 to +138.0 ps of setup.
+* No ``clk_core`` spare flop is left within 50 um of the error event
+  register, which is now 30.16 um from a whole unused cluster, so a later
+  change of the cause needs far wires or new base layers. The register
+  slave keeps 75 spare gates where release 2.2 gave it 96, which still
+  serves a change of release 2.3's size there.
+* The term search finds a net by its values on random patterns, and only
+  the proof decides. A term that synthesis merged into a wider cone is not
+  found, as happened to the four classifications of the error event.
+
 Open points
 -----------
 

@@ -250,11 +250,12 @@ enable neither completes nor loses a transfer. It resumes at the first
 
 In release 1.1 you acknowledge the events of ``DESC_ERRORS``,
 ``ING_ERRORS`` and ``ING_SYMBOLS`` by writing back the value that you read.
-The write subtracts it, floored at 0, and every event counted after the
-read stays in the counter. The exact rules and timing are in *Pembina-CSB
-interface*, section "Event counters". In release 1.0 a write to these
-addresses was ignored, so firmware that writes them for any other reason
-must be changed before it runs on release 1.1.
+The write subtracts it, floored at 0, and the events counted after the
+read stay in the counter, as long as it stays below 0xFFFF and no core
+reset comes between the read and the write. The exact rules and timing
+are in *Pembina-CSB interface*, section "Event counters". In release 1.0 a
+write to these addresses was ignored, so firmware that writes them for any
+other reason must be changed before it runs on release 1.1.
 
 At the modem level, the paths between the master and the block span two
 ``clk_core`` cycles. You can time them against ``clk_reg`` as the block does,

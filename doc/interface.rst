@@ -10,9 +10,10 @@ Release 1.1 differs from release 1.0 in the register port only. The three
 event counters (``DESC_ERRORS``, ``ING_ERRORS`` and ``ING_SYMBOLS``) were
 read-only in 1.0 and cleared only by a core reset. In 1.1 a write to a
 counter subtracts the value written, so you can acknowledge the events that
-you have read and keep every event counted after the read. The write
-readys of the register port also fall when the core enters reset. The
-ports, the other registers and every other outcome are as in 1.0.
+you have read and keep those counted after the read, within the bounds
+given under "Event counters". The write readys of the register port also
+fall when the core enters reset. The ports, the other registers and every
+other outcome are as in 1.0.
 
 Release 2.0 is the 1.2 GHz grade. It has the function of release 1.1,
 cycle for cycle, at a ``clk_core`` period of 833 ps. Every rule on this
@@ -73,10 +74,12 @@ edges that end a cycle with ``axil_phase`` high.
 Both resets are synchronous. Each passes through a pipeline of two registers
 on its own clock before it reaches the logic, so the logic enters reset
 two edges of its clock after the port is first sampled low and leaves it
-two edges after the port is first sampled high. The ready outputs of each
-port fall one edge earlier, at the edge after its reset is first sampled
-low, so no transfer is taken at the edge at which the logic enters reset.
-In addition, ``axil_awready`` and ``axil_wready`` are raised only at a
+two edges after the port is first sampled high. ``ing_tready`` falls at
+the edge that first samples ``rst_core_n`` low, because that edge clears
+the configuration-ready flag, and ``STATUS.CFG_READY`` reads the flag. The
+other ready outputs fall at the edge after the one that first samples their
+port's reset low. No transfer is therefore taken at the edge at which the
+logic enters reset. In addition, ``axil_awready`` and ``axil_wready`` are raised only at a
 ``clk_reg`` edge that samples ``rst_core_n`` high, so no write is taken at a
 ``clk_reg`` edge after the core has entered reset.
 
@@ -117,9 +120,10 @@ Power-up
    then release it on a ``clk_reg`` edge. The core has a configuration-ready
    flag, cleared by the core reset. It is set at the ``clk_core`` edge after
    the first ``clk_reg`` edge, following the core reset, at which
-   ``rst_reg_n`` is sampled high. ``rst_reg_n`` is sampled only on
-   ``clk_reg`` edges, because its input delay is half the ``clk_reg``
-   period. Until the flag is set, ``ing_tready`` and ``desc_ready`` stay low,
+   ``rst_reg_n`` is sampled high. A ``clk_reg`` edge at which the core
+   logic is still in reset counts, as after a core reset of one edge.
+   ``rst_reg_n`` is sampled only on ``clk_reg`` edges, because its input
+   delay is half the ``clk_reg`` period. Until the flag is set, ``ing_tready`` and ``desc_ready`` stay low,
    so no transfer is taken while the width table may still hold power-up
    values. A register reset alone leaves the flag set.
 
@@ -143,7 +147,7 @@ AXI4-Stream slave, one subcarrier per transfer. A transfer occurs at a
    * - ``ing_tready``
      - out
      - 1
-     - High whenever the core is out of reset and the configuration-ready flag is set
+     - The configuration-ready flag: high while it is set, low from the edge that first samples ``rst_core_n`` low
    * - ``ing_tdata``
      - in
      - 32
@@ -171,11 +175,12 @@ The symbol is checked on every transfer. It is abandoned, and counted in
 * the symbol field differs from the one at the first subcarrier,
 * the RB field differs from the RB that the count of transfers gives,
 * a transfer with ``ing_tuser[15]`` set arrives before the symbol's
-  3,276th transfer, and starts the next symbol.
+  3,276th transfer, whatever ``CTRL.ING_EN``, and starts the next symbol.
 
-A transfer after the 3,276th and before the next first subcarrier is
-counted in ``ING_ERRORS`` too. A transfer is counted once, even when it
-abandons one symbol and starts the next with bad fields.
+The first transfer after the 3,276th is counted in ``ING_ERRORS`` too
+(``ING_CAUSE`` 3 in release 2.3). The later ones, up to the next first
+subcarrier, are discarded without a count. A transfer is counted once,
+even when it abandons one symbol and starts the next with bad fields.
 
 An abandoned symbol's remaining transfers are discarded until the next
 first subcarrier. The RBs whose records lie wholly in the attempt's full
@@ -191,10 +196,14 @@ A transfer of RB 0 without ``ing_tuser[15]`` that ingest discards while
 ``CTRL.ING_EN`` is high, and whose symbol field is 13 or below, clears the
 commit count of that symbol two edges later and puts the symbol in fault.
 This keeps a symbol whose first subcarrier was lost from returning the
-previous slot's records. The transfers of a symbol discarded because
-``CTRL.ING_EN`` was low at its first subcarrier are exempt while they
-carry that symbol's field. These transfers are not counted in
-``ING_ERRORS``, apart from a transfer after the 3,276th as above.
+previous slot's records. The transfer that abandons a symbol counts as
+discarded here, so one with RB field 0 and the symbol's own field also
+clears the committed RBs of the abandoned attempt. The transfers of a
+symbol discarded because ``CTRL.ING_EN`` was low at its first subcarrier
+are exempt while they carry that symbol's field. These transfers are not
+counted in
+``ING_ERRORS``, apart from the first transfer after a taken symbol's
+3,276th, as above.
 
 A symbol stays in fault until it is next taken, when its count is
 cleared, or until a core reset. Gathers of a symbol in fault end in an
@@ -204,9 +213,9 @@ error beat at its first RB that is not committed, as described under
 ``CTRL.ING_EN`` is sampled at the first subcarrier of each symbol. When it
 is low, the whole symbol is discarded with ``ing_tready`` still high, and
 the symbol's commit count, fault and data are left as they were. The
-fields of a discarded symbol are not checked, so it is never counted as an
-error. A change of the enable inside a symbol takes effect at the next
-symbol.
+fields of a discarded symbol are not checked, and a symbol discarded with
+``CTRL.ING_EN`` low is never counted, however many transfers it has. A
+change of the enable inside a symbol takes effect at the next symbol.
 
 The modulation order and the width table are sampled at the first
 subcarrier of each RB. A register write reaches ingest within 4
@@ -349,9 +358,12 @@ Backpressure on ``gth_tready`` loses and repeats no beat.
 Throughput and latency
    With ``UNPACK_LANES`` = N, one RB is sent every 12/N cycles on
    back-to-back descriptors while ``gth_tready`` is high, with no bubble
-   between descriptors. With no contention (every RB committed, no write
-   taking a bank, ``gth_tready`` high) the first beat of a descriptor is
-   transferred at most 8 edges after the edge that accepted it.
+   between descriptors. A whole slot replayed in this way ends within
+   4,000 x 12/N edges of the first descriptor accepted, also while ingest
+   writes other symbols. A forced write can leave one issue slot empty.
+   With no contention (every RB committed, no write taking a bank,
+   ``gth_tready`` high) the first beat of a descriptor is transferred at
+   most 8 edges after the edge that accepted it.
 
 AXI4-Lite register access (south edge)
 --------------------------------------
@@ -404,8 +416,9 @@ edge that ends a cycle with ``axil_phase`` high, and only if valid and
 ready are both high at that edge. The master must use ``axil_phase`` as its
 clock enable on every cycle, not only to align once. During a core reset
 ``axil_phase`` stays low, so no transfer occurs, and the slave's outputs
-hold their values. After the reset ``clk_reg`` resumes with
-``axil_phase`` high in the second cycle after the core leaves reset.
+hold their values. After a core reset, ``axil_phase`` is high in the
+cycle that ends at the third edge after the first edge that samples
+``rst_core_n`` high, which is the first ``clk_reg`` edge after the reset.
 
 Every ready and valid output is driven from a register. The slave raises
 ``axil_awready`` and ``axil_wready`` together for one ``clk_reg`` cycle when
@@ -446,7 +459,7 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
      - ``STATUS``
      - RO
      - 0x0000_0001 after power-up
-     - ``[0]`` CFG_READY, the configuration-ready flag. ``[1]`` ING_SYNC, ingest is inside a symbol it took. ``[2]`` GTH_BUSY, a descriptor is queued or an RB is in flight. ``[4:3]`` ING_CAUSE, release 2.3 only: cause of the latest ingest error (see "Ingest error cause"); 0 in earlier releases.
+     - ``[0]`` CFG_READY, the configuration-ready flag. ``[1]`` ING_SYNC, ingest is inside a symbol it took. ``[2]`` GTH_BUSY, a descriptor is queued or an RB is in flight or waits at the output. ``[4:3]`` ING_CAUSE, release 2.3 only: cause of the latest ingest error (see "Ingest error cause"); 0 in earlier releases.
    * - 0x0C
      - ``DESC_ERRORS``
      - RW, a write subtracts
@@ -456,7 +469,7 @@ Byte addresses, 32-bit registers. Address bits 1:0 are ignored.
      - ``ING_ERRORS``
      - RW, a write subtracts
      - 0
-     - ``[15:0]`` transfers that abandon a symbol, start one with bad fields or follow a finished one (see "Ingest"), saturating
+     - ``[15:0]`` transfers that abandon a symbol, start one with bad fields or are the first to follow a finished one (see "Ingest"), saturating
    * - 0x14
      - ``ING_SYMBOLS``
      - RW, a write subtracts
@@ -482,8 +495,9 @@ that takes the address, so a change within 4 edges of that edge may or may
 not be seen.
 
 ``STATUS``, the counters and the configuration-ready flag are registers on
-``clk_core``, cleared by the core reset only. A register reset leaves them
-as they are.
+``clk_core``, cleared by the core reset only: the flag at the edge that
+first samples ``rst_core_n`` low, the others when the core logic enters
+reset. A register reset leaves them as they are.
 
 Ingest error cause
 ~~~~~~~~~~~~~~~~~~
@@ -512,8 +526,7 @@ saturated at 0xFFFF.
        that the count of transfers gives
    * - 3
      - a length error: a transfer with ``ing_tuser[15]`` set before the
-       symbol's 3,276th transfer, or a transfer after the 3,276th and
-       before the next first subcarrier
+       symbol's 3,276th transfer, or the first transfer after the 3,276th
 
 A transfer that has two causes is counted once, as before, and gives the
 higher code: a first subcarrier that abandons a symbol before its 3,276th
@@ -532,7 +545,8 @@ the second.
 The field is a register on ``clk_core``. A core reset clears it to 0; a
 register reset leaves it. A transfer that ingest does not flag (a discarded
 transfer of RB 0 without ``ing_tuser[15]``, or the transfers of a symbol
-discarded with ``CTRL.ING_EN`` low) leaves it.
+discarded with ``CTRL.ING_EN`` low) leaves it, except that such a first
+subcarrier that abandons a taken symbol gives 3.
 
 Revision
 ~~~~~~~~
@@ -562,9 +576,9 @@ write of 0xFFFF clears the counter, a write with both strobes low
 changes nothing, and a counter that has saturated subtracts like any other.
 
 To acknowledge events, read a counter and write the value that you read
-back to it. The events counted after the read stay in the counter, so
-none is lost between the read and the write, whatever the delay between
-them.
+back to it. The events counted after the read stay in the counter, as long
+as it stays below 0xFFFF and no core reset comes between the read and the
+write.
 
 The timing of reads and writes of a counter is exact. In the table, E is
 the ``clk_reg`` edge that takes the request. E-1 and E+1 are the

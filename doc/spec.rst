@@ -513,10 +513,10 @@ write queue, the commit counts, the gather pipeline, the output buffer and
 the status, and stops ``clk_reg`` while the register contents are kept. A
 register reset alone returns the width table and enables to their reset
 values while the core runs on. No port accepts a transfer while the logic
-behind it is in reset. The ready outputs of both ports fall one edge before
-the logic behind them enters reset, those of the register port from the
-first stage of the ``rst_reg_n`` pipeline. The exact behaviour of each
-reset, the power-up order and the first access after each reset are
+behind it is in reset. The ready outputs of both ports fall at least one
+edge before the logic behind them enters reset, those of the register port
+from the first stage of the ``rst_reg_n`` pipeline. The exact behaviour of
+each reset, the power-up order and the first access after each reset are
 specified in *Pembina-CSB interface*, section "Clocks and resets".
 
 The configuration-ready flag is a ``clk_core`` register in
@@ -1083,8 +1083,9 @@ at 0xFFFF and are cleared only by a core reset, which also drops the slot
 in the buffer. Firmware that polls them can therefore only take
 differences until a counter saturates. Release 1.1 lets a write of V
 subtract V from a counter, floored at 0, so that the firmware reads a
-count and writes the same value back. Every event counted after the read
-stays in the counter.
+count and writes the same value back. The events counted after the read
+stay in the counter, as long as it stays below 0xFFFF and no core reset
+comes between the read and the write.
 
 A plain clear on write was rejected. The firmware reads the count at one
 ``clk_reg`` edge and clears it at a later one, and every event counted
@@ -2362,8 +2363,8 @@ The rules seen at the ports are given in *Pembina-CSB interface*, sections
        core reset, counted in ``ING_ERRORS`` or not: 0 none, 1 bad fields
        at a first subcarrier (symbol above 13 or RB not 0), 2 a field that
        differs inside a symbol (symbol or RB), 3 a length error (a first
-       subcarrier before the symbol's 3,276th transfer, or a transfer after
-       the 3,276th and before the next first subcarrier)
+       subcarrier before the symbol's 3,276th transfer, or the first
+       transfer after the 3,276th)
    * - Two causes at once
      - a first subcarrier that abandons a symbol and carries bad fields
        itself gives 3

@@ -344,6 +344,26 @@ wall time 604 s):
 The function lane sets the wall time (604 s of its steps against 508 s
 for the flow lane), inside the aim of 20 minutes.
 
+After the document corrections and the new locked limits
+--------------------------------------------------------
+
+``.ci/run`` in a fresh clone of commit 4a1fa60, whose changes since
+76f6c42 are documents and the locked limits of the compact outline of the
+1.2 GHz grade, with an empty ``HOME`` and no other environment than
+``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, ended with ``15 passed, 0
+failed`` and exit 0, with a wall time of 516 s (520 s for ``.ci/run`` with
+its package step). The lock item found all locked files of the project.
+No other job ran on the machine.
+
+.. code-block:: text
+
+   ci:   signoff-function   pass        155
+   ci:   eco-function       pass        149
+   ci:   metal-function     pass        204
+   ci:   signoff-early      pass         91
+   ci: wall time 516 s
+   15 passed, 0 failed
+
 Not checked
 -----------
 
